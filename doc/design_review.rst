@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed before any design work against the Senna-RE
+requirements, by working concrete cases through it: area and pin counts
+against the floorplan, timing budgets across the two levels and the corners,
+the clock and power plans, and the design's own hazards. Each row below is a
+fault that was shown with a failing case, the fix now in the specification
+(or the reason for none), and the test or run that covers it. DR-11 came later,
+from the throughput analysis made while the specification was written, and
+went through the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Every finished slot stayed held until a ``RELEASE`` or ``COMMIT``,
+       stack commands took 256 cycles each and ``RELEASE`` queued behind them.
+       Eight candidates of 64 bins with one ``COMMIT`` and seven ``RELEASE``
+       commands allowed at most 512 / 263 = 1.95 bins per cycle.
+     - serious
+     - Candidates free their slot when their result leaves unless sent with
+       the hold flag. ``RELEASE`` runs beside stack commands. Depths are
+       striped over the four stack RAMs. A ``COMMIT`` into the start depth
+       writes only dirty contexts, and a ``SELECT`` loads only changed words.
+       Next-epoch beats load during the broadcast. The workload counts every
+       cycle.
+     - ``test=workload`` (``FIGURE ctx_bins_per_cycle`` at least 3.5), the
+       cycle model, the quadtree figure in the specification.
+   * - DR-2
+     - (a) ``SELECT`` waited for held slots while the ``RELEASE`` commands
+       that would free them sat behind it, and the block hung. (b) A first
+       beat of the next sub-CU took a freed slot and started from the old
+       snapshot. (c) Slot state learned late from the lanes put two one-beat
+       candidates in one slot. (d) A duplicate ``RELEASE`` freed a slot in
+       use.
+     - serious
+     - The dispatcher owns slot state and tags from the first beat.
+       ``SELECT`` waits only for running slots, and ``COMMIT`` and
+       ``RELEASE`` pass a pending ``SELECT``. First beats carry an epoch bit.
+       Slot commands carry the tag and are refused on a mismatch, which sets a
+       sticky error bit.
+     - Rumur message model (no deadlock, no slot reuse); ``test=commands``
+       (``SELECT`` with 16 running slots, next-epoch beats ahead of the
+       releases, duplicate ``RELEASE``, ``COMMIT`` of a free slot, 16
+       back-to-back one-beat candidates on 16 distinct slots).
+   * - DR-3
+     - After ``SELECT 0``, ``COMMIT A 0`` and then ``COMMIT B 1``, the clean
+       contexts of B were read from depth 0, which then held A's values. A
+       ``COMMIT`` into the loaded depth also needed a read and a write per
+       context on a single-port RAM.
+     - serious
+     - A final state is the dirty contexts plus the start depth. A
+       ``COMMIT`` into the start depth writes only dirty contexts. A write to
+       a depth makes the other slots that started from it stale, and a stale
+       slot can only be released.
+     - ``test=commands`` runs the case in both orders against the bench's
+       model; the Rumur message model.
+   * - DR-4
+     - Lane enables written as 0111 while ``rst_n`` was low were lost, since
+       the update strobe reached flops in reset. The core then used 1111
+       while APB read 0111. ``apb_presetn`` alone gave the mirror case.
+     - serious
+     - After either reset the APB side sends the configuration again, and
+       the core holds ``coef_ready`` and ``cmd_ready`` low until it has it.
+       The counter handshake recovers from a reset of either side.
+     - ``test=config_in_reset``, ``test=core_reset`` and ``test=apb_reset``,
+       each with a candidate and an APB read in the first cycle after the
+       reset ends.
+   * - DR-5
+     - In an 8x8 block with levels at (4,4) and (3,3), the ``sig`` context
+       at (3,3) needs (4,4) from the lower-right subblock, which the walker
+       did not hold. A 32x32 candidate after a dense one read the earlier
+       candidate's levels in subblocks that it did not send.
+     - serious
+     - The walker holds the parts of the right, lower and lower-right
+       subblocks that the template reaches, and reads as zero any neighbour
+       outside the block or in a subblock that was not sent.
+     - Directed cases ``dr5_lower_right`` and ``dr5_unsent`` in tests/cases,
+       run by ``test=directed`` against the reference model's rates.
+   * - DR-6
+     - A lane edge pin can only be on M2 or M4, so the top had to leave M6
+       for an M4 stub to each lane's clock pin, which breaks the trunk rule in
+       all four placements.
+     - serious
+     - The lane's clock pin is an M5 shape inside its outline, reached from
+       M6 by one via. The top's ``clk`` port is an M7 pin on a free track.
+     - The floorplan check in CI (pin layers); the manufacturability rule
+       check on the routed lane and top.
+   * - DR-7
+     - The plan's own state needs at least 4,551 flops, and the macros' 50 ps
+       of hold adds about 2,000 buffers, so the cells come to about
+       4,200 um2 and a 76 um by 196 um lane would sit at 58% to 60%.
+     - serious
+     - The estimate is about 15,800 um2 of lane core (81 um by 196 um) with
+       a 44 um spine. The outline is derived from the first synthesis.
+     - Cell and flop counts of the first synthesis in the specification; the
+       utilization at placement in the CI floorplan check.
+   * - DR-8
+     - The layer table gave the top's M1 to M5 to signals only, so the
+       spine's cells had no rails and the stack RAMs' M4 supply pins met no
+       strap.
+     - serious
+     - The spine and channels have M1 and M2 rails and vertical M5 straps,
+       over the stack RAMs too, joined to the M8 and M9 mesh by via stacks.
+     - The grid check of ``signoff run --early`` at the top; the flow's
+       unconnected-supply check.
+   * - DR-9
+     - The plan gave the context loop about 3.6 ns, but each stage holds
+       another slot's bin, so every stage has one cycle. The stage after a
+       RAM has about 600 ps, not 650 ps.
+     - minor
+     - Each stage is budgeted at one cycle, and the loop has no multicycle
+       path.
+     - Slow-corner timing of the lane with no exception inside the context
+       store or the update unit.
+   * - DR-10
+     - Setting ``SLOTS`` from the instance count could give 48 macros
+       instead of 40 and a 234 um level RAM column.
+     - not accepted
+     - Requirement 5 makes slots per lane the sizing parameter (4 to 6, same
+       throughput). The macro count and outline follow ``SLOTS``, and the
+       first synthesis keeps it at 4.
+     - The CI floorplan check holds ``2 SLOTS + 1`` macros in every lane; the
+       specification records the count that set ``SLOTS``.
+   * - DR-11
+     - The winner of a set is sent again alone after the set's results. With
+       the plan's ``SELECT``, which always waits for running slots, the next
+       set cannot start until that run ends. For a set of 64 candidates of
+       ``B`` bins the block retires at most 65 B bins in 16 B + 4 B cycles,
+       3.25 bins per cycle, below the 3.5 of exit criterion 3.
+     - serious
+     - A ``SELECT`` of the loaded depth with no changed word finishes at once
+       without waiting. The workload's sets start from the parent depth,
+       which only the ``COMMIT`` of a dependent set changes, so the winner's
+       run overlaps the next set.
+     - ``test=workload``; the cycle model; the Rumur message model covers
+       the immediate ``SELECT``.

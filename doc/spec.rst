@@ -1,0 +1,759 @@
+Senna-RE specification
+======================
+
+Senna-RE estimates the CABAC rate of residual candidates for the mode decision
+of an HEVC/VVC encoder. The mode decision streams the quantized levels of each
+candidate transform block into the block, and Senna-RE returns the number of
+bits that the block would cost, counted with adaptive context states that
+follow the encoder's decisions. Four lanes each hold ``SLOTS`` candidate slots
+and retire one context-coded bin per cycle, together with that coefficient's
+bypass bins. The top holds the dispatcher, the snapshot stack, the APB
+registers and the two stages of the reconstruction pass-through.
+
+This document is the specification of the block. Port-level behaviour, field
+layouts and the register map are in the interface description
+(``interface.rst``). The executable form of the rate rules below is the
+reference model in ``model/senna_model.py``, and it agrees with this text bit
+for bit.
+
+Bitstream model
+---------------
+
+Rates follow VVC residual coding of a regular transform block from 4x4 to
+32x32, square or not, with no transform skip, sign hiding or dependent
+quantization. Every rule that affects the rate is given here. Where the rules
+below differ from the standard, these rules apply.
+
+Blocks, subblocks and scans
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A block is ``W`` x ``H`` levels, with ``W`` and ``H`` each one of 4, 8, 16
+and 32. Level ``(x, y)`` is in column ``x`` and row ``y``. The block is cut
+into 4x4 subblocks. Subblock ``(sx, sy)`` holds levels ``(4sx .. 4sx+3,
+4sy .. 4sy+3)``, and the subblock grid is ``W/4`` x ``H/4``.
+
+Both the subblocks of the grid and the 16 positions of a subblock are ordered
+by the up-right diagonal scan. For a grid of ``w`` x ``h`` the forward scan
+visits diagonals ``d = x + y`` from 0 upwards, and on each diagonal goes from
+the largest ``y`` to the smallest, skipping positions outside the grid. So
+position A comes before B when ``dA < dB``, or ``dA = dB`` and ``yA > yB``.
+Coding goes in the reverse order: from the last position back to ``(0, 0)``.
+Inside a subblock the forward order is:
+
+.. list-table:: Diagonal scan of a 4x4 subblock
+   :header-rows: 1
+
+   * - Index
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - (x, y)
+     - (0,0)
+     - (0,1)
+     - (1,0)
+     - (0,2)
+     - (1,1)
+     - (2,0)
+     - (0,3)
+     - (1,2)
+     - (2,1)
+     - (3,0)
+     - (1,3)
+     - (2,2)
+     - (3,1)
+     - (2,3)
+     - (3,2)
+     - (3,3)
+
+The candidate names its last significant position ``(lx, ly)``, in block
+coordinates. Only the low ``log2 W`` bits of ``lx`` and the low ``log2 H``
+bits of ``ly`` are used. The subblock that holds it is the last subblock.
+Levels that come after the last position in the forward scan are taken as
+zero, whatever the candidate sent. The level at the last position is taken as
+``max(|level|, 1)`` for the flags below (its significance is inferred).
+
+A subblock is *sent* when the candidate delivered a beat for it. The first
+beat of a candidate is always the last subblock. A subblock that was not sent
+reads as sixteen zero levels. A subblock after the last subblock in the
+forward scan is never counted as sent.
+
+Template
+~~~~~~~~
+
+The template of position ``(x, y)`` is its five neighbours ``(x+1, y)``,
+``(x+2, y)``, ``(x, y+1)``, ``(x, y+2)`` and ``(x+1, y+1)``. A neighbour
+outside the block, in a subblock that was not sent, or after the last position
+counts as level 0. Any other neighbour counts with the value ``v`` it was
+coded with (below), so a neighbour whose ``sig`` was inferred counts as
+``max(|level|, 1)``. From the template we take:
+
+- ``sum1``, the sum over the neighbours of ``a1(|level|)``, where
+  ``a1(v) = v`` for ``v < 4`` and ``a1(v) = 4 + (v mod 2)`` otherwise.
+- ``nsig``, the number of neighbours with a nonzero level.
+- ``sumabs``, the sum over the neighbours of ``|level|``.
+- ``d = x + y``, the position's diagonal in the block.
+
+All neighbours of a position come earlier in the coding order, so a walker
+that codes in reverse scan has seen all of them.
+
+Syntax and binarization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A candidate is coded in this order. Every context-coded bin is listed with
+its context index, which is an offset into the slot's 256 contexts (table
+*Context index map*). ``chroma`` is the descriptor's component bit.
+
+1. ``last_x_prefix``, then ``last_y_prefix``, context coded. For ``last_x``,
+   with ``n = log2 W``: the group ``g = GROUP[lx]``, ``cmax = 2n - 1``, and
+   the prefix is ``g`` one-bins followed by a zero-bin if ``g < cmax``. Bin
+   ``i`` uses context ``LASTX + offset + (i >> shift)``. For luma
+   ``offset = 3(n - 2) + ((n - 1) >> 2)`` and ``shift = (n + 1) >> 2``. For
+   chroma ``offset = 20`` and ``shift = min(2, W >> 3)``. ``last_y`` is the
+   same with ``ly``, ``H`` and base ``LASTY``.
+2. The suffixes of ``last_x`` and ``last_y``: ``(g >> 1) - 1`` bypass bits
+   for each group ``g > 3``.
+3. For each subblock ``i`` from the last subblock down to subblock 0 in
+   reverse scan:
+
+   a. ``coded_sub_block_flag``. It is inferred 1 for the last subblock and
+      for subblock ``(0, 0)``, and coded for the others with value
+      ``sent(i)`` and context ``CSBF + 2 chroma + (c_right | c_below)``,
+      where ``c_right`` and ``c_below`` are the flags of subblocks
+      ``(sx+1, sy)`` and ``(sx, sy+1)``: 0 outside the grid or after the last
+      subblock, else their own flag.
+   b. If the flag is 1, each position of the subblock in reverse scan, from
+      the last position (in the last subblock) or position 15 (elsewhere)
+      down to 0, as below.
+
+Each position with ``v = |level|`` is coded in *pass 1* when the budget
+``rem`` is at least 4 at its start, and in *bypass* otherwise. ``rem`` starts
+at ``(W * H * 7) >> 2`` and falls by one for each ``sig``, ``gt1``, ``par``
+and ``gt3`` bin. It is never refilled, so once a position goes to bypass every
+later position of the block does too.
+
+Pass 1:
+
+- ``sig`` (value ``v != 0``) is inferred at the last position, and at
+  position 0 of a subblock whose flag was coded (not the last subblock, not
+  subblock 0) when no ``sig`` of that subblock so far was 1. An inferred
+  position uses ``v = max(v, 1)``. Otherwise ``sig`` is coded with context
+  ``SIG + s``: for luma ``s = min((sum1 + 1) >> 1, 3) + (d < 2 ? 8 : d < 5 ?
+  4 : 0)``; for chroma ``s = 12 + min((sum1 + 1) >> 1, 3) + (d < 2 ? 4 :
+  0)``.
+- If ``v > 0``: ``gt1`` (value ``v > 1``). If ``v > 1``: ``par`` (value
+  ``(v - 2) mod 2``) and then ``gt3`` (value ``v > 3``). All three use the
+  offset ``t``: for luma ``t = min(sum1 - nsig, 4) + (d = 0 ? 15 : d < 3 ? 10
+  : d < 10 ? 5 : 0)``; for chroma ``t = 20 + min(sum1 - nsig, 4) + (d = 0 ? 5
+  : 0)``. Contexts are ``GT1 + t``, ``PAR + t`` and ``GT3 + t``.
+- If ``v >= 4``: the remainder ``(v - 4) >> 1`` in Golomb-Rice bypass bits
+  with ``k = RICE[min(max(sumabs - 20, 0), 31)]``.
+- If ``v > 0``: one sign bit.
+
+Bypass: the whole of ``v`` in Golomb-Rice bits with
+``k = RICE[min(sumabs, 31)]``, and one sign bit if ``v > 0``. Note that the
+inferences of ``sig`` do not apply here.
+
+The Golomb-Rice length of value ``u`` with parameter ``k`` is, for
+``q = u >> k``: ``q + 1 + k`` when ``q < 5``, and otherwise
+``5 + 2 floor(log2(q - 4)) + 1 + k``.
+
+.. list-table:: Tables of the binarization
+   :header-rows: 1
+
+   * - Table
+     - Entries
+   * - ``GROUP[0..31]``
+     - 0 1 2 3 4 4 5 5 6 6 6 6 7 7 7 7 8 8 8 8 8 8 8 8 9 9 9 9 9 9 9 9
+   * - ``RICE[0..31]``
+     - 0 0 0 0 0 0 0 1 1 1 1 1 1 1 2 2 2 2 2 2 2 2 2 2 2 2 2 2 3 3 3 3
+
+.. list-table:: Context index map
+   :header-rows: 1
+
+   * - Base
+     - Value
+     - Used
+     - Syntax element
+   * - ``LASTX``
+     - 0
+     - 0-14, 20-22
+     - last_x_prefix
+   * - ``LASTY``
+     - 24
+     - 24-38, 44-46
+     - last_y_prefix
+   * - ``CSBF``
+     - 48
+     - 48-51
+     - coded_sub_block_flag
+   * - ``SIG``
+     - 52
+     - 52-71
+     - sig_coeff_flag
+   * - ``GT1``
+     - 72
+     - 72-101
+     - abs_level_gtx_flag, first
+   * - ``PAR``
+     - 102
+     - 102-131
+     - par_level_flag
+   * - ``GT3``
+     - 132
+     - 132-161
+     - abs_level_gtx_flag, second
+
+Contexts 162 to 255 are stored, initialized and copied like the others, and
+no bin of this model uses them.
+
+Context states and costs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A context state is 32 bits: ``p0`` in bits 14:0, ``p1`` in bits 29:15, and
+bits 31:30 zero. Both are estimates of the probability that the bin is 1, in
+units of ``2^-15``. Each context ``c`` has a rate index ``r(c)`` of 4 bits,
+from which ``s0 = 2 + (r >> 2)`` and ``s1 = s0 + 3 + (r mod 4)``.
+
+The cost of a bin with value ``b`` in state ``(p0, p1)`` is read from the
+state before the update:
+
+- ``p = (p0 + p1) >> 1``
+- ``q = p`` if ``b = 1``, else ``32767 - p``
+- ``cost = ENT[q >> 8]``, in units of ``2^-15`` bit.
+
+Then each estimate moves toward the bin with its own shift:
+``p = p + ((32768 - p) >> s)`` for ``b = 1`` and ``p = p - (p >> s)`` for
+``b = 0``. The result always stays within 15 bits.
+
+``ENT[i] = min(262143, floor(32768 * -log2((i + 0.5) / 128) + 0.5))`` for
+``i`` from 0 to 127. For example ``ENT[0] = 262143``, ``ENT[64] = 32400``
+and ``ENT[127] = 185``. The full table is generated into
+``rtl/senna_tables_pkg.sv`` by ``model/gen_tables.py``.
+
+The rate of a candidate is the sum of the costs of its context-coded bins
+plus ``32768`` times the number of its bypass bits, modulo ``2^32``. The
+result also reports the number of context-coded bins.
+
+Initialization from QP
+~~~~~~~~~~~~~~~~~~~~~~
+
+``INIT qp`` gives every context of every depth the state ``p0 = p1 =
+pre << 8``, with the context's 6-bit init value ``iv(c)``:
+
+- ``m = (iv >> 3) - 4`` and ``n = (iv mod 8) * 18 + 1``
+- ``pre = clip(1, 127, floor(m * (min(qp, 63) - 16) / 2) + n)``
+
+The division rounds toward minus infinity (an arithmetic shift).
+The per-context tables are fixed by formula: ``iv(c) = (37c + 13) mod 64``
+and ``r(c) = (5c + 4) mod 16``.
+
+Lane
+----
+
+A lane has ``SLOTS`` slots (4 in this implementation). Each slot owns one
+level RAM (64 words of 256 bits, one subblock per word at address
+``8 sy + sx``), one private context RAM (128 words of 64 bits, contexts
+``2k`` and ``2k + 1`` in word ``k``, low half first) and 256 dirty bits. The
+lane has one snapshot RAM with the same layout as a private RAM.
+
+Load port
+~~~~~~~~~
+
+Beats reach the lane one per cycle, each for one slot, and are written into
+the slot's level RAM. Writes take priority over walker reads of the same RAM,
+which wait a cycle. A candidate's first beat starts the slot: the slot's dirty
+bits are cleared in that cycle, its walker state is loaded from the
+descriptor, and the mask of sent subblocks is cleared except for the first
+beat's subblock. The top never starts a slot whose previous candidate is still
+running.
+
+Scan walker
+~~~~~~~~~~~
+
+Each slot has a walker. The walker follows the syntax order above and
+produces, for each context-coded bin, its context index and value. It adds up
+the candidate's bypass bits. It works on one subblock at a time and holds the
+current subblock and the parts of the right, lower and lower-right subblocks
+that the template reaches (columns 0 and 1, rows 0 and 1, and level (0,0)).
+
+A walker moves on from subblock ``i`` only when it knows whether ``i`` was
+sent: when the candidate's last beat has arrived, or when a beat for ``i`` or
+a subblock before ``i`` in the forward scan has arrived. Beats after the first
+must come in reverse scan order. A candidate that breaks this gets an
+unspecified rate, but its slot still finishes.
+
+Issue and the context loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bin pipeline is shared by the slots in rotation. A slot issues at most
+once every four cycles. With four or more busy slots the lane retires one
+context-coded bin per cycle. The issue stage picks, among the slots with a
+bin ready and no bin in the pipeline, the first after the last slot that
+issued.
+
+The issue logic picks the slot in the cycle before the read, and drives the
+context's word address straight to the RAMs' read address pins, so the read
+is captured on the edge that starts stage 1. The pipeline then has four
+stages of one cycle each:
+
+1. Read. The slot's private RAM and the snapshot RAM return word ``c >> 1``,
+   which is registered.
+2. Select. The half word ``c mod 2`` is taken, from the private word if the
+   context's dirty bit is set, else from the snapshot word.
+3. Update. The cost and both new estimates are computed, and the cost is
+   added to the slot's accumulator.
+4. Write. The new state is written into the private RAM with the half-word
+   mask on the edge that ends the stage, and the dirty bit is set on the same
+   edge.
+
+A slot that issues every fourth cycle has its next read captured on the same
+edge as the write of its previous bin, and the RAM then returns the old word.
+The pipeline keeps the last write (slot, word, half and state) for one cycle
+and, when the read in stage 1 is for the same slot and word, replaces that
+half of the private word with the written state. The other half comes from
+the RAM, which the masked write left unchanged. No path in the loop is a
+multicycle path.
+
+Results
+~~~~~~~
+
+When the last context-coded bin of a candidate has been written back, the
+accumulator adds the bypass bits and puts ``{rate, bins}`` with the slot
+number into the lane's result queue, which holds one entry per slot. The
+slot then stops running.
+
+Readout and snapshot writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The readout port reads one word of a finished slot's private RAM with its two
+dirty bits. The snapshot port writes one word of the snapshot RAM. The top
+uses it only while no slot of the lane is running.
+
+Top
+---
+
+Dispatcher
+~~~~~~~~~~
+
+The dispatcher keeps the state of all slots (free, running, held), the tag,
+the hold flag, the start depth and the stale flag of each. It marks a slot
+running on the candidate's first beat. A first beat is accepted when all of
+these hold:
+
+- the configuration has been captured since the last reset of either domain,
+- a depth has been loaded by a ``SELECT`` since reset, and no ``SELECT`` is
+  pending,
+- the beat's epoch bit equals the current epoch,
+- an enabled lane has a free slot.
+
+It then takes the enabled lane with the most free slots (the lowest lane
+number on a tie) and the lowest free slot in it. The following beats of the
+candidate go to the same slot. A first beat that cannot be accepted waits with
+``coef_ready`` low. A beat with a start bit while a candidate is open starts
+a new candidate, and the open one is closed as if its last beat had come.
+
+The result collector looks at one lane per cycle, in rotation, and passes its
+oldest result to the rate port with the tag, lane and slot. When the result
+is accepted the slot becomes free, or held if the candidate had the hold
+flag.
+
+Snapshot stack and commands
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stack holds four depths of 256 contexts. Context ``c`` of depth ``d`` is
+word ``64 d + (c >> 2)`` of stack RAM ``c mod 4``, so a pass over a depth
+moves four contexts per cycle. The top also remembers which depth the lanes'
+snapshot copies hold (the loaded depth, none after reset) and which of its
+128 words have changed since it was loaded. A word counts as changed when a
+write reaches it, whether or not its value differs.
+
+Commands are taken from the command port one at a time. ``INIT``, ``COPY``,
+``COMMIT`` and ``SELECT`` use the stack and run one at a time in the order
+received, with one exception: a ``SELECT`` that is waiting for running slots
+lets later ``COMMIT`` and ``RELEASE`` commands run ahead of it. ``RELEASE``
+never waits for the stack.
+
+- ``INIT qp`` writes every context of all four depths.
+- ``COPY src dst`` copies depth ``src`` into depth ``dst``.
+- ``COMMIT lane slot tag dst`` writes the final state of a held slot into
+  depth ``dst``: each context's private state if its dirty bit is set, else
+  its state in the slot's start depth. When ``dst`` is the start depth only
+  the dirty contexts are written. The slot is then free.
+- ``RELEASE lane slot tag`` frees a held slot.
+- ``SELECT d`` toggles the epoch and loads depth ``d`` into every lane's
+  snapshot copy. When ``d`` is the loaded depth and none of its words has
+  changed, there is nothing to load and the ``SELECT`` finishes at once.
+  Otherwise it stops dispatch, waits until no slot is running, and writes
+  the words of ``d`` into all lanes' snapshot copies: every word when ``d``
+  was not loaded, else only the changed words. Beats of the next epoch are
+  then accepted.
+
+Any write to depth ``d`` (by ``INIT``, ``COPY`` or ``COMMIT``) marks stale
+every running or held slot whose start depth is ``d``, except the slot being
+committed. A stale slot can be released but not committed. A ``COMMIT`` or
+``RELEASE`` whose slot is not held with that tag, and a ``COMMIT`` of a stale
+slot, is refused: it has no effect, counts in the refused-command counter and
+sets the sticky error bit. So do a command with an unknown opcode and one with
+a reserved bit set.
+
+Reconstruction pass-through
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``recon_in_valid`` and ``recon_in_data`` are registered twice, so
+``recon_out_*`` follow the inputs by exactly two cycles. The data registers
+of each stage are clock gated by the valid bit of that stage, so the data
+output holds its last valid value while valid is low.
+
+APB registers and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers live in the ``apb_pclk`` domain. The configuration (lane enables
+and the error clear) crosses to the core as a held value with a toggle that
+is synchronized by two flops; the core captures the held value when it sees
+the toggle and returns an acknowledge toggle. The core raises a request for
+the configuration while it has not captured one since its reset ended, and
+the APB side answers by sending its configuration again. So after either
+reset the core gets the current configuration, and it holds ``coef_ready``
+and ``cmd_ready`` low until then.
+
+The counters cross the other way. A write to ``COUNTER_SNAPSHOT`` toggles a
+request; the core copies its counters into held registers and toggles an
+acknowledge, and APB reads of the counters come from the held registers.
+Both toggles are compared against the other side's synchronized copy, so a
+reset of either side alone leaves at most one extra snapshot and never a
+hang. Status bits and the sticky error bit cross through two-flop
+synchronizers.
+
+Resets
+------
+
+Both resets are synchronous and active low. The top registers ``rst_n`` once
+before it reaches the lanes, and each lane registers it again, so the lanes
+leave reset two cycles after the top's logic.
+
+- ``rst_n`` alone: every slot becomes free, the epoch is 0, no depth is
+  loaded, the pass-through valid bits and ``rate_valid`` go low, pending
+  commands and results are dropped, and the core's counters and error bit are
+  cleared. The stack RAMs keep their contents but are treated as unknown, so
+  an ``INIT`` is needed. ``coef_ready`` and ``cmd_ready`` stay low until the
+  configuration has been captured again.
+- ``apb_presetn`` alone: the APB registers take their reset values, a
+  counter snapshot in progress is abandoned, and the reset configuration
+  (all lanes enabled) is sent to the core. The core keeps running; candidates
+  and commands are not affected, but no new first beat is accepted until the
+  configuration has arrived.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Clocks and modes
+----------------
+
+``clk`` runs the lanes, the dispatcher, the stack and the pass-through at
+943 ps. ``apb_pclk`` runs the APB registers at 5 ns and is asynchronous to
+``clk``. In scan shift mode (``scan_en`` = 1) both run at 10 ns. Every flop is
+a scan flop with no asynchronous reset. Clock gates are ``senna_clock_gate``,
+with the test enable on ``scan_en``. Scan has 20 chains: four per lane on the
+lane's own ports (top ports 0 to 15), three on ``clk`` at the top (16 to 18)
+and one on ``apb_pclk`` (19).
+
+Workload and throughput
+-----------------------
+
+Senna-RE must retire at least 3.5 context-coded bins per cycle on average
+over the workload below. The workload is a stream of candidate sets of the
+kind a mode decision sends, and the testbench runs it as ``test=workload``.
+The figures in this section come from the cycle model
+``model/cycle_model.py`` and are reproduced by ``make cycle-model``, which
+writes its report to ``build/model/cycle_model.txt``.
+
+Sequence
+~~~~~~~~
+
+After reset the configuration enables all four lanes and ``INIT 32`` is
+sent. The first ``SELECT 0`` is sent once ``STATUS`` shows the stack idle.
+The workload is then 24 sets of 64 candidates. Set ``k`` (counted from 0)
+begins with ``SELECT 0``. Depth 0 holds the state of ``INIT 32`` and the
+workload never writes it, so after the first set every ``SELECT 0`` finds
+depth 0 loaded and unchanged and finishes at once. The ``SELECT`` of set
+``k + 1`` is sent in the cycle after the last beat of set ``k`` was
+accepted, and the beats of set ``k + 1`` follow without waiting for results.
+Candidate ``j`` of set ``k`` has tag ``64k + j + 1``, hold 0 and epoch
+``(k + 1) mod 2``.
+
+When all 64 results of set ``k`` are in, the candidate with the lowest rate
+is the winner, and the lowest tag wins a tie. From the next cycle on it is
+sent again ahead of the next candidate that has not started, with tag
+``4096 + k``, hold 1 and the epoch of the last ``SELECT`` sent. In the cycle
+after its result is accepted, ``COMMIT lane slot tag dst`` is sent with
+``dst = 1 + (k mod 3)``. ``rate_ready`` stays high throughout.
+
+The count runs from the cycle in which the first ``SELECT`` is accepted to
+the cycle in which the last ``COMMIT`` has finished. The bench sees the end
+through the stack busy bit of ``STATUS``, which adds a few cycles of
+synchronizer lag. The figure is the number of context-coded bins retired in
+that time, winners included, divided by the count.
+
+Candidates
+~~~~~~~~~~
+
+Set ``k`` takes size class ``k mod 12`` of the table below, so the 24 sets go
+through the mix twice and end on the smallest class. Levels come from a
+32-bit xorshift generator with the seed ``0x2545F491``. Each draw updates the
+state ``s`` by ``s ^= s << 13``, then ``s ^= s >> 17``, then ``s ^= s << 5``
+(all modulo ``2^32``) and returns the new state. Every candidate takes one
+draw per position in raster order, row by row from the top and left to right
+in each row, and the candidates take their draws in the order they are sent.
+The second send of a winner takes no draws.
+
+Level ``(x, y)`` is nonzero when bits 31:16 of its draw are below
+``45000 >> (floor((x + y) / 2) + chroma)``. Its magnitude is one plus the
+number of consecutive one bits of the draw from bit 0 upwards, at most 16,
+and it is negative when bit 15 is set. A level is thus nonzero with
+probability 0.69 at the lowest frequencies, and the probability halves every
+two diagonals and once more for chroma. Half of the nonzero levels are 1 and
+the magnitudes fall off geometrically, as in the sparse residuals that QP 32
+leaves. A block whose draws give no nonzero level gets level 1 at
+``(0, 0)``. The last position is the last nonzero level in the scan. The
+candidate sends the last subblock and every earlier subblock that holds a
+nonzero level, in reverse scan order and with no gaps between beats.
+
+.. list-table:: Size classes of the workload, averages per candidate
+   :header-rows: 1
+
+   * - Class
+     - Block
+     - Component
+     - Context-coded bins
+     - Beats
+     - Nonzero levels
+   * - 0
+     - 16x16
+     - luma
+     - 80.3
+     - 3.70
+     - 9.5
+   * - 1
+     - 8x8
+     - luma
+     - 61.2
+     - 2.88
+     - 8.0
+   * - 2
+     - 32x32
+     - luma
+     - 82.1
+     - 3.77
+     - 9.3
+   * - 3
+     - 16x8
+     - chroma
+     - 46.3
+     - 2.36
+     - 4.5
+   * - 4
+     - 4x4
+     - luma
+     - 26.0
+     - 1.00
+     - 5.2
+   * - 5
+     - 8x16
+     - luma
+     - 66.8
+     - 3.08
+     - 8.7
+   * - 6
+     - 32x16
+     - luma
+     - 83.5
+     - 3.84
+     - 9.4
+   * - 7
+     - 8x8
+     - chroma
+     - 38.0
+     - 2.00
+     - 3.8
+   * - 8
+     - 4x8
+     - luma
+     - 40.2
+     - 1.75
+     - 7.0
+   * - 9
+     - 16x4
+     - luma
+     - 48.2
+     - 2.12
+     - 7.3
+   * - 10
+     - 8x32
+     - luma
+     - 71.5
+     - 3.30
+     - 9.0
+   * - 11
+     - 4x4
+     - chroma
+     - 18.6
+     - 1.00
+     - 2.7
+
+Latencies and figure
+~~~~~~~~~~~~~~~~~~~~
+
+The cycle model follows slots, beats, issue, results, the dispatcher rules
+and the stack passes cycle by cycle, with the bin counts of the reference
+model for each candidate. A slot issues at most once every four cycles and a
+lane issues one bin per cycle, as the *Lane* section says. The other
+latencies are parameters. The table gives the values we expect from the RTL
+and the budget that the RTL must meet.
+
+.. list-table:: Latencies of the cycle model
+   :header-rows: 1
+
+   * - Parameter
+     - Measured from, to
+     - Expected
+     - Budget
+   * - ``beat_to_start``
+     - first beat accepted at the port, first pick of its slot
+     - 4
+     - 6
+   * - ``walker_bin``
+     - pick of a bin, next bin of the slot ready in the same subblock
+     - 1
+     - 1
+   * - ``walker_subblock``
+     - extra cycles when the next bin is in another subblock
+     - 2
+     - 2
+   * - ``result_to_port``
+     - pick of the last bin, ``rate_valid`` (plus 0 to 3 cycles of rotation)
+     - 8
+     - 12
+   * - ``port_to_free``
+     - result accepted, first cycle in which a first beat can take the slot
+     - 1
+     - 2
+   * - ``command_to_stack``
+     - command accepted, start of its stack pass on an idle stack
+     - 2
+     - 4
+   * - ``select_load``
+     - start of a ``SELECT`` that loads all 128 words, next epoch accepted
+     - 132
+     - 140
+   * - ``commit_pass``
+     - start of a ``COMMIT`` into another depth, slot free and stack idle
+     - 140
+     - 160
+
+A ``SELECT`` that has nothing to load lets the next epoch's first beats in
+from the cycle its stack pass would start.
+
+.. list-table:: Workload figures from the cycle model
+   :header-rows: 1
+
+   * - Workload
+     - Latencies
+     - Cycles
+     - Context-coded bins
+     - Bins per cycle
+   * - 24 sets
+     - expected
+     - 23,424
+     - 85,938
+     - 3.669
+   * - 24 sets
+     - budget
+     - 24,189
+     - 85,938
+     - 3.553
+   * - quadtree
+     - expected
+     - 36,592
+     - 90,402
+     - 2.471
+
+At the expected latencies the lanes lose the equivalent of 1,941 cycles out
+of 23,424. Slot turnaround takes most of it (1,026 cycles). A slot that has
+finished waits for its result to pass the port and for its next first beat,
+and a lane with fewer than four busy slots cannot issue in every cycle. The
+start of each candidate costs 412 cycles, the tail after the last beat costs
+359 (the last candidates, the last winner alone in its slot and the final
+``COMMIT``), and the first ``SELECT`` with the filling of the slots costs
+139. The coefficient port is not a limit. It carries 3,963 beats, and first
+beats spend 18,756 cycles waiting for a free slot. The restart gap between
+sets is three cycles of the port, since every ``SELECT 0`` after the first
+finishes at once, and the lanes do not see it.
+
+.. list-table:: Sensitivity of the 24 sets to one latency, the others expected
+   :header-rows: 1
+
+   * - Parameter
+     - Values
+     - Bins per cycle
+   * - ``beat_to_start``
+     - 2, 4, 6, 8, 12, 16
+     - 3.691, 3.669, 3.633, 3.612, 3.557, 3.503
+   * - ``walker_bin``
+     - 1, 2, 3, 4, 5, 6
+     - 3.669, 3.669, 3.549, 3.543, 2.923, 2.484
+   * - ``walker_subblock``
+     - 0, 2, 3, 4, 6, 8
+     - 3.669, 3.669, 3.669, 3.549, 3.529, 3.427
+   * - ``result_to_port``
+     - 4, 8, 12, 16, 20, 24
+     - 3.728, 3.669, 3.612, 3.557, 3.503, 3.450
+   * - ``port_to_free``
+     - 0, 1, 4, 8, 12, 16
+     - 3.675, 3.669, 3.621, 3.568, 3.518, 3.465
+   * - ``command_to_stack``
+     - 1, 2, 8, 32, 128, 512
+     - 3.670, 3.669, 3.665, 3.639, 3.450, 2.516
+   * - ``select_load``
+     - 132, 260, 520, 1040
+     - 3.669, 3.649, 3.609, 3.532
+   * - ``commit_pass``
+     - 70, 140, 280, 560, 1120
+     - 3.712, 3.669, 3.545, 3.259, 2.532
+
+The RTL must meet the budget column, which gives 3.553. Taken together,
+``beat_to_start``, ``result_to_port`` and ``port_to_free`` make up the slot
+turnaround, and their sum must stay at 20 cycles or less. The walker must have
+the next bin of a slot ready within four cycles of the previous pick, also
+across a subblock change, so ``walker_bin + walker_subblock`` must not exceed
+4. The ``COMMIT`` pass needs care for another reason. A ``SELECT`` that has
+nothing to load still waits behind a running ``COMMIT`` on the stack, and so
+a long ``COMMIT`` holds back the first beat of the next set. Beyond about 280
+cycles this gap takes the figure below 3.5.
+
+Quadtree
+~~~~~~~~
+
+For information, the cycle model also runs a quadtree of dependent sets of 64
+luma candidates: one set of 32x32, four sets of 16x16 and sixteen sets of
+8x8, with levels from the same generator. The first set of each size starts
+from depth 0. Every other set starts from the previous set's committed
+winner, with a ``SELECT`` of the depth that the previous ``COMMIT`` wrote,
+sent right after that ``COMMIT``. The 32x32 set commits into depth 1, and the
+sets of each size commit alternately into depths 2 and 3. Every set after the
+first waits for the previous winner. That winner runs alone in its slot at
+one bin every four cycles, and its ``COMMIT`` and a ``SELECT`` that loads all
+128 words come before the next first beat. At the expected latencies the
+quadtree reaches 2.471 bins per cycle in 36,592 cycles. The bench does not
+run it.
