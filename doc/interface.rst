@@ -165,7 +165,9 @@ A candidate is one or more beats. Each beat carries one subblock in
      - ``log2_width``
      - ``log2 W - 2``
 
-The first beat's subblock is the last subblock, ``(last_x >> 2, last_y >> 2)``.
+The first beat's subblock is the last subblock, ``(last_x >> 2, last_y >> 2)``,
+taken from the low ``log2 W`` bits of ``last_x`` and the low ``log2 H`` bits of
+``last_y`` as the specification's *Blocks, subblocks and scans* says.
 
 .. list-table:: ``coef_desc`` of the other beats (bit 31 clear)
    :header-rows: 1

@@ -364,6 +364,9 @@ number on a tie) and the lowest free slot in it. The following beats of the
 candidate go to the same slot. A first beat that cannot be accepted waits with
 ``coef_ready`` low. A beat with a start bit while a candidate is open starts
 a new candidate, and the open one is closed as if its last beat had come.
+The open one is closed in the first cycle the new first beat is presented,
+even while that beat waits, since a pending ``SELECT`` could otherwise wait
+for the open candidate's slot forever.
 
 The result collector looks at one lane per cycle, in rotation, and passes its
 oldest result to the rate port with the tag, lane and slot. When the result
@@ -516,7 +519,10 @@ state ``s`` by ``s ^= s << 13``, then ``s ^= s >> 17``, then ``s ^= s << 5``
 (all modulo ``2^32``) and returns the new state. Every candidate takes one
 draw per position in raster order, row by row from the top and left to right
 in each row, and the candidates take their draws in the order they are sent.
-The second send of a winner takes no draws.
+The second send of a winner takes no draws. From the seed the first two draws
+are ``0xE124B63A`` and ``0x8B9A74AB``. The first candidate of set 0 then has
+its last position at ``(12, 1)``, 84 context-coded bins and a rate of
+3827220, and the winner of set 0 is tag 55 with a rate of 1920635.
 
 Level ``(x, y)`` is nonzero when bits 31:16 of its draw are below
 ``45000 >> (floor((x + y) / 2) + chroma)``. Its magnitude is one plus the
