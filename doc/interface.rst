@@ -195,7 +195,9 @@ Beats after the first come in reverse scan order, and each names a subblock
 inside the block and before the previous beat's. A beat with bit 31 clear and
 no candidate open is dropped. A first beat waits with ``coef_ready`` low while
 it can't be placed (specification, *Dispatcher*); other beats are accepted
-one per cycle.
+one per cycle. The first beat of a new epoch comes after at least one cycle
+without ``coef_valid``, and a beat after such a cycle waits one cycle before
+it is taken.
 
 Command port
 ------------
@@ -370,9 +372,14 @@ writes only.
 The counters are 32 bits, wrap, and are cleared by ``rst_n``. They are read
 from the last snapshot. An access to a counter while a snapshot is in flight,
 and a write to ``LANE_ENABLE`` or ``ERROR`` while the previous configuration
-is still crossing, waits with ``apb_pready`` low. ``STATUS`` and ``ERROR``
-bits are read through synchronizers, so they lag the core by up to three
-cycles of ``apb_pclk``.
+is still crossing, waits with ``apb_pready`` low. So does a write to
+``COUNTER_SNAPSHOT`` while a snapshot is in flight. A refused access never
+waits. Bits outside a register's fields read as 0 and are ignored by
+writes, and a read of ``COUNTER_SNAPSHOT`` is not refused and returns 0.
+``STATUS`` and ``ERROR`` bits are read through synchronizers, so they lag
+the core by up to three cycles of ``apb_pclk``. ``STATUS`` bit 0 is set while a stack command waits
+in the command queue or runs, or a ``SELECT`` is pending, and bits 7:4 follow
+the lanes' ``slot_running`` outputs.
 
 Lane partition ports
 --------------------
@@ -466,3 +473,8 @@ slot numbers are 3 bits.
 
 ``rdo_rvalid`` goes high exactly three cycles after
 ``rdo_valid`` as seen at the lane's pins.
+
+A disabled lane stops the clock of its walkers and context loop once no slot
+runs. Its result queue, readout port and snapshot port stay on the free clock,
+so the top can still take results, read out held slots and write the snapshot
+copy of a disabled lane.

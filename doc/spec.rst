@@ -366,7 +366,20 @@ candidate go to the same slot. A first beat that cannot be accepted waits with
 a new candidate, and the open one is closed as if its last beat had come.
 The open one is closed in the first cycle the new first beat is presented,
 even while that beat waits, since a pending ``SELECT`` could otherwise wait
-for the open candidate's slot forever.
+for the open candidate's slot forever. A beat for subblock 0 also ends its
+candidate, since subblock 0 comes last in coding order, so a later beat with
+bit 31 clear is dropped.
+
+A beat is placed in the cycle the port takes it, and the lanes' load
+registers are the port's registers. ``coef_ready`` comes from a flop, so the
+dispatcher decides it a cycle ahead from the beat on the port, which the
+sender holds until it is taken. A beat that waits on the port is judged
+exactly. In the cycle after a transfer the next beat has not been seen yet,
+and ``coef_ready`` is high when a first beat of the current epoch could be
+placed. A sender therefore leaves at least one cycle without ``coef_valid``
+before the first beat of a new epoch, or else that beat is taken as if its
+epoch were current. After a cycle without ``coef_valid`` the port looks at
+the new beat for one cycle before it takes it.
 
 The result collector looks at one lane per cycle, in rotation, and passes its
 oldest result to the rate port with the tag, lane and slot. When the result
@@ -388,6 +401,13 @@ Commands are taken from the command port one at a time. ``INIT``, ``COPY``,
 received, with one exception: a ``SELECT`` that is waiting for running slots
 lets later ``COMMIT`` and ``RELEASE`` commands run ahead of it. ``RELEASE``
 never waits for the stack.
+
+Commands wait in a two-entry queue and leave it one per cycle. The older
+entry goes first. The younger one may pass it when it is refused anyway, when
+it is a ``RELEASE`` that does not name the slot of a ``COMMIT`` ahead of it,
+or when it is a ``COMMIT`` behind an ``INIT``, ``COPY`` or ``SELECT`` that a
+pending ``SELECT`` holds back. A ``SELECT`` counts as pending from the cycle
+after the port takes it, so first beats stop while it waits in the queue.
 
 - ``INIT qp`` writes every context of all four depths.
 - ``COPY src dst`` copies depth ``src`` into depth ``dst``.
@@ -459,7 +479,11 @@ leave reset two cycles after the top's logic.
   and commands are not affected, but no new first beat is accepted until the
   configuration has arrived.
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. The valid
+and ready flops of the core's ports also take ``rst_n`` before it is
+registered, so the ports go quiet on the first edge that sees ``rst_n`` low.
+The pass-through takes only the raw ``rst_n``, so it also passes inputs again
+from the first edge that sees ``rst_n`` high.
 
 Clocks and modes
 ----------------
@@ -492,7 +516,9 @@ begins with ``SELECT 0``. Depth 0 holds the state of ``INIT 32`` and the
 workload never writes it, so after the first set every ``SELECT 0`` finds
 depth 0 loaded and unchanged and finishes at once. The ``SELECT`` of set
 ``k + 1`` is sent in the cycle after the last beat of set ``k`` was
-accepted, and the beats of set ``k + 1`` follow without waiting for results.
+accepted, and the beats of set ``k + 1`` follow without waiting for results,
+after the one cycle without ``coef_valid`` that the *Dispatcher* section asks
+for before the first beat of a new epoch.
 Candidate ``j`` of set ``k`` has tag ``64k + j + 1``, hold 0 and epoch
 ``(k + 1) mod 2``.
 

@@ -1,0 +1,56 @@
+# Senna-RE lane partition
+include = "signoff/senna_lane.limits.toml"
+design = "designs/senna_lane.json"
+patience = 3
+
+[files]
+synth = "build/senna_lane/1_synth.v"
+odb = "build/senna_lane/6_final.odb"
+gds = "build/senna_lane/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/senna_lane.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/senna_lane.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# Lane port budgets: the top drives every lane input from a flop and samples every
+# output into a flop, across up to about 200 um of wire, so 60% of the period is
+# left outside the lane on each side.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL declares the ports only"
