@@ -54,7 +54,7 @@
   "bench": {
     "top": "senna_re_tb",
     "files": [
-      "tb/senna_re_tb_pkg.sv",
+      "tb/senna_bench_pkg.sv",
       "tb/senna_re_tb.sv"
     ],
     "inc": [],
@@ -68,6 +68,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
+      "+test=random +seed=4",
       "+test=commands",
       "+test=core_reset",
       "+test=apb_reset",

@@ -42,7 +42,7 @@
       "rtl/senna_stack.sv",
       "rtl/senna_stack_ram.sv",
       "rtl/senna_sync.sv",
-      "tb/senna_re_tb_pkg.sv",
+      "tb/senna_bench_pkg.sv",
       "tb/senna_re_tb.sv"
     ],
     "inc": [],
@@ -57,6 +57,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
+      "+test=random +seed=4",
       "+test=commands",
       "+test=core_reset",
       "+test=apb_reset",

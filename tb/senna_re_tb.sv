@@ -1,0 +1,2318 @@
+// Self-checking top-level bench of Senna-RE
+module senna_re_tb;
+  import senna_bench_pkg::*;
+
+  logic clk;
+  logic rst_n;
+  logic coef_valid;
+  logic coef_ready;
+  logic [255:0] coef_data;
+  logic [31:0] coef_desc;
+  logic cmd_valid;
+  logic cmd_ready;
+  logic [31:0] cmd_data;
+  logic rate_valid;
+  logic rate_ready;
+  logic [63:0] rate_data;
+  logic recon_in_valid;
+  logic [511:0] recon_in_data;
+  logic recon_out_valid;
+  logic [511:0] recon_out_data;
+  logic apb_pclk;
+  logic apb_presetn;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic [3:0] apb_pstrb;
+  logic [2:0] apb_pprot;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic scan_en;
+  logic [19:0] scan_in;
+  logic [19:0] scan_out;
+
+  senna_re dut (.*);
+
+  // Cycles the core needs at most to act on a configuration that APB has
+  // finished writing: two synchronizer flops, the capture and some slack.
+  localparam int ENABLE_MARGIN = 12;
+
+  // A slot freed by a result may take a first beat this many cycles later
+  // at the latest (port_to_free budget in the specification).
+  localparam int PORT_TO_FREE = 2;
+
+  // core cycles between a command at the port and its effect on STATUS
+  localparam int STATUS_LAG = 40;
+
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_BLOCKED} ready_mode_t;
+
+  // settings and clocks
+
+  string test_name;
+  int seed;
+  int trace_tag = -1;
+
+  // Faults that bench-faults injects into what the bench sees, to show that
+  // each group of checks can fail.
+  int fault;
+  int clk_high_ps;
+  int clk_low_ps;
+  int apb_phase_ps;
+  int cycle_limit;
+  Rng rng;
+  Rng edge_rng;
+
+  initial begin
+    real period_ns;
+    int period_ps;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($value$plusargs("trace_tag=%d", trace_tag));
+    void'($value$plusargs("fault=%d", fault));
+    period_ns = 0.943;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    clk_high_ps = period_ps / 2;
+    clk_low_ps = period_ps - clk_high_ps;
+    rng = new(64'(seed));
+    edge_rng = new(64'(seed) + 64'd7919);
+    apb_phase_ps = 300 + rng.range(0, 4000);
+
+    clk = 1'b0;
+    apb_pclk = 1'b0;
+    rst_n = 1'b0;
+    rst_n_next = 1'b0;
+    apb_presetn = 1'b0;
+    apb_presetn_next = 1'b0;
+    coef_valid = 1'b0;
+    coef_desc = '0;
+    coef_data = '0;
+    cmd_valid = 1'b0;
+    cmd_data = '0;
+    rate_ready = 1'b0;
+    recon_in_valid = 1'b0;
+    recon_in_data = '0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    apb_pstrb = '0;
+    apb_pprot = 3'b001;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    // the delays come from plusargs and are never zero
+    /* verilator lint_off ZERODLY */
+    fork
+      forever begin
+        #(clk_low_ps * 1ps) clk = 1'b1;
+        #(clk_high_ps * 1ps) clk = 1'b0;
+      end
+      begin
+        #(apb_phase_ps * 1ps);
+        forever begin
+          #2500ps apb_pclk = 1'b1;
+          #2500ps apb_pclk = 1'b0;
+        end
+      end
+      run_test();
+    join_none
+    /* verilator lint_on ZERODLY */
+  end
+
+  // errors and the end of a run
+
+  int errors;
+  int cycle;
+
+  function void fail(string message);
+    errors++;
+    $display("BENCH ERROR %0d at cycle %0d, %0t ps: %s", errors, cycle, $time, message);
+    if (errors >= 30) begin
+      $display("BENCH FAIL %s: too many errors", test_name);
+      $finish;
+    end
+  endfunction
+
+  // where a core edge stands relative to the last core reset
+  int last_reset_edge = -100;
+
+  function string reset_note();
+    if (cycle - last_reset_edge > 4)
+      return "";
+    if (cycle == last_reset_edge)
+      return " (rst_n low at this edge)";
+    return $sformatf(" (rst_n was last low %0d edges before)", cycle - last_reset_edge);
+  endfunction
+
+  function void note(string message);
+    $display("bench %0d: %s", cycle, message);
+  endfunction
+
+  // model state
+
+  ContextSet stack [DEPTHS];
+  bit stack_known;
+  int loaded_depth;
+  bit loaded_changed;
+  int epoch_serial;
+  bit epoch_bit;
+  ContextSet snapshot_of [int];
+  int select_depth [int];
+  bit select_trivial [int];
+  int select_accept [int];
+
+  Candidate live [$];
+  Candidate by_tag [int];
+  Candidate held [$];
+  int next_tag = 1;
+
+  // counters since the last core reset, as the core should count them
+  int unsigned count_results;
+  int unsigned count_bins;
+  int unsigned count_bypass;
+  int unsigned count_stall;
+  int unsigned count_refused;
+  bit error_expected;
+
+  // dispatcher events and configuration history
+  Event events [$];
+  EnableChange enable_changes [$];
+  int running_count;
+  int closed_from [$];
+  int closed_until [$];
+  bit beats_may_wait;
+
+  function void log_event(event_kind_t kind, Candidate candidate);
+    Event entry;
+    entry = new();
+    entry.kind = kind;
+    entry.cycle = cycle;
+    entry.candidate = candidate;
+    events.push_back(entry);
+  endfunction
+
+  function int allocate_tag();
+    for (int i = 0; i < 8192; i++) begin
+      int tag;
+      tag = next_tag;
+      next_tag = next_tag == 8191 ? 1 : next_tag + 1;
+      if (!by_tag.exists(tag))
+        return tag;
+    end
+    fail("no free tag");
+    return 0;
+  endfunction
+
+  function void forget(Candidate candidate);
+    foreach (live[i])
+      if (live[i] == candidate) begin
+        live.delete(i);
+        break;
+      end
+    foreach (held[i])
+      if (held[i] == candidate) begin
+        held.delete(i);
+        break;
+      end
+    if (by_tag.exists(candidate.tag) && by_tag[candidate.tag] == candidate)
+      by_tag.delete(candidate.tag);
+  endfunction
+
+  // a write to depth d makes running and held slots of that start depth stale
+  function void mark_written(int depth, Candidate except, bit skip_queued);
+    foreach (live[i]) begin
+      Candidate candidate;
+      candidate = live[i];
+      if (candidate == except || candidate.start_depth != depth)
+        continue;
+      if (candidate.life == RUNNING || candidate.life == HELD)
+        candidate.stale = 1;
+      else if (candidate.life == QUEUED && !skip_queued && candidate.stale == 0)
+        candidate.stale = 2;
+    end
+    if (depth == loaded_depth)
+      loaded_changed = 1'b1;
+  endfunction
+
+  function void model_core_reset();
+    foreach (live[i])
+      live[i].life = DROPPED;
+    live.delete();
+    held.delete();
+    by_tag.delete();
+    stack_known = 1'b0;
+    loaded_depth = -1;
+    loaded_changed = 1'b0;
+    epoch_bit = 1'b0;
+    epoch_serial++;
+    count_results = 0;
+    count_bins = 0;
+    count_bypass = 0;
+    count_stall = 0;
+    count_refused = 0;
+    error_expected = 1'b0;
+    running_count = 0;
+    log_event(EV_RESET, null);
+  endfunction
+
+  // drivers of the core ports
+
+  Beat coef_queue [$];
+  Beat coef_urgent [$];
+  Beat coef_current;
+  int last_first_epoch = -1;
+  int coef_held;
+  bit coef_in_urgent;
+  int coef_wait;
+  Command cmd_queue [$];
+  Command cmd_current;
+  int cmd_wait;
+  ready_mode_t ready_mode = READY_ALWAYS;
+  int ready_percent = 70;
+  int recon_percent;
+  logic rst_n_next;
+  bit core_reset_seen;
+  bit rst_n_previous = 1'b1;
+  bit rate_waiting;
+  logic [63:0] rate_waiting_data;
+
+  // pass-through
+  logic [511:0] recon_fifo_data [$];
+  int recon_fifo_cycle [$];
+  logic [511:0] recon_last_out;
+  bit recon_last_known;
+  int pass_min = 1 << 30;
+  int pass_max = -1;
+  int pass_count;
+
+  function void queue_candidate(Candidate candidate, bit urgent, int ahead);
+    Beat beat;
+    logic [23:0] filler;
+    if (candidate.tag == 0)
+      candidate.tag = allocate_tag();
+    candidate.epoch_index = epoch_serial + ahead;
+    candidate.epoch = epoch_bit ^ ahead[0];
+    candidate.start_depth = ahead == 0 ? loaded_depth : -1;
+    candidate.life = QUEUED;
+    live.push_back(candidate);
+    by_tag[candidate.tag] = candidate;
+
+    beat = new();
+    beat.desc = candidate.first_desc();
+    beat.data = candidate.block[candidate.last_address()];
+    beat.first = 1'b1;
+    beat.gap = candidate.beat_gap.size() > 0 ? candidate.beat_gap[0] : 0;
+    beat.final_beat = candidate.beat_address.size() == 0;
+    beat.candidate = candidate;
+    if (urgent)
+      coef_urgent.push_back(beat);
+    else
+      coef_queue.push_back(beat);
+    foreach (candidate.beat_address[k]) begin
+      beat = new();
+      filler = 24'(rng.next32());
+      beat.desc = candidate.later_desc(k, filler);
+      beat.data = candidate.block[candidate.beat_address[k]];
+      beat.first = 1'b0;
+      beat.gap = candidate.beat_gap.size() > k + 1 ? candidate.beat_gap[k + 1] : 0;
+      beat.final_beat = k == candidate.beat_address.size() - 1;
+      beat.candidate = candidate;
+      if (urgent)
+        coef_urgent.push_back(beat);
+      else
+        coef_queue.push_back(beat);
+    end
+  endfunction
+
+  // a beat with bit 31 clear while no candidate is open
+  function void queue_orphan(int gap);
+    Beat beat;
+    logic [511:0] noise;
+    beat = new();
+    noise = rng.wide();
+    beat.desc = {1'b0, rng.chance(50) ? 1'b1 : 1'b0, 24'(rng.next32()), 6'(rng.range(0, 63))};
+    beat.data = noise[255:0];
+    beat.first = 1'b0;
+    beat.final_beat = 1'b1;
+    beat.gap = gap;
+    coef_queue.push_back(beat);
+  endfunction
+
+  function Beat next_beat();
+    if (coef_in_urgent || (coef_urgent.size() > 0 && (coef_queue.size() == 0 || coef_queue[0].first))) begin
+      if (coef_urgent.size() == 0) begin
+        coef_in_urgent = 1'b0;
+        return coef_queue.size() > 0 ? coef_queue.pop_front() : null;
+      end
+      coef_in_urgent = !coef_urgent[0].final_beat;
+      if (coef_urgent[0].first && coef_urgent[0].candidate.epoch_index != epoch_serial) begin
+        coef_urgent[0].candidate.epoch_index = epoch_serial;
+        coef_urgent[0].candidate.epoch = epoch_bit;
+        coef_urgent[0].desc[16] = epoch_bit;
+      end
+      return coef_urgent.pop_front();
+    end
+    return coef_queue.size() > 0 ? coef_queue.pop_front() : null;
+  endfunction
+
+  function bit coef_busy();
+    return coef_current != null || coef_queue.size() > 0 || coef_urgent.size() > 0;
+  endfunction
+
+  function bit cmd_busy();
+    return cmd_current != null || cmd_queue.size() > 0;
+  endfunction
+
+  // first beat accepted: evaluate and check the dispatcher's epoch rules
+  function void first_beat_accepted(Candidate candidate);
+    int serial;
+    candidate.life = RUNNING;
+    running_count++;
+    serial = candidate.epoch_index;
+    if (!snapshot_of.exists(serial)) begin
+      fail($sformatf("first beat of tag %0d accepted with no depth loaded since reset", candidate.tag));
+      return;
+    end
+    candidate.start_depth = select_depth[serial];
+    candidate.trace = candidate.tag == trace_tag;
+    if (!candidate.evaluated)
+      candidate.evaluate(snapshot_of[serial]);
+    if (select_accept.exists(serial) && select_accept[serial] >= cycle)
+      fail($sformatf("first beat of tag %0d accepted before its SELECT", candidate.tag));
+    if (select_accept.exists(serial + 1) && select_accept[serial + 1] >= 0 && select_accept[serial + 1] <= cycle - 2)
+      fail($sformatf("first beat of tag %0d accepted after the next SELECT was taken", candidate.tag));
+    if (!select_trivial[serial])
+      foreach (live[i])
+        if (live[i].life == RUNNING && live[i] != candidate && live[i].epoch_index < serial)
+          fail($sformatf("first beat of tag %0d accepted while tag %0d of an earlier epoch still runs", candidate.tag, live[i].tag));
+    if (serial != last_epoch_started) begin
+      last_epoch_started = serial;
+      if (select_accept.exists(serial))
+        note($sformatf("tag %0d opens epoch %0d, %0d cycles after its SELECT", candidate.tag, serial, cycle - select_accept[serial]));
+    end
+    log_event(EV_FIRST, candidate);
+  endfunction
+
+  int last_epoch_started = -1;
+
+  // The ready flops take the raw rst_n, so a transfer on the first edge that
+  // sees rst_n low is lost to the reset; on any later low edge it is an error.
+  function void coef_edge();
+    if (coef_valid && (coef_ready || fault == 6 && !rst_n)) begin
+      if (!rst_n) begin
+        if (!rst_n_previous || fault == 6)
+          fail({"coefficient beat accepted while rst_n is low", reset_note()});
+      end else if (coef_current != null) begin
+        if (coef_current.first) begin
+          first_beat_accepted(coef_current.candidate);
+          last_first_epoch = coef_current.candidate.epoch_index;
+        end
+        if (coef_current.then_select)
+          send_select(0);
+        coef_current = null;
+      end
+    end
+    if (rst_n && coef_valid && !coef_ready) begin
+      count_stall += fault == 5 && count_stall == 0 ? 2 : 1;
+      if (coef_current != null && !coef_current.first) begin
+        coef_held++;
+        if (coef_held == 2 && cycle > last_reset_edge + 200 && !beats_may_wait)
+          fail("a beat after the first waits more than one cycle");
+      end
+    end else begin
+      coef_held = 0;
+    end
+    if (coef_current == null) begin
+      coef_current = next_beat();
+      coef_wait = coef_current != null ? coef_current.gap : 0;
+
+      // a first beat of a new epoch never follows a transfer directly
+      if (coef_current != null && coef_current.first && coef_current.candidate.epoch_index != last_first_epoch)
+        coef_wait = max_int(coef_wait, 1);
+    end
+    if (coef_current != null && coef_wait == 0) begin
+      coef_valid <= 1'b1;
+      coef_desc <= coef_current.desc;
+      coef_data <= coef_current.data;
+    end else begin
+      coef_valid <= 1'b0;
+      coef_desc <= 32'(edge_rng.next32());
+      if (coef_current != null)
+        coef_wait--;
+    end
+  endfunction
+
+  function void cmd_edge();
+    if (cmd_valid && cmd_ready) begin
+      if (!rst_n) begin
+        if (!rst_n_previous)
+          fail({"command accepted while rst_n is low", reset_note()});
+      end else if (cmd_current != null) begin
+        cmd_current.accept_cycle = cycle;
+        if (cmd_current.serial >= 0)
+          select_accept[cmd_current.serial] = cycle;
+        if (cmd_current.target != null && !cmd_current.refused)
+          log_event(EV_FREE, cmd_current.target);
+        cmd_current = null;
+      end
+    end
+    if (cmd_current == null && cmd_queue.size() > 0) begin
+      cmd_current = cmd_queue.pop_front();
+      cmd_wait = cmd_current.gap;
+    end
+    if (cmd_current != null && cmd_wait == 0) begin
+      cmd_valid <= 1'b1;
+      cmd_data <= cmd_current.word;
+    end else begin
+      cmd_valid <= 1'b0;
+      cmd_data <= edge_rng.next32();
+      if (cmd_current != null)
+        cmd_wait--;
+    end
+  endfunction
+
+  function void result_accepted(logic [63:0] word);
+    int tag;
+    Candidate candidate;
+    logic [63:0] expected;
+    tag = int'(word[44:32]);
+    if (!by_tag.exists(tag) || by_tag[tag].life != RUNNING) begin
+      fail($sformatf("result %h for tag %0d that is not running", word, tag));
+      return;
+    end
+    candidate = by_tag[tag];
+    candidate.lane = int'(word[46:45]);
+    candidate.slot = int'(word[49:47]);
+    if (candidate.slot >= SLOTS)
+      fail($sformatf("tag %0d: slot %0d out of range", tag, candidate.slot));
+    if (candidate.broken) begin
+      if (word[63:62] != {candidate.epoch, candidate.hold})
+        fail($sformatf("tag %0d: result %h, epoch and hold should be %b%b", tag, word, candidate.epoch, candidate.hold));
+    end else begin
+      expected = candidate.expected_word();
+      if (word != expected)
+        fail($sformatf("tag %0d: result %h, expected %h (rate %0d bins %0d, got rate %0d bins %0d)",
+                       tag, word, expected, expected[31:0], expected[61:50], word[31:0], word[61:50]));
+    end
+    count_results++;
+    count_bins += candidate.broken ? 32'(word[61:50]) : 32'(candidate.bin_count);
+    count_bypass += 32'(candidate.bypass);
+    running_count--;
+    log_event(EV_RESULT, candidate);
+    if (candidate.hold) begin
+      candidate.life = HELD;
+      held.push_back(candidate);
+    end else begin
+      candidate.life = FREED;
+      forget(candidate);
+    end
+    if (candidate.workload_set >= 0)
+      workload_result(candidate, word[31:0]);
+    if (candidate.winner_of >= 0) begin
+      void'(send_commit(candidate, 1 + candidate.winner_of % 3));
+      workload_commits++;
+    end
+  endfunction
+
+  // the winner of a set is sent again with the hold flag as soon as the set is in
+  int workload_count [int];
+  Candidate workload_winner [int];
+  int unsigned workload_rate [int];
+  int workload_commits;
+
+  function void workload_result(Candidate candidate, int unsigned rate);
+    int set;
+    Candidate again;
+    set = candidate.workload_set;
+    if (!workload_count.exists(set)) begin
+      workload_count[set] = 0;
+      workload_winner[set] = candidate;
+      workload_rate[set] = rate;
+    end
+    workload_count[set]++;
+    if (rate < workload_rate[set] || (rate == workload_rate[set] && candidate.tag < workload_winner[set].tag)) begin
+      workload_winner[set] = candidate;
+      workload_rate[set] = rate;
+    end
+    if (workload_count[set] == 64) begin
+      again = clone(workload_winner[set]);
+      again.tag = 4096 + set;
+      again.hold = 1'b1;
+      again.winner_of = set;
+      queue_candidate(again, 1'b1, 0);
+    end
+  endfunction
+
+  function void rate_edge();
+    logic [63:0] word;
+    word = rate_data;
+    if (fault == 1 && count_results == 2)
+      word[0] = !word[0];
+    if (fault == 2 && count_results == 2)
+      word[45] = !word[45];
+    if (core_reset_seen && !rst_n_previous && rate_valid !== 1'b0)
+      fail({"rate_valid is not low after a reset edge", reset_note()});
+    if (rate_valid === 1'b1 && rate_ready) begin
+      if (!rst_n && !rst_n_previous)
+        fail({"result accepted while rst_n is low", reset_note()});
+      else if (rst_n && core_reset_seen)
+        result_accepted(word);
+    end
+    if (core_reset_seen && rate_waiting && rst_n && rst_n_previous) begin
+      if (rate_valid !== 1'b1)
+        fail("rate_valid dropped before the result was taken");
+      else if (rate_data !== rate_waiting_data)
+        fail($sformatf("rate_data changed from %h to %h while waiting", rate_waiting_data, rate_data));
+    end
+    rate_waiting = core_reset_seen && rst_n && rate_valid === 1'b1 && !rate_ready;
+    rate_waiting_data = rate_data;
+    case (fault == 9 ? READY_BLOCKED : ready_mode)
+      READY_ALWAYS: rate_ready <= 1'b1;
+      READY_RANDOM: rate_ready <= edge_rng.chance(ready_percent);
+      default: rate_ready <= 1'b0;
+    endcase
+  endfunction
+
+  // Outputs are matched by data against the recent inputs, so a dropped or
+  // late word shows its own latency instead of shifting every later match.
+  function void recon_edge();
+    int expected;
+    int matched;
+    expected = -1;
+    matched = -1;
+    foreach (recon_fifo_cycle[i])
+      if (recon_fifo_cycle[i] == cycle - 2 && rst_n_previous)
+        expected = i;
+    if (core_reset_seen) begin
+      if (recon_out_valid === 1'b1) begin
+        foreach (recon_fifo_cycle[i])
+          if (matched < 0 && recon_fifo_data[i] === (fault == 3 && pass_count == 5 ? ~recon_out_data : recon_out_data))
+            matched = i;
+        if (matched < 0) begin
+          fail({"recon_out_valid with data of no recent input", reset_note()});
+        end else begin
+          int latency;
+          latency = cycle - recon_fifo_cycle[matched];
+          pass_min = min_int(pass_min, latency);
+          pass_max = max_int(pass_max, latency);
+          pass_count++;
+          if (latency != 2)
+            fail($sformatf("pass-through took %0d cycles%s", latency, reset_note()));
+          recon_fifo_cycle.delete(matched);
+          recon_fifo_data.delete(matched);
+          if (matched != expected)
+            expected = -1;
+        end
+        recon_last_out = recon_out_data;
+        recon_last_known = 1'b1;
+      end else begin
+        if (recon_out_valid !== 1'b0)
+          fail("recon_out_valid is unknown");
+        if (recon_last_known && recon_out_data !== recon_last_out)
+          fail({"recon_out_data changed while recon_out_valid is low", reset_note()});
+      end
+      if (expected >= 0 && matched != expected)
+        fail({"no pass-through output two cycles after its input", reset_note()});
+    end
+    while (recon_fifo_cycle.size() > 0 && recon_fifo_cycle[0] < cycle - 8) begin
+      void'(recon_fifo_cycle.pop_front());
+      void'(recon_fifo_data.pop_front());
+    end
+    if (rst_n && recon_in_valid) begin
+      recon_fifo_cycle.push_back(fault == 7 ? cycle - 1 : cycle);
+      recon_fifo_data.push_back(recon_in_data);
+    end
+    if (recon_percent > 0 && edge_rng.chance(recon_percent)) begin
+      recon_in_valid <= 1'b1;
+      recon_in_data <= edge_rng.wide();
+    end else begin
+      recon_in_valid <= 1'b0;
+      if (edge_rng.chance(50))
+        recon_in_data <= edge_rng.wide();
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+    if (!rst_n)
+      last_reset_edge = cycle;
+    if (rst_n && !rst_n_previous)
+      note("rst_n high at this edge");
+    if (!rst_n && rst_n_previous) begin
+      note("rst_n low at this edge");
+      model_core_reset();
+      coef_queue.delete();
+      coef_urgent.delete();
+      coef_current = null;
+      coef_in_urgent = 1'b0;
+      cmd_queue.delete();
+      cmd_current = null;
+      rate_waiting = 1'b0;
+    end
+    rate_edge();
+    coef_edge();
+    cmd_edge();
+    recon_edge();
+    rst_n <= rst_n_next;
+    if (!rst_n)
+      core_reset_seen = 1'b1;
+    rst_n_previous = rst_n;
+    if (cycle > cycle_limit) begin
+      $display("BENCH FAIL %s: watchdog at cycle %0d", test_name, cycle);
+      $finish;
+    end
+  end
+
+  // APB master and checks
+
+  // Inputs are driven only from clocked blocks: Verilator turns a
+  // nonblocking assignment in a test process into a blocking one, which
+  // would race with the design's flops.
+  bit apb_busy;
+  bit apb_reset_seen;
+  bit apb_presetn_previous = 1'b1;
+  int apb_low_cycle;
+  int apb_high_cycle;
+  logic apb_presetn_next;
+  bit apb_pending;
+  int apb_request_id;
+  int apb_inflight_id;
+  int apb_done_id;
+  bit apb_request_write;
+  logic [11:0] apb_request_address;
+  logic [31:0] apb_request_wdata;
+  logic [3:0] apb_request_strobe;
+  logic [2:0] apb_request_prot;
+  logic [31:0] apb_response_data;
+  bit apb_response_error;
+  int apb_phase;
+  int apb_waits;
+
+  always @(posedge apb_pclk) begin
+    if (!apb_presetn) begin
+      if (apb_reset_seen && apb_psel && apb_penable && apb_pready === 1'b1)
+        fail("APB transfer completed while apb_presetn is low");
+      apb_reset_seen = 1'b1;
+    end
+    if (!apb_presetn && apb_presetn_previous)
+      apb_low_cycle = cycle;
+    if (apb_presetn && !apb_presetn_previous)
+      apb_high_cycle = cycle;
+    apb_presetn_previous = apb_presetn;
+
+    // access phase ends with pready; a reset release abandons it
+    if (apb_phase == 2) begin
+      if (apb_presetn && apb_pready === 1'b1) begin
+        apb_response_data = apb_prdata;
+        apb_response_error = apb_pslverr === 1'b1 && fault != 4;
+        if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1)
+          fail($sformatf("apb_pslverr unknown at %h", apb_paddr));
+        apb_done_id = apb_inflight_id;
+        apb_phase = 0;
+      end else if (!apb_presetn && apb_presetn_next) begin
+        apb_response_data = 'x;
+        apb_response_error = 1'b1;
+        apb_done_id = apb_inflight_id;
+        apb_phase = 0;
+      end else begin
+        apb_waits++;
+        if (apb_waits > 4000) begin
+          fail($sformatf("APB access to %h never ends", apb_paddr));
+          apb_response_error = 1'b1;
+          apb_done_id = apb_inflight_id;
+          apb_phase = 0;
+        end
+      end
+    end else if (apb_phase == 1) begin
+      apb_phase = 2;
+      apb_penable <= 1'b1;
+    end
+    apb_presetn <= apb_presetn_next;
+
+    if (apb_phase == 0) begin
+      if (apb_pending) begin
+        apb_pending = 1'b0;
+        apb_inflight_id = apb_request_id;
+        apb_phase = 1;
+        apb_waits = 0;
+        apb_psel <= 1'b1;
+        apb_penable <= 1'b0;
+        apb_pwrite <= apb_request_write;
+        apb_paddr <= apb_request_address;
+        apb_pwdata <= apb_request_wdata;
+        apb_pstrb <= apb_request_write ? apb_request_strobe : 4'b0000;
+        apb_pprot <= apb_request_prot;
+      end else begin
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+      end
+    end
+  end
+
+  function int apb_issue(bit write, logic [11:0] address, logic [31:0] wdata, logic [3:0] strobe, logic [2:0] prot);
+    apb_request_id++;
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_wdata = wdata;
+    apb_request_strobe = strobe;
+    apb_request_prot = prot;
+    apb_pending = 1'b1;
+    return apb_request_id;
+  endfunction
+
+  task automatic apb_collect(int id, output logic [31:0] rdata, output bit slverr);
+    while (apb_done_id < id)
+      @(posedge apb_pclk);
+    rdata = apb_response_data;
+    slverr = apb_response_error;
+  endtask
+
+  task automatic apb_lock();
+    while (apb_busy)
+      @(posedge apb_pclk);
+    apb_busy = 1'b1;
+  endtask
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            input logic [3:0] strobe, input logic [2:0] prot,
+                            output logic [31:0] rdata, output bit slverr);
+    int id;
+    apb_lock();
+    id = apb_issue(write, address, wdata, strobe, prot);
+    apb_collect(id, rdata, slverr);
+    apb_busy = 1'b0;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit slverr;
+    apb_access(1'b0, address, '0, 4'hF, 3'b001, data, slverr);
+    if (slverr)
+      fail($sformatf("APB read of %h refused", address));
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit slverr;
+    EnableChange change;
+    change = new();
+    change.start = cycle;
+    apb_access(1'b1, address, data, 4'hF, 3'b001, unused, slverr);
+    if (slverr)
+      fail($sformatf("APB write of %h to %h refused", data, address));
+    if (address == REG_LANE_ENABLE && !slverr) begin
+      change.stop = cycle;
+      change.value = data[3:0];
+      enable_changes.push_back(change);
+    end
+  endtask
+
+  // an access that must be refused and leave no trace
+  task automatic apb_refused(input bit write, input logic [11:0] address, input logic [31:0] data,
+                             input logic [3:0] strobe, input logic [2:0] prot, input string why);
+    logic [31:0] rdata;
+    bit slverr;
+    apb_access(write, address, data, strobe, prot, rdata, slverr);
+    if (!slverr && write)
+      fail($sformatf("APB write of %h not refused (%s)", address, why));
+    else if (!slverr)
+      fail($sformatf("APB read of %h not refused (%s)", address, why));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, value, mask));
+  endtask
+
+  // the core's view of the lane enables at a cycle: one or two masks
+  function void possible_enables(int at, ref logic [3:0] masks [$]);
+    logic [3:0] settled;
+    settled = 4'hF;
+    masks.delete();
+    foreach (enable_changes[i])
+      if (enable_changes[i].stop + ENABLE_MARGIN < at)
+        settled = enable_changes[i].value;
+    masks.push_back(settled);
+    foreach (enable_changes[i])
+      if (enable_changes[i].start <= at && at <= enable_changes[i].stop + ENABLE_MARGIN)
+        masks.push_back(enable_changes[i].value);
+  endfunction
+
+  // dispatcher replay: every first beat against the lane and slot rule
+
+  function automatic int choose_slot(bit free_map [LANES][SLOTS], logic [3:0] enables);
+    int best_lane;
+    int best_count;
+    best_lane = -1;
+    best_count = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (enables[lane]) begin
+        int count;
+        count = 0;
+        for (int slot = 0; slot < SLOTS; slot++)
+          count += free_map[lane][slot];
+        if (count > best_count) begin
+          best_count = count;
+          best_lane = lane;
+        end
+      end
+    if (best_lane < 0)
+      return -1;
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (free_map[best_lane][slot])
+        return best_lane * SLOTS + slot;
+    return -1;
+  endfunction
+
+  int replay_checked;
+  int replay_ambiguous;
+  int replay_loose;
+
+  function void replay_dispatch();
+    // 0 free, 1 busy, 2 being freed by a command
+    int state [LANES][SLOTS];
+    int freed_at [LANES][SLOTS];
+    bit lost;
+    logic [3:0] masks [$];
+    for (int lane = 0; lane < LANES; lane++)
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        state[lane][slot] = 0;
+        freed_at[lane][slot] = -1000;
+      end
+    lost = 1'b0;
+    foreach (events[i]) begin
+      Event entry;
+      Candidate candidate;
+      entry = events[i];
+      candidate = entry.candidate;
+      case (entry.kind)
+        EV_RESET: begin
+          for (int lane = 0; lane < LANES; lane++)
+            for (int slot = 0; slot < SLOTS; slot++) begin
+              state[lane][slot] = 0;
+              freed_at[lane][slot] = -1000;
+            end
+          lost = 1'b0;
+        end
+        EV_RESULT: begin
+          if (!lost && state[candidate.lane][candidate.slot] != 1)
+            fail($sformatf("replay: result of tag %0d from lane %0d slot %0d, which was not running", candidate.tag, candidate.lane, candidate.slot));
+          if (!candidate.hold) begin
+            state[candidate.lane][candidate.slot] = 0;
+            freed_at[candidate.lane][candidate.slot] = entry.cycle;
+          end
+        end
+        EV_FREE: begin
+          if (candidate.lane >= 0) begin
+            if (!lost && state[candidate.lane][candidate.slot] != 1)
+              fail($sformatf("replay: command frees lane %0d slot %0d, which was not held", candidate.lane, candidate.slot));
+            state[candidate.lane][candidate.slot] = 2;
+          end
+        end
+        EV_FIRST: begin
+          int ambiguous [$];
+          int actual;
+          int consistent;
+          bit always_free [16];
+          foreach (closed_from[w])
+            if (entry.cycle >= closed_from[w] && entry.cycle <= closed_until[w])
+              fail($sformatf("first beat of tag %0d taken at cycle %0d, before the configuration arrived after the APB reset",
+                             candidate.tag, entry.cycle));
+          if (candidate.lane < 0) begin
+            lost = 1'b1;
+            continue;
+          end
+          ambiguous.delete();
+          actual = candidate.lane * SLOTS + candidate.slot;
+          if (lost) begin
+            state[candidate.lane][candidate.slot] = 1;
+            continue;
+          end
+          for (int lane = 0; lane < LANES; lane++)
+            for (int slot = 0; slot < SLOTS; slot++)
+              if (state[lane][slot] == 2 || (state[lane][slot] == 0 && freed_at[lane][slot] > entry.cycle - PORT_TO_FREE))
+                ambiguous.push_back(lane * SLOTS + slot);
+          possible_enables(entry.cycle, masks);
+          consistent = 0;
+          foreach (ambiguous[k])
+            always_free[k] = 1'b1;
+          if (ambiguous.size() > 10) begin
+            replay_loose++;
+            consistent = state[candidate.lane][candidate.slot] != 1 ? 1 : 0;
+            foreach (ambiguous[k])
+              always_free[k] = 1'b0;
+          end else begin
+            foreach (masks[m])
+              for (int subset = 0; subset < (1 << ambiguous.size()); subset++) begin
+                bit free_map [LANES][SLOTS];
+                for (int lane = 0; lane < LANES; lane++)
+                  for (int slot = 0; slot < SLOTS; slot++)
+                    free_map[lane][slot] = state[lane][slot] == 0 && freed_at[lane][slot] <= entry.cycle - PORT_TO_FREE;
+                foreach (ambiguous[k])
+                  if (subset[k])
+                    free_map[ambiguous[k] / SLOTS][ambiguous[k] % SLOTS] = 1'b1;
+                if (choose_slot(free_map, masks[m]) == actual) begin
+                  consistent++;
+                  foreach (ambiguous[k])
+                    if (!subset[k])
+                      always_free[k] = 1'b0;
+                end
+              end
+          end
+          if (ambiguous.size() > 0)
+            replay_ambiguous++;
+          replay_checked++;
+          if (consistent == 0) begin
+            string text;
+            text = "";
+            for (int lane = 0; lane < LANES; lane++) begin
+              text = {text, " |"};
+              for (int slot = 0; slot < SLOTS; slot++)
+                text = {text, $sformatf(" %0d", state[lane][slot])};
+            end
+            fail($sformatf("replay: tag %0d went to lane %0d slot %0d at cycle %0d; slots (0 free, 1 busy, 2 freeing)%s, enables %p, %0d unsure",
+                           candidate.tag, candidate.lane, candidate.slot, entry.cycle, text, masks, ambiguous.size()));
+          end else begin
+            foreach (ambiguous[k])
+              if (always_free[k] && state[ambiguous[k] / SLOTS][ambiguous[k] % SLOTS] == 2) begin
+                state[ambiguous[k] / SLOTS][ambiguous[k] % SLOTS] = 0;
+                freed_at[ambiguous[k] / SLOTS][ambiguous[k] % SLOTS] = entry.cycle - 1;
+              end
+          end
+          state[candidate.lane][candidate.slot] = 1;
+        end
+        default: ;
+      endcase
+    end
+  endfunction
+
+  // commands, with their effect on the model applied in port order
+
+  function Command push_command(logic [31:0] word, bit refused, Candidate target);
+    Command command;
+    command = new();
+    command.word = word;
+    command.refused = refused;
+    command.target = target;
+    cmd_queue.push_back(command);
+    last_command = command;
+    if (refused) begin
+      count_refused++;
+      error_expected = 1'b1;
+    end
+    return command;
+  endfunction
+
+  function void send_init(int qp);
+    for (int d = 0; d < DEPTHS; d++) begin
+      stack[d] = new();
+      stack[d].fill_init(qp);
+      mark_written(d, null, 1'b0);
+    end
+    stack_known = 1'b1;
+    void'(push_command({OP_INIT, 23'd0, 6'(qp)}, 1'b0, null));
+  endfunction
+
+  function void send_copy(int source, int target);
+    stack[target] = stack[source].copy();
+    mark_written(target, null, 1'b0);
+    void'(push_command({OP_COPY, 25'd0, 2'(target), 2'(source)}, 1'b0, null));
+  endfunction
+
+  Command last_select;
+  Command last_command;
+
+  function void send_select(int depth);
+    Command command;
+    if (!stack_known)
+      fail("SELECT of a depth that no INIT has written since reset");
+    epoch_serial++;
+    epoch_bit = !epoch_bit;
+    select_trivial[epoch_serial] = loaded_depth == depth && !loaded_changed;
+    select_depth[epoch_serial] = depth;
+    snapshot_of[epoch_serial] = stack[depth].copy();
+    loaded_depth = depth;
+    loaded_changed = 1'b0;
+    command = push_command({OP_SELECT, 27'd0, 2'(depth)}, 1'b0, null);
+    command.serial = epoch_serial;
+    last_select = command;
+    select_accept[epoch_serial] = -1;
+  endfunction
+
+  function logic [31:0] slot_word(logic [2:0] op, int lane, int slot, int tag, int depth);
+    return {op, 9'd0, 2'(depth), 13'(tag), 3'(slot), 2'(lane)};
+  endfunction
+
+  function void apply_commit(Candidate candidate, int depth);
+    ContextSet written;
+    written = stack[depth].copy();
+    for (int c = 0; c < CONTEXTS; c++)
+      if (candidate.dirty[c])
+        written.state[c] = candidate.final_state[c];
+      else if (depth != candidate.start_depth)
+        written.state[c] = stack[candidate.start_depth].state[c];
+    stack[depth] = written;
+  endfunction
+
+  // COMMIT of a held candidate; the model decides whether it is refused
+  function bit send_commit(Candidate candidate, int depth);
+    bit refused;
+    if (candidate.stale == 2)
+      fail($sformatf("bench: COMMIT of tag %0d whose stale state is unknown", candidate.tag));
+    refused = candidate.life != HELD || candidate.stale != 0;
+    if (!refused) begin
+      apply_commit(candidate, depth);
+      mark_written(depth, candidate, 1'b0);
+      candidate.life = FREED;
+      forget(candidate);
+    end
+    void'(push_command(slot_word(OP_COMMIT, candidate.lane, candidate.slot, candidate.tag, depth), refused, candidate));
+    return refused;
+  endfunction
+
+  // COMMIT that runs ahead of a SELECT waiting for running slots
+  function void send_commit_ahead(Candidate candidate, int depth);
+    if (candidate.life != HELD || candidate.stale != 0)
+      fail("bench: COMMIT ahead of a SELECT needs a held slot that is not stale");
+    apply_commit(candidate, depth);
+    mark_written(depth, candidate, 1'b1);
+    if (select_depth[epoch_serial] == depth) begin
+      snapshot_of[epoch_serial] = stack[depth].copy();
+      loaded_changed = 1'b0;
+    end
+    candidate.life = FREED;
+    forget(candidate);
+    void'(push_command(slot_word(OP_COMMIT, candidate.lane, candidate.slot, candidate.tag, depth), 1'b0, candidate));
+  endfunction
+
+  function bit send_release(Candidate candidate);
+    bit refused;
+    refused = candidate.life != HELD;
+    if (!refused) begin
+      candidate.life = FREED;
+      forget(candidate);
+    end
+    void'(push_command(slot_word(OP_RELEASE, candidate.lane, candidate.slot, candidate.tag, 0), refused, candidate));
+    return refused;
+  endfunction
+
+  function void send_refused(logic [31:0] word);
+    void'(push_command(word, 1'b1, null));
+  endfunction
+
+  // test helpers
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_until_sent(int limit);
+    int start;
+    start = cycle;
+    while (coef_busy() || cmd_busy()) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("traffic not accepted in %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_idle(int limit);
+    int start;
+    start = cycle;
+    while (coef_busy() || cmd_busy() || running_count > 0) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("not idle after %0d cycles (%0d running, queues %0d %0d)", limit, running_count, coef_queue.size(), cmd_queue.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_result(Candidate candidate, int limit);
+    int start;
+    start = cycle;
+    while (candidate.life == QUEUED || candidate.life == RUNNING) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("no result for tag %0d in %0d cycles", candidate.tag, limit));
+        return;
+      end
+    end
+  endtask
+
+  // the stack has finished a command: taken, then STATUS shows no stack work
+  task automatic wait_command_done(Command command);
+    logic [31:0] status;
+    int polls;
+    while (command.accept_cycle < 0 || cycle < command.accept_cycle + STATUS_LAG)
+      @(posedge clk);
+    polls = 0;
+    forever begin
+      apb_read(REG_STATUS, status);
+      if (status[1:0] == 2'b00)
+        break;
+      polls++;
+      if (polls > 2000) begin
+        fail($sformatf("stack still busy, STATUS %h", status));
+        break;
+      end
+    end
+  endtask
+
+  // the stack has finished every command sent so far
+  task automatic wait_stack_idle();
+    wait_until_sent(20000);
+    if (last_command != null)
+      wait_command_done(last_command);
+  endtask
+
+  task automatic start_core(int qp);
+    rst_n_next = 1'b0;
+    apb_presetn_next = 1'b0;
+    wait_cycles(12);
+    repeat (4) @(posedge apb_pclk);
+    apb_presetn_next = 1'b1;
+    rst_n_next = 1'b1;
+    wait_cycles(2);
+    if (qp >= 0)
+      send_init(qp);
+  endtask
+
+  task automatic check_counters(string where);
+    logic [31:0] value;
+    apb_write(REG_COUNTER_SNAPSHOT, 32'h1);
+    apb_read(REG_CANDIDATES, value);
+    if (value != count_results)
+      fail($sformatf("%s: CANDIDATES %0d, expected %0d", where, value, count_results));
+    apb_read(REG_CONTEXT_BINS, value);
+    if (value != count_bins)
+      fail($sformatf("%s: CONTEXT_BINS %0d, expected %0d", where, value, count_bins));
+    apb_read(REG_BYPASS_BITS, value);
+    if (value != count_bypass)
+      fail($sformatf("%s: BYPASS_BITS %0d, expected %0d", where, value, count_bypass));
+    apb_read(REG_STALL_CYCLES, value);
+    if (value != count_stall)
+      fail($sformatf("%s: STALL_CYCLES %0d, expected %0d", where, value, count_stall));
+    apb_read(REG_REFUSED, value);
+    if (value != count_refused)
+      fail($sformatf("%s: REFUSED %0d, expected %0d", where, value, count_refused));
+    expect_register(REG_ERROR, 32'h1, {31'd0, error_expected}, where);
+  endtask
+
+  function Candidate clone(Candidate source);
+    Candidate candidate;
+    candidate = new();
+    candidate.log2_width = source.log2_width;
+    candidate.log2_height = source.log2_height;
+    candidate.chroma = source.chroma;
+    candidate.last_x = source.last_x;
+    candidate.last_y = source.last_y;
+    candidate.block = source.block;
+    candidate.beat_address = source.beat_address;
+    return candidate;
+  endfunction
+
+  function Candidate one_beat(int variant);
+    Candidate candidate;
+    candidate = new();
+    candidate.log2_width = variant % 4;
+    candidate.log2_height = (variant / 4) % 4;
+    candidate.chroma = variant % 3 == 0;
+    candidate.last_x = variant % 4;
+    candidate.last_y = (variant * 3) % 4;
+    for (int k = 0; k < 16; k++)
+      candidate.block[candidate.last_address()][16 * k +: 16] = 16'((k * 5 + variant) % 7 - 3);
+    return candidate;
+  endfunction
+
+  // probes of the current epoch's contexts
+  int probe_variant;
+
+  task automatic probe(int count, string what);
+    Candidate candidates [$];
+    for (int i = 0; i < count; i++) begin
+      Candidate candidate;
+      candidate = probe_candidate(probe_variant % 16);
+      probe_variant++;
+      candidates.push_back(candidate);
+      queue_candidate(candidate, 1'b0, 0);
+    end
+    note($sformatf("probe of %s from tag %0d, epoch %0d, depth %0d", what, candidates[0].tag, epoch_serial, loaded_depth));
+    foreach (candidates[i])
+      wait_result(candidates[i], 20000);
+  endtask
+
+  // random stream of candidates with holds, commits and releases
+  bit traffic_stop;
+
+  int gap_percent = 20;
+
+  task automatic random_traffic(int total, int hold_percent, int select_percent, bit enable_changes_on);
+    int sent;
+    sent = 0;
+    while (sent < total && !traffic_stop) begin
+      int batch;
+      batch = rng.range(3, 24);
+      for (int i = 0; i < batch && sent < total; i++) begin
+        Candidate candidate;
+        candidate = random_candidate(rng, rng.range(3, 90), rng.chance(20) ? 8 : 0, rng.range(10, 100));
+        candidate.hold = rng.chance(hold_percent);
+        for (int k = 0; k < candidate.beat_count(); k++)
+          candidate.beat_gap.push_back(rng.chance(gap_percent) ? rng.range(1, 6) : 0);
+        candidate.open_end = i < batch - 1 && rng.chance(5);
+        queue_candidate(candidate, 1'b0, 0);
+        sent++;
+        if (!candidate.open_end && rng.chance(3))
+          queue_orphan(rng.range(0, 2));
+        while (coef_queue.size() > 40 && !traffic_stop)
+          @(posedge clk);
+      end
+      if (traffic_stop)
+        break;
+      if (rng.chance(select_percent)) begin
+        wait_until_coef_sent();
+        if (traffic_stop)
+          break;
+        send_select(rng.range(0, DEPTHS - 1));
+      end else if (rng.chance(8) && !copy_in_flight) begin
+        int target;
+        target = rng.range(0, DEPTHS - 1);
+        if (target != loaded_depth) begin
+          copy_in_flight = 1'b1;
+          send_copy(rng.range(0, DEPTHS - 1), target);
+          wait_copy(last_command);
+        end
+      end
+      if (enable_changes_on && rng.chance(10))
+        fork
+          begin
+            logic [3:0] value;
+            value = 4'(rng.range(1, 15));
+            apb_write(REG_LANE_ENABLE, {28'd0, value});
+          end
+        join_none
+    end
+  endtask
+
+  task automatic wait_copy(Command command);
+    fork
+      begin
+        wait_command_done(command);
+        copy_in_flight = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic wait_until_coef_sent();
+    while (coef_busy() && !traffic_stop)
+      @(posedge clk);
+  endtask
+
+  // Frees held candidates with COMMIT or RELEASE after a while. A COMMIT may
+  // pass a COPY that waits behind a pending SELECT, so no COMMIT is sent
+  // until a COPY has finished.
+  bit freeing_stop;
+  bit copy_in_flight;
+
+  task automatic free_held_loop();
+    while (!freeing_stop) begin
+      @(posedge clk);
+      if (held.size() > 0 && rng.chance(4)) begin
+        Candidate candidate;
+        int pick;
+        pick = rng.range(0, held.size() - 1);
+        candidate = held[pick];
+        if (candidate.life != HELD)
+          continue;
+        if (candidate.stale == 1 && !copy_in_flight && rng.chance(50)) begin
+          void'(send_commit(candidate, rng.range(0, DEPTHS - 1)));
+        end else if (candidate.stale == 0 && !copy_in_flight && rng.chance(50)) begin
+          int depth;
+          depth = rng.range(0, DEPTHS - 1);
+          if (depth == loaded_depth)
+            depth = (depth + 1) % DEPTHS;
+          if (rng.chance(10))
+            send_refused(slot_word(OP_COMMIT, candidate.lane, candidate.slot, candidate.tag ^ 1, depth));
+          void'(send_commit(candidate, depth));
+        end else begin
+          void'(send_release(candidate));
+        end
+      end
+    end
+  endtask
+
+  task automatic release_all_held();
+    while (held.size() > 0) begin
+      Candidate candidate;
+      candidate = held[0];
+      void'(send_release(candidate));
+    end
+  endtask
+
+  // tests
+
+  // workload
+
+  int workload_sets = 24;
+
+  task automatic test_workload();
+    WorkloadSource source;
+    Candidate first;
+    int start_cycle;
+    int stop_cycle;
+    int unsigned bin_total;
+    real per_cycle;
+    void'($value$plusargs("sets=%d", workload_sets));
+    start_core(32);
+    ready_mode = READY_ALWAYS;
+    recon_percent = 25;
+    wait_stack_idle();
+    send_select(0);
+    source = new();
+    for (int k = 0; k < workload_sets; k++)
+      for (int j = 0; j < 64; j++) begin
+        Candidate candidate;
+        candidate = source.next(k % 12);
+        candidate.tag = 64 * k + j + 1;
+        candidate.workload_set = k;
+        queue_candidate(candidate, 1'b0, k);
+        if (j == 63 && k < workload_sets - 1)
+          coef_queue[coef_queue.size() - 1].then_select = 1'b1;
+        if (k == 0 && j == 0)
+          first = candidate;
+      end
+    while (workload_commits < workload_sets)
+      @(posedge clk);
+    wait_stack_idle();
+    stop_cycle = cycle;
+    start_cycle = select_accept[epoch_serial - workload_sets + 1];
+    bin_total = count_bins;
+    per_cycle = real'(bin_total) / real'(stop_cycle - start_cycle);
+    $display("FIGURE ctx_bins_per_cycle %0.3f", per_cycle);
+    $display("FIGURE cycles %0d", stop_cycle - start_cycle);
+    note($sformatf("%0d candidates, %0d context-coded bins, %0d stall cycles", count_results, bin_total, count_stall));
+
+    // the generator against the figures of the specification
+    if (first.last_x != 12 || first.last_y != 1 || first.bin_count != 84 || first.rate != 3827220)
+      fail($sformatf("workload: first candidate has last (%0d, %0d), %0d bins, rate %0d; the specification gives (12, 1), 84, 3827220",
+                     first.last_x, first.last_y, first.bin_count, first.rate));
+    if (workload_winner[0].tag != 55 || workload_rate[0] != 1920635)
+      fail($sformatf("workload: winner of set 0 is tag %0d with rate %0d; the specification gives 55 and 1920635",
+                     workload_winner[0].tag, workload_rate[0]));
+    if (workload_sets == 24 && bin_total != 85938)
+      fail($sformatf("workload: %0d context-coded bins; the specification gives 85938", bin_total));
+
+    // the committed depths
+    for (int d = 1; d < DEPTHS; d++) begin
+      send_select(d);
+      probe(4, "committed depth");
+    end
+    wait_idle(20000);
+    wait_stack_idle();
+    check_counters("workload");
+  endtask
+
+  // directed cases
+
+  localparam int CASE_LINES = 4096;
+
+  task automatic run_case(string name);
+    logic [287:0] beats [CASE_LINES];
+    logic [63:0] expect_words [CASE_LINES];
+    Candidate candidates [$];
+    Candidate open;
+    int count;
+    int mismatches;
+    for (int i = 0; i < CASE_LINES; i++) begin
+      beats[i] = 'x;
+      expect_words[i] = 'x;
+    end
+    $readmemh({"tests/cases/", name, ".beats.mem"}, beats);
+    $readmemh({"tests/cases/", name, ".expect.mem"}, expect_words);
+    if ($isunknown(beats[0]) || $isunknown(expect_words[0])) begin
+      fail($sformatf("case %s: files missing or empty", name));
+      return;
+    end
+    open = null;
+    for (int i = 0; i < CASE_LINES; i++) begin
+      logic [31:0] desc;
+      if ($isunknown(beats[i])) begin
+        fail($sformatf("case %s: no end mark in the beats", name));
+        return;
+      end
+      if (&beats[i])
+        break;
+      desc = beats[i][287:256];
+      if (desc[31]) begin
+        if (open != null)
+          open.open_end = 1'b1;
+        open = new();
+        open.tag = int'(desc[29:17]);
+        open.hold = desc[15];
+        open.last_y = int'(desc[14:10]);
+        open.last_x = int'(desc[9:5]);
+        open.chroma = desc[4];
+        open.log2_height = int'(desc[3:2]);
+        open.log2_width = int'(desc[1:0]);
+        open.block[open.last_address()] = beats[i][255:0];
+        open.given_desc.push_back(desc);
+        if (desc[16] != 1'b1 || desc[15] != 1'b0)
+          fail($sformatf("case %s: line %0d has epoch %b hold %b", name, i, desc[16], desc[15]));
+        candidates.push_back(open);
+      end else if (open == null) begin
+        fail($sformatf("case %s: beat before any first beat", name));
+        return;
+      end else begin
+        int address;
+        address = int'(desc[5:0]);
+        open.block[address] = beats[i][255:0];
+        open.beat_address.push_back(address);
+        open.given_desc.push_back(desc);
+      end
+      if (desc[30])
+        open = null;
+    end
+    count = 0;
+    for (int i = 0; i < CASE_LINES && !$isunknown(expect_words[i]) && !(&expect_words[i]); i++)
+      count++;
+    if (count != candidates.size())
+      fail($sformatf("case %s: %0d expected results for %0d candidates", name, count, candidates.size()));
+    foreach (candidates[i]) begin
+      if (candidates[i].tag >= 1 && candidates[i].tag <= count) begin
+        candidates[i].from_case = 1'b1;
+        candidates[i].case_rate = expect_words[candidates[i].tag - 1][31:0] ^ 32'(fault == 8 && i == 3);
+        candidates[i].case_bins = int'(expect_words[candidates[i].tag - 1][61:50]);
+      end else begin
+        fail($sformatf("case %s: tag %0d has no expected result", name, candidates[i].tag));
+      end
+    end
+    foreach (candidates[i]) begin
+      if (by_tag.exists(candidates[i].tag)) begin
+        fail($sformatf("case %s: tag %0d still in use", name, candidates[i].tag));
+        return;
+      end
+      queue_candidate(candidates[i], 1'b0, 0);
+    end
+    foreach (candidates[i])
+      wait_result(candidates[i], 100000);
+
+    // the bench model against the case
+    mismatches = 0;
+    foreach (candidates[i]) begin
+      logic [63:0] got;
+      logic [63:0] expected;
+      if (candidates[i].tag < 1 || candidates[i].tag > count)
+        continue;
+      expected = expect_words[candidates[i].tag - 1];
+      got = {2'b00, 12'(candidates[i].bin_count), 5'd0, 13'(candidates[i].tag), candidates[i].rate};
+      if (got != expected) begin
+        mismatches++;
+        fail($sformatf("case %s: bench model gives %h for tag %0d, the case expects %h", name, got, candidates[i].tag, expected));
+      end
+    end
+    note($sformatf("case %s: %0d candidates, %0d differ from the case file", name, candidates.size(), mismatches));
+  endtask
+
+  task automatic test_directed();
+    string names [$];
+    string list;
+    list = "budget,dr5_lower_right,dr5_unsent,last_edge,sizes";
+    void'($value$plusargs("cases=%s", list));
+    begin
+      string current;
+      current = "";
+      for (int i = 0; i < list.len(); i++)
+        if (list[i] == ",") begin
+          names.push_back(current);
+          current = "";
+        end else begin
+          current = {current, string'(list[i])};
+        end
+      if (current.len() > 0)
+        names.push_back(current);
+    end
+    if (names.size() == 0)
+      fail("no directed case named");
+    start_core(32);
+    send_select(0);
+    ready_mode = READY_ALWAYS;
+    recon_percent = 20;
+    foreach (names[i])
+      run_case(names[i]);
+    wait_idle(20000);
+    wait_stack_idle();
+    check_counters("directed");
+  endtask
+
+  // random traffic
+
+  task automatic test_random();
+    int total;
+    int hold_percent;
+    int select_percent;
+    total = 900;
+    void'($value$plusargs("candidates=%d", total));
+    hold_percent = rng.range(10, 50);
+    select_percent = rng.range(5, 30);
+    gap_percent = rng.range(0, 40);
+    ready_percent = rng.range(30, 95);
+    note($sformatf("hold %0d%%, SELECT %0d%%, gaps %0d%%, rate_ready %0d%%", hold_percent, select_percent, gap_percent, ready_percent));
+    start_core(rng.range(0, 63));
+    send_select(rng.range(0, DEPTHS - 1));
+    ready_mode = READY_RANDOM;
+    recon_percent = 40;
+    freeing_stop = 1'b0;
+    fork
+      free_held_loop();
+    join_none
+    random_traffic(total, hold_percent, select_percent, 1'b1);
+    wait_idle(100000);
+    freeing_stop = 1'b1;
+    wait_cycles(2);
+    release_all_held();
+    wait_idle(20000);
+    wait_stack_idle();
+    check_counters("random");
+  endtask
+
+  // commands
+
+  function Candidate dense(bit hold);
+    Candidate candidate;
+    candidate = random_candidate(rng, 70, 5, 100);
+    candidate.hold = hold;
+    return candidate;
+  endfunction
+
+  task automatic expect_waiting(Candidate candidate, int count, string what);
+    wait_cycles(count);
+    if (candidate.life != QUEUED)
+      fail($sformatf("%s: tag %0d was accepted", what, candidate.tag));
+  endtask
+
+  task automatic hold_and_wait(ref Candidate candidate);
+    candidate = dense(1'b1);
+    queue_candidate(candidate, 1'b0, 0);
+    wait_result(candidate, 50000);
+  endtask
+
+  task automatic test_commands();
+    Candidate group [$];
+    Candidate extra;
+    Candidate a;
+    Candidate b;
+    Candidate c;
+    Candidate d;
+    Candidate e;
+    Candidate f;
+    Candidate g;
+    Candidate h;
+    Candidate next [$];
+    logic [31:0] value;
+    int polls;
+    start_core(32);
+    send_select(0);
+    ready_mode = READY_ALWAYS;
+    recon_percent = 10;
+    wait_stack_idle();
+
+    // sixteen one-beat candidates back to back, then one too many
+    ready_mode = READY_BLOCKED;
+    for (int i = 0; i < 16; i++) begin
+      Candidate candidate;
+      candidate = one_beat(i);
+      group.push_back(candidate);
+      queue_candidate(candidate, 1'b0, 0);
+    end
+    extra = one_beat(16);
+    queue_candidate(extra, 1'b0, 0);
+    wait_cycles(150);
+    foreach (group[i])
+      if (group[i].life != RUNNING)
+        fail($sformatf("back-to-back candidate %0d not running", i));
+    if (extra.life != QUEUED)
+      fail("a seventeenth candidate was accepted with every slot running");
+    ready_mode = READY_ALWAYS;
+    wait_idle(20000);
+    foreach (group[i])
+      for (int j = 0; j < i; j++)
+        if (group[i].lane == group[j].lane && group[i].slot == group[j].slot)
+          fail($sformatf("back-to-back candidates %0d and %0d share lane %0d slot %0d", j, i, group[i].lane, group[i].slot));
+
+    // hold, COMMIT into another depth and into the start depth, RELEASE
+    hold_and_wait(a);
+    hold_and_wait(b);
+    if (send_commit(a, 1))
+      fail("bench: COMMIT into another depth would be refused");
+    if (send_commit(b, 0))
+      fail("bench: COMMIT into the start depth would be refused");
+    hold_and_wait(c);
+    if (send_release(c))
+      fail("bench: RELEASE would be refused");
+    wait_stack_idle();
+
+    // refused: duplicate RELEASE, COMMIT of a free slot
+    void'(send_release(c));
+    send_refused(slot_word(OP_COMMIT, c.lane, c.slot, c.tag, 2));
+    wait_stack_idle();
+
+    // refused: COMMIT of a running slot, whose result waits at the port
+    ready_mode = READY_BLOCKED;
+    d = dense(1'b1);
+    queue_candidate(d, 1'b0, 0);
+    polls = 0;
+    while (!(rate_valid === 1'b1 && int'(rate_data[44:32]) == d.tag) && polls < 50000) begin
+      @(posedge clk);
+      polls++;
+    end
+    if (polls >= 50000)
+      fail($sformatf("result of tag %0d never reached the port", d.tag));
+    send_refused(slot_word(OP_COMMIT, int'(rate_data[46:45]), int'(rate_data[49:47]), d.tag, 2));
+    wait_until_sent(1000);
+    wait_cycles(STATUS_LAG);
+    ready_mode = READY_ALWAYS;
+    wait_result(d, 1000);
+
+    // refused: wrong tags, then the good COMMIT
+    send_refused(slot_word(OP_COMMIT, d.lane, d.slot, d.tag ^ 5, 2));
+    send_refused(slot_word(OP_RELEASE, d.lane, d.slot, d.tag ^ 3, 0));
+    if (send_commit(d, 3))
+      fail("bench: COMMIT after wrong tags would be refused");
+
+    // stale: a COMMIT into the start depth makes the other held slot stale
+    hold_and_wait(e);
+    hold_and_wait(f);
+    void'(send_commit(e, 0));
+    if (!send_commit(f, 2))
+      fail("bench: COMMIT of a stale slot would be taken");
+    void'(send_release(f));
+
+    // refused: unknown opcodes and reserved bits
+    send_refused({3'd5, 29'd0});
+    send_refused({3'd6, 29'd1});
+    send_refused({3'd7, 29'h1FFFFFFF});
+    send_refused({OP_INIT, 22'd0, 1'b1, 6'd20});
+    send_refused({OP_COPY, 24'd0, 1'b1, 4'b0100});
+    send_refused({OP_SELECT, 26'd0, 1'b1, 2'd1});
+    send_refused({OP_SELECT, 1'b1, 28'd0});
+    hold_and_wait(g);
+    send_refused(slot_word(OP_COMMIT, g.lane, g.slot, g.tag, 1) | 32'h0010_0000);
+    send_refused(slot_word(OP_COMMIT, g.lane, g.slot, g.tag, 1) | 32'h1000_0000);
+    send_refused(slot_word(OP_RELEASE, g.lane, g.slot, g.tag, 0) | 32'h0004_0000);
+    send_refused(slot_word(OP_RELEASE, g.lane, g.slot, g.tag, 0) | 32'h0008_0000);
+    void'(send_release(g));
+    wait_stack_idle();
+    check_counters("refused commands");
+
+    // the sticky error bit: write 0 keeps it, write 1 clears it
+    apb_write(REG_ERROR, 32'h0);
+    wait_cycles(STATUS_LAG);
+    expect_register(REG_ERROR, 32'h1, 32'h1, "ERROR after writing 0");
+    apb_write(REG_ERROR, 32'h1);
+    error_expected = 1'b0;
+    polls = 0;
+    do begin
+      apb_read(REG_ERROR, value);
+      polls++;
+    end while (value[0] && polls < 20);
+    if (value[0])
+      fail("ERROR not cleared by writing 1");
+
+    // the depths after the commits
+    send_select(1);
+    probe(3, "depth 1 after COMMIT into another depth");
+    send_select(0);
+    probe(3, "depth 0 after COMMIT into the start depth");
+    send_select(3);
+    probe(2, "depth 3 after COMMIT");
+    send_select(2);
+    probe(2, "depth 2 after refused COMMITs");
+
+    // after SELECT 0, COMMIT A 0 then COMMIT B 1, and the other order
+    for (int order = 0; order < 2; order++) begin
+      send_init(40 + 7 * order);
+      send_select(0);
+      hold_and_wait(a);
+      hold_and_wait(b);
+      if (order == 0) begin
+        if (send_commit(a, 0))
+          fail("bench: COMMIT A 0 would be refused");
+        if (!send_commit(b, 1))
+          fail("bench: COMMIT B 1 after COMMIT A 0 would be taken");
+        void'(send_release(b));
+      end else begin
+        if (send_commit(b, 1))
+          fail("bench: COMMIT B 1 would be refused");
+        if (send_commit(a, 0))
+          fail("bench: COMMIT A 0 after COMMIT B 1 would be refused");
+      end
+      send_select(0);
+      probe(2, "depth 0 after the two COMMITs");
+      send_select(1);
+      probe(2, "depth 1 after the two COMMITs");
+    end
+
+    // COPY and INIT, and INIT making a held slot stale
+    send_copy(1, 3);
+    send_select(3);
+    probe(2, "depth 3 after COPY");
+    hold_and_wait(h);
+    send_init(0);
+    if (!send_commit(h, 2))
+      fail("bench: COMMIT after INIT would be taken");
+    void'(send_release(h));
+    send_select(3);
+    probe(2, "depth 3 after INIT 0");
+    send_init(63);
+    send_select(2);
+    probe(2, "depth 2 after INIT 63");
+    send_init(32);
+    send_select(0);
+    probe(1, "depth 0 after INIT 32");
+
+    // SELECT with all sixteen slots running, next-epoch beats ahead of the RELEASEs
+    ready_mode = READY_BLOCKED;
+    group.delete();
+    for (int i = 0; i < 16; i++) begin
+      Candidate candidate;
+      candidate = one_beat(i + 3);
+      candidate.hold = 1'b1;
+      group.push_back(candidate);
+      queue_candidate(candidate, 1'b0, 0);
+    end
+    wait_until_sent(2000);
+    send_select(1);
+    next.delete();
+    for (int i = 0; i < 3; i++) begin
+      Candidate candidate;
+      candidate = dense(1'b0);
+      next.push_back(candidate);
+      queue_candidate(candidate, 1'b0, 0);
+    end
+    expect_waiting(next[0], 150, "next epoch while the SELECT waits for running slots");
+    ready_mode = READY_ALWAYS;
+    foreach (group[i])
+      wait_result(group[i], 5000);
+    expect_waiting(next[0], 150, "next epoch with every slot held");
+    void'(send_commit(group[0], 2));
+    void'(send_commit(group[1], 0));
+    foreach (group[i])
+      if (i >= 2)
+        void'(send_release(group[i]));
+    foreach (next[i])
+      wait_result(next[i], 20000);
+
+    // COMMIT ahead of a SELECT that waits, which then loads the committed state
+    hold_and_wait(h);
+    ready_mode = READY_BLOCKED;
+    group.delete();
+    for (int i = 0; i < 6; i++) begin
+      Candidate candidate;
+      candidate = one_beat(i + 7);
+      group.push_back(candidate);
+      queue_candidate(candidate, 1'b0, 0);
+    end
+    wait_until_sent(2000);
+    send_select(2);
+    next.delete();
+    for (int i = 0; i < 2; i++) begin
+      Candidate candidate;
+      candidate = dense(1'b0);
+      next.push_back(candidate);
+      queue_candidate(candidate, 1'b0, 0);
+    end
+    wait_cycles(40);
+    send_commit_ahead(h, 2);
+    expect_waiting(next[0], 200, "next epoch behind a SELECT that waits");
+    ready_mode = READY_ALWAYS;
+    foreach (next[i])
+      wait_result(next[i], 20000);
+    probe(1, "depth 2 after a COMMIT ahead of the SELECT");
+
+    // a SELECT of the loaded, unchanged depth finishes at once
+    ready_mode = READY_BLOCKED;
+    group.delete();
+    for (int i = 0; i < 3; i++) begin
+      Candidate candidate;
+      candidate = one_beat(i + 1);
+      group.push_back(candidate);
+      queue_candidate(candidate, 1'b0, 0);
+    end
+    wait_until_sent(2000);
+    send_select(2);
+    extra = one_beat(9);
+    queue_candidate(extra, 1'b0, 0);
+    polls = 0;
+    while (extra.life == QUEUED && polls < 200) begin
+      @(posedge clk);
+      polls++;
+    end
+    if (extra.life == QUEUED)
+      fail("a SELECT of the loaded, unchanged depth waited for running slots");
+    ready_mode = READY_ALWAYS;
+    wait_idle(20000);
+
+    // a first beat closes an open candidate; a lone later beat is dropped
+    a = random_candidate(rng, 60, 0, 100);
+    while (a.beat_address.size() < 2)
+      a = random_candidate(rng, 60, 0, 100);
+    a.open_end = 1'b1;
+    queue_candidate(a, 1'b0, 0);
+    b = dense(1'b0);
+    queue_candidate(b, 1'b0, 0);
+    queue_orphan(0);
+    queue_orphan(3);
+    c = dense(1'b0);
+    queue_candidate(c, 1'b0, 0);
+    wait_idle(20000);
+    wait_stack_idle();
+    check_counters("commands");
+
+    // beats out of order: the slot still finishes
+    d = random_candidate(rng, 60, 0, 100);
+    while (d.beat_address.size() < 2)
+      d = random_candidate(rng, 60, 0, 100);
+    d.beat_address.reverse();
+    d.broken = 1'b1;
+    queue_candidate(d, 1'b0, 0);
+    wait_idle(20000);
+  endtask
+
+  // resets
+
+  // random traffic with holds, stopped with work still in flight
+  task automatic traffic_for(int count);
+    traffic_stop = 1'b0;
+    freeing_stop = 1'b0;
+    fork
+      free_held_loop();
+      random_traffic(100000, 30, 10, 1'b0);
+    join_none
+    wait_cycles(count);
+    traffic_stop = 1'b1;
+    freeing_stop = 1'b1;
+  endtask
+
+  task automatic finish_traffic();
+    wait_idle(100000);
+    release_all_held();
+    wait_idle(20000);
+    wait_stack_idle();
+  endtask
+
+  // ports stay closed in the first cycles after the core reset
+  task automatic check_closed_after_reset(int count);
+    for (int i = 0; i < count; i++) begin
+      @(posedge clk);
+      if (coef_ready !== 1'b0 || cmd_ready !== 1'b0)
+        fail($sformatf("ready high %0d cycles after the core reset, before the configuration can have crossed", i));
+    end
+  endtask
+
+  task automatic test_core_reset();
+    Candidate post;
+    Candidate stuck;
+    logic [31:0] status;
+    start_core(32);
+    send_select(0);
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    recon_percent = 40;
+    traffic_for(1500);
+
+    // a SELECT waits for running slots; a first beat of the old epoch waits for good
+    wait_until_sent(50000);
+    ready_mode = READY_BLOCKED;
+    send_select(1);
+    wait_until_sent(1000);
+    stuck = one_beat(5);
+    queue_candidate(stuck, 1'b0, -1);
+    queue_candidate(dense(1'b0), 1'b0, 0);
+    expect_waiting(stuck, 300, "first beat of the old epoch after its SELECT");
+
+    // the reset with slots running, a SELECT pending and beats waiting
+    rst_n_next = 1'b0;
+    wait_cycles(4);
+    ready_mode = READY_RANDOM;
+    post = dense(1'b0);
+    queue_candidate(post, 1'b0, 1);
+    send_init(32);
+    send_select(0);
+    apb_write(REG_COUNTER_SNAPSHOT, 32'h1);
+    wait_cycles(25);
+    apb_lock();
+    rst_n_next = 1'b1;
+    fork
+      begin
+        bit slverr;
+        logic [31:0] value;
+        int id;
+        id = apb_issue(1'b0, REG_STATUS, '0, 4'hF, 3'b001);
+        apb_collect(id, status, slverr);
+        apb_busy = 1'b0;
+        if (slverr || status[7:0] != 8'h00)
+          fail($sformatf("STATUS %h in the first cycle after the core reset", status));
+        apb_read(REG_CANDIDATES, value);
+      end
+    join_none
+    check_closed_after_reset(5);
+    wait_result(post, 20000);
+    traffic_for(800);
+    finish_traffic();
+    check_counters("after the core reset");
+  endtask
+
+  task automatic test_apb_reset();
+    logic [31:0] value;
+    bit slverr;
+    EnableChange change;
+    start_core(32);
+    send_select(0);
+    apb_write(REG_LANE_ENABLE, 32'h7);
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    recon_percent = 40;
+    traffic_stop = 1'b0;
+    freeing_stop = 1'b0;
+    fork
+      free_held_loop();
+      random_traffic(100000, 20, 10, 1'b0);
+    join_none
+    wait_cycles(1200);
+
+    // The APB reset in mid-traffic, with an access left open across it. No
+    // first beat may pass from a few cycles after the reset reaches the APB
+    // flops until the configuration can have crossed after it ends.
+    apb_lock();
+    beats_may_wait = 1'b1;
+    change = new();
+    change.start = cycle;
+    apb_presetn_next = 1'b0;
+    void'(apb_issue(1'b0, REG_ID, '0, 4'hF, 3'b001));
+    repeat (6) @(posedge apb_pclk);
+    begin
+      int id;
+      apb_presetn_next = 1'b1;
+      id = apb_issue(1'b0, REG_LANE_ENABLE, '0, 4'hF, 3'b001);
+      apb_collect(id, value, slverr);
+      apb_busy = 1'b0;
+    end
+    closed_from.push_back(apb_low_cycle + 4);
+    closed_until.push_back(apb_high_cycle + 2);
+    note($sformatf("APB reset from cycle %0d to %0d, first beats closed from %0d to %0d",
+                   apb_low_cycle, apb_high_cycle, apb_low_cycle + 4, apb_high_cycle + 2));
+    change.stop = apb_high_cycle + 2;
+    change.value = 4'hF;
+    enable_changes.push_back(change);
+    if (slverr || value[3:0] != 4'hF)
+      fail($sformatf("LANE_ENABLE reads %h (error %b) in the first cycle after the APB reset", value, slverr));
+    expect_register(REG_ID, 32'hFFFFFFFF, ID_VALUE, "ID after the APB reset");
+
+    wait_cycles(200);
+    beats_may_wait = 1'b0;
+    wait_cycles(1000);
+    traffic_stop = 1'b1;
+    freeing_stop = 1'b1;
+    finish_traffic();
+    check_counters("after the APB reset");
+  endtask
+
+  task automatic test_config_in_reset();
+    Candidate post;
+    Candidate after [$];
+    logic [31:0] value;
+    bit slverr;
+    start_core(32);
+    send_select(0);
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    recon_percent = 40;
+    traffic_for(1200);
+
+    // the core reset in mid-traffic, with LANE_ENABLE written while rst_n is low
+    rst_n_next = 1'b0;
+    wait_cycles(4);
+    post = dense(1'b0);
+    queue_candidate(post, 1'b0, 1);
+    send_init(32);
+    send_select(0);
+    fork
+      apb_write(REG_LANE_ENABLE, 32'h7);
+    join_none
+    wait_cycles(30);
+    rst_n_next = 1'b1;
+    fork
+      begin
+        apb_access(1'b0, REG_LANE_ENABLE, '0, 4'hF, 3'b001, value, slverr);
+        if (slverr || value[3:0] != 4'h7)
+          fail($sformatf("LANE_ENABLE reads %h after a write during the core reset", value));
+      end
+    join_none
+    check_closed_after_reset(5);
+    wait_result(post, 20000);
+    if (post.lane == 3)
+      fail("candidate went to lane 3, disabled during the core reset");
+    for (int i = 0; i < 40; i++) begin
+      Candidate candidate;
+      candidate = random_candidate(rng, 50, 0, 80);
+      after.push_back(candidate);
+      queue_candidate(candidate, 1'b0, 0);
+    end
+    foreach (after[i]) begin
+      wait_result(after[i], 50000);
+      if (after[i].lane == 3)
+        fail($sformatf("tag %0d went to lane 3, disabled during the core reset", after[i].tag));
+    end
+    finish_traffic();
+    check_counters("after LANE_ENABLE written in the core reset");
+  endtask
+
+  // APB registers
+
+  task automatic wait_captured();
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, value);
+      polls++;
+    end while (!value[3] && polls < 50);
+    if (!value[3])
+      fail("configuration never captured");
+  endtask
+
+  task automatic steer(logic [3:0] enables, int count);
+    Candidate candidates [$];
+    apb_write(REG_LANE_ENABLE, {28'd0, enables});
+    wait_cycles(ENABLE_MARGIN + 2);
+    for (int i = 0; i < count; i++) begin
+      Candidate candidate;
+      candidate = random_candidate(rng, 40, 0, 70);
+      candidates.push_back(candidate);
+      queue_candidate(candidate, 1'b0, 0);
+    end
+    foreach (candidates[i]) begin
+      wait_result(candidates[i], 50000);
+      if (!enables[candidates[i].lane])
+        fail($sformatf("tag %0d went to lane %0d with enables %b", candidates[i].tag, candidates[i].lane, enables));
+    end
+  endtask
+
+  task automatic test_apb();
+    logic [31:0] value;
+    Candidate candidate;
+    Candidate open;
+    Candidate group [$];
+    bit seen_busy;
+    start_core(-1);
+    ready_mode = READY_ALWAYS;
+    recon_percent = 20;
+
+    // reset values
+    wait_captured();
+    expect_register(REG_ID, 32'hFFFFFFFF, ID_VALUE, "ID");
+    expect_register(REG_LANE_ENABLE, 32'hFFFFFFFF, 32'hF, "LANE_ENABLE reset value");
+    expect_register(REG_ERROR, 32'hFFFFFFFF, 32'h0, "ERROR reset value");
+    expect_register(REG_STATUS, 32'hFFFFFFFF, 32'h008, "STATUS after reset");
+
+    // refused accesses leave no trace
+    apb_refused(1'b0, REG_ID, '0, 4'hF, 3'b000, "unprivileged read");
+    apb_refused(1'b1, REG_LANE_ENABLE, 32'h3, 4'hF, 3'b000, "unprivileged write");
+    apb_refused(1'b0, REG_ID, '0, 4'hF, 3'b101, "instruction read");
+    apb_refused(1'b1, REG_LANE_ENABLE, 32'h3, 4'hF, 3'b101, "instruction write");
+    apb_refused(1'b1, REG_LANE_ENABLE, 32'h3, 4'hF, 3'b011, "non-secure write");
+    apb_refused(1'b0, 12'h005, '0, 4'hF, 3'b001, "misaligned read");
+    apb_refused(1'b1, 12'h006, 32'h3, 4'hF, 3'b001, "misaligned write");
+    apb_refused(1'b0, 12'h014, '0, 4'hF, 3'b001, "unmapped read");
+    apb_refused(1'b0, 12'h01C, '0, 4'hF, 3'b001, "unmapped read");
+    apb_refused(1'b0, 12'h034, '0, 4'hF, 3'b001, "unmapped read");
+    apb_refused(1'b1, 12'h018, 32'h1, 4'hF, 3'b001, "unmapped write");
+    apb_refused(1'b0, 12'hFFC, '0, 4'hF, 3'b001, "unmapped read");
+    apb_refused(1'b1, REG_LANE_ENABLE, 32'h3, 4'b0111, 3'b001, "partial strobes");
+    apb_refused(1'b1, REG_LANE_ENABLE, 32'h3, 4'b0001, 3'b001, "partial strobes");
+    apb_refused(1'b1, REG_LANE_ENABLE, 32'h3, 4'b0000, 3'b001, "no strobes");
+    apb_refused(1'b1, REG_ERROR, 32'h1, 4'b1110, 3'b001, "partial strobes");
+    apb_refused(1'b1, REG_ID, 32'h0, 4'hF, 3'b001, "read-only ID");
+    apb_refused(1'b1, REG_STATUS, 32'h0, 4'hF, 3'b001, "read-only STATUS");
+    apb_refused(1'b1, REG_CANDIDATES, 32'h5, 4'hF, 3'b001, "read-only CANDIDATES");
+    apb_refused(1'b1, REG_CONTEXT_BINS, 32'h5, 4'hF, 3'b001, "read-only CONTEXT_BINS");
+    apb_refused(1'b1, REG_BYPASS_BITS, 32'h5, 4'hF, 3'b001, "read-only BYPASS_BITS");
+    apb_refused(1'b1, REG_STALL_CYCLES, 32'h5, 4'hF, 3'b001, "read-only STALL_CYCLES");
+    apb_refused(1'b1, REG_REFUSED, 32'h5, 4'hF, 3'b001, "read-only REFUSED");
+    apb_refused(1'b1, REG_COUNTER_SNAPSHOT, 32'h1, 4'b0011, 3'b001, "partial strobes");
+    begin
+      logic [31:0] rdata;
+      bit slverr;
+      apb_access(1'b0, REG_ID, '0, 4'hF, 3'b011, rdata, slverr);
+      if (slverr || rdata != ID_VALUE)
+        fail("non-secure read refused");
+      apb_access(1'b0, REG_COUNTER_SNAPSHOT, '0, 4'hF, 3'b001, rdata, slverr);
+      if (slverr || rdata != 0)
+        fail($sformatf("read of COUNTER_SNAPSHOT gives %h, error %b", rdata, slverr));
+    end
+
+    // bits outside the fields
+    apb_write(REG_LANE_ENABLE, 32'hFFFFFFF5);
+    expect_register(REG_LANE_ENABLE, 32'hFFFFFFFF, 32'h5, "LANE_ENABLE after writing reserved bits");
+    apb_write(REG_ERROR, 32'hFFFFFFF0);
+    expect_register(REG_ERROR, 32'hFFFFFFFF, 32'h0, "ERROR after writing reserved bits");
+    apb_write(REG_LANE_ENABLE, 32'hF);
+    wait_cycles(ENABLE_MARGIN + 2);
+    expect_register(REG_LANE_ENABLE, 32'hF, 32'hF, "LANE_ENABLE after refused writes");
+    check_counters("reset values");
+
+    // the stack busy bit during an INIT, then the epoch after a SELECT
+    send_init(32);
+    wait_until_sent(1000);
+    seen_busy = 1'b0;
+    for (int i = 0; i < 6; i++) begin
+      apb_read(REG_STATUS, value);
+      seen_busy |= value[0];
+    end
+    if (!seen_busy)
+      fail("STATUS never showed the stack busy during an INIT");
+    send_select(0);
+    wait_stack_idle();
+    expect_register(REG_STATUS, 32'h1FF, {28'd0, 1'b1, epoch_bit, 2'b00}, "STATUS after SELECT");
+
+    // lane enables steer candidates
+    for (int lane = 0; lane < LANES; lane++)
+      steer(4'(1 << lane), 6);
+    steer(4'b1010, 8);
+    steer(4'b0110, 8);
+
+    // no lane enabled: first beats wait
+    apb_write(REG_LANE_ENABLE, 32'h0);
+    wait_cycles(ENABLE_MARGIN + 2);
+    candidate = dense(1'b0);
+    queue_candidate(candidate, 1'b0, 0);
+    expect_waiting(candidate, 300, "first beat with no lane enabled");
+    apb_write(REG_LANE_ENABLE, 32'hF);
+    wait_result(candidate, 20000);
+
+    // LANE_ENABLE written while a candidate is open
+    steer(4'b0001, 1);
+    open = random_candidate(rng, 60, 0, 100);
+    while (open.beat_address.size() < 3)
+      open = random_candidate(rng, 60, 0, 100);
+    open.beat_gap.push_back(0);
+    for (int k = 0; k < open.beat_address.size(); k++)
+      open.beat_gap.push_back(40);
+    queue_candidate(open, 1'b0, 0);
+    while (open.life == QUEUED)
+      @(posedge clk);
+    apb_write(REG_LANE_ENABLE, 32'h4);
+    wait_result(open, 20000);
+    if (open.lane != 0)
+      fail("open candidate left lane 0");
+    steer(4'b0100, 4);
+
+    // a disabled lane still gives up its held slot and takes snapshot writes
+    apb_write(REG_LANE_ENABLE, 32'h2);
+    wait_cycles(ENABLE_MARGIN + 2);
+    candidate = dense(1'b1);
+    queue_candidate(candidate, 1'b0, 0);
+    wait_result(candidate, 20000);
+    apb_write(REG_LANE_ENABLE, 32'h1);
+    wait_cycles(ENABLE_MARGIN + 2);
+    if (send_commit(candidate, 2))
+      fail("bench: COMMIT from a disabled lane would be refused");
+    send_select(2);
+    wait_stack_idle();
+    apb_write(REG_LANE_ENABLE, 32'h2);
+    wait_cycles(ENABLE_MARGIN + 2);
+    probe(3, "depth 2 in a lane that was disabled during the COMMIT and the SELECT");
+    apb_write(REG_LANE_ENABLE, 32'hF);
+    wait_cycles(ENABLE_MARGIN + 2);
+
+    // lanes with a running slot
+    apb_write(REG_LANE_ENABLE, 32'hA);
+    wait_cycles(ENABLE_MARGIN + 2);
+    ready_mode = READY_BLOCKED;
+    group.delete();
+    for (int i = 0; i < 3; i++) begin
+      candidate = one_beat(i);
+      group.push_back(candidate);
+      queue_candidate(candidate, 1'b0, 0);
+    end
+    wait_until_sent(1000);
+    wait_cycles(STATUS_LAG);
+    expect_register(REG_STATUS, 32'hF0, 32'hA0, "STATUS lanes with a running slot");
+
+    // a SELECT waiting for them shows as pending
+    send_select(1);
+    wait_until_sent(1000);
+    wait_cycles(STATUS_LAG);
+    expect_register(REG_STATUS, 32'h2, 32'h2, "STATUS select pending");
+    ready_mode = READY_ALWAYS;
+    wait_idle(20000);
+    apb_write(REG_LANE_ENABLE, 32'hF);
+    wait_stack_idle();
+    expect_register(REG_STATUS, 32'h1FF, {28'd0, 1'b1, epoch_bit, 2'b00}, "STATUS idle");
+
+    // the sticky error bit and the counters
+    send_refused({3'd6, 29'd0});
+    wait_stack_idle();
+    wait_cycles(STATUS_LAG);
+    expect_register(REG_ERROR, 32'h1, 32'h1, "ERROR after a refused command");
+    apb_write(REG_ERROR, 32'h1);
+    error_expected = 1'b0;
+    wait_cycles(STATUS_LAG);
+    expect_register(REG_ERROR, 32'h1, 32'h0, "ERROR after clearing");
+    steer(4'hF, 10);
+    wait_stack_idle();
+    check_counters("apb");
+  endtask
+
+  // run
+
+  task automatic run_test();
+    note($sformatf("test %s seed %0d clock %0d ps", test_name, seed, clk_high_ps + clk_low_ps));
+    cycle_limit = test_name == "commands" ? 250000 : 150000;
+    void'($value$plusargs("cycle_limit=%d", cycle_limit));
+    case (test_name)
+      "workload": test_workload();
+      "directed": test_directed();
+      "random": test_random();
+      "commands": test_commands();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "config_in_reset": test_config_in_reset();
+      "apb": test_apb();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  endtask
+
+  function void finish_run();
+    foreach (live[i])
+      if (live[i].life == RUNNING)
+        fail($sformatf("tag %0d never returned a result", live[i].tag));
+    replay_dispatch();
+    note($sformatf("%0d first beats checked against the dispatch rule, %0d with an unsure slot, %0d only for a free slot",
+                   replay_checked, replay_ambiguous, replay_loose));
+    if (recon_percent > 0 && pass_count == 0)
+      fail("pass-through traffic never came out");
+    if (pass_count > 0) begin
+      $display("FIGURE passthrough_cycles %0d", pass_min);
+      if (pass_max != pass_min)
+        $display("FIGURE passthrough_cycles %0d", pass_max);
+    end
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  endfunction
+
+endmodule
