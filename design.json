@@ -79,6 +79,7 @@
   "spec": "doc/spec.rst",
   "model": "model/senna_model.py",
   "macros": [
+    "senna_lane",
     "fakeram7_64x256",
     "fakeram7_128x64",
     "fakeregfile_128x64",

@@ -295,6 +295,47 @@ a subblock before ``i`` in the forward scan has arrived. Beats after the first
 must come in reverse scan order. A candidate that breaks this gets an
 unspecified rate, but its slot still finishes.
 
+The walker reads the level RAM through the slot's read port in the cycles
+that the load port leaves free. For each coded subblock it first reads the
+right, lower and lower-right subblocks that were sent and keeps their
+template parts, and then reads the subblock itself. Levels after the last
+position are dropped as the words arrive. The last position counts at least
+1 for its neighbours. A sent neighbour whose sixteen levels are zero counts 1
+at its level (0,0) when its position 0 was still in pass 1, since that
+``sig`` was inferred.
+
+A position is put in pass 1 or in bypass as it enters the walker's pipeline,
+so the budget is settled in coding order before any later template is
+formed. Three more stages form the position's bins and bypass bits, and an
+emitter offers the bins one at a time. The first bin is offered two cycles
+after the start. Once the beats it waits for are in, the walker has a bin
+ready at every fourth cycle, also across subblock changes. A position in
+bypass gives no bin and takes one or two cycles.
+
+After reset and before its first start a walker reads nothing, offers no bin
+and holds ``walk_done`` low. ``walk_done`` rises once every bin has been taken
+and stays high until the next start, and the bypass bit count is final while
+it is high. The walker takes ``beat_last`` only together with ``beat_valid``,
+so a candidate is always closed by a beat for its slot.
+
+.. list-table:: State of one walker
+   :header-rows: 1
+
+   * - Part
+     - Bits
+   * - Current subblock, as written by the beats
+     - 256
+   * - Staging of a neighbour's template part
+     - 144
+   * - Template edges of the right, lower and lower-right subblocks
+     - 102
+   * - Sent mask
+     - 64
+   * - Pipeline of four stages and the emitter
+     - 206
+   * - Schedule, reads, budget, beats and the descriptor
+     - 134
+
 Issue and the context loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -494,7 +535,9 @@ Clocks and modes
 a scan flop with no asynchronous reset. Clock gates are ``senna_clock_gate``,
 with the test enable on ``scan_en``. Scan has 20 chains: four per lane on the
 lane's own ports (top ports 0 to 15), three on ``clk`` at the top (16 to 18)
-and one on ``apb_pclk`` (19).
+and one on ``apb_pclk`` (19). The kit's scan flop has only an inverted output,
+so a chain inverts the shifted data once per flop. Within a lane the flops are
+split into four chains of equal length by placement, from south to north.
 
 Workload and throughput
 -----------------------
