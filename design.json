@@ -89,7 +89,6 @@
   "flow": {
     "config": "flow/top.mk",
     "sdc": [
-      "constraints/asap7.sdc",
       "constraints/senna_re.sdc"
     ]
   },

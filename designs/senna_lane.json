@@ -76,7 +76,6 @@
   "flow": {
     "config": "flow/lane.mk",
     "sdc": [
-      "constraints/asap7.sdc",
       "constraints/senna_lane.sdc"
     ]
   },

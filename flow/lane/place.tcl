@@ -1,0 +1,55 @@
+# Lane placement with ideal clocks
+
+set common [file join [file dirname [info script]] .. common]
+foreach file {views.tcl checks.tcl scan.tcl lef_rules.tcl clock.tcl} {
+  source [file join $common $file]
+}
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+set build $::env(LANE_BUILD)
+
+# Design
+set macros {fakeram7_64x256 fakeram7_128x64 fakeregfile_128x64}
+read_db [file join $build 2_floorplan.odb]
+read_kit_liberty SS {L SL R} $macros
+read_constraints constraints/senna_lane.sdc
+set_kit_rc
+
+# Nothing is routed above M5 in the lane, and the clock nets keep to M4 and M5. The database does not keep
+# these layers, so every later stage sets them again.
+set_routing_layers -signal M2-M5 -clock M4-M5
+
+# The kit's fractional drives crowd the pins, plain flops have no scan, and the clock gates stay as the RTL has them.
+set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFF* */ICG*}]
+set padded [pad_dense_cells]
+puts "place: $padded masters padded by one site on each side"
+
+# Global placement
+# Routability-driven, since the 256-bit level RAM buses and the 515 interface pins meet in a channel of 40 um.
+# The density leaves room for the padding. We leave timing-driven mode off, since its buffering passes took over
+# half an hour each at this size, and the repair below closes the paths it would have shortened.
+global_placement -routability_driven -density 0.65
+
+# Scan chains
+# Until they are stitched the scan inputs of the flops are open, so check_setup waits for the end of the stage.
+set stitched [stitch_scan_chains {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} \
+  {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+puts "place: $stitched flops in 4 scan chains"
+
+# Electrical and timing repair
+# Vt swaps come last in the sequence, so SLVT goes only where sizing and buffering fall short.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -max_passes 10
+
+# Detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Clock trunks at double spacing, ready for the clock tree
+create_double_spacing_rule clock_trunk {M4 M5}
+puts "place: [assign_clock_trunk_rule clk clock_trunk] clock trunk nets on the double-spacing rule"
+
+check_constraints
+write_db [file join $build 3_place.odb]
