@@ -1,0 +1,4 @@
+# Landing checks, as CI runs them
+.PHONY: ci
+ci:
+	THREADS=$(THREADS) scripts/ci.sh
