@@ -138,8 +138,11 @@ module senna_ctx_store #(
       read_private = read_private | (private_data[slot] & {64{read_slots[slot]}});
       read_dirty = read_dirty | (dirty_at_read[slot] & read_slots[slot]);
     end
-    if (read_bypass) begin
-      read_private[32*last_half +: 32] = {2'b00, last_state};
+    if (read_bypass && last_half) begin
+      read_private[63:32] = {2'b00, last_state};
+    end
+    if (read_bypass && !last_half) begin
+      read_private[31:0] = {2'b00, last_state};
     end
   end
 
