@@ -45,3 +45,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports only"
+
+[[coverage.exclude]]
+module = "senna_walker"
+text = ["seen_key <= beat_valid ? beat_key : '1;"]
+reason = "start is decoded from the same load_valid and slot as beat_valid, so beat_valid is always high with start and the '1 arm is never taken"

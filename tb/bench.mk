@@ -56,7 +56,7 @@ bench-one: $(BENCH_BINARY)
 	$(BENCH_BINARY) +test=$(TEST) $(if $(SEED),+seed=$(SEED)) $(BENCH_PERIOD)
 
 # each injected fault must make its run fail
-BENCH_FAULTS := 1:directed 2:directed 3:apb 4:apb 5:apb 6:core_reset 7:apb 8:directed 9:directed
+BENCH_FAULTS := 1:directed 2:directed 3:apb 4:apb 5:apb 6:core_reset 7:apb 8:directed 9:directed 10:apb 11:commands
 
 bench-faults: $(BENCH_BINARY)
 	@status=0; for entry in $(BENCH_FAULTS); do \

@@ -130,6 +130,7 @@ module senna_re_tb;
 
   int errors;
   int cycle;
+  int apb_cycle;
 
   function void fail(string message);
     errors++;
@@ -142,6 +143,10 @@ module senna_re_tb;
 
   // where a core edge stands relative to the last core reset
   int last_reset_edge = -100;
+
+  // APB cycles in which a configuration or a counter snapshot was last sent
+  int config_sent_cycle;
+  int snapshot_sent_cycle;
 
   function string reset_note();
     if (cycle - last_reset_edge > 4)
@@ -269,6 +274,7 @@ module senna_re_tb;
   Beat coef_current;
   int last_first_epoch = -1;
   int coef_held;
+  bit coef_valid_before;
   bit coef_in_urgent;
   int coef_wait;
   Command cmd_queue [$];
@@ -405,6 +411,11 @@ module senna_re_tb;
   // The ready flops take the raw rst_n, so a transfer on the first edge that
   // sees rst_n low is lost to the reset; on any later low edge it is an error.
   function void coef_edge();
+    // after a cycle without coef_valid the port looks at the new beat for a cycle
+    if (coef_valid && !coef_valid_before && coef_ready === 1'b1)
+      fail("beat taken in its first cycle after a cycle without coef_valid");
+    coef_valid_before = coef_valid && fault != 11;
+
     if (coef_valid && (coef_ready || fault == 6 && !rst_n)) begin
       if (!rst_n) begin
         if (!rst_n_previous || fault == 6)
@@ -641,8 +652,10 @@ module senna_re_tb;
 
   always @(posedge clk) begin
     cycle++;
-    if (!rst_n)
+    if (!rst_n) begin
       last_reset_edge = cycle;
+      config_sent_cycle = apb_cycle;
+    end
     if (rst_n && !rst_n_previous)
       note("rst_n high at this edge");
     if (!rst_n && rst_n_previous) begin
@@ -695,8 +708,35 @@ module senna_re_tb;
   int apb_phase;
   int apb_waits;
 
+  // Only an access that meets a crossing in flight may wait, and a refused one
+  // never does. A crossing ends a few APB cycles after its send or a reset, so
+  // we allow waits for APB_QUIET cycles after those.
+  localparam int APB_QUIET = 24;
+
+  function void check_access_length(int waits, bit write, logic [11:0] address, bit refused);
+    bit config_write;
+    bit counter_access;
+    config_write = write && (address == REG_LANE_ENABLE || address == REG_ERROR);
+    counter_access = write ? address == REG_COUNTER_SNAPSHOT : address >= REG_CANDIDATES && address <= REG_REFUSED;
+    if (waits == 0)
+      return;
+    if (refused)
+      fail($sformatf("refused APB access to %h waited %0d cycles", address, waits));
+    else if (config_write && apb_cycle - config_sent_cycle <= APB_QUIET)
+      return;
+    else if (counter_access && apb_cycle - snapshot_sent_cycle <= APB_QUIET)
+      return;
+    else if (write)
+      fail($sformatf("APB write of %h waited %0d cycles with no crossing in flight", address, waits));
+    else
+      fail($sformatf("APB read of %h waited %0d cycles with no crossing in flight", address, waits));
+  endfunction
+
   always @(posedge apb_pclk) begin
+    apb_cycle++;
     if (!apb_presetn) begin
+      config_sent_cycle = apb_cycle;
+      snapshot_sent_cycle = apb_cycle;
       if (apb_reset_seen && apb_psel && apb_penable && apb_pready === 1'b1)
         fail("APB transfer completed while apb_presetn is low");
       apb_reset_seen = 1'b1;
@@ -714,6 +754,11 @@ module senna_re_tb;
         apb_response_error = apb_pslverr === 1'b1 && fault != 4;
         if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1)
           fail($sformatf("apb_pslverr unknown at %h", apb_paddr));
+        check_access_length(apb_waits + int'(fault == 10 && apb_paddr == REG_ID), apb_pwrite, apb_paddr, apb_pslverr === 1'b1);
+        if (apb_pwrite && apb_pslverr === 1'b0 && (apb_paddr == REG_LANE_ENABLE || apb_paddr == REG_ERROR))
+          config_sent_cycle = apb_cycle;
+        if (apb_pwrite && apb_pslverr === 1'b0 && apb_paddr == REG_COUNTER_SNAPSHOT)
+          snapshot_sent_cycle = apb_cycle;
         apb_done_id = apb_inflight_id;
         apb_phase = 0;
       end else if (!apb_presetn && apb_presetn_next) begin
@@ -1620,6 +1665,7 @@ module senna_re_tb;
     Candidate next [$];
     logic [31:0] value;
     int polls;
+    int swapped;
     start_core(32);
     send_select(0);
     ready_mode = READY_ALWAYS;
@@ -1839,7 +1885,9 @@ module senna_re_tb;
       wait_result(next[i], 20000);
     probe(1, "depth 2 after a COMMIT ahead of the SELECT");
 
-    // a SELECT of the loaded, unchanged depth finishes at once
+    // a SELECT of the loaded depth finishes at once after writes to other depths
+    send_copy(0, 3);
+    wait_stack_idle();
     ready_mode = READY_BLOCKED;
     group.delete();
     for (int i = 0; i < 3; i++) begin
@@ -1861,6 +1909,26 @@ module senna_re_tb;
       fail("a SELECT of the loaded, unchanged depth waited for running slots");
     ready_mode = READY_ALWAYS;
     wait_idle(20000);
+
+    // a COMMIT passes a COPY that a pending SELECT holds back in the queue
+    hold_and_wait(h);
+    ready_mode = READY_BLOCKED;
+    group.delete();
+    for (int i = 0; i < 4; i++) begin
+      Candidate candidate;
+      candidate = one_beat(i + 11);
+      group.push_back(candidate);
+      queue_candidate(candidate, 1'b0, 0);
+    end
+    wait_until_sent(2000);
+    send_select(1);
+    send_copy(0, 3);
+    send_commit_ahead(h, 1);
+    wait_until_sent(200);
+    wait_cycles(STATUS_LAG);
+    ready_mode = READY_ALWAYS;
+    probe(3, "depth 1 after a COMMIT that passed a held-back COPY");
+    wait_stack_idle();
 
     // a first beat closes an open candidate; a lone later beat is dropped
     a = random_candidate(rng, 60, 0, 100);
@@ -1885,6 +1953,18 @@ module senna_re_tb;
     d.beat_address.reverse();
     d.broken = 1'b1;
     queue_candidate(d, 1'b0, 0);
+    wait_idle(20000);
+
+    // Two beats swapped ahead of subblock 0, so that the walker sees a beat
+    // after one for a subblock earlier in the scan.
+    e = random_candidate(rng, 60, 0, 100);
+    while (e.beat_address.size() < 3)
+      e = random_candidate(rng, 60, 0, 100);
+    swapped = e.beat_address[0];
+    e.beat_address[0] = e.beat_address[1];
+    e.beat_address[1] = swapped;
+    e.broken = 1'b1;
+    queue_candidate(e, 1'b0, 0);
     wait_idle(20000);
   endtask
 
