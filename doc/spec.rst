@@ -467,7 +467,11 @@ after the port takes it, so first beats stop while it waits in the queue.
 
 Any write to depth ``d`` (by ``INIT``, ``COPY`` or ``COMMIT``) marks stale
 every running or held slot whose start depth is ``d``, except the slot being
-committed. A stale slot can be released but not committed. A ``COMMIT`` or
+committed. The write counts from the start of its pass. A slot that starts
+after a write into the loaded depth has begun, and before the next ``SELECT``
+has loaded that depth again, starts stale: its lane's snapshot copy is older
+than the depth, so the depth can no longer supply its clean contexts. A stale
+slot can be released but not committed. A ``COMMIT`` or
 ``RELEASE`` whose slot is not held with that tag, and a ``COMMIT`` of a stale
 slot, is refused: it has no effect, counts in the refused-command counter and
 sets the sticky error bit. So do a command with an unknown opcode and one with
@@ -832,3 +836,254 @@ one bin every four cycles, and its ``COMMIT`` and a ``SELECT`` that loads all
 128 words come before the next first beat. At the expected latencies the
 quadtree reaches 2.471 bins per cycle in 36,592 cycles. The bench does not
 run it.
+
+Protocol models
+---------------
+
+Two models for the Rumur model checker explore the context protocol of the
+block and the lane's context loop at small sizes. They are in
+``model/rumur/``. ``make model`` runs every configuration below and fails when
+one finds an error or runs longer than five minutes. ``make model-faults``
+runs the models with planted errors, and the messages model also without the
+decisions below. Each of those runs must fail with the error that
+``model/rumur.mk`` names for it. The times are for four threads on the
+development machine, where ``make model`` takes about nine minutes and
+``make model-faults`` two.
+
+Messages model
+~~~~~~~~~~~~~~
+
+``messages.m`` follows what the dispatcher keeps for each slot (state, tag,
+hold flag, start depth and stale flag), and the lanes' own view of each slot
+as open, closed or finished, with their result queues. It also follows the
+two-entry command queue with its passing rules, the stack commands, the
+loaded depth with its changed words, the epoch and the rate port. The mode
+decision is the environment. It presents first beats of its current or next
+epoch, sends later beats, takes results, disables and enables the last lane,
+and sends any command naming any slot. It does not send a ``SELECT`` while a
+first beat of its current epoch waits, since the interface says that such a
+beat then waits for good. After reset the first ``SELECT`` sets the epoch to
+1, so the first candidates carry epoch 1.
+
+A message that a state does not expect stops the run. This covers a beat, a
+close or a readout for a slot in the wrong state, a result for a slot that is
+not running, a snapshot write while a slot of the lane runs, and a result
+queue that overflows. The checks are these.
+
+.. list-table:: Checks of the messages model
+   :header-rows: 1
+
+   * - Check
+     - Meaning
+   * - Ownership
+     - A slot runs in its lane only while the dispatcher has it running. A
+       first beat never takes a slot that is running, has a queued result or
+       is being committed. A ``COMMIT`` reads only a finished slot that it
+       holds.
+   * - Data
+     - Every clean context that a ``COMMIT`` takes from the start depth still
+       has the state that the candidate started from.
+   * - Order
+     - A candidate of epoch ``e`` starts from the contents that the ``SELECT``
+       which began ``e`` loaded into its lane.
+   * - Progress
+     - From every state the block can drain, with no first beat waiting, no
+       command left and every result returned.
+
+The data and order checks do not use the stale flags and changed words that
+they check. Each snapshot word instead records the depth that last wrote it
+and whether that depth has been written since, and each held slot records
+whether its start depth has been written since the candidate started.
+
+Each depth has two context words. Word 0 stands for the contexts that a held
+candidate surely writes, since every candidate codes at least one bin, and
+word 1 for the others, which the candidate may leave clean. Two lanes of two
+slots did not finish in five minutes even with one tag, so the sizes are
+split as below.
+
+.. list-table:: Configurations of the messages model
+   :header-rows: 1
+
+   * - Run
+     - Lanes x slots
+     - Tags
+     - Word 1 of a held candidate
+     - Last lane disabled
+     - Progress checked
+     - States
+     - Time
+   * - ``messages_slots``
+     - 1 x 2
+     - 1
+     - clean or dirty
+     - no
+     - no
+     - 21,804,044
+     - 93 s
+   * - ``messages_lanes``
+     - 2 x 1
+     - 1
+     - dirty
+     - yes
+     - no
+     - 10,329,688
+     - 48 s
+   * - ``messages_tags``
+     - 1 x 1
+     - 2
+     - clean or dirty
+     - yes
+     - yes
+     - 5,285,976
+     - 117 s
+   * - ``messages_drain``
+     - 1 x 2
+     - 1
+     - dirty
+     - no
+     - yes
+     - 5,236,844
+     - 112 s
+
+The model leaves out resets, the capture of the configuration, the counters
+and the sticky error bit, so a refused command simply has no effect. Unknown
+opcodes and reserved bits are left out too. Cycle timing is not modeled. The
+lane partition's registers, the collector's rotation and the spacing of
+``res_take`` are left out, and the model assumes the cycle without
+``coef_valid`` that section *Dispatcher* asks for before a first beat of a new
+epoch. ``INIT``, ``COPY`` and the load of a ``SELECT`` are single steps, and a
+``COMMIT`` takes one step per word. The mode decision sends ``INIT`` and
+``COPY`` only into an empty queue, since behind another command they can
+neither pass it nor act, and it never copies a depth onto itself. A candidate
+without the hold flag is not followed after its result.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+``pipeline.m`` is cycle accurate, and one rule firing is one clock edge. It
+has two slots, each with two context words of two halves. In every cycle one
+ready slot may issue a bin for any of its contexts, as the candidate's last
+bin or not, and one slot that is not running may take a first beat. The model
+has the issue rule below, the Read, Select, Update and Write stages, the
+private RAM that returns the old word when it is read and written on the
+same edge, the half-word write mask, the dirty bits set on the write edge,
+the one-cycle bypass, the first beat that clears the dirty bits, the end of a
+slot on the write of its last bin, and the readout of a finished slot.
+
+An abstract context array is updated at issue, and each bin carries the
+state that the array held for its context before it. A state is the snapshot
+state or a private version, counted modulo 2 and marked with the candidate's
+generation bit. At a first beat the states that earlier candidates left in
+the private RAM are marked as old.
+
+.. list-table:: Checks of the pipeline model
+   :header-rows: 1
+
+   * - Check
+     - Meaning
+   * - Latest state
+     - The Select stage takes exactly the state that the abstract array held
+       for the context when the bin issued.
+   * - Private states
+     - A candidate never takes a state left by an earlier candidate.
+   * - No lost write
+     - A readout of a finished slot returns the last state issued for each
+       context, with the dirty bit set exactly when a bin wrote it.
+
+The run ``pipeline`` explores 11,223,808 states in 115 s. Three slots did not
+finish in five minutes. The walker and the level RAMs are left out, so a
+running slot has a bin ready in any cycle. Since the ready slots are chosen
+freely, the rotation pointer is left out as well. Costs, the accumulator and
+the result queue are not modeled. The snapshot copy does not change, as the
+top writes it only while no slot of the lane runs. The readout's three-cycle
+path is a single step, since a finished slot's RAM does not change until its
+next first beat, which the top does not send while it reads the slot.
+
+Decisions
+~~~~~~~~~
+
+Where the specification was silent or contradicted itself, the models follow
+the rules below.
+
+1. A slot counts as having a bin in the pipeline from the bin's issue until
+   the bin reaches Write. It may therefore issue again in the cycle in which
+   its previous bin is in Write, four cycles after the previous issue. This
+   settles section *Issue and the context loop*, which asks for no bin in the
+   pipeline and also has a slot issue every fourth cycle, with its read on
+   the edge of its previous write. The bypass covers exactly that case.
+2. A slot's start depth is the loaded depth in the cycle its first beat is
+   accepted.
+3. A ``COMMIT`` checks its slot, tag and stale flag when it leaves the queue.
+   From then on the slot is committing, which is neither held nor free, and
+   a ``RELEASE`` or ``COMMIT`` that names it is refused. The slot is free when
+   the ``COMMIT`` ends.
+4. A slot whose first beat is accepted while words of the loaded depth have
+   changed since its ``SELECT`` starts stale. Its candidate computes from the
+   snapshot copy, which no longer matches the depth that a ``COMMIT`` of it
+   would read.
+5. A disabled lane with no running slot stops only the clock of its walkers
+   and its context loop. The load, readout and snapshot ports and the result
+   queue stay on ``clk``, so no request from the top to a disabled lane is
+   lost.
+
+Findings
+~~~~~~~~
+
+The messages model found three counterexamples against the specification as
+it stood, which decisions 3 to 5 remove. It also confirms the rule of section
+*Dispatcher* that a waiting first beat closes the open candidate. Each case
+is written as a test description in ``tests/cases``, with one step per line
+for the beats, commands, register writes, waits and expected results.
+
+.. list-table:: Counterexamples of the messages model
+   :header-rows: 1
+
+   * - Test
+     - Without the rule
+     - Rule
+   * - ``protocol_release_during_commit.txt``
+     - A ``RELEASE`` behind a running ``COMMIT`` of the same slot frees the
+       slot. The next first beat takes it and clears its dirty bits while the
+       ``COMMIT`` still reads it.
+     - Decision 3
+   * - ``protocol_start_after_write.txt``
+     - After a ``COMMIT`` into the loaded depth, a held candidate of the same
+       epoch starts from the older snapshot copy but is not stale. Its
+       ``COMMIT`` then writes the committed states of the other candidate for
+       the contexts that it left clean.
+     - Decision 4
+   * - ``protocol_lane_clock_stopped.txt``
+     - A lane that stops its whole clock loses the snapshot writes of a
+       ``SELECT``, so a later candidate in it starts from old contents. A
+       result that the collector takes stays in its queue and leaves twice,
+       and a ``COMMIT`` of one of its slots never gets its readout.
+     - Decision 5
+   * - ``protocol_open_candidate_select.txt``
+     - If the open candidate were closed only when the next first beat is
+       accepted, a ``SELECT`` that loads words would wait for the open slot
+       and the first beat for the ``SELECT``, for good.
+     - Section *Dispatcher*
+
+Every planted error is found, as the table shows.
+
+.. list-table:: Planted errors
+   :header-rows: 1
+
+   * - Model
+     - Planted error
+     - Error reported
+   * - messages
+     - ``COMMIT`` of a stale slot
+     - ``COMMIT`` from a changed start depth
+   * - messages
+     - A ``SELECT`` skips a changed word
+     - Candidate does not start from the depth its epoch loaded
+   * - pipeline
+     - No bypass
+     - Read does not see the latest state of its context
+   * - pipeline
+     - Dirty bits kept at a first beat
+     - New candidate sees the previous candidate's state
+   * - pipeline
+     - Result queued when the last bin issues
+     - Readout dirty bit wrong

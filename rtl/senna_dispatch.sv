@@ -22,6 +22,7 @@ module senna_dispatch (
   input  logic [1:0]       loaded_depth,
   input  logic             select_block,
   input  logic [3:0]       stale_mark,
+  input  logic             loaded_written,
 
   input  logic             accept,
   input  logic [3:0]       accept_index,
@@ -263,10 +264,11 @@ module senna_dispatch (
     end
 
     // A write to a slot's start depth makes it stale, except for the slot being committed.
-    // The write counts at the start of its pass, so a slot that starts later is not stale.
+    // The write counts at the start of its pass. A slot that starts after a write into the
+    // loaded depth starts stale, since its lane's snapshot copy is older than the depth.
     always_ff @(posedge clk) begin
       if (start_here) begin
-        slot_stale[index] <= 1'b0;
+        slot_stale[index] <= loaded_written || stale_mark[loaded_depth];
       end else if ((running[index] || slot_state[index] == Held) && stale_mark[slot_start[index]]
                    && !commit_here) begin
         slot_stale[index] <= 1'b1;

@@ -110,6 +110,7 @@ module senna_re (
   logic       loaded_valid;
   logic [1:0] loaded_depth;
   logic [3:0] stale_mark;
+  logic       loaded_written;
   logic       commit_done;
   logic [3:0] commit_done_index;
 
@@ -153,6 +154,7 @@ module senna_re (
     .loaded_depth      (loaded_depth),
     .select_block      (queue_select || select_waiting),
     .stale_mark        (stale_mark),
+    .loaded_written    (loaded_written),
     .accept            (accept),
     .accept_index      (accept_index),
     .release_fire      (release_fire),
@@ -229,6 +231,7 @@ module senna_re (
     .loaded_valid       (loaded_valid),
     .loaded_depth       (loaded_depth),
     .stale_mark         (stale_mark),
+    .loaded_written     (loaded_written),
     .commit_done        (commit_done),
     .commit_done_index  (commit_done_index),
     .rdo_valid          (rdo_valid),

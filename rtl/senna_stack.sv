@@ -27,6 +27,7 @@ module senna_stack (
   output logic              loaded_valid,
   output logic [1:0]        loaded_depth,
   output logic [3:0]        stale_mark,
+  output logic              loaded_written,
   output logic              commit_done,
   output logic [3:0]        commit_done_index,
 
@@ -420,6 +421,16 @@ module senna_stack (
         Commit: ram_write_data <= commit_state;
         default: ram_write_data <= read_data;
       endcase
+    end
+  end
+
+  // The loaded depth has been written since it was loaded. A slot that starts then reads the
+  // old snapshot copy, so it starts stale; its clean contexts no longer match the depth.
+  always_ff @(posedge clk) begin
+    if (reset || (pass == Select && last_step)) begin
+      loaded_written <= 1'b0;
+    end else if (loaded_valid && stale_mark[loaded_depth]) begin
+      loaded_written <= 1'b1;
     end
   end
 

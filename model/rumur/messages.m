@@ -1,28 +1,32 @@
 -- Senna-RE context protocol: dispatcher, lanes, command queue and snapshot stack
 
 const
-  LANES : 2;
+  LANES : 1;
   SLOTS : 2;
   DEPTHS : 2;
   WORDS : 2;
-  TAGS : 2;
-  QUEUE : 2;
+  TAGS : 1;
 
-  -- Content ids are renumbered after every rule. Two ids above the
-  -- largest renumbered one are kept free for the values a rule creates.
-  IDS : 28;
-  NEW_A : 26;
-  NEW_B : 27;
+  -- 2: a held candidate leaves word 1 clean or dirty, 1: always dirty
+  DIRTY_CHOICES : 2;
 
-  -- decisions of the specification, section Protocol models
+  -- the last lane can be disabled and enabled again
+  LANE_TOGGLE : false;
+
+  -- the progress check, which takes most of the run time
+  DRAIN_CHECK : false;
+
+  -- a waiting first beat closes the open candidate
   CLOSE_ON_PRESENT : true;
+
+  -- decided rules
   COMMIT_CLAIMS_SLOT : true;
   START_STALE : true;
   LANE_CLOCK_ON_REQUEST : true;
 
   -- planted errors
   PLANT_COMMIT_STALE : false;
-  PLANT_NO_STALE_MARK : false;
+  PLANT_SELECT_SKIPS_CHANGED : false;
 
 type
   lane_t : 0..LANES-1;
@@ -32,13 +36,7 @@ type
   tag_t : 0..TAGS-1;
   epoch_t : 0..1;
   count_t : 0..SLOTS;
-  queue_index_t : 0..QUEUE-1;
-  queue_count_t : 0..QUEUE;
-  id_t : 0..IDS-1;
-  id_count_t : 0..IDS;
-  id_map_t : array [id_t] of id_t;
-  content_t : array [word_t] of id_t;
-  mask_t : 1..3;
+  mask_t : 0..DIRTY_CHOICES-1;
 
   slot_state_t : enum { FREE, RUNNING, HELD, COMMITTING };
 
@@ -46,29 +44,35 @@ type
     state : slot_state_t;
     tag : tag_t;
     hold : boolean;
-    epoch : epoch_t;
     start : depth_t;
     stale : boolean;
   end;
 
   lane_state_t : enum { FINISHED, OPEN, CLOSED };
 
+  -- base_ok: the start depth still holds the words the candidate started from
   lane_slot_t : record
     state : lane_state_t;
     dirty : array [word_t] of boolean;
-    private : content_t;
-    base : content_t;
+    base_ok : array [word_t] of boolean;
   end;
 
+  -- source: depth that last wrote the snapshot word
+  -- fresh: that depth has not been written since
+  -- current: the word is what the SELECT of the current epoch loaded
   lane_rec_t : record
     slot : array [slot_t] of lane_slot_t;
     result_count : count_t;
     result : array [slot_t] of slot_t;
     enable : boolean;
-    snapshot : content_t;
+    source : array [word_t] of depth_t;
+    fresh : array [word_t] of boolean;
+    current : array [word_t] of boolean;
   end;
 
-  opcode_t : enum { INIT, COPY, COMMIT, RELEASE, SELECT, BAD };
+  opcode_t : enum { INIT, COPY, COMMIT, RELEASE, SELECT };
+  queue_index_t : 0..1;
+  queue_count_t : 0..2;
 
   command_t : record
     op : opcode_t;
@@ -100,7 +104,6 @@ type
 var
   dispatch : array [lane_t] of array [slot_t] of dispatch_t;
   lanes : array [lane_t] of lane_rec_t;
-  stack : array [depth_t] of content_t;
   loaded_valid : boolean;
   loaded : depth_t;
   changed : array [word_t] of boolean;
@@ -109,8 +112,8 @@ var
   open_lane : lane_t;
   open_slot : slot_t;
   port : beat_t;
-  command_count : queue_count_t;
-  commands : array [queue_index_t] of command_t;
+  queue : array [queue_index_t] of command_t;
+  queue_count : queue_count_t;
   commit : commit_t;
   select_pending : boolean;
   select_depth : depth_t;
@@ -118,50 +121,9 @@ var
   rate_lane : lane_t;
   rate_slot : slot_t;
 
-  -- what the mode decision knows, and the contents its epoch loaded
+  -- the epoch as the mode decision counts it, and whether it has sent a SELECT
   md_epoch : epoch_t;
-  epoch_content : content_t;
-
--- content id renumbering
-
-procedure rename(var x : id_t; var map : id_map_t; var next : id_count_t);
-begin
-  if !isundefined(x) then
-    if isundefined(map[x]) then
-      map[x] := next;
-      next := next + 1;
-    endif;
-    x := map[x];
-  endif;
-end;
-
-procedure renumber();
-var map : id_map_t;
-var next : id_count_t;
-begin
-  undefine map;
-  next := 0;
-  for d : depth_t do
-    for w : word_t do
-      rename(stack[d][w], map, next);
-    endfor;
-  endfor;
-  for w : word_t do
-    rename(epoch_content[w], map, next);
-  endfor;
-  for l : lane_t do
-    for w : word_t do
-      rename(lanes[l].snapshot[w], map, next);
-    endfor;
-    for s : slot_t do
-      for w : word_t do
-        rename(lanes[l].slot[s].base[w], map, next);
-        rename(lanes[l].slot[s].private[w], map, next);
-      endfor;
-    endfor;
-  endfor;
-  assert next <= NEW_A "content ids exhausted";
-end;
+  md_selected : boolean;
 
 -- lane helpers
 
@@ -175,8 +137,8 @@ begin
   return false;
 end;
 
--- A disabled lane with no running slot stops its clock, and a request
--- that reaches it then is lost.
+-- Unless LANE_CLOCK_ON_REQUEST, a disabled lane with no running slot stops
+-- its clock and loses any request that reaches it.
 function lane_clocked(l : lane_t) : boolean;
 begin
   return LANE_CLOCK_ON_REQUEST | lanes[l].enable | lane_running(l);
@@ -185,8 +147,10 @@ end;
 function result_queued(l : lane_t; s : slot_t) : boolean;
 begin
   for i : slot_t do
-    if i < lanes[l].result_count & lanes[l].result[i] = s then
-      return true;
+    if i < lanes[l].result_count then
+      if lanes[l].result[i] = s then
+        return true;
+      endif;
     endif;
   endfor;
   return false;
@@ -198,15 +162,39 @@ begin
   lanes[l].slot[s].state := CLOSED;
 end;
 
+procedure lane_finish(l : lane_t; s : slot_t);
+begin
+  assert lanes[l].result_count < SLOTS "result queue overflow";
+  lanes[l].result[lanes[l].result_count] := s;
+  lanes[l].result_count := lanes[l].result_count + 1;
+  lanes[l].slot[s].state := FINISHED;
+end;
+
+procedure lane_snapshot_write(l : lane_t; d : depth_t; w : word_t);
+begin
+  assert !lane_running(l) "snapshot write while a slot of the lane runs";
+  if lane_clocked(l) then
+    lanes[l].source[w] := d;
+    lanes[l].fresh[w] := true;
+  endif;
+end;
+
 -- dispatcher helpers
+
+procedure close_open();
+begin
+  lane_close(open_lane, open_slot);
+  open_valid := false;
+  undefine open_lane;
+  undefine open_slot;
+end;
 
 procedure free_slot(l : lane_t; s : slot_t);
 begin
   undefine dispatch[l][s];
   dispatch[l][s].state := FREE;
   undefine lanes[l].slot[s].dirty;
-  undefine lanes[l].slot[s].private;
-  undefine lanes[l].slot[s].base;
+  undefine lanes[l].slot[s].base_ok;
 end;
 
 function free_count(l : lane_t) : count_t;
@@ -243,49 +231,123 @@ begin
   return false;
 end;
 
--- stack write with stale marking
-
-procedure stack_write(d : depth_t; w : word_t; value : id_t; committing : boolean; cl : lane_t; cs : slot_t);
+function held_with(l : lane_t; s : slot_t; tag : tag_t) : boolean;
 begin
-  stack[d][w] := value;
+  return dispatch[l][s].state = HELD & dispatch[l][s].tag = tag;
+end;
+
+-- stack write: stale marking, changed words, and what the copies still match
+
+procedure stack_write(d : depth_t; w : word_t; committing : boolean; cl : lane_t; cs : slot_t);
+begin
   for l : lane_t do
     for s : slot_t do
       if (dispatch[l][s].state = RUNNING | dispatch[l][s].state = HELD)
-         & dispatch[l][s].start = d
-         & !(committing & l = cl & s = cs)
-         & !PLANT_NO_STALE_MARK then
-        dispatch[l][s].stale := true;
+         & !(committing & l = cl & s = cs) then
+        if dispatch[l][s].hold then
+          if dispatch[l][s].start = d then
+            dispatch[l][s].stale := true;
+            lanes[l].slot[s].base_ok[w] := false;
+          endif;
+        endif;
       endif;
     endfor;
+    if !isundefined(lanes[l].source[w]) then
+      if lanes[l].source[w] = d then
+        lanes[l].fresh[w] := false;
+      endif;
+    endif;
   endfor;
-  if loaded_valid & loaded = d then
-    changed[w] := true;
+  if loaded_valid then
+    if loaded = d then
+      changed[w] := true;
+    endif;
   endif;
 end;
 
-procedure refuse();
+-- command queue
+
+function refused(c : command_t) : boolean;
 begin
-  -- refused-command counter and sticky error bit, not kept in the state
+  switch c.op
+  case RELEASE:
+    return !held_with(c.lane, c.slot, c.tag);
+  case COMMIT:
+    return !held_with(c.lane, c.slot, c.tag) | (dispatch[c.lane][c.slot].stale & !PLANT_COMMIT_STALE);
+  else
+    return false;
+  endswitch;
 end;
 
-procedure pop_command();
+function ready(c : command_t) : boolean;
+begin
+  switch c.op
+  case RELEASE:
+    return true;
+  case COMMIT:
+    return !commit.busy;
+  else
+    return !commit.busy & !select_pending;
+  endswitch;
+end;
+
+function may_pass(young : command_t; old : command_t) : boolean;
+begin
+  if refused(young) then
+    return true;
+  endif;
+  switch young.op
+  case RELEASE:
+    return !(old.op = COMMIT & old.lane = young.lane & old.slot = young.slot);
+  case COMMIT:
+    return (old.op = INIT | old.op = COPY | old.op = SELECT) & select_pending;
+  else
+    return false;
+  endswitch;
+end;
+
+function select_queued() : boolean;
 begin
   for i : queue_index_t do
-    if i < QUEUE - 1 then
-      commands[i] := commands[i + 1];
+    if i < queue_count then
+      if queue[i].op = SELECT then
+        return true;
+      endif;
     endif;
   endfor;
-  undefine commands[QUEUE - 1];
-  command_count := command_count - 1;
+  return false;
 end;
 
-procedure push_command(c : command_t);
+procedure push(c : command_t);
 begin
-  commands[command_count] := c;
-  command_count := command_count + 1;
+  queue[queue_count] := c;
+  queue_count := queue_count + 1;
 end;
 
--- start state: after reset, before INIT
+procedure remove(i : queue_index_t);
+begin
+  if i = 0 & queue_count = 2 then
+    queue[0] := queue[1];
+  endif;
+  queue_count := queue_count - 1;
+  undefine queue[queue_count];
+end;
+
+procedure finish_select(d : depth_t);
+begin
+  epoch := 1 - epoch;
+  for l : lane_t do
+    for w : word_t do
+      if isundefined(lanes[l].source[w]) then
+        lanes[l].current[w] := false;
+      else
+        lanes[l].current[w] := lanes[l].fresh[w] & lanes[l].source[w] = d;
+      endif;
+    endfor;
+  endfor;
+end;
+
+-- after reset, before INIT
 
 startstate "reset"
 begin
@@ -299,11 +361,10 @@ begin
     undefine lanes[l].result;
     lanes[l].result_count := 0;
     lanes[l].enable := true;
-    undefine lanes[l].snapshot;
-  endfor;
-  for d : depth_t do
+    undefine lanes[l].source;
     for w : word_t do
-      stack[d][w] := d * WORDS + w;
+      lanes[l].fresh[w] := false;
+      lanes[l].current[w] := false;
     endfor;
   endfor;
   loaded_valid := false;
@@ -317,8 +378,8 @@ begin
   undefine open_slot;
   undefine port;
   port.valid := false;
-  command_count := 0;
-  undefine commands;
+  undefine queue;
+  queue_count := 0;
   undefine commit;
   commit.busy := false;
   commit.lost := false;
@@ -328,15 +389,16 @@ begin
   undefine rate_lane;
   undefine rate_slot;
   md_epoch := 0;
-  undefine epoch_content;
-  renumber();
+  md_selected := false;
 end;
 
 -- mode decision: coefficient port
 
+-- The first SELECT after reset toggles the epoch to 1, so a first beat of
+-- epoch 0 sent before it would wait for good.
 ruleset tag : tag_t; next_epoch : boolean; hold : boolean; last : boolean do
   rule "md presents first beat"
-    !port.valid
+    !port.valid & (next_epoch | md_selected)
   ==>
   begin
     port.valid := true;
@@ -354,53 +416,47 @@ ruleset last : boolean do
   begin
     assert lanes[open_lane].slot[open_slot].state = OPEN "beat for a slot that is not open";
     if last then
-      lane_close(open_lane, open_slot);
-      open_valid := false;
-      undefine open_lane;
-      undefine open_slot;
+      close_open();
     endif;
   end;
 endruleset;
 
 -- mode decision: command port
 
+-- A SELECT sent while a first beat of the mode decision's current epoch
+-- waits would leave that beat waiting for good, as the interface says, so
+-- the mode decision does not do it.
 ruleset depth : depth_t do
   rule "md sends SELECT"
-    command_count < QUEUE & !(port.valid & port.epoch = md_epoch)
+    queue_count < 2 & !(port.valid & port.epoch = md_epoch)
   ==>
   var c : command_t;
   begin
     undefine c;
     c.op := SELECT;
     c.dst := depth;
-    push_command(c);
+    push(c);
     md_epoch := 1 - md_epoch;
+    md_selected := true;
   end;
 endruleset;
 
+-- An INIT or COPY behind another command can neither pass it nor act
+-- before it leaves, so the mode decision sends one only into an empty
+-- queue, which leaves out no order of execution.
 rule "md sends INIT"
-  command_count < QUEUE
+  queue_count = 0
 ==>
 var c : command_t;
 begin
   undefine c;
   c.op := INIT;
-  push_command(c);
-end;
-
-rule "md sends a refused opcode"
-  command_count < QUEUE
-==>
-var c : command_t;
-begin
-  undefine c;
-  c.op := BAD;
-  push_command(c);
+  push(c);
 end;
 
 ruleset src : depth_t; dst : depth_t do
   rule "md sends COPY"
-    command_count < QUEUE
+    queue_count = 0 & src != dst
   ==>
   var c : command_t;
   begin
@@ -408,13 +464,13 @@ ruleset src : depth_t; dst : depth_t do
     c.op := COPY;
     c.src := src;
     c.dst := dst;
-    push_command(c);
+    push(c);
   end;
 endruleset;
 
 ruleset l : lane_t; s : slot_t; tag : tag_t; dst : depth_t do
   rule "md sends COMMIT"
-    command_count < QUEUE
+    queue_count < 2
   ==>
   var c : command_t;
   begin
@@ -424,13 +480,13 @@ ruleset l : lane_t; s : slot_t; tag : tag_t; dst : depth_t do
     c.slot := s;
     c.tag := tag;
     c.dst := dst;
-    push_command(c);
+    push(c);
   end;
 endruleset;
 
 ruleset l : lane_t; s : slot_t; tag : tag_t do
   rule "md sends RELEASE"
-    command_count < QUEUE
+    queue_count < 2
   ==>
   var c : command_t;
   begin
@@ -439,7 +495,7 @@ ruleset l : lane_t; s : slot_t; tag : tag_t do
     c.lane := l;
     c.slot := s;
     c.tag := tag;
-    push_command(c);
+    push(c);
   end;
 endruleset;
 
@@ -458,12 +514,12 @@ begin
   rate_valid := false;
   undefine rate_lane;
   undefine rate_slot;
-  renumber();
 end;
 
+-- Only the last lane is ever disabled, which reaches every case we know of.
 ruleset l : lane_t do
   rule "md toggles lane enable"
-    true
+    LANE_TOGGLE & l = LANES - 1
   ==>
   begin
     lanes[l].enable := !lanes[l].enable;
@@ -476,14 +532,11 @@ rule "dispatcher closes open candidate"
   CLOSE_ON_PRESENT & port.valid & open_valid
 ==>
 begin
-  lane_close(open_lane, open_slot);
-  open_valid := false;
-  undefine open_lane;
-  undefine open_slot;
+  close_open();
 end;
 
 rule "dispatcher accepts first beat"
-  port.valid & loaded_valid & !select_pending & port.epoch = epoch
+  port.valid & loaded_valid & !select_pending & !select_queued() & port.epoch = epoch
   & exists l : lane_t do lanes[l].enable & free_count(l) > 0 endexists
 ==>
 var best : lane_t;
@@ -516,61 +569,58 @@ begin
   assert !result_queued(best, slot) "first beat for a slot with a queued result";
 
   -- order
-  assert lanes[best].snapshot = epoch_content "candidate does not start from the depth its epoch loaded";
+  assert forall w : word_t do lanes[best].current[w] endforall "candidate does not start from the depth its epoch loaded";
 
   if open_valid then
-    lane_close(open_lane, open_slot);
+    close_open();
   endif;
 
   dispatch[best][slot].state := RUNNING;
   dispatch[best][slot].tag := port.tag;
   dispatch[best][slot].hold := port.hold;
-  dispatch[best][slot].epoch := port.epoch;
-  dispatch[best][slot].start := loaded;
-  dispatch[best][slot].stale := START_STALE & any_changed();
-
-  for w : word_t do
-    lanes[best].slot[slot].dirty[w] := false;
-  endfor;
-  undefine lanes[best].slot[slot].private;
-  lanes[best].slot[slot].base := lanes[best].snapshot;
   lanes[best].slot[slot].state := port.last ? CLOSED : OPEN;
 
-  if port.last then
-    open_valid := false;
-    undefine open_lane;
-    undefine open_slot;
-  else
+  -- Start depth, staleness and contents matter only to a held slot, so
+  -- they stay undefined for the others.
+  if port.hold then
+    dispatch[best][slot].start := loaded;
+    dispatch[best][slot].stale := START_STALE & any_changed();
+    for w : word_t do
+      lanes[best].slot[slot].dirty[w] := false;
+      lanes[best].slot[slot].base_ok[w] := lanes[best].fresh[w] & lanes[best].source[w] = loaded;
+    endfor;
+  endif;
+
+  if !port.last then
     open_valid := true;
     open_lane := best;
     open_slot := slot;
   endif;
   undefine port;
   port.valid := false;
-  renumber();
 end;
 
--- lanes: a closed candidate finishes with some contexts dirty
+-- lanes: a closed candidate finishes, a held one with some contexts dirty
 
-ruleset l : lane_t; s : slot_t; mask : mask_t do
+ruleset l : lane_t; s : slot_t do
   rule "lane finishes candidate"
-    lanes[l].slot[s].state = CLOSED
+    lanes[l].slot[s].state = CLOSED & !dispatch[l][s].hold
   ==>
   begin
-    assert lanes[l].result_count < SLOTS "result queue overflow";
-    for w : word_t do
-      lanes[l].slot[s].dirty[w] := ((mask >> w) & 1) = 1;
-    endfor;
-    if lanes[l].slot[s].dirty[0] then
-      lanes[l].slot[s].private[0] := NEW_A;
-    endif;
-    if lanes[l].slot[s].dirty[1] then
-      lanes[l].slot[s].private[1] := NEW_B;
-    endif;
-    lanes[l].result[lanes[l].result_count] := s;
-    lanes[l].result_count := lanes[l].result_count + 1;
-    lanes[l].slot[s].state := FINISHED;
-    renumber();
+    lane_finish(l, s);
+  end;
+endruleset;
+
+ruleset l : lane_t; s : slot_t; mask : mask_t do
+  rule "lane finishes held candidate"
+    lanes[l].slot[s].state = CLOSED & dispatch[l][s].hold
+  ==>
+  begin
+    -- Every candidate codes at least one bin, so word 0 stands for the
+    -- contexts it surely writes and word 1 for the rest.
+    lanes[l].slot[s].dirty[0] := true;
+    lanes[l].slot[s].dirty[1] := mask = DIRTY_CHOICES - 1;
+    lane_finish(l, s);
   end;
 endruleset;
 
@@ -599,57 +649,72 @@ ruleset l : lane_t do
   end;
 endruleset;
 
--- command execution
+-- command execution: a refused command has no effect here, since the
+-- counter and the error bit are left out
 
-rule "dispatcher runs RELEASE"
-  command_count > 0 & commands[0].op = RELEASE
-==>
-var l : lane_t;
-var s : slot_t;
+procedure execute(c : command_t);
 begin
-  l := commands[0].lane;
-  s := commands[0].slot;
-  if dispatch[l][s].state = HELD & dispatch[l][s].tag = commands[0].tag then
-    free_slot(l, s);
-  else
-    refuse();
-  endif;
-  pop_command();
-  renumber();
-end;
-
-rule "dispatcher refuses bad opcode"
-  command_count > 0 & commands[0].op = BAD
-==>
-begin
-  refuse();
-  pop_command();
-end;
-
-rule "stack starts COMMIT"
-  command_count > 0 & commands[0].op = COMMIT & !commit.busy
-==>
-var l : lane_t;
-var s : slot_t;
-begin
-  l := commands[0].lane;
-  s := commands[0].slot;
-  if dispatch[l][s].state = HELD & dispatch[l][s].tag = commands[0].tag
-     & (!dispatch[l][s].stale | PLANT_COMMIT_STALE) then
-    commit.busy := true;
-    commit.lost := false;
-    commit.lane := l;
-    commit.slot := s;
-    commit.start := dispatch[l][s].start;
-    commit.dst := commands[0].dst;
-    commit.word := 0;
-    if COMMIT_CLAIMS_SLOT then
-      dispatch[l][s].state := COMMITTING;
+  switch c.op
+  case RELEASE:
+    if !refused(c) then
+      free_slot(c.lane, c.slot);
     endif;
-  else
-    refuse();
-  endif;
-  pop_command();
+
+  case COMMIT:
+    if !refused(c) then
+      commit.busy := true;
+      commit.lost := false;
+      commit.lane := c.lane;
+      commit.slot := c.slot;
+      commit.start := dispatch[c.lane][c.slot].start;
+      commit.dst := c.dst;
+      commit.word := 0;
+      if COMMIT_CLAIMS_SLOT then
+        dispatch[c.lane][c.slot].state := COMMITTING;
+      endif;
+    endif;
+
+  case INIT:
+    for d : depth_t do
+      for w : word_t do
+        stack_write(d, w, false, 0, 0);
+      endfor;
+    endfor;
+
+  case COPY:
+    for w : word_t do
+      stack_write(c.dst, w, false, 0, 0);
+    endfor;
+
+  case SELECT:
+    if loaded_valid & loaded = c.dst & !any_changed() then
+      -- nothing to load
+      finish_select(c.dst);
+    else
+      select_pending := true;
+      select_depth := c.dst;
+    endif;
+  endswitch;
+end;
+
+rule "queue issues older command"
+  queue_count > 0 & ready(queue[0])
+==>
+var c : command_t;
+begin
+  c := queue[0];
+  remove(0);
+  execute(c);
+end;
+
+rule "queue issues younger command"
+  queue_count = 2 & !ready(queue[0]) & ready(queue[1]) & may_pass(queue[1], queue[0])
+==>
+var c : command_t;
+begin
+  c := queue[1];
+  remove(1);
+  execute(c);
 end;
 
 rule "stack runs COMMIT word"
@@ -658,7 +723,6 @@ rule "stack runs COMMIT word"
 var l : lane_t;
 var s : slot_t;
 var w : word_t;
-var value : id_t;
 begin
   l := commit.lane;
   s := commit.slot;
@@ -671,16 +735,11 @@ begin
 
     -- data: clean contexts come from the start depth as the slot saw it
     if !lanes[l].slot[s].dirty[w] then
-      assert stack[commit.start][w] = lanes[l].slot[s].base[w] "COMMIT from a changed start depth";
+      assert lanes[l].slot[s].base_ok[w] "COMMIT from a changed start depth";
     endif;
 
     if lanes[l].slot[s].dirty[w] | commit.dst != commit.start then
-      if lanes[l].slot[s].dirty[w] then
-        value := lanes[l].slot[s].private[w];
-      else
-        value := stack[commit.start][w];
-      endif;
-      stack_write(commit.dst, w, value, true, l, s);
+      stack_write(commit.dst, w, true, l, s);
     endif;
 
     if w = WORDS - 1 then
@@ -692,50 +751,6 @@ begin
       commit.word := w + 1;
     endif;
   endif;
-  renumber();
-end;
-
-rule "stack runs INIT"
-  command_count > 0 & commands[0].op = INIT & !commit.busy & !select_pending
-==>
-begin
-  for d : depth_t do
-    stack_write(d, 0, NEW_A, false, 0, 0);
-    stack_write(d, 1, NEW_B, false, 0, 0);
-  endfor;
-  pop_command();
-  renumber();
-end;
-
-rule "stack runs COPY"
-  command_count > 0 & commands[0].op = COPY & !commit.busy & !select_pending
-==>
-var src : depth_t;
-begin
-  src := commands[0].src;
-  for w : word_t do
-    stack_write(commands[0].dst, w, stack[src][w], false, 0, 0);
-  endfor;
-  pop_command();
-  renumber();
-end;
-
-rule "stack takes SELECT"
-  command_count > 0 & commands[0].op = SELECT & !commit.busy & !select_pending
-==>
-var d : depth_t;
-begin
-  d := commands[0].dst;
-  if loaded_valid & loaded = d & !any_changed() then
-    -- nothing to load
-    epoch := 1 - epoch;
-    epoch_content := stack[d];
-  else
-    select_pending := true;
-    select_depth := d;
-  endif;
-  pop_command();
-  renumber();
 end;
 
 rule "stack loads SELECT"
@@ -748,11 +763,8 @@ begin
   full := !loaded_valid | loaded != d;
   for l : lane_t do
     for w : word_t do
-      if full | changed[w] then
-        assert !lane_running(l) "snapshot write while a slot of the lane runs";
-        if lane_clocked(l) then
-          lanes[l].snapshot[w] := stack[d][w];
-        endif;
+      if full | (changed[w] & !(PLANT_SELECT_SKIPS_CHANGED & w = 1)) then
+        lane_snapshot_write(l, d, w);
       endif;
     endfor;
   endfor;
@@ -761,11 +773,9 @@ begin
   for w : word_t do
     changed[w] := false;
   endfor;
-  epoch := 1 - epoch;
-  epoch_content := stack[d];
+  finish_select(d);
   select_pending := false;
   undefine select_depth;
-  renumber();
 end;
 
 -- ownership
@@ -777,16 +787,11 @@ invariant "a slot runs in its lane only while the dispatcher has it running"
     endforall
   endforall;
 
-invariant "the open candidate is running"
+invariant "the open candidate is open in its lane"
   open_valid -> lanes[open_lane].slot[open_slot].state = OPEN;
 
--- progress
+-- progress: from every state the block can drain, with every first beat
+-- taken, every command finished and every candidate's result returned
 
-liveness "first beats are taken"
-  !port.valid;
-
-liveness "commands finish"
-  command_count = 0 & !commit.busy & !select_pending;
-
-liveness "candidates finish"
-  !any_running();
+liveness "the block drains"
+  !DRAIN_CHECK | (!port.valid & queue_count = 0 & !commit.busy & !select_pending & !any_running());
