@@ -23,12 +23,16 @@ module senna_collect (
   output logic              candidate_event
 );
 
+  // The slot table holds four slots per lane, so the third bit of a lane's slot number,
+  // which a lane built with more slots would use, is not sampled and reads as 0.
   logic [3:0]       valid_sample;
-  logic [3:0][46:0] data_sample;
+  logic [3:0][45:0] data_sample;
 
   always_ff @(posedge clk) begin
     valid_sample <= res_valid;
-    data_sample <= res_data;
+    for (int lane = 0; lane < 4; lane++) begin
+      data_sample[lane] <= res_data[lane][45:0];
+    end
   end
 
   // Rotation
@@ -44,7 +48,7 @@ module senna_collect (
 
   // Take
   logic        take;
-  logic [46:0] result;
+  logic [45:0] result;
   logic [3:0]  index;
 
   assign result = data_sample[turn];
@@ -73,7 +77,7 @@ module senna_collect (
 
   always_ff @(posedge clk) begin
     if (take) begin
-      rate_data <= {slot_epoch[index], slot_hold[index], result[43:32], result[46:44], turn,
+      rate_data <= {slot_epoch[index], slot_hold[index], result[43:32], 1'b0, result[45:44], turn,
                     slot_tag[index], result[31:0]};
     end
   end

@@ -1,0 +1,157 @@
+# Floorplan of the top: outline, lanes, stack memories, pins and taps
+source [file join [file dirname [info script]] settings.tcl]
+
+# Design
+read_kit_lefs $vts $ram_master
+read_lef [file join $abstract_dir senna_lane.lef]
+read_corner_liberty SS
+read_verilog $::env(TOP_NETLIST)
+link_design senna_re
+read_constraints $::env(TOP_SDC)
+set block [ord::get_db_block]
+set flops [swap_scan_flops scan_en]
+puts "floorplan: $flops flops swapped to scan flops"
+
+# Outline
+# The lanes set the die's width with the channels and the spine, and the 2:1
+# outline then sets its height. The spine holds the stack column and the
+# top's cells at half the utilization of its rows. Where the lanes are shorter
+# than the die, they sit in the middle of its height and leave margins north
+# and south.
+set lane [[ord::get_db] findMaster $lane_master]
+set lane_width [um [$lane getWidth]]
+set lane_height [um [$lane getHeight]]
+set ram [[ord::get_db] findMaster $ram_master]
+set ram_width [um [$ram getWidth]]
+set ram_height [um [$ram getHeight]]
+set site_width 0.054
+set row_height 0.27
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    set cell_area [expr {$cell_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+  }
+}
+set channel [snap_down [expr {$channel_limit - $lane_shift_limit}] $site_width]
+set fixed_width [expr {4 * $lane_width + 2 * $channel}]
+set die_height $lane_height
+for {set pass 0} {$pass < 4} {incr pass} {
+  set logic_width [expr {$cell_area * $cell_growth / $spine_utilization / $die_height}]
+  set spine [expr {$logic_width + $ram_width + 4 * $lane_halo}]
+  set die_height [snap_up [expr {max($lane_height, ($fixed_width + $spine) / 2)}] $row_height]
+}
+set die_width [expr {2 * $die_height}]
+set spine [expr {$die_width - $fixed_width}]
+set lane_y [snap_down [expr {($die_height - $lane_height) / 2}] 2.16]
+puts [format "floorplan: cells %.0f um2, lane %.3f x %.3f um, die %.3f x %.3f um, spine %.3f um nominal" \
+  $cell_area $lane_width $lane_height $die_width $die_height $spine]
+
+# The rows keep one row clear of the north and south edges, where pdngen
+# would drop the rails' vias that reach past the die.
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]] -site $kit_site
+source [file join $kit_dir openRoad make_tracks.tcl]
+puts "floorplan: [reserve_tracks] $reserved_layer tracks reserved"
+lassign [reserved_centres] - half centres
+
+# Lanes, west to east
+# Lanes 0 and 1 face east, lanes 2 and 3 are mirrored to face west. Each lane
+# moves by whole sites towards the spine, within the room the nominal channel
+# leaves, to the place where the fewest of its M5 supply straps sit on a
+# reserved M7 track: the via stacks down to those straps have an M7 cut.
+set lane_straps {}
+foreach mterm [$lane getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "M5" || [$box getDY] < [$lane getHeight] / 2} continue
+      lappend lane_straps [list [um [$box xMin]] [um [$box xMax]]]
+    }
+  }
+}
+
+# The stack's M7 cut is one minimum width wide, centred on the strap.
+proc strap_collisions {straps x orient} {
+  global lane_width half centres
+  set count 0
+  foreach strap $straps {
+    lassign $strap low high
+    set centre [expr {($low + $high) / 2}]
+    set centre [expr {$orient eq "MY" ? $x + $lane_width - $centre : $x + $centre}]
+    incr count [on_reserved_track [expr {$centre - $half}] [expr {$centre + $half}] $half $centres]
+  }
+  return $count
+}
+
+set lanes [instances_of $lane_master]
+if {[llength $lanes] != 4} {
+  error "floorplan: expected four lanes, found [llength $lanes]"
+}
+set nominal [list 0.0 [expr {$lane_width + $channel}] \
+  [expr {$die_width - 2 * $lane_width - $channel}] [expr {$die_width - $lane_width}]]
+set lane_x {}
+foreach name $lanes x $nominal index {0 1 2 3} {
+  set orient [expr {$index < 2 ? "R0" : "MY"}]
+  set direction [expr {$index < 2 ? 1 : -1}]
+  set best {}
+  for {set step 0} {$step * $site_width <= $lane_shift_limit} {incr step} {
+    set candidate [expr {$direction > 0 ? [snap_up $x $site_width] : [snap_down $x $site_width]}]
+    set candidate [expr {$candidate + $direction * $step * $site_width}]
+    if {$candidate < -1e-6 || $candidate + $lane_width > $die_width + 1e-6} continue
+    set collisions [strap_collisions $lane_straps $candidate $orient]
+    if {$best eq "" || $collisions < [lindex $best 1]} {
+      set best [list $candidate $collisions]
+    }
+  }
+  lassign $best x collisions
+  place_macro -macro_name $name -location [list $x $lane_y] -orientation $orient -exact
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  lappend lane_x [um [lindex [$inst getLocation] 0]]
+  puts [format "floorplan: %s at %.3f %.3f %s, %d of %d M5 straps on a reserved track" \
+    $name [lindex $lane_x end] $lane_y $orient $collisions [llength $lane_straps]]
+}
+set spine_west [expr {[lindex $lane_x 1] + $lane_width}]
+set spine_east [lindex $lane_x 2]
+set channels [list [expr {[lindex $lane_x 0] + $lane_width}] [lindex $lane_x 1] \
+  [expr {[lindex $lane_x 2] + $lane_width}] [lindex $lane_x 3]]
+foreach {west east} $channels {
+  if {$east - $west > $channel_limit + 1e-6} {
+    error [format "floorplan: a channel is %.3f um wide, over %.1f um" [expr {$east - $west}] $channel_limit]
+  }
+}
+odb::dbStringProperty_create $block spine [list $spine_west $spine_east]
+odb::dbStringProperty_create $block channels $channels
+odb::dbStringProperty_create $block lanes [list $lane_y [expr {$lane_y + $lane_height}]]
+puts [format "floorplan: spine %.3f to %.3f um (%.3f um), channels %.3f and %.3f um" \
+  $spine_west $spine_east [expr {$spine_east - $spine_west}] \
+  [expr {[lindex $channels 1] - [lindex $channels 0]}] [expr {[lindex $channels 3] - [lindex $channels 2]}]]
+
+# Stack memories
+# One column in the middle of the spine, with their pins facing west. Rows on
+# both sides face the pin windows of lanes 1 and 2.
+set rams [instances_of $ram_master]
+if {[llength $rams] != 4} {
+  error "floorplan: expected four stack memories, found [llength $rams]"
+}
+set ram_x [snap_down [expr {($spine_west + $spine_east - $ram_width) / 2}] $site_width]
+set column_height [expr {4 * $ram_height + 6 * $ram_halo}]
+set ram_y [snap_down [expr {($die_height - $column_height) / 2}] $row_height]
+foreach name [lreverse $rams] {
+  place_macro -macro_name $name -location [list $ram_x $ram_y] -orientation R0 -exact
+  [$block findInst $name] setPlacementStatus FIRM
+  set ram_y [snap_up [expr {$ram_y + $ram_height + 2 * $ram_halo}] $row_height]
+}
+puts "floorplan: [check_macros] macros placed"
+
+# Pins
+source [file join [file dirname [info script]] pins.tcl]
+
+# Taps
+# Tapcell cuts the rows under the lanes and memories with a halo that keeps
+# the lanes' pins reachable and the memories' edges clear.
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $lane_halo -halo_width_y $ram_halo
+
+report_design_area
+write_db [file join $build 2_1_floorplan.odb]

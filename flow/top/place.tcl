@@ -1,0 +1,296 @@
+# Placement of the spine logic with the lanes fixed, and the channels' repeaters
+source [file join [file dirname [info script]] settings.tcl]
+
+read_stage [file join $build 2_floorplan.odb] SS
+read_constraints $::env(TOP_SDC)
+set_kit_rc
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The long nets of the top cross the lanes on M6 by plan, so estimates take
+# M6's resistance; the spine's local nets are too short for theirs to matter.
+set_wire_rc -signal -layer M6
+
+# The kit's fractional drives crowd the pins, and flops and clock gates are
+# chosen before placement.
+set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */DFF* */ICG*}]
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+lassign [block_property spine] spine_west spine_east
+set channels [block_property channels]
+
+# Manufacturability padding
+puts "place: [pad_dense_cells] masters padded"
+
+# Channel repeaters
+# Every net between the spine and a terminal beyond a channel (a pin on the
+# west or east edge, or a pin of lane 0 or 3) gets one buffer in that
+# channel, at the height of the far terminal, so its wire crosses the lane
+# beside it straight on M6. Only ports and lane pins have places yet, and
+# every other terminal counts as near. The buffer drives the far sinks, or is
+# driven by the far driver and drives the rest. Clock nets are left to the
+# tree.
+set repeater_master BUFx4_ASAP7_75t_L
+set clock_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_nets [[[$block findBTerm [get_full_name $source]] getNet] getName]
+  }
+}
+
+proc terminal_place {object} {
+  set box [$object getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Terminals of a net as {object place drives pin}, where pin is empty for a
+# port and place is empty for a cell that has none yet.
+proc net_terminals {net} {
+  set terminals {}
+  foreach bterm [$net getBTerms] {
+    lappend terminals [list $bterm [terminal_place $bterm] [expr {[$bterm getIoType] eq "INPUT"}] {}]
+  }
+  foreach iterm [$net getITerms] {
+    set place [expr {[[$iterm getInst] isPlaced] ? [terminal_place $iterm] : {}}]
+    lappend terminals [list $iterm $place [$iterm isOutputSignal] \
+      [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  return $terminals
+}
+
+set repeaters 0
+set repeater_names {}
+foreach {side channel_west channel_east} [list west {*}[lrange $channels 0 1] east {*}[lrange $channels 2 3]] {
+  set limit [expr {$side eq "west" ? $channel_west : $channel_east}]
+  set x [expr {($channel_west + $channel_east) / 2}]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getName] in $clock_nets} continue
+    set far {}
+    set near {}
+    set driver_far 0
+    foreach terminal [net_terminals $net] {
+      lassign $terminal object place drives pin
+      set terminal_x [lindex $place 0]
+      if {$place ne "" && (($side eq "west" && $terminal_x <= $limit) || ($side eq "east" && $terminal_x >= $limit))} {
+        lappend far $terminal
+        set driver_far [expr {$driver_far || $drives}]
+      } else {
+        lappend near $terminal
+      }
+    }
+    if {![llength $far] || ![llength $near]} continue
+    set loads {}
+    set port_load 0
+    foreach terminal [expr {$driver_far ? $near : $far}] {
+      lassign $terminal object place drives pin
+      if {$drives} continue
+      if {$pin eq ""} {
+        set port_load 1
+      }
+      lappend loads $pin
+    }
+    set y [lindex $far 0 1 1]
+    set name channel_repeater_[incr repeaters]
+    if {$port_load} {
+      # A port among the far loads: the net's driver is its only near terminal,
+      # so the buffer takes the whole net.
+      if {[llength $near] != 1} {
+        error "place: [$net getName] crosses the $side channel to a port and has other near terminals"
+      }
+      set inserted [insert_buffer -buffer_cell $repeater_master -net [$net getName] -location [list $x $y] \
+        -buffer_name $name]
+    } else {
+      # insert_buffer takes a single load on its own, without the net, and
+      # then names the buffer itself.
+      set net_argument [expr {[llength $loads] > 1 ? [list -net [$net getName]] : {}}]
+      set inserted [insert_buffer -buffer_cell $repeater_master {*}$net_argument -load_pins $loads \
+        -location [list $x $y] -buffer_name $name]
+    }
+    lappend repeater_names [[sta::sta_to_db_inst $inserted] getName]
+  }
+}
+puts "place: $repeaters channel repeaters"
+
+# Repeaters on legal sites
+# Each repeater takes the free sites nearest its height in its channel's
+# rows, nearest the channel's middle, and then stays fixed.
+set taps {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    dict lappend taps [[$inst getBBox] yMin] [$inst getBBox]
+  }
+}
+set channel_rows {}
+foreach {west east} $channels {
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < [dbu $west] || [$box xMax] > [dbu $east]} continue
+    set spans [list [list [$box xMin] [$box xMax]]]
+    foreach taken [expr {[dict exists $taps [$box yMin]] ? [dict get $taps [$box yMin]] : {}}] {
+      if {[$taken xMax] <= [$box xMin] || [$taken xMin] >= [$box xMax]} continue
+      set kept {}
+      foreach span $spans {
+        lassign $span low high
+        if {[$taken xMin] > $low} {
+          lappend kept [list $low [expr {min($high, [$taken xMin])}]]
+        }
+        if {[$taken xMax] < $high} {
+          lappend kept [list [expr {max($low, [$taken xMax])}] $high]
+        }
+      }
+      set spans $kept
+    }
+    lappend rows [list [$box yMin] [$box xMin] [$row getOrient] [[$row getSite] getWidth] $spans]
+  }
+  lappend channel_rows [lsort -integer -index 0 $rows]
+}
+
+# The best free place in one row for a cell of the given width, as {cost x span}
+proc row_place {entry width middle target} {
+  lassign $entry y origin orient site spans
+  set best {}
+  set index 0
+  foreach span $spans {
+    lassign $span low high
+    set x [expr {max($low, min($high - $width, $middle - $width / 2))}]
+    set x [expr {$origin + int(ceil(double($x - $origin) / $site)) * $site}]
+    if {$x + $width > $high} {
+      set x [expr {$x - $site}]
+    }
+    if {$x >= $low && $x + $width <= $high} {
+      set cost [expr {abs($y - $target) + abs($x + $width / 2 - $middle)}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $x $index]
+      }
+    }
+    incr index
+  }
+  return $best
+}
+
+foreach name $repeater_names {
+  set repeater [$block findInst $name]
+  set width [[$repeater getMaster] getWidth]
+  lassign [$repeater getLocation] target_x target
+  set channel [expr {$target_x < [dbu [expr {($spine_west + $spine_east) / 2}]] ? 0 : 1}]
+  set middle [dbu [expr {([lindex $channels [expr {2 * $channel}]] + [lindex $channels [expr {2 * $channel + 1}]]) / 2}]]
+  set rows [lindex $channel_rows $channel]
+  set start [lsearch -sorted -integer -index 0 -bisect $rows $target]
+  set best {}
+  for {set step 0} {$step < [llength $rows]} {incr step} {
+    set reached 0
+    foreach index [list [expr {$start - $step}] [expr {$start + $step + 1}]] {
+      if {$index < 0 || $index >= [llength $rows]} continue
+      set entry [lindex $rows $index]
+      if {$best ne "" && abs([lindex $entry 0] - $target) > [lindex $best 0]} continue
+      set reached 1
+      set found [row_place $entry $width $middle $target]
+      if {$found ne "" && ($best eq "" || [lindex $found 0] < [lindex $best 0])} {
+        set best [concat $found $index]
+      }
+    }
+    if {!$reached && $best ne ""} break
+  }
+  if {$best eq ""} {
+    error "place: no free site for repeater $name"
+  }
+  lassign $best cost x span_index index
+  lassign [lindex $rows $index] y origin orient site spans
+  $repeater setOrient $orient
+  $repeater setLocation $x $y
+  $repeater setPlacementStatus FIRM
+  lassign [lindex $spans $span_index] low high
+  set pieces {}
+  if {$x > $low} {
+    lappend pieces [list $low $x]
+  }
+  if {$x + $width < $high} {
+    lappend pieces [list [expr {$x + $width}] $high]
+  }
+  lset rows $index [list $y $origin $orient $site [lreplace $spans $span_index $span_index {*}$pieces]]
+  lset channel_rows $channel $rows
+}
+
+# Global placement
+# The top's logic goes into a fence over the spine, which holds every
+# movable cell but the repeaters, for the global placer alone, which does
+# not see placement blockages. The legalizer is slow with a fence and needs
+# none, since the lanes wall the spine in on both sides. Timing drives the placement, since lane and
+# pass-through paths cross up to half the die, and routability too, since
+# about 2,000 lane and pass-through wires enter the spine at mid-height.
+set region [odb::dbRegion_create $block spine]
+odb::dbBox_create $region [dbu $spine_west] [$core yMin] [dbu $spine_east] [$core yMax]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region spine]
+foreach inst [$block getInsts] {
+  if {![$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    $group addInst $inst
+  }
+}
+global_placement -density 0.6 -timing_driven -routability_driven
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
+
+# Scan chains
+# Chains 16 to 18 take the core clock's flops and chain 19 the APB clock's,
+# so that no chain crosses between clocks; the lanes' chains 0 to 15 run
+# through the lanes' own ports.
+proc stitch_clock_domain {clock inputs outputs} {
+  set flops {}
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  rename scan_flops all_scan_flops
+  proc scan_flops {} [list return $flops]
+  set count [stitch_scan_chains $inputs $outputs]
+  rename scan_flops {}
+  rename all_scan_flops scan_flops
+  return $count
+}
+set stitched [stitch_clock_domain clk {scan_in[16] scan_in[17] scan_in[18]} {scan_out[16] scan_out[17] scan_out[18]}]
+incr stitched [stitch_clock_domain apb_pclk {scan_in[19]} {scan_out[19]}]
+if {$stitched != [llength [scan_flops]]} {
+  error "place: $stitched of [llength [scan_flops]] scan flops on a chain"
+}
+puts "place: $stitched flops on four chains"
+check_constraints
+
+# Legal placement, then the electrical and setup repairs
+# The wires across the lanes have their repeaters in the channels, so wire
+# length alone adds none over a lane. The buffers that slew repair still
+# puts over a lane move up to a lane's width to the nearest rows, in the
+# spine or a channel.
+detailed_placement
+estimate_parasitics -placement
+repair_design -max_wire_length 250
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -max_passes 10
+detailed_placement -max_displacement {1700 100}
+check_placement -verbose
+check_macros
+
+# Only repeaters and taps stand in the channels.
+set intruders {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} continue
+  set box [$inst getBBox]
+  foreach {west east} $channels {
+    if {[$box xMax] > [dbu $west] && [$box xMin] < [dbu $east]} {
+      if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+        lappend intruders [$inst getName]
+      }
+    }
+  }
+}
+if {[llength $intruders]} {
+  error "place: [llength $intruders] cells other than repeaters in the channels: [lrange $intruders 0 9]"
+}
+
+# Repeaters and repair buffers join the supplies.
+global_connect
+check_supplies {VDD VSS}
+
+write_db [file join $build 3_place.odb]
