@@ -49,7 +49,11 @@ went through the same review.
      - Rumur message model (no deadlock, no slot reuse); ``test=commands``
        (``SELECT`` with 16 running slots, next-epoch beats ahead of the
        releases, duplicate ``RELEASE``, ``COMMIT`` of a free slot, 16
-       back-to-back one-beat candidates on 16 distinct slots).
+       back-to-back one-beat candidates on 16 distinct slots, and the model's
+       counterexamples: a ``RELEASE`` during a running ``COMMIT``, a start
+       after a write into the loaded depth, an open candidate before a
+       ``SELECT``); ``test=apb`` (a disabled lane still takes snapshot
+       writes and readouts).
    * - DR-3
      - After ``SELECT 0``, ``COMMIT A 0`` and then ``COMMIT B 1``, the clean
        contexts of B were read from depth 0, which then held A's values. A

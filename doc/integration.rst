@@ -72,8 +72,10 @@ which sends it by itself after either reset, and only then raises
 fill the four depths, and ``SELECT 0`` to load depth 0 into the lanes. The
 first ``SELECT`` after reset moves the epoch from 0 to 1, so the first
 candidates carry epoch 1. Software may write ``LANE_ENABLE`` at any time. A
-lane that is disabled takes no new candidates and stops its clock once its
-slots are idle.
+lane that is disabled takes no new candidates and, once its slots are idle,
+stops the clock of its walkers and context loop. Its load, readout and
+snapshot ports and its result queue keep running, so ``SELECT`` and
+``COMMIT`` reach it as usual.
 
 Driving candidates and commands
 -------------------------------

@@ -457,7 +457,8 @@ slot numbers are 3 bits.
    * - ``cfg_enable``
      - in
      - 1
-     - lane enable; a disabled lane with no running slot stops its clock
+     - lane enable; a disabled lane with no running slot stops the clock of
+       its walkers and context loop
    * - ``evt_bin``
      - out
      - 1

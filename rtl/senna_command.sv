@@ -129,14 +129,14 @@ module senna_command (
   assign release_fire = issue && kind.release_slot && held;
   assign commit_fire = issue && kind.commit && committable;
   assign commit_source = slot_start[command_index];
-  assign commit_destination = entry_data[issue_entry][19:18];
+  assign commit_destination = issue_entry ? entry_data[1][19:18] : entry_data[0][19:18];
   assign init_fire = issue && kind.init;
-  assign init_qp = entry_data[issue_entry][5:0];
+  assign init_qp = issue_entry ? entry_data[1][5:0] : entry_data[0][5:0];
   assign copy_fire = issue && kind.copy;
-  assign copy_source = entry_data[issue_entry][1:0];
-  assign copy_destination = entry_data[issue_entry][3:2];
+  assign copy_source = issue_entry ? entry_data[1][1:0] : entry_data[0][1:0];
+  assign copy_destination = issue_entry ? entry_data[1][3:2] : entry_data[0][3:2];
   assign select_fire = issue && kind.select;
-  assign select_depth = entry_data[issue_entry][1:0];
+  assign select_depth = issue_entry ? entry_data[1][1:0] : entry_data[0][1:0];
 
   always_ff @(posedge clk) begin
     if (reset) begin

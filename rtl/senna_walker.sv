@@ -813,7 +813,7 @@ module senna_walker
             prefix_index <= prefix_index + 4'd1;
             if (prefix_index == prefix_end) begin
               prefix_index <= '0;
-              emit_state <= prefix_y ? EMIT_BODY : EMIT_LAST_Y;
+              emit_state <= emit_state_t'(prefix_y ? EMIT_BODY : EMIT_LAST_Y);
             end
           end
         end

@@ -28,7 +28,7 @@ $(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_RTL) tb/bench.mk
 
 .PHONY: bench bench-one bench-cases bench-faults
 
-# the bench names its directed cases; they must match tests/cases
+# the bench names its directed cases and its protocol steps; they must match tests/cases
 BENCH_CASES ?= tests/cases
 
 bench-cases:
@@ -36,6 +36,11 @@ bench-cases:
 	present=$$(ls $(BENCH_CASES)/*.beats.mem | xargs -n1 basename | sed 's/\.beats\.mem$$//' | sort); \
 	if [ "$$listed" != "$$present" ]; then \
 	  echo "bench case list differs from $(BENCH_CASES):"; diff <(echo "$$listed") <(echo "$$present"); exit 1; \
+	fi; \
+	stepped=$$(grep -o 'note("case protocol_[a-z_]*")' tb/senna_re_tb.sv | sed 's/note("case //; s/")//' | sort); \
+	described=$$(ls $(BENCH_CASES)/protocol_*.txt | xargs -n1 basename | sed 's/\.txt$$//' | sort); \
+	if [ -z "$$described" ] || [ "$$stepped" != "$$described" ]; then \
+	  echo "bench protocol steps differ from $(BENCH_CASES):"; diff <(echo "$$stepped") <(echo "$$described"); exit 1; \
 	fi
 
 bench: $(BENCH_BINARY) bench-cases
@@ -56,7 +61,8 @@ bench-one: $(BENCH_BINARY)
 	$(BENCH_BINARY) +test=$(TEST) $(if $(SEED),+seed=$(SEED)) $(BENCH_PERIOD)
 
 # each injected fault must make its run fail
-BENCH_FAULTS := 1:directed 2:directed 3:apb 4:apb 5:apb 6:core_reset 7:apb 8:directed 9:directed 10:apb 11:commands
+BENCH_FAULTS := 1:directed 2:directed 3:apb 4:apb 5:apb 6:core_reset 7:apb 8:directed 9:directed 10:apb 11:commands \
+  12:commands 13:commands 14:apb 15:commands
 
 bench-faults: $(BENCH_BINARY)
 	@status=0; for entry in $(BENCH_FAULTS); do \

@@ -203,7 +203,7 @@ package senna_bench_pkg;
     life_t life;
     int epoch_index;
     int start_depth;
-    int stale;
+    bit stale;
     int lane;
     int slot;
 
@@ -211,7 +211,7 @@ package senna_bench_pkg;
       life = QUEUED;
       lane = -1;
       slot = -1;
-      stale = 0;
+      stale = 1'b0;
       for (int a = 0; a < 64; a++)
         block[a] = '0;
     endfunction

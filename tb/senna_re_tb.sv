@@ -60,6 +60,7 @@ module senna_re_tb;
   int fault;
   int clk_high_ps;
   int clk_low_ps;
+  int clk_drive_ps;
   int apb_phase_ps;
   int cycle_limit;
   Rng rng;
@@ -79,31 +80,34 @@ module senna_re_tb;
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     clk_high_ps = period_ps / 2;
     clk_low_ps = period_ps - clk_high_ps;
+    clk_drive_ps = period_ps / 4;
     rng = new(64'(seed));
     edge_rng = new(64'(seed) + 64'd7919);
     apb_phase_ps = 300 + rng.range(0, 4000);
 
     clk = 1'b0;
     apb_pclk = 1'b0;
-    rst_n = 1'b0;
     rst_n_next = 1'b0;
-    apb_presetn = 1'b0;
     apb_presetn_next = 1'b0;
-    coef_valid = 1'b0;
-    coef_desc = '0;
-    coef_data = '0;
-    cmd_valid = 1'b0;
-    cmd_data = '0;
-    rate_ready = 1'b0;
-    recon_in_valid = 1'b0;
-    recon_in_data = '0;
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
-    apb_paddr = '0;
-    apb_pwdata = '0;
-    apb_pstrb = '0;
-    apb_pprot = 3'b001;
+    rst_n_drive = 1'b0;
+    coef_valid_drive = 1'b0;
+    coef_desc_drive = '0;
+    coef_data_drive = '0;
+    cmd_valid_drive = 1'b0;
+    cmd_data_drive = '0;
+    rate_ready_drive = 1'b0;
+    recon_in_valid_drive = 1'b0;
+    recon_in_data_drive = '0;
+    apb_presetn_drive = 1'b0;
+    apb_psel_drive = 1'b0;
+    apb_penable_drive = 1'b0;
+    apb_pwrite_drive = 1'b0;
+    apb_paddr_drive = '0;
+    apb_pwdata_drive = '0;
+    apb_pstrb_drive = '0;
+    apb_pprot_drive = 3'b001;
+    drive_core_inputs();
+    drive_apb_inputs();
     scan_en = 1'b0;
     scan_in = '0;
 
@@ -124,6 +128,68 @@ module senna_re_tb;
       run_test();
     join_none
     /* verilator lint_on ZERODLY */
+  end
+
+  // Input drive. The clocked blocks below decide the next value of each
+  // input at a rising edge, and the inputs take it a quarter period later,
+  // inside every input budget of the constraints and clear of both edges, so
+  // that a netlist with delays sees no race at the edge.
+
+  logic rst_n_drive;
+  logic coef_valid_drive;
+  logic [31:0] coef_desc_drive;
+  logic [255:0] coef_data_drive;
+  logic cmd_valid_drive;
+  logic [31:0] cmd_data_drive;
+  logic rate_ready_drive;
+  logic recon_in_valid_drive;
+  logic [511:0] recon_in_data_drive;
+  logic apb_presetn_drive;
+  logic apb_psel_drive;
+  logic apb_penable_drive;
+  logic apb_pwrite_drive;
+  logic [11:0] apb_paddr_drive;
+  logic [31:0] apb_pwdata_drive;
+  logic [3:0] apb_pstrb_drive;
+  logic [2:0] apb_pprot_drive;
+
+  // APB inputs change a quarter of the 5 ns period after the edge
+  localparam int APB_DRIVE_PS = 1250;
+
+  function void drive_core_inputs();
+    rst_n = rst_n_drive;
+    coef_valid = coef_valid_drive;
+    coef_desc = coef_desc_drive;
+    coef_data = coef_data_drive;
+    cmd_valid = cmd_valid_drive;
+    cmd_data = cmd_data_drive;
+    rate_ready = rate_ready_drive;
+    recon_in_valid = recon_in_valid_drive;
+    recon_in_data = recon_in_data_drive;
+  endfunction
+
+  function void drive_apb_inputs();
+    apb_presetn = apb_presetn_drive;
+    apb_psel = apb_psel_drive;
+    apb_penable = apb_penable_drive;
+    apb_pwrite = apb_pwrite_drive;
+    apb_paddr = apb_paddr_drive;
+    apb_pwdata = apb_pwdata_drive;
+    apb_pstrb = apb_pstrb_drive;
+    apb_pprot = apb_pprot_drive;
+  endfunction
+
+  // the drive delay follows the period plusarg and is never zero
+  /* verilator lint_off ZERODLY */
+  always @(posedge clk) begin
+    #(clk_drive_ps * 1ps);
+    drive_core_inputs();
+  end
+  /* verilator lint_on ZERODLY */
+
+  always @(posedge apb_pclk) begin
+    #(APB_DRIVE_PS * 1ps);
+    drive_apb_inputs();
   end
 
   // errors and the end of a run
@@ -166,6 +232,11 @@ module senna_re_tb;
   bit stack_known;
   int loaded_depth;
   bit loaded_changed;
+  bit epoch_starts_stale [int];
+  int stale_starts;
+  int loaded_writes;
+  int commits_taken;
+  int commits_refused;
   int epoch_serial;
   bit epoch_bit;
   ContextSet snapshot_of [int];
@@ -230,20 +301,24 @@ module senna_re_tb;
       by_tag.delete(candidate.tag);
   endfunction
 
-  // a write to depth d makes running and held slots of that start depth stale
-  function void mark_written(int depth, Candidate except, bit skip_queued);
+  // A write to depth d makes running and held slots of that start depth
+  // stale. A write into the loaded depth also makes every later slot of the
+  // epoch start stale, so a queued candidate of the epoch ends up stale
+  // whether its first beat comes before or after the write's pass begins.
+  function void mark_written(int depth, Candidate except);
     foreach (live[i]) begin
       Candidate candidate;
       candidate = live[i];
       if (candidate == except || candidate.start_depth != depth)
         continue;
       if (candidate.life == RUNNING || candidate.life == HELD)
-        candidate.stale = 1;
-      else if (candidate.life == QUEUED && !skip_queued && candidate.stale == 0)
-        candidate.stale = 2;
+        candidate.stale = 1'b1;
     end
-    if (depth == loaded_depth)
+    if (depth == loaded_depth) begin
+      loaded_writes++;
       loaded_changed = 1'b1;
+      epoch_starts_stale[epoch_serial] = 1'b1;
+    end
   endfunction
 
   function void model_core_reset();
@@ -387,6 +462,10 @@ module senna_re_tb;
       return;
     end
     candidate.start_depth = select_depth[serial];
+    if (epoch_starts_stale.exists(serial) && fault != 12)
+      candidate.stale = epoch_starts_stale[serial];
+    if (candidate.stale)
+      stale_starts++;
     candidate.trace = candidate.tag == trace_tag;
     if (!candidate.evaluated)
       candidate.evaluate(snapshot_of[serial]);
@@ -449,12 +528,12 @@ module senna_re_tb;
         coef_wait = max_int(coef_wait, 1);
     end
     if (coef_current != null && coef_wait == 0) begin
-      coef_valid <= 1'b1;
-      coef_desc <= coef_current.desc;
-      coef_data <= coef_current.data;
+      coef_valid_drive = 1'b1;
+      coef_desc_drive = coef_current.desc;
+      coef_data_drive = coef_current.data;
     end else begin
-      coef_valid <= 1'b0;
-      coef_desc <= 32'(edge_rng.next32());
+      coef_valid_drive = 1'b0;
+      coef_desc_drive = 32'(edge_rng.next32());
       if (coef_current != null)
         coef_wait--;
     end
@@ -479,11 +558,11 @@ module senna_re_tb;
       cmd_wait = cmd_current.gap;
     end
     if (cmd_current != null && cmd_wait == 0) begin
-      cmd_valid <= 1'b1;
-      cmd_data <= cmd_current.word;
+      cmd_valid_drive = 1'b1;
+      cmd_data_drive = cmd_current.word;
     end else begin
-      cmd_valid <= 1'b0;
-      cmd_data <= edge_rng.next32();
+      cmd_valid_drive = 1'b0;
+      cmd_data_drive = edge_rng.next32();
       if (cmd_current != null)
         cmd_wait--;
     end
@@ -585,9 +664,9 @@ module senna_re_tb;
     rate_waiting = core_reset_seen && rst_n && rate_valid === 1'b1 && !rate_ready;
     rate_waiting_data = rate_data;
     case (fault == 9 ? READY_BLOCKED : ready_mode)
-      READY_ALWAYS: rate_ready <= 1'b1;
-      READY_RANDOM: rate_ready <= edge_rng.chance(ready_percent);
-      default: rate_ready <= 1'b0;
+      READY_ALWAYS: rate_ready_drive = 1'b1;
+      READY_RANDOM: rate_ready_drive = edge_rng.chance(ready_percent);
+      default: rate_ready_drive = 1'b0;
     endcase
   endfunction
 
@@ -641,12 +720,12 @@ module senna_re_tb;
       recon_fifo_data.push_back(recon_in_data);
     end
     if (recon_percent > 0 && edge_rng.chance(recon_percent)) begin
-      recon_in_valid <= 1'b1;
-      recon_in_data <= edge_rng.wide();
+      recon_in_valid_drive = 1'b1;
+      recon_in_data_drive = edge_rng.wide();
     end else begin
-      recon_in_valid <= 1'b0;
+      recon_in_valid_drive = 1'b0;
       if (edge_rng.chance(50))
-        recon_in_data <= edge_rng.wide();
+        recon_in_data_drive = edge_rng.wide();
     end
   endfunction
 
@@ -673,7 +752,7 @@ module senna_re_tb;
     coef_edge();
     cmd_edge();
     recon_edge();
-    rst_n <= rst_n_next;
+    rst_n_drive = rst_n_next;
     if (!rst_n)
       core_reset_seen = 1'b1;
     rst_n_previous = rst_n;
@@ -685,9 +764,8 @@ module senna_re_tb;
 
   // APB master and checks
 
-  // Inputs are driven only from clocked blocks: Verilator turns a
-  // nonblocking assignment in a test process into a blocking one, which
-  // would race with the design's flops.
+  // Requests reach the inputs only through the clocked blocks and the drive
+  // above, never from a test process directly.
   bit apb_busy;
   bit apb_reset_seen;
   bit apb_presetn_previous = 1'b1;
@@ -777,9 +855,9 @@ module senna_re_tb;
       end
     end else if (apb_phase == 1) begin
       apb_phase = 2;
-      apb_penable <= 1'b1;
+      apb_penable_drive = 1'b1;
     end
-    apb_presetn <= apb_presetn_next;
+    apb_presetn_drive = apb_presetn_next;
 
     if (apb_phase == 0) begin
       if (apb_pending) begin
@@ -787,16 +865,16 @@ module senna_re_tb;
         apb_inflight_id = apb_request_id;
         apb_phase = 1;
         apb_waits = 0;
-        apb_psel <= 1'b1;
-        apb_penable <= 1'b0;
-        apb_pwrite <= apb_request_write;
-        apb_paddr <= apb_request_address;
-        apb_pwdata <= apb_request_wdata;
-        apb_pstrb <= apb_request_write ? apb_request_strobe : 4'b0000;
-        apb_pprot <= apb_request_prot;
+        apb_psel_drive = 1'b1;
+        apb_penable_drive = 1'b0;
+        apb_pwrite_drive = apb_request_write;
+        apb_paddr_drive = apb_request_address;
+        apb_pwdata_drive = apb_request_wdata;
+        apb_pstrb_drive = apb_request_write ? apb_request_strobe : 4'b0000;
+        apb_pprot_drive = apb_request_prot;
       end else begin
-        apb_psel <= 1'b0;
-        apb_penable <= 1'b0;
+        apb_psel_drive = 1'b0;
+        apb_penable_drive = 1'b0;
       end
     end
   end
@@ -1060,7 +1138,7 @@ module senna_re_tb;
     for (int d = 0; d < DEPTHS; d++) begin
       stack[d] = new();
       stack[d].fill_init(qp);
-      mark_written(d, null, 1'b0);
+      mark_written(d, null);
     end
     stack_known = 1'b1;
     void'(push_command({OP_INIT, 23'd0, 6'(qp)}, 1'b0, null));
@@ -1068,7 +1146,7 @@ module senna_re_tb;
 
   function void send_copy(int source, int target);
     stack[target] = stack[source].copy();
-    mark_written(target, null, 1'b0);
+    mark_written(target, null);
     void'(push_command({OP_COPY, 25'd0, 2'(target), 2'(source)}, 1'b0, null));
   endfunction
 
@@ -1110,12 +1188,13 @@ module senna_re_tb;
   // COMMIT of a held candidate; the model decides whether it is refused
   function bit send_commit(Candidate candidate, int depth);
     bit refused;
-    if (candidate.stale == 2)
-      fail($sformatf("bench: COMMIT of tag %0d whose stale state is unknown", candidate.tag));
-    refused = candidate.life != HELD || candidate.stale != 0;
-    if (!refused) begin
+    refused = candidate.life != HELD || candidate.stale;
+    if (refused) begin
+      commits_refused++;
+    end else begin
+      commits_taken++;
       apply_commit(candidate, depth);
-      mark_written(depth, candidate, 1'b0);
+      mark_written(depth, candidate);
       candidate.life = FREED;
       forget(candidate);
     end
@@ -1123,15 +1202,20 @@ module senna_re_tb;
     return refused;
   endfunction
 
-  // COMMIT that runs ahead of a SELECT waiting for running slots
+  // COMMIT that runs ahead of a SELECT waiting for running slots. The SELECT
+  // then loads the committed state, so the epoch starts clean, unless an
+  // earlier write into that depth waits behind the SELECT, which we do not model.
   function void send_commit_ahead(Candidate candidate, int depth);
-    if (candidate.life != HELD || candidate.stale != 0)
+    if (candidate.life != HELD || candidate.stale)
       fail("bench: COMMIT ahead of a SELECT needs a held slot that is not stale");
+    if (select_depth[epoch_serial] == depth && loaded_changed)
+      fail("bench: COMMIT ahead of a SELECT after another write into its depth");
     apply_commit(candidate, depth);
-    mark_written(depth, candidate, 1'b1);
+    mark_written(depth, candidate);
     if (select_depth[epoch_serial] == depth) begin
       snapshot_of[epoch_serial] = stack[depth].copy();
       loaded_changed = 1'b0;
+      epoch_starts_stale[epoch_serial] = 1'b0;
     end
     candidate.life = FREED;
     forget(candidate);
@@ -1254,6 +1338,32 @@ module senna_re_tb;
     expect_register(REG_ERROR, 32'h1, {31'd0, error_expected}, where);
   endtask
 
+  task automatic clear_error();
+    logic [31:0] value;
+    int polls;
+    apb_write(REG_ERROR, 32'h1);
+    error_expected = 1'b0;
+    polls = 0;
+    do begin
+      apb_read(REG_ERROR, value);
+      polls++;
+    end while (value[0] && polls < 20);
+    if (value[0])
+      fail("ERROR not cleared by writing 1");
+  endtask
+
+  task automatic wait_started(Candidate candidate, int limit);
+    int start;
+    start = cycle;
+    while (candidate.life == QUEUED) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("first beat of tag %0d not taken in %0d cycles", candidate.tag, limit));
+        return;
+      end
+    end
+  endtask
+
   function Candidate clone(Candidate source);
     Candidate candidate;
     candidate = new();
@@ -1264,6 +1374,32 @@ module senna_re_tb;
     candidate.last_y = source.last_y;
     candidate.block = source.block;
     candidate.beat_address = source.beat_address;
+    return candidate;
+  endfunction
+
+  // 4x4 block with level 1 at (0, 0) and nothing else
+  function Candidate unit_block(bit chroma, bit hold);
+    Candidate candidate;
+    candidate = new();
+    candidate.chroma = chroma;
+    candidate.hold = hold;
+    candidate.set_level(0, 0, 1);
+    return candidate;
+  endfunction
+
+  // every level of a W x H block set, all subblocks sent
+  function Candidate full_block(int log2_size, int level, bit hold);
+    Candidate candidate;
+    candidate = new();
+    candidate.log2_width = log2_size;
+    candidate.log2_height = log2_size;
+    candidate.hold = hold;
+    for (int x = 0; x < candidate.width(); x++)
+      for (int y = 0; y < candidate.height(); y++)
+        candidate.set_level(x, y, level);
+    candidate.last_x = candidate.width() - 1;
+    candidate.last_y = candidate.height() - 1;
+    candidate.choose_beats(rng, 100);
     return candidate;
   endfunction
 
@@ -1379,12 +1515,15 @@ module senna_re_tb;
         candidate = held[pick];
         if (candidate.life != HELD)
           continue;
-        if (candidate.stale == 1 && !copy_in_flight && rng.chance(50)) begin
+        if (candidate.stale && !copy_in_flight && rng.chance(50)) begin
           void'(send_commit(candidate, rng.range(0, DEPTHS - 1)));
-        end else if (candidate.stale == 0 && !copy_in_flight && rng.chance(50)) begin
+        end else if (!candidate.stale && !copy_in_flight && rng.chance(50)) begin
           int depth;
           depth = rng.range(0, DEPTHS - 1);
-          if (depth == loaded_depth)
+
+          // Into the loaded depth only once a first beat shows that its
+          // SELECT has loaded it, since the COMMIT could pass a waiting SELECT.
+          if (depth == loaded_depth && !(last_epoch_started == epoch_serial && rng.chance(15)))
             depth = (depth + 1) % DEPTHS;
           if (rng.chance(10))
             send_refused(slot_word(OP_COMMIT, candidate.lane, candidate.slot, candidate.tag ^ 1, depth));
@@ -1651,6 +1790,143 @@ module senna_re_tb;
     wait_result(candidate, 50000);
   endtask
 
+  // Protocol cases of tests/cases, each from INIT 32 and a fresh SELECT 0
+  // with every slot free.
+
+  task automatic case_release_during_commit();
+    Candidate a;
+    Candidate b;
+    Candidate c;
+    Candidate twice;
+    ContextSet after_a;
+    logic [31:0] status;
+    note("case protocol_release_during_commit");
+    send_init(32);
+    send_select(0);
+    wait_stack_idle();
+    clear_error();
+
+    // A, held, takes lane 0 slot 0
+    a = unit_block(1'b0, 1'b1);
+    queue_candidate(a, 1'b0, 0);
+    wait_result(a, 5000);
+    if (a.lane != 0 || a.slot != 0)
+      fail($sformatf("release during commit: A went to lane %0d slot %0d, not lane 0 slot 0", a.lane, a.slot));
+
+    // COMMIT and RELEASE of A back to back, then B while the COMMIT runs
+    if (send_commit(a, 1))
+      fail("bench: COMMIT of A would be refused");
+    if (fault == 13)
+      void'(push_command(slot_word(OP_RELEASE, a.lane, a.slot, a.tag, 0), 1'b0, null));
+    else if (!send_release(a))
+      fail("bench: RELEASE of a committing slot would be taken");
+    wait_until_sent(100);
+    wait_cycles(8);
+    b = unit_block(1'b0, 1'b0);
+    queue_candidate(b, 1'b0, 0);
+    wait_started(b, 100);
+    apb_read(REG_STATUS, status);
+    if (!status[0])
+      fail("release during commit: the COMMIT had ended before B started");
+
+    // the RELEASE is refused, so B goes to another slot
+    wait_result(b, 5000);
+    if (b.lane != 1 || b.slot != 0)
+      fail($sformatf("release during commit: B went to lane %0d slot %0d, not lane 1 slot 0", b.lane, b.slot));
+    if (b.rate != a.rate)
+      fail("bench: B and A differ from the same start");
+    wait_stack_idle();
+    check_counters("release during commit");
+
+    // depth 1 holds A's final state, so C codes A a second time
+    send_select(1);
+    c = unit_block(1'b0, 1'b0);
+    queue_candidate(c, 1'b0, 0);
+    wait_result(c, 5000);
+    after_a = new();
+    after_a.state = a.final_state;
+    twice = unit_block(1'b0, 1'b0);
+    twice.evaluate(after_a);
+    if (c.rate != twice.rate)
+      fail("bench: depth 1 after the COMMIT is not A's final state");
+  endtask
+
+  task automatic case_start_after_write();
+    Candidate a;
+    Candidate b;
+    Candidate c;
+    note("case protocol_start_after_write");
+    send_init(32);
+    send_select(0);
+    wait_stack_idle();
+    clear_error();
+
+    // A is luma and writes contexts 0, 24 and 87 of the loaded depth
+    a = unit_block(1'b0, 1'b1);
+    queue_candidate(a, 1'b0, 0);
+    wait_result(a, 5000);
+    void'(send_commit(a, 0));
+    wait_stack_idle();
+
+    // B is chroma and starts stale in the same epoch, so its COMMIT is refused
+    b = unit_block(1'b1, 1'b1);
+    queue_candidate(b, 1'b0, 0);
+    wait_result(b, 5000);
+    void'(send_commit(b, 1));
+    wait_stack_idle();
+    check_counters("start after write");
+    void'(send_release(b));
+
+    // depth 1 keeps the INIT state
+    send_select(1);
+    c = unit_block(1'b0, 1'b0);
+    queue_candidate(c, 1'b0, 0);
+    wait_result(c, 5000);
+    if (c.rate != a.rate)
+      fail("bench: depth 1 is not the INIT state after the refused COMMIT");
+  endtask
+
+  task automatic case_open_candidate_select();
+    Candidate a;
+    Candidate b;
+    int polls;
+    note("case protocol_open_candidate_select");
+    send_init(32);
+    send_select(0);
+    wait_stack_idle();
+
+    // A sends only its first beat
+    a = new();
+    a.log2_width = 1;
+    a.log2_height = 1;
+    a.last_x = 5;
+    a.last_y = 5;
+    a.set_level(5, 5, 1);
+    a.open_end = 1'b1;
+    queue_candidate(a, 1'b0, 0);
+    wait_started(a, 100);
+
+    // B of the next epoch waits on the port, then a SELECT that has words to load
+    b = unit_block(1'b0, 1'b0);
+    if (fault != 15) begin
+      queue_candidate(b, 1'b0, 1);
+      polls = 0;
+      while (!(coef_valid && coef_current != null && coef_current.candidate == b) && polls < 100) begin
+        @(posedge clk);
+        polls++;
+      end
+      if (polls >= 100)
+        fail("open candidate: B's first beat never reached the port");
+    end
+    send_select(1);
+
+    // A is closed as if its last beat had come, then the SELECT loads and B runs
+    wait_result(a, 2000);
+    wait_stack_idle();
+    if (fault != 15)
+      wait_result(b, 2000);
+  endtask
+
   task automatic test_commands();
     Candidate group [$];
     Candidate extra;
@@ -1712,6 +1988,10 @@ module senna_re_tb;
     send_refused(slot_word(OP_COMMIT, c.lane, c.slot, c.tag, 2));
     wait_stack_idle();
 
+    // Depth 0 is loaded again, since every slot that starts after the COMMIT
+    // into it would start stale.
+    send_select(0);
+
     // refused: COMMIT of a running slot, whose result waits at the port
     ready_mode = READY_BLOCKED;
     d = dense(1'b1);
@@ -1764,15 +2044,7 @@ module senna_re_tb;
     apb_write(REG_ERROR, 32'h0);
     wait_cycles(STATUS_LAG);
     expect_register(REG_ERROR, 32'h1, 32'h1, "ERROR after writing 0");
-    apb_write(REG_ERROR, 32'h1);
-    error_expected = 1'b0;
-    polls = 0;
-    do begin
-      apb_read(REG_ERROR, value);
-      polls++;
-    end while (value[0] && polls < 20);
-    if (value[0])
-      fail("ERROR not cleared by writing 1");
+    clear_error();
 
     // the depths after the commits
     send_select(1);
@@ -1825,6 +2097,15 @@ module senna_re_tb;
     send_init(32);
     send_select(0);
     probe(1, "depth 0 after INIT 32");
+
+    // the protocol cases
+    case_release_during_commit();
+    case_start_after_write();
+    case_open_candidate_select();
+
+    // back to the state before the cases
+    send_init(32);
+    send_select(0);
 
     // SELECT with all sixteen slots running, next-epoch beats ahead of the RELEASEs
     ready_mode = READY_BLOCKED;
@@ -1979,7 +2260,17 @@ module senna_re_tb;
       random_traffic(100000, 30, 10, 1'b0);
     join_none
     wait_cycles(count);
+    stop_traffic();
+  endtask
+
+  // Held slots are freed until the queued beats are in, since a first beat
+  // could otherwise wait for good with every slot held.
+  task automatic stop_traffic();
+    int start;
     traffic_stop = 1'b1;
+    start = cycle;
+    while (coef_busy() && cycle - start < 50000)
+      @(posedge clk);
     freeing_stop = 1'b1;
   endtask
 
@@ -2101,8 +2392,7 @@ module senna_re_tb;
     wait_cycles(200);
     beats_may_wait = 1'b0;
     wait_cycles(1000);
-    traffic_stop = 1'b1;
-    freeing_stop = 1'b1;
+    stop_traffic();
     finish_traffic();
     check_counters("after the APB reset");
   endtask
@@ -2138,7 +2428,11 @@ module senna_re_tb;
           fail($sformatf("LANE_ENABLE reads %h after a write during the core reset", value));
       end
     join_none
-    check_closed_after_reset(5);
+
+    // The LANE_ENABLE write may still be crossing when rst_n rises, and the
+    // core may then capture it with no request of its own, two edges after
+    // its logic leaves reset. So only the first three cycles are closed.
+    check_closed_after_reset(3);
     wait_result(post, 20000);
     if (post.lane == 3)
       fail("candidate went to lane 3, disabled during the core reset");
@@ -2186,6 +2480,102 @@ module senna_re_tb;
       if (!enables[candidates[i].lane])
         fail($sformatf("tag %0d went to lane %0d with enables %b", candidates[i].tag, candidates[i].lane, enables));
     end
+  endtask
+
+  // Protocol case of tests/cases: requests to a disabled lane whose clock
+  // has stopped. Lane 0 is disabled for a SELECT that changes every word, and
+  // lane 3 for the collector's take of its result and a COMMIT's readout.
+  // Lane 3 gets a 16x16 candidate of several hundred bins, so that it still
+  // runs when the enable reaches the core.
+  task automatic case_lane_clock_stopped();
+    Candidate first;
+    Candidate group [$];
+    Candidate again;
+    logic [31:0] status;
+    int unsigned results_before;
+    int polls;
+    note("case protocol_lane_clock_stopped");
+
+    // snapshot writes reach a disabled lane
+    send_init(20);
+    send_select(0);
+    wait_stack_idle();
+    apb_write(REG_LANE_ENABLE, 32'hE);
+    wait_cycles(100);
+    send_init(32);
+    send_select(0);
+    wait_stack_idle();
+    if (fault == 14) begin
+      snapshot_of[epoch_serial] = new();
+      snapshot_of[epoch_serial].fill_init(20);
+    end
+    apb_write(REG_LANE_ENABLE, 32'hF);
+    wait_cycles(100);
+    first = unit_block(1'b0, 1'b0);
+    queue_candidate(first, 1'b0, 0);
+    wait_result(first, 5000);
+    if (first.lane != 0 || first.slot != 0)
+      fail($sformatf("lane clock stopped: tag %0d went to lane %0d slot %0d, not lane 0 slot 0", first.tag, first.lane, first.slot));
+
+    // a result of a lane disabled while its candidate runs leaves once
+    ready_mode = READY_BLOCKED;
+    results_before = count_results;
+    for (int i = 0; i < LANES - 1; i++) begin
+      Candidate candidate;
+      candidate = unit_block(1'b0, 1'b0);
+      group.push_back(candidate);
+      queue_candidate(candidate, 1'b0, 0);
+    end
+    group.push_back(full_block(2, 1, 1'b1));
+    queue_candidate(group[LANES - 1], 1'b0, 0);
+    wait_until_sent(1000);
+    apb_write(REG_LANE_ENABLE, 32'h7);
+    wait_cycles(ENABLE_MARGIN + 2);
+    apb_read(REG_STATUS, status);
+    if (status[7:4] != 4'h8)
+      fail($sformatf("lane clock stopped: STATUS %h, lane 3 alone should still run", status));
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, status);
+      polls++;
+    end while (status[7:4] != 4'h0 && polls < 500);
+    if (status[7:4] != 4'h0)
+      fail($sformatf("lane clock stopped: STATUS %h still shows running slots", status));
+    wait_cycles(ENABLE_MARGIN + 2);
+    if (rate_valid !== 1'b1 || rate_data[46:45] == 2'd3)
+      fail("lane clock stopped: lane 3's result is not waiting in its queue");
+    ready_mode = READY_ALWAYS;
+    foreach (group[i]) begin
+      wait_result(group[i], 2000);
+      if (group[i].lane != i || group[i].slot != 0)
+        fail($sformatf("lane clock stopped: tag %0d went to lane %0d slot %0d, not lane %0d slot 0", group[i].tag, group[i].lane, group[i].slot, i));
+    end
+    wait_cycles(200);
+    if (count_results != results_before + LANES)
+      fail($sformatf("lane clock stopped: %0d results for %0d candidates", count_results - results_before, LANES));
+
+    // a COMMIT reads out the held slot of the disabled lane, and a SELECT
+    // writes its snapshot copy
+    if (send_commit(group[LANES - 1], 1))
+      fail("bench: COMMIT from the disabled lane would be refused");
+    wait_stack_idle();
+    send_select(1);
+    wait_stack_idle();
+    apb_write(REG_LANE_ENABLE, 32'h8);
+    wait_cycles(ENABLE_MARGIN + 2);
+    again = clone(group[LANES - 1]);
+    queue_candidate(again, 1'b0, 0);
+    wait_result(again, 5000);
+    if (again.lane != LANES - 1)
+      fail($sformatf("lane clock stopped: tag %0d went to lane %0d with only lane 3 enabled", again.tag, again.lane));
+    if (again.rate == group[LANES - 1].rate)
+      fail("bench: the second run of the block does not see the COMMIT");
+    apb_write(REG_LANE_ENABLE, 32'hF);
+    wait_cycles(ENABLE_MARGIN + 2);
+
+    // back to depth 0
+    send_select(0);
+    wait_stack_idle();
   endtask
 
   task automatic test_apb();
@@ -2314,6 +2704,7 @@ module senna_re_tb;
     probe(3, "depth 2 in a lane that was disabled during the COMMIT and the SELECT");
     apb_write(REG_LANE_ENABLE, 32'hF);
     wait_cycles(ENABLE_MARGIN + 2);
+    case_lane_clock_stopped();
 
     // lanes with a running slot
     apb_write(REG_LANE_ENABLE, 32'hA);
@@ -2381,6 +2772,8 @@ module senna_re_tb;
     replay_dispatch();
     note($sformatf("%0d first beats checked against the dispatch rule, %0d with an unsure slot, %0d only for a free slot",
                    replay_checked, replay_ambiguous, replay_loose));
+    note($sformatf("%0d writes into the loaded depth, %0d slots started stale, %0d COMMITs taken, %0d refused",
+                   loaded_writes, stale_starts, commits_taken, commits_refused));
     if (recon_percent > 0 && pass_count == 0)
       fail("pass-through traffic never came out");
     if (pass_count > 0) begin
