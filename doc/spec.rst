@@ -541,7 +541,8 @@ with the test enable on ``scan_en``. Scan has 20 chains: four per lane on the
 lane's own ports (top ports 0 to 15), three on ``clk`` at the top (16 to 18)
 and one on ``apb_pclk`` (19). The kit's scan flop has only an inverted output,
 so a chain inverts the shifted data once per flop. Within a lane the flops are
-split into four chains of equal length by placement, from south to north.
+split into four chains by placement, from south to north. The flop count need
+not divide by four, so the lengths of a lane's chains may differ by one flop.
 
 Workload and throughput
 -----------------------

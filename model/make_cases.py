@@ -166,12 +166,40 @@ def case_last_edge(rng):
     return candidates
 
 
+def case_zero_subblock(rng):
+    """Sent subblocks that hold only zeros, next to levels whose template reaches their position 0."""
+    candidates = []
+    edge = [0] * 16
+    for x, y, level in ((3, 0, 2), (2, 0, -1), (3, 1, 1), (0, 3, 3), (1, 3, -1), (3, 3, 1), (2, 2, 1)):
+        edge[4 * y + x] = level
+    for chroma in (0, 1):
+        info = BlockInfo(3, 3, chroma, 4, 4)
+        candidates.append((info, {(1, 1): [1] + [0] * 15, (1, 0): [0] * 16, (0, 1): [0] * 16, (0, 0): list(edge)}))
+        candidates.append((info, {(1, 1): [2] + [0] * 15, (1, 0): [0] * 16, (0, 0): list(edge)}))
+    info = BlockInfo(4, 3, 0, 12, 4)
+    candidates.append((info, {(3, 1): [1] + [0] * 15, (2, 1): [0] * 16, (2, 0): [0] * 16,
+                              (1, 0): list(edge), (1, 1): list(edge), (0, 0): list(edge)}))
+    # The dense subblocks run the budget out first, so the zero subblocks that follow are in bypass
+    # and their position 0 is not inferred.
+    info = BlockInfo(4, 4, 0, 15, 15)
+    subblocks = {}
+    for sub_x, sub_y in ((3, 3), (3, 2), (2, 3), (3, 1), (2, 2), (1, 3), (3, 0), (2, 1)):
+        subblocks[(sub_x, sub_y)] = [rng.choice((-40, -9, 7, 12, 33)) for _ in range(16)]
+    subblocks[(1, 2)] = [0] * 16
+    subblocks[(2, 0)] = [0] * 16
+    subblocks[(1, 1)] = list(edge)
+    subblocks[(0, 2)] = list(edge)
+    candidates.append((info, subblocks))
+    return candidates
+
+
 CASES = [
     ("dr5_lower_right", case_dr5_lower_right),
     ("dr5_unsent", case_dr5_unsent),
     ("sizes", case_sizes),
     ("budget", case_budget),
     ("last_edge", case_last_edge),
+    ("zero_subblock", case_zero_subblock),
 ]
 
 

@@ -31,7 +31,7 @@ module senna_collect (
   always_ff @(posedge clk) begin
     valid_sample <= res_valid;
     for (int lane = 0; lane < 4; lane++) begin
-      data_sample[lane] <= res_data[lane][45:0];
+      data_sample[lane] <= 46'(res_data[lane]);
     end
   end
 
