@@ -544,6 +544,64 @@ so a chain inverts the shifted data once per flop. Within a lane the flops are
 split into four chains by placement, from south to north. The flop count need
 not divide by four, so the lengths of a lane's chains may differ by one flop.
 
+Size and floorplan
+------------------
+
+Size and ``SLOTS``
+~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the lane, at ``SLOTS`` = 4, gave 36,170 cells with
+5,437 flops. The netlist of this release has 5,903 flops and, once the
+buffers that synthesis inserts are removed at the floorplan, about 33,600
+cells; placement and repair bring it to about 35,900 standard cells and 1,899
+taps. That is about 40% over the planned 25,000 instances. ``SLOTS`` may be 4
+to 6 and every slot adds a walker, a level RAM and a context RAM, so 4, the
+smallest value, is the one nearest the plan. The lane therefore has nine
+macros and the block forty.
+
+Lane outline
+~~~~~~~~~~~~
+
+The lane is as tall as its east column: four context RAMs of 33.6 um and the
+snapshot RAM of 21.6 um make 156.0 um, and the interface window adds 40 um and
+two rows, which rounds up to 196.56 um on the 2.16 um grid. The west column of
+level RAMs is 187.2 um and fits beside it. The width then follows from 52%
+utilization of the core outside the macros. With the synthesized cell area of
+4,838 um2, 8.4% of growth in placement repair (measured on the first placed
+lane), 120 um2 of taps and 7,709 um2 of macros, the core needs 18,025 um2, so
+the lane is 92.016 um wide on the 0.432 um grid. The placed lane comes out at
+51.6%.
+
+Die
+~~~
+
+The die is set by the row of lanes. Four lanes of 92.016 to 92.448 um, two
+channels of 11.394 um and a spine of 43.6 um make 436.32 um, so the 2:1
+outline is 436.32 um by 218.16 um, and the lanes sit 10.8 um in from the north
+and south edges. The spine holds the stack RAMs (8.36 um wide with their
+halos) and about 2,500 um2 of cells, taken with 15% growth at 50% use over
+its height. The channels stay under the 12 um limit and hold only repeaters.
+
+Budgets
+~~~~~~~
+
+The RAMs' clock-to-output is 218 ps, or 240 ps with the 10% derate of a
+typical-only view. After 28 ps of uncertainty, about 25 ps of setup and the 5%
+derate on the rest, the stage after a RAM has about 600 ps of logic and wire,
+and each other stage of the context loop about 840 ps. A lane port is given
+60% of the period outside the lane (566 ps): the top's flop, up to 200 um of
+buffered wire and the top's buffering take about 330 ps of it, and the lane
+keeps 377 ps for one input buffer and its wire, or for an output flop and its
+buffer to the pin.
+
+The lane's clock pin is an M5 shape inside its outline, behind the interface
+window, so the top's trunk reaches it from M6 through one via. The top's tree
+balances the four lane clock pins so that the lanes' flops see the clock
+within 100 ps of each other. The static drop limit of 2% per rail is shared as
+0.5% inside the lane and 1.5% at the top. The lane's M5 straps are 4.32 um
+apart; the top has M5 straps 3.84 um apart in the spine and channels, and an
+M8 and M9 mesh (10.8 um and 8.0 um pitches) fed from bumps 40 um apart.
+
 Workload and throughput
 -----------------------
 
