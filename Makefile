@@ -4,6 +4,8 @@ SHELL := /bin/bash
 
 BUILD ?= build
 THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 include $(wildcard model/*.mk tb/*.mk flow/*.mk scripts/*.mk)
 
