@@ -57,12 +57,14 @@ $(SYNTH_DIR)/senna_re.v: $(SYNTH_DIR)/senna_re.stamp | $(KIT_UNPACKED)
 	  yosys -c flow/synth/synth.tcl -l $(SYNTH_DIR)/logs/senna_re.log > /dev/null
 
 # Lane floorplan and placement
-LANE_ENV := $(FLOW_ENV) LANE_BUILD=$(LANE_DIR)
+# The physical stages run at a fixed 8 threads, so that a rerun gives the same layout whatever THREADS says.
+LANE_THREADS := 8
+LANE_ENV := BUILD=$(BUILD) THREADS=$(LANE_THREADS) LANE_BUILD=$(LANE_DIR)
 LANE_COMMON := $(addprefix flow/common/,kit.tcl views.tcl checks.tcl scan.tcl lef_rules.tcl) \
   constraints/senna_lane.sdc constraints/asap7.sdc
 
 $(LANE_DIR)/2_floorplan.stamp: $(LANE_DIR)/1_synth.v FORCE
-	$(call content_stamp,flow/lane/floorplan.tcl $(LANE_COMMON) $(LANE_DIR)/1_synth.v,$(THREADS))
+	$(call content_stamp,flow/lane/floorplan.tcl $(LANE_COMMON) $(LANE_DIR)/1_synth.v,$(LANE_THREADS))
 
 $(LANE_DIR)/2_floorplan.odb: $(LANE_DIR)/2_floorplan.stamp
 	@mkdir -p $(LANE_DIR)/logs
@@ -70,7 +72,7 @@ $(LANE_DIR)/2_floorplan.odb: $(LANE_DIR)/2_floorplan.stamp
 	  || { tail -20 $(LANE_DIR)/logs/2_floorplan.log; exit 1; }
 
 $(LANE_DIR)/3_place.stamp: $(LANE_DIR)/2_floorplan.odb FORCE
-	$(call content_stamp,flow/lane/place.tcl flow/common/clock.tcl $(LANE_COMMON) $(LANE_DIR)/2_floorplan.odb,$(THREADS))
+	$(call content_stamp,flow/lane/place.tcl flow/common/clock.tcl $(LANE_COMMON) $(LANE_DIR)/2_floorplan.odb,$(LANE_THREADS))
 
 $(LANE_DIR)/3_place.odb: $(LANE_DIR)/3_place.stamp
 	$(LANE_ENV) openroad -no_init -exit flow/lane/place.tcl > $(LANE_DIR)/logs/3_place.log 2>&1 \
@@ -117,3 +119,67 @@ lane-synth: $(LANE_DIR)/1_synth.v
 top-synth: $(SYNTH_DIR)/senna_re.v
 lane-floorplan: $(LANE_DIR)/2_floorplan.odb
 lane-place: $(LANE_DIR)/3_place.odb
+
+# Clock tree, routing and the final views
+LANE_OPENROAD = $(LANE_ENV) openroad -no_init -exit flow/lane/$(1).tcl > $(LANE_DIR)/logs/$(2).log 2>&1 \
+  || { tail -20 $(LANE_DIR)/logs/$(2).log; exit 1; }
+
+$(LANE_DIR)/4_cts.stamp: $(LANE_DIR)/3_place.odb FORCE
+	$(call content_stamp,flow/lane/cts.tcl flow/common/clock.tcl $(LANE_COMMON) $(LANE_DIR)/3_place.odb,$(LANE_THREADS))
+
+$(LANE_DIR)/4_cts.odb: $(LANE_DIR)/4_cts.stamp | $(KIT_UNPACKED)
+	$(call LANE_OPENROAD,cts,4_cts)
+
+$(LANE_DIR)/5_route.stamp: $(LANE_DIR)/4_cts.odb FORCE
+	$(call content_stamp,flow/lane/route.tcl flow/common/clock.tcl $(LANE_COMMON) $(LANE_DIR)/4_cts.odb,$(LANE_THREADS))
+
+$(LANE_DIR)/5_route.odb: $(LANE_DIR)/5_route.stamp
+	$(call LANE_OPENROAD,route,5_route)
+
+$(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.spef &: $(LANE_DIR)/5_route.odb flow/lane/finish.tcl
+	$(call LANE_OPENROAD,finish,6_finish)
+
+# GDS with the kit's cell layouts as instances. The RAMs have no layout in the kit and stay black boxes.
+KIT_GDS := $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds)
+LANE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(LANE_MACROS),$(KIT_LEF)/$(macro).lef)
+
+$(LANE_DIR)/6_final.gds: $(LANE_DIR)/6_final.def flow/common/stream.py
+	klayout -zz -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd def_file=$< -rd lefs="$(LANE_LEFS)" \
+	  -rd cells="$(KIT_GDS)" -rd top=senna_lane -rd allow_empty='fake.*' -rd out=$@.part \
+	  -r flow/common/stream.py > $(LANE_DIR)/logs/6_stream.log 2>&1 || { tail -20 $(LANE_DIR)/logs/6_stream.log; exit 1; }
+	mv $@.part $@
+
+# Views for the top, one corner a session
+LANE_VIEWS_DIR := $(LANE_DIR)/views
+LANE_VIEW_CORNERS := slow typical fast
+
+$(LANE_VIEWS_DIR)/senna_lane_%.lib: $(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.spef flow/lane/views.tcl \
+  constraints/senna_lane.sdc constraints/asap7.sdc | $(KIT_UNPACKED)
+	VIEW_CORNER=$* $(call LANE_OPENROAD,views,6_views_$*)
+
+$(LANE_VIEWS_DIR)/senna_lane.lef $(LANE_VIEWS_DIR)/senna_lane.v: $(LANE_VIEWS_DIR)/senna_lane_slow.lib
+
+# Reports and picture of the routed lane
+$(LANE_DIR)/6_final.rpt: $(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.spef flow/lane/report.tcl flow/common/report.tcl
+	$(LANE_ENV) REPORT_STAGE=6_final openroad -no_init -exit flow/lane/report.tcl > $(LANE_DIR)/logs/6_report.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/6_report.log; exit 1; }
+	sed -n '/^== /,$$p' $(LANE_DIR)/logs/6_report.log > $@
+
+$(LANE_DIR)/6_final.png: $(LANE_DIR)/6_final.def flow/common/picture.py
+	klayout -zz -rd layout=$< -rd lefs="$(PICTURE_LEFS)" -rd image=$@ -rd width=500 -rd height=1000 \
+	  -rd wires="M2 M3 M4 M5" -r flow/common/picture.py
+
+# Sign-off of the whole lane
+$(BUILD)/signoff/lane_full/report.json: $(LANE_DIR)/6_final.gds $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_VIEWS_DIR)/senna_lane_$(corner).lib)
+	signoff run signoff/senna_lane.toml --out $(BUILD)/signoff/lane_full -j $(LANE_THREADS) > $(LANE_DIR)/logs/signoff.log 2>&1; \
+	  status=$$?; tail -3 $(LANE_DIR)/logs/signoff.log; exit $$status
+
+.PHONY: lane-cts lane-route lane-final lane-gds lane-views lane-final-report lane-signoff
+lane-cts: $(LANE_DIR)/4_cts.odb
+lane-route: $(LANE_DIR)/5_route.odb
+lane-final: $(LANE_DIR)/6_final.odb
+lane-gds: $(LANE_DIR)/6_final.gds
+lane-views: $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_VIEWS_DIR)/senna_lane_$(corner).lib)
+lane-final-report: $(LANE_DIR)/6_final.rpt $(LANE_DIR)/6_final.png
+lane-signoff: $(BUILD)/signoff/lane_full/report.json

@@ -39,6 +39,11 @@ shown = [
     ("M4.PIN", 0xb41e1e, 0xb41e1e, 0),
     ("OUTLINE", 0x505050, 0xffffff, 1),
 ]
+
+# A routed layout may name its wiring layers, which are drawn hollow over the cells.
+wire_colours = {"M2": 0x1e8c3c, "M3": 0x2d6ec8, "M4": 0xb41e1e, "M5": 0x7846b4}
+for name in (wires.split() if "wires" in globals() else []):
+    shown.append((name, wire_colours[name], wire_colours[name], 1))
 for name, frame, fill, dither in shown:
     if name not in present:
         continue

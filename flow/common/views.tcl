@@ -21,3 +21,13 @@ proc set_kit_rc {} {
   global kit_dir
   source [file join $kit_dir setRC.tcl]
 }
+
+# Several corners in one session, given as {name kit_corner ...}, with the macros' single view in each
+proc read_kit_corners {corners vts macros} {
+  define_corners {*}[dict keys $corners]
+  dict for {name corner} $corners {
+    foreach lib [concat [kit_cell_liberty $corner $vts] [kit_macro_liberty $macros]] {
+      read_liberty -corner $name $lib
+    }
+  }
+}

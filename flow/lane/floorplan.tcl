@@ -52,8 +52,11 @@ proc height_of {inst} {
 # inside the die at the south and north edges, since pdngen drops the vias of a rail that sits on the die's edge.
 # We round the die to 2.16 um in y (rows of 0.27 and M4 tracks of 0.048, which keeps the RAM pins on track) and
 # 0.432 um in x (sites of 0.054 and M5 tracks of 0.048). The width follows from 52% utilization of the core
-# outside the macros, counting taps at one 0.108 um cell per 25 um of row and one at each row end.
+# outside the macros after placement, counting taps at one 0.108 um cell per 25 um of row and one at each row end.
+# Repair after placement buffers the long nets and sizes cells up, which grew the cell area by 8.4% at this
+# netlist, so we size the core for the grown area rather than the synthesized one.
 set utilization 0.52
+set repair_growth 1.084
 set window 40.0
 set row_height 0.27
 set east_height [expr {$window + 2 * $row_height}]
@@ -75,7 +78,7 @@ foreach inst [$block getInsts] {
 set width 80.0
 for {set pass 0} {$pass < 4} {incr pass} {
   set tap_area [expr {$core_height / $row_height * ($width / 25.0 + 2) * 0.108 * $row_height}]
-  set width [expr {ceil(($macro_area + ($cell_area + $tap_area) / $utilization) / $core_height / 0.432) * 0.432}]
+  set width [expr {ceil(($macro_area + ($cell_area * $repair_growth + $tap_area) / $utilization) / $core_height / 0.432) * 0.432}]
 }
 puts [format "floorplan: cells %.0f um2, taps about %.0f um2, macros %.0f um2, outline %.3f x %.3f um" \
   $cell_area $tap_area $macro_area $width $height]

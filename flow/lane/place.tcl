@@ -24,17 +24,41 @@ set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFF* */ICG*}]
 set padded [pad_dense_cells]
 puts "place: $padded masters padded by one site on each side"
 
+# Crowding at the pin window
+# All of the interface nets fan in at the east window, and global routing overflowed there at the full placement
+# density. We hold the cells within 16 um of the east edge, beside the window, to 40% of the area.
+set block [ord::get_db_block]
+set pin_bottom inf
+set pin_top -inf
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ne "clk"} {
+    set box [$bterm getBBox]
+    set pin_bottom [expr {min($pin_bottom, [ord::dbu_to_microns [$box yMin]])}]
+    set pin_top [expr {max($pin_top, [ord::dbu_to_microns [$box yMax]])}]
+  }
+}
+set east [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set crowding [create_blockage -region [list [expr {$east - 16}] [expr {$pin_bottom - 6}] $east [expr {$pin_top + 6}]] \
+  -max_density 40]
+
 # Global placement
 # Routability-driven, since the 256-bit level RAM buses and the 515 interface pins meet in a channel of 40 um.
 # The density leaves room for the padding. We leave timing-driven mode off, since its buffering passes took over
 # half an hour each at this size, and the repair below closes the paths it would have shortened.
 global_placement -routability_driven -density 0.65
+odb::dbBlockage_destroy $crowding
 
 # Scan chains
 # Until they are stitched the scan inputs of the flops are open, so check_setup waits for the end of the stage.
 set stitched [stitch_scan_chains {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} \
   {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 puts "place: $stitched flops in 4 scan chains"
+
+# Port buffers
+# Every port that switches meets a buffer of its own. buffer_ports passes over scan_en, which the SDC holds
+# constant, so it gets its buffer apart.
+buffer_ports -inputs -outputs
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net scan_en -buffer_name scan_en_buffer
 
 # Electrical and timing repair
 # Vt swaps come last in the sequence, so SLVT goes only where sizing and buffering fall short.

@@ -12,11 +12,19 @@ set stage $::env(REPORT_STAGE)
 set macros {fakeram7_64x256 fakeram7_128x64 fakeregfile_128x64}
 read_db [file join $build $stage.odb]
 read_kit_liberty SS {L SL R} $macros
+
+# The routed lane is timed with its extracted parasitics and its clock tree, the placed lane with ideal clocks.
+set routed [file exists [file join $build $stage.spef]]
+set ::clock_tree_built $routed
 read_constraints constraints/senna_lane.sdc
 set_kit_rc
-estimate_parasitics -placement
-
-puts "== $stage, slow corner, 5% derates, 28 ps setup uncertainty, ideal clocks"
+if {$routed} {
+  read_spef [file join $build $stage.spef]
+  puts "== $stage, slow corner, 5% derates, 28 ps setup uncertainty, extracted, propagated clocks"
+} else {
+  estimate_parasitics -placement
+  puts "== $stage, slow corner, 5% derates, 28 ps setup uncertainty, ideal clocks"
+}
 report_design_area
 report_utilization
 report_cells
@@ -29,4 +37,6 @@ report_worst_paths 20
 puts "\n== Worst paths"
 report_checks -path_delay max -group_path_count 3 -format full -fields {fanout cap slew} -digits 1
 
-write_def [file join $build $stage.def]
+if {!$routed} {
+  write_def [file join $build $stage.def]
+}

@@ -1,0 +1,229 @@
+# Manufacturability rules of a routed level, run as openroad -exit with CHECK_LEVEL and CHECK_DB
+
+source [file join [file dirname [info script]] .. flow common clock.tcl]
+source [file join [file dirname [info script]] .. flow common lef_rules.tcl]
+
+set level $::env(CHECK_LEVEL)
+set trunk_layers [dict get {lane {M4 M5} top {M6 M7}} $level]
+set clock_ports [dict get {lane {clk} top {clk apb_pclk}} $level]
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set failures 0
+
+proc um {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+proc verdict {name errors} {
+  if {[llength $errors]} {
+    puts "FAIL $name"
+    foreach error [lrange $errors 0 9] {
+      puts "  $error"
+    }
+    if {[llength $errors] > 10} {
+      puts "  ... [expr {[llength $errors] - 10}] more"
+    }
+    incr ::failures
+  } else {
+    puts "PASS $name"
+  }
+}
+
+proc is_empty_site {master} {
+  return [expr {[$master getType] eq "CORE_SPACER"}]
+}
+
+# Cells by row, sorted by x, as {x_min x_max inst}
+proc row_occupancy {} {
+  set rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  dict for {y cells} $rows {
+    dict set rows $y [lsort -integer -index 0 $cells]
+  }
+  return $rows
+}
+
+# For the check's own test, one padded cell moves onto the one-site filler on its right and abuts the next cell.
+if {[info exists ::env(CHECK_ABUT)]} {
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set dense [masters_with_signal_pins 5]
+  set moved 0
+  dict for {y cells} [row_occupancy] {
+    for {set index 0} {$index + 2 < [llength $cells] && !$moved} {incr index} {
+      lassign [lindex $cells $index] - right inst
+      lassign [lindex $cells [expr {$index + 1}]] filler_left filler_right filler
+      lassign [lindex $cells [expr {$index + 2}]] next_left - next
+      if {[[$inst getMaster] getName] in $dense && [is_empty_site [$filler getMaster]] &&
+          $filler_right - $filler_left == $site && $filler_right == $next_left && ![is_empty_site [$next getMaster]]} {
+        odb::dbInst_destroy $filler
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $site}] $y
+        puts "check_rules: [$inst getName] moved one site east to abut [$next getName]"
+        set moved 1
+      }
+    }
+    if {$moved} {
+      break
+    }
+  }
+}
+
+# Clock trunks on their layers
+# A trunk net's wire segments must lie on the trunk layers. Vias and the via landings at the pins, which carry no
+# segment of their own, may pass through the layers below.
+set errors {}
+set checked 0
+set shape [odb::new_dbShape]
+foreach port $clock_ports {
+  if {[$block findBTerm $port] eq "NULL"} {
+    lappend errors "no clock port $port"
+    continue
+  }
+  foreach net [clock_trunk_nets $port] {
+    incr checked
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      lappend errors "[$net getName] is not routed"
+      continue
+    }
+    set off {}
+    for {set index 0} {$index < [$wire count]} {incr index} {
+      $wire getShape $index $shape
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [[$shape getTechLayer] getName]
+      set length [expr {max([$shape getDX], [$shape getDY])}]
+      set width [expr {min([$shape getDX], [$shape getDY])}]
+      if {$layer ni $trunk_layers && $length > 2 * $width} {
+        if {![dict exists $off $layer] || [dict get $off $layer] < $length} {
+          dict set off $layer $length
+        }
+      }
+    }
+    dict for {layer length} $off {
+      lappend errors [format "%s has a %.3f um segment on %s" [$net getName] [um $length] $layer]
+    }
+  }
+}
+verdict "trunks: $checked clock trunk nets of $clock_ports on [join $trunk_layers -]" $errors
+
+# Padding
+# Every cell with five or more signal pins keeps one empty site on each side. Filler counts as empty, and a row's
+# end needs no site.
+set errors {}
+set dense [masters_with_signal_pins 5]
+set padded 0
+dict for {y cells} [row_occupancy] {
+  set count [llength $cells]
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $cells $index] left right inst
+    if {[[$inst getMaster] getName] ni $dense} {
+      continue
+    }
+    incr padded
+    foreach side {-1 1} {
+      set neighbour [expr {$index + $side}]
+      if {$neighbour < 0 || $neighbour >= $count} {
+        continue
+      }
+      lassign [lindex $cells $neighbour] other_left other_right other
+      set touches [expr {$side < 0 ? $other_right >= $left : $other_left <= $right}]
+      if {$touches && ![is_empty_site [$other getMaster]]} {
+        lappend errors [format "%s at %.3f %.3f abuts %s" [$inst getName] [um $left] [um $y] [$other getName]]
+      }
+    }
+  }
+}
+verdict "padding: $padded cells with five or more signal pins have an empty site on each side" $errors
+
+# Reserved tracks
+# The top's floorplan records its reserved tracks on the block. A level without them has none to keep free.
+set property [odb::dbStringProperty_find $block reserved_tracks]
+if {$property eq "NULL"} {
+  puts "PASS reserved tracks: none recorded on [$block getName]"
+} else {
+  set value [$property getValue]
+  set layer [lindex $value 0]
+  set half [expr {[um [[[[ord::get_db] getTech] findLayer $layer] getWidth]] / 2}]
+  set centres [lsort -real [lrange $value 1 end]]
+  set errors {}
+  set boxes {}
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$box getTechVia]
+          }
+          foreach via_box [$via getBoxes] {
+            if {[$via_box getTechLayer] ne "NULL" && [[$via_box getTechLayer] getName] eq $layer} {
+              set x [lindex [$box getViaXY] 0]
+              lappend boxes [list "[$net getName] via" [expr {$x + [$via_box xMin]}] [expr {$x + [$via_box xMax]}]]
+            }
+          }
+        } elseif {[[$box getTechLayer] getName] eq $layer} {
+          lappend boxes [list "[$net getName] supply wire" [$box xMin] [$box xMax]]
+        }
+      }
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    for {set index 0} {$index < [$wire count]} {incr index} {
+      $wire getShape $index $shape
+      if {[$shape isVia]} {
+        set via [$shape getVia]
+        if {$via eq "NULL"} {
+          set via [$shape getTechVia]
+        }
+        foreach via_box [$via getBoxes] {
+          if {[$via_box getTechLayer] ne "NULL" && [[$via_box getTechLayer] getName] eq $layer} {
+            set x [lindex [$shape getViaXY] 0]
+            lappend boxes [list "[$net getName] via" [expr {$x + [$via_box xMin]}] [expr {$x + [$via_box xMax]}]]
+          }
+        }
+      } elseif {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq $layer} {
+        lappend boxes [list "[$net getName] wire" [$shape xMin] [$shape xMax]]
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq $layer} {
+          lappend boxes [list "pin [$bterm getName]" [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  foreach entry $boxes {
+    lassign $entry what low high
+    set low [um $low]
+    set high [um $high]
+    set index [expr {max([lsearch -sorted -real -bisect $centres [expr {$low - $half}]], 0)}]
+    for {} {$index < [llength $centres]} {incr index} {
+      set centre [lindex $centres $index]
+      if {$centre - $half >= $high} {
+        break
+      }
+      if {$centre + $half > $low} {
+        lappend errors [format "%s at x %.3f to %.3f um" $what $low $high]
+        break
+      }
+    }
+  }
+  verdict "reserved tracks: [llength $boxes] shapes on $layer clear of [llength $centres] reserved tracks" $errors
+}
+
+if {$failures} {
+  error "check_rules: $failures of the rules fail"
+}
