@@ -1,0 +1,67 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner
+with 5% derates and 28 ps of setup uncertainty; before the clock tree the
+clocks are ideal and hold is not judged. Overflow is global routing's, where a
+run reached it. Area is the standard-cell area with the utilization outside
+the macros. The commit is the one that holds the run's scripts and RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - lane first placement
+     - 89ee2df
+     - lane
+     - placement
+     - -3.6
+     - -9.7
+     - not judged
+     - 0 (trial global route)
+     - not run
+     - 5,264 um2, 55.1%
+     - lane_outline.rst
+   * - lane outline for 52% after placement
+     - a951f42
+     - lane
+     - placement
+     - -5.0
+     - not recorded
+     - not judged
+     - not run
+     - not run
+     - 5,277 um2, 51.6%
+     - lane_outline.rst
+   * - lane first clock tree
+     - a951f42
+     - lane
+     - clock tree
+     - +0.4
+     - 0
+     - repaired, 3,584 buffers
+     - not run
+     - not run
+     - not recorded
+     - lane_cts_first.rst, lane_cts_macros.rst
+   * - top first placement
+     - 4b82fb5
+     - top
+     - placement
+     - -0.7
+     - -1.3
+     - -7.4 (ideal clocks)
+     - not run
+     - not run
+     - spine 2,693 um2, 42.1%
+     - top_place.rst
