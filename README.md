@@ -55,8 +55,13 @@ Closed:
 
 Open:
 
-- The lane's routing: global routing still overflows, and the placement is
-  being reworked around the level RAM buses.
+- The lane's routing: global routing now passes, and detailed routing has
+  not yet finished a run.
+- The scan stitching leaves the old tie net named ``scan_out[0]`` on the
+  RAMs' constant inputs and the lane's constant slot bit, so a netlist
+  written from the database drives ``scan_out[0]`` twice. The stitching must
+  rename that net before the final netlist is written.
+- The own checks in `scripts/` are not yet part of `make test`.
 - The top's clock tree, routing and drop: the top's drop at placement is over
   its 1.5% share, with each lane taken at an estimated 40 mW.
 - GDS, LEF and Liberty views of both levels, and every later sign-off check.
