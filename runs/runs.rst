@@ -54,6 +54,17 @@ the macros. The commit is the one that holds the run's scripts and RTL.
      - not run
      - not recorded
      - lane_cts_first.rst, lane_cts_macros.rst
+   * - lane global route
+     - a951f42
+     - lane
+     - global route
+     - not recorded
+     - not recorded
+     - repaired at the tree, 898 hold cells
+     - 0 (was 4,805)
+     - not run
+     - not recorded
+     - lane_route_congestion.rst
    * - top first placement
      - 4b82fb5
      - top

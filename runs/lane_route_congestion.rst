@@ -1,0 +1,58 @@
+Global routing of the lane
+==========================
+
+The first global routes of the lane did not finish. Three changes brought the
+overflow to zero: hold repair with the kit's delay cells, a lower cell
+density at the pin window, and a smaller layer adjustment.
+
+Hold buffers at the window
+--------------------------
+
+The first run routed a tree stage that had put in 2,893 plain hold buffers.
+At the kit's adjustment of 0.25 on M2 to M5 the router spent about 30 s on
+each extra round and was still at it after 100 rounds, and it gave up the
+double spacing of the clock trunks on the way::
+
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_3_1__leaf_clk_regs
+
+A separate run of three rounds on the same database showed where::
+
+    M2              251622        149743           59.51%             7 /  1 / 1613
+    M3              351577        235496           66.98%             1 /  7 / 1217
+    M4              274106        121075           44.17%             8 /  1 / 1414
+    M5              257872        110739           42.94%             1 /  6 / 561
+    Total          1135177        617053           54.36%            17 / 15 / 4805
+
+Most of the overflow lay within 12 um of the east edge beside the pin window
+(3,700 of 4,805) and the rest at the pins of the level RAMs. Without the tree
+and the hold buffers, the placed lane had only 93 overflow, all of it at the
+level RAMs. The hold buffers sat on the input ports, whose free registers are
+clocked after the gated ones that set the port budgets' reference, and on the
+RAMs' inputs.
+
+Three changes followed. Hold repair may use the kit's delay cells (``HB*``),
+which took the hold cells from 2,893 to 898. The tree stage takes a delay
+buffer off the free branch where the tree builder overshot (see *RAM clocks
+on the register tree*), which brings the free registers to within 8 ps of the
+gated ones at the slow corner. Global placement holds the cells within 16 um
+of the east edge beside the window to 40% while it runs. Three rounds on the
+placed lane then gave 55 overflow instead of 93.
+
+Layer adjustment
+----------------
+
+With those changes the router still needed extra rounds at 0.25, 12 to 18 s
+each, and had not finished after 89. Three rounds on the same database left
+67 overflow, all of it on M2 to M4 within a few um of the level RAMs' pins
+at y = 60 to 80 um, where the write data of four RAMs leaves ``load.data_q``::
+
+    M2              251661        143771           57.13%             2 /  0 / 26
+    M4              274106        114673           41.84%             2 /  0 / 35
+    Total          1135216        577830           50.90%             4 /  2 / 67
+
+At an adjustment of 0.15 on every layer the router finished in six extra
+rounds::
+
+    Total          1264478        564445           44.64%             0 /  0 /  0
