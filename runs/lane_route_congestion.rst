@@ -56,3 +56,61 @@ At an adjustment of 0.15 on every layer the router finished in six extra
 rounds::
 
     Total          1264478        564445           44.64%             0 /  0 /  0
+
+Detailed routing stalled
+------------------------
+
+The detailed router took the global route at 0.15 from 26,853 markers after
+its first round to 2,666 after its fifth, and then hardly moved, at about
+9 minutes a round on 8 threads::
+
+    [INFO DRT-0199]   Number of violations = 2372.
+    [INFO DRT-0195] Start 6th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 2341.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0      0    104      0     67      0
+    EOL                  0     90      0     59      0     56      0      7
+    Metal Spacing        1     69      0     91      0     58      0      8
+    Recheck              0      2      0      7      0      2      0      0
+    Short                0    308     18    184      8    182      5     16
+    eolKeepOut           0    357      0    213      0    381      0     48
+
+The run was stopped in its eighth round. The router writes no places before it
+ends, so we take the markers to lie where global routing was fullest: beside
+the level RAMs, whose 523 pins each sit on every M4 track of a 46.8 um edge.
+Global placement now also holds the cells within 14 um of each level RAM to
+40%, the detailed router keeps a marker report every fifth round, and it stops
+after 30 rounds.
+
+Lower density beside the level RAMs
+-----------------------------------
+
+With the second pair of density limits, placement and the tree were as
+before (1,184 hold cells, +0.8 ps of setup and +10.0 ps of hold on placement
+parasitics), and global routing finished in four extra rounds. Repair at
+global route took the setup slack from -196.6 ps to -4.0 ps. The detailed
+router started from fewer markers and fell faster:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Markers, density at the window only
+     - Markers, density at the window and the level RAMs
+   * - 0
+     - 26,853
+     - 23,004
+   * - 1
+     - 8,585
+     - 5,239
+   * - 2
+     - 7,975
+     - about 4,500 when stopped
+   * - 3 to 7
+     - 3,276, 2,666, 2,372, 2,341, stopped
+     - not run
+
+A round took 9 to 17 minutes, so the run could not end within the time left
+for the sign-off run, and it was stopped in its third round. The database that
+went to sign-off is the same flow with the detailed router stopped after three
+rounds, and it keeps its markers.

@@ -128,6 +128,17 @@ proc stitch_scan_chains {inputs outputs {flops {}}} {
     $port disconnect
     $port connect $net
     remove_dead_driver $old
+    # A constant that also feeds other pins, the RAMs' tied inputs or another constant output, keeps its net,
+    # which still has the scan output's name. It takes the name of a port it drives, or a name of its own, so
+    # that a written netlist does not drive the scan output twice.
+    if {[$block findNet [$port getName]] ne "NULL" && [[$block findNet [$port getName]] getId] == [$old getId]} {
+      set others [$old getBTerms]
+      if {[llength $others]} {
+        $old rename [[lindex $others 0] getName]
+      } else {
+        $old rename "scan_constant_$chain"
+      }
+    }
   }
   return $total
 }

@@ -24,9 +24,11 @@ set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFF* */ICG*}]
 set padded [pad_dense_cells]
 puts "place: $padded masters padded by one site on each side"
 
-# Crowding at the pin window
-# All of the interface nets fan in at the east window, and global routing overflowed there at the full placement
-# density. We hold the cells within 16 um of the east edge, beside the window, to 40% of the area.
+# Crowding at the pins
+# The interface nets fan in at the east window, and the write data and read data of the four level RAMs leave
+# their pins on every M4 track of their east edge. Routing overflowed beside both at the full placement density,
+# so we hold the cells within 14 um of the level RAMs and within 16 um of the east edge beside the window to 40%
+# of the area while global placement runs.
 set block [ord::get_db_block]
 set pin_bottom inf
 set pin_top -inf
@@ -38,15 +40,25 @@ foreach bterm [$block getBTerms] {
   }
 }
 set east [ord::dbu_to_microns [[$block getDieArea] xMax]]
-set crowding [create_blockage -region [list [expr {$east - 16}] [expr {$pin_bottom - 6}] $east [expr {$pin_top + 6}]] \
-  -max_density 40]
+set crowding [list [create_blockage -region [list [expr {$east - 16}] [expr {$pin_bottom - 6}] $east \
+  [expr {$pin_top + 6}]] -max_density 40]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    set box [$inst getBBox]
+    set edge [ord::dbu_to_microns [$box xMax]]
+    lappend crowding [create_blockage -region [list $edge [ord::dbu_to_microns [$box yMin]] [expr {$edge + 14}] \
+      [ord::dbu_to_microns [$box yMax]]] -max_density 40]
+  }
+}
 
 # Global placement
 # Routability-driven, since the 256-bit level RAM buses and the 515 interface pins meet in a channel of 40 um.
 # The density leaves room for the padding. We leave timing-driven mode off, since its buffering passes took over
 # half an hour each at this size, and the repair below closes the paths it would have shortened.
 global_placement -routability_driven -density 0.65
-odb::dbBlockage_destroy $crowding
+foreach blockage $crowding {
+  odb::dbBlockage_destroy $blockage
+}
 
 # Scan chains
 # Until they are stitched the scan inputs of the flops are open, so check_setup waits for the end of the stage.

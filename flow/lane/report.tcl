@@ -16,12 +16,13 @@ read_kit_liberty SS {L SL R} $macros
 # The routed lane is timed with its extracted parasitics and its clock tree, the placed lane with ideal clocks.
 set routed [file exists [file join $build $stage.spef]]
 set ::clock_tree_built $routed
-read_constraints constraints/senna_lane.sdc
-set_kit_rc
 if {$routed} {
   read_spef [file join $build $stage.spef]
+  read_constraints constraints/senna_lane.sdc
   puts "== $stage, slow corner, 5% derates, 28 ps setup uncertainty, extracted, propagated clocks"
 } else {
+  read_constraints constraints/senna_lane.sdc
+  set_kit_rc
   estimate_parasitics -placement
   puts "== $stage, slow corner, 5% derates, 28 ps setup uncertainty, ideal clocks"
 }

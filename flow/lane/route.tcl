@@ -35,7 +35,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -max_passes 10
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -max_passes 30
 set delay_cells [get_lib_cells */HB*]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5
@@ -49,7 +49,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Detailed route
-detailed_route -output_drc [file join $build 5_route_drc.rpt] -droute_end_iter 64 -verbose 1
+# The router's markers stalled near 2,300 from its fifth round on in one run, so we bound the rounds and keep
+# a marker report every fifth round.
+detailed_route -output_drc [file join $build 5_route_drc.rpt] -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed route"
 

@@ -35,6 +35,7 @@ if {$corner eq "slow"} {
 
 # A driving cell on the clock port would enter every arc of the model, so the SDC is read with set_driving_cell
 # switched off. The scan enable is left free, so that the model keeps the scan input's checks for shift mode.
+read_spef [file join $build 6_final.spef]
 rename set_driving_cell set_driving_cell_kept
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
@@ -43,6 +44,5 @@ rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-read_spef [file join $build 6_final.spef]
 
 write_timing_model -library_name senna_lane_$corner -cell_name senna_lane [file join $views senna_lane_$corner.lib]
