@@ -130,8 +130,14 @@ $(LANE_DIR)/4_cts.stamp: $(LANE_DIR)/3_place.odb FORCE
 $(LANE_DIR)/4_cts.odb: $(LANE_DIR)/4_cts.stamp | $(KIT_UNPACKED)
 	$(call LANE_OPENROAD,cts,4_cts)
 
-$(LANE_DIR)/5_route.stamp: $(LANE_DIR)/4_cts.odb FORCE
-	$(call content_stamp,flow/lane/route.tcl flow/common/clock.tcl $(LANE_COMMON) $(LANE_DIR)/4_cts.odb,$(LANE_THREADS))
+$(LANE_DIR)/5_1_grt.stamp: $(LANE_DIR)/4_cts.odb FORCE
+	$(call content_stamp,flow/lane/grt.tcl flow/common/clock.tcl $(LANE_COMMON) $(LANE_DIR)/4_cts.odb,$(LANE_THREADS))
+
+$(LANE_DIR)/5_1_grt.odb: $(LANE_DIR)/5_1_grt.stamp | $(KIT_UNPACKED)
+	$(call LANE_OPENROAD,grt,5_1_grt)
+
+$(LANE_DIR)/5_route.stamp: $(LANE_DIR)/5_1_grt.odb FORCE
+	$(call content_stamp,flow/lane/route.tcl $(LANE_COMMON) $(LANE_DIR)/5_1_grt.odb,$(LANE_THREADS))
 
 $(LANE_DIR)/5_route.odb: $(LANE_DIR)/5_route.stamp
 	$(call LANE_OPENROAD,route,5_route)
@@ -175,8 +181,9 @@ $(BUILD)/signoff/lane_full/report.json: $(LANE_DIR)/6_final.gds $(foreach corner
 	signoff run signoff/senna_lane.toml --out $(BUILD)/signoff/lane_full -j $(LANE_THREADS) > $(LANE_DIR)/logs/signoff.log 2>&1; \
 	  status=$$?; tail -3 $(LANE_DIR)/logs/signoff.log; exit $$status
 
-.PHONY: lane-cts lane-route lane-final lane-gds lane-views lane-final-report lane-signoff
+.PHONY: lane-cts lane-grt lane-route lane-final lane-gds lane-views lane-final-report lane-signoff
 lane-cts: $(LANE_DIR)/4_cts.odb
+lane-grt: $(LANE_DIR)/5_1_grt.odb
 lane-route: $(LANE_DIR)/5_route.odb
 lane-final: $(LANE_DIR)/6_final.odb
 lane-gds: $(LANE_DIR)/6_final.gds

@@ -110,7 +110,7 @@ router started from fewer markers and fell faster:
      - 3,276, 2,666, 2,372, 2,341, stopped
      - not run
 
-A round took 9 to 17 minutes, so the run could not end within the time left
-for the sign-off run, and it was stopped in its third round. The database that
-went to sign-off is the same flow with the detailed router stopped after three
-rounds, and it keeps its markers.
+A round took 9 to 17 minutes, and the run was stopped in its third round
+at the end of the session, so it left no routed database. The next run splits
+global routing and detailed routing into stages of their own, so that the
+router can be restarted from the saved global route.

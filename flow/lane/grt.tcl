@@ -1,0 +1,51 @@
+# Lane global routing on M2 to M5, with repair
+
+set common [file join [file dirname [info script]] .. common]
+foreach file {views.tcl checks.tcl lef_rules.tcl clock.tcl} {
+  source [file join $common $file]
+}
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+set build $::env(LANE_BUILD)
+
+# Design
+set macros {fakeram7_64x256 fakeram7_128x64 fakeregfile_128x64}
+read_db [file join $build 4_cts.odb]
+read_kit_corners {slow SS fast FF} {L SL R} $macros
+set ::clock_tree_built 1
+read_constraints constraints/senna_lane.sdc
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set_kit_rc
+
+# Nothing is routed above M5, and the clock trunks keep to M4 and M5. The tree builder's leaf nets count as
+# signals here.
+set_routing_layers -signal M2-M5 -clock M4-M5
+set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFF* */ICG*}]
+
+# Global route
+# At the kit's usual 0.25 of each layer held back, the router was still left with overflow beside the level RAMs'
+# pins after 100 rounds. At 0.15 it finished clean in six.
+set_global_routing_layer_adjustment M2-M5 0.15
+global_route -congestion_iterations 100 -congestion_report_file [file join $build 5_route_congestion.rpt] -verbose
+
+# Repair at global route
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+global_route -start_incremental
+repair_design
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -max_passes 30
+set delay_cells [get_lib_cells */HB*]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5
+set_dont_use $delay_cells
+set padded [pad_dense_cells]
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file [file join $build 5_route_congestion_repair.rpt]
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+write_db [file join $build 5_1_grt.odb]
