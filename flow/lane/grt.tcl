@@ -25,8 +25,12 @@ set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFF* */ICG*}]
 
 # Global route
 # At the kit's usual 0.25 of each layer held back, the router was still left with overflow beside the level RAMs'
-# pins after 100 rounds. At 0.15 it finished clean in six.
-set_global_routing_layer_adjustment M2-M5 0.15
+# pins after 100 rounds, and at 0.15 on every layer it finished clean. The detailed router then spent most of
+# its markers on M2 (7,518 end-of-line keep-outs in the first round), where the cells' pins are reached. We hold
+# back half of M2 and 0.3 of M3, which moves the long wires up to M4 and M5 and still leaves no overflow.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M5 0.15
 global_route -congestion_iterations 100 -congestion_report_file [file join $build 5_route_congestion.rpt] -verbose
 
 # Repair at global route
