@@ -8,7 +8,9 @@ the clock and power plans, and the design's own hazards. Each row below is a
 fault that was shown with a failing case, the fix now in the specification
 (or the reason for none), and the test or run that covers it. DR-11 came later,
 from the throughput analysis made while the specification was written, and
-went through the same review.
+went through the same review. DR-12 to DR-16 come from a second review of the
+plan, which worked command sequences through the top; each was then run as a
+directed step of the bench.
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +44,9 @@ went through the same review.
        use.
      - serious
      - The dispatcher owns slot state and tags from the first beat.
-       ``SELECT`` waits only for running slots, and ``COMMIT`` and
-       ``RELEASE`` pass a pending ``SELECT``. First beats carry an epoch bit.
+       ``SELECT`` waits only for running slots, and ``RELEASE`` and a
+       ``COMMIT`` into another depth pass a pending ``SELECT``. First beats
+       carry an epoch bit.
        Slot commands carry the tag and are refused on a mismatch, which sets a
        sticky error bit.
      - Rumur message model (no deadlock, no slot reuse); ``test=commands``
@@ -146,3 +149,53 @@ went through the same review.
        run overlaps the next set.
      - ``test=workload``; the cycle model; the Rumur message model covers
        the immediate ``SELECT``.
+   * - DR-12
+     - A set's winner, sent again alone, runs at one bin in four cycles. If
+       the next set's ``SELECT`` waits for it, 64 candidates of ``N`` bins
+       give 65 ``N`` bins in 20 ``N`` cycles, 3.25 bins per cycle.
+     - serious
+     - Already handled by DR-11: the ``SELECT`` of the loaded, unchanged
+       depth finishes at once, so the next set runs beside the winner.
+     - ``protocol_winner_overlap`` in ``test=commands``; ``test=workload``
+       (3.647 bins per cycle).
+   * - DR-13
+     - Slot B runs from depth 0 while a ``COMMIT`` of slot A writes depth 0.
+       B leaves a context clean that A changed, so a later ``COMMIT`` of B
+       would copy A's state into B's destination. The same holds for a slot
+       that starts after the write and before the next ``SELECT``.
+     - serious
+     - Already handled: a write into the loaded depth marks running slots
+       stale, and every slot that starts after it until the next ``SELECT``.
+       A stale slot's ``COMMIT`` is refused with the error bit.
+     - ``protocol_running_during_write`` and ``protocol_start_after_write``
+       in ``test=commands``; the Rumur message model.
+   * - DR-14
+     - A first beat of the current epoch waits on the port when a ``SELECT``
+       arrives. The ``SELECT`` toggles the epoch, the beat's bit now names
+       the next epoch, and it waits for good, so the mode decision hangs.
+     - serious
+     - Fixed: until a pending ``SELECT`` starts its load, first beats of the
+       epoch it ends are still placed, and the ``SELECT`` waits for them like
+       for any running slot. ``coef_ready`` stays a flop output.
+     - ``protocol_current_epoch_select`` in ``test=commands`` (it hung on the
+       RTL before the fix); the Rumur message model.
+   * - DR-15
+     - A ``RELEASE`` of a slot whose ``COMMIT`` is reading it frees the slot,
+       a new candidate overwrites the private RAM during the readout, and the
+       ``COMMIT`` frees the slot a second time.
+     - serious
+     - Already handled: a committing slot refuses slot commands, and only
+       the ``COMMIT`` frees it.
+     - ``protocol_release_during_commit`` in ``test=commands``, extended so
+       that the committing slot is the only one a new candidate could take.
+   * - DR-16
+     - ``SELECT 0`` and then ``COMMIT`` into depth 0 while a slot runs: the
+       ``COMMIT`` passed the waiting ``SELECT``, so the loaded snapshot
+       depended on how long the running slot took.
+     - serious
+     - Fixed: a ``COMMIT`` into the depth of an earlier pending ``SELECT``
+       waits until that ``SELECT`` has finished. ``RELEASE`` and a
+       ``COMMIT`` into another depth may still pass it.
+     - ``protocol_commit_behind_select`` in ``test=commands``, with a short
+       and a long running slot (the long one failed before the fix); the
+       Rumur message model.

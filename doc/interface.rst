@@ -280,8 +280,12 @@ Where requests meet
      - The command sees the slot as it is after the result (held or free).
    * - ``RELEASE`` behind a pending ``SELECT``
      - Runs at once.
-   * - ``COMMIT`` behind a pending ``SELECT``
-     - Runs ahead of it; the ``SELECT`` then loads the committed state.
+   * - ``COMMIT`` into the depth of an earlier pending ``SELECT``
+     - Waits until the ``SELECT`` has finished, so the ``SELECT`` loads the
+       depth as the commands before it left it.
+   * - ``COMMIT`` into another depth behind a ``SELECT`` that waits for
+       running slots
+     - Runs ahead of it.
    * - Two ``COMMIT`` of slots with the same start depth into that depth
      - The first writes; the second is refused, since the first made its slot
        stale.
@@ -290,8 +294,10 @@ Where requests meet
    * - First beat of the next epoch before the ``SELECT``
      - Waits until the ``SELECT`` has finished.
    * - First beat of the current epoch while a ``SELECT`` is pending
-     - Waits until the ``SELECT`` has finished, then waits for good, since
-       its epoch is no longer current.
+     - Accepted when a slot is free, until the ``SELECT`` starts its load,
+       and the ``SELECT`` then waits for its slot too. While such a beat waits
+       and an enabled lane has a free or running slot, the ``SELECT`` does
+       not start (specification, *Dispatcher*).
    * - APB write to ``LANE_ENABLE`` while a candidate is open
      - The open candidate finishes in its lane; later first beats use the new
        enables.
@@ -377,7 +383,9 @@ is still crossing, waits with ``apb_pready`` low. So does a write to
 waits. Bits outside a register's fields read as 0 and are ignored by
 writes, and a read of ``COUNTER_SNAPSHOT`` is not refused and returns 0.
 ``STATUS`` and ``ERROR`` bits are read through synchronizers, so they lag
-the core by up to three cycles of ``apb_pclk``. ``STATUS`` bit 0 is set while a stack command waits
+the core by up to three cycles of ``apb_pclk``. ``STATUS`` bit 2 toggles when
+a ``SELECT`` leaves the command queue, so it shows the next epoch while that
+``SELECT`` still waits for running slots. ``STATUS`` bit 0 is set while a stack command waits
 in the command queue or runs, or a ``SELECT`` is pending, and bits 7:4 follow
 the lanes' ``slot_running`` outputs.
 

@@ -396,7 +396,7 @@ these hold:
 
 - the configuration has been captured since the last reset of either domain,
 - a depth has been loaded by a ``SELECT`` since reset, and no ``SELECT`` is
-  pending,
+  loading,
 - the beat's epoch bit equals the current epoch,
 - an enabled lane has a free slot.
 
@@ -422,6 +422,28 @@ before the first beat of a new epoch, or else that beat is taken as if its
 epoch were current. After a cycle without ``coef_valid`` the port looks at
 the new beat for one cycle before it takes it.
 
+A ``SELECT`` ends the current epoch. Until it has finished, the current epoch
+is the one before it, so a first beat of that epoch is still accepted whenever
+a slot is free. Its slot runs like any other, and the ``SELECT`` waits for it.
+A first beat of the next epoch waits until the ``SELECT`` has finished. The
+load of a ``SELECT`` starts in the first cycle in which no slot is running,
+``coef_ready`` is low, and no first beat of the current epoch has waited on
+the port since the cycle before while an enabled lane has a free slot. No
+first beat is accepted from that cycle until the ``SELECT`` has finished. A
+``SELECT`` also stays in the command queue while such a beat waits and an
+enabled lane has a free or running slot, so that one with nothing to load
+cannot end the epoch under the beat. So a first beat of the current epoch
+that is on the port by the cycle in which the command port takes the
+``SELECT`` is accepted in that epoch, unless every slot of the enabled lanes
+is held. A first beat of that epoch presented after the load has started
+waits until a later ``SELECT`` makes its epoch bit current again.
+
+For example, with the epoch at 0 and slot B running, the command port takes
+``SELECT 1`` while a first beat X with epoch 0 waits for a slot. X takes the
+next slot that becomes free, even if B has finished by then, and the
+``SELECT`` loads depth 1 only once X's slot has finished too. A first beat
+with epoch 1 is accepted only after that.
+
 The result collector looks at one lane per cycle, in rotation, and passes its
 oldest result to the rate port with the tag, lane and slot. When the result
 is accepted the slot becomes free, or held if the candidate had the hold
@@ -440,15 +462,19 @@ write reaches it, whether or not its value differs.
 Commands are taken from the command port one at a time. ``INIT``, ``COPY``,
 ``COMMIT`` and ``SELECT`` use the stack and run one at a time in the order
 received, with one exception: a ``SELECT`` that is waiting for running slots
-lets later ``COMMIT`` and ``RELEASE`` commands run ahead of it. ``RELEASE``
-never waits for the stack.
+lets later ``RELEASE`` commands, and later ``COMMIT`` commands into other
+depths, run ahead of it. A ``COMMIT`` into the depth of an earlier ``SELECT``
+waits until that ``SELECT`` has finished, so what a ``SELECT`` loads follows
+from the order of the commands alone and never from how long the running
+slots take. ``RELEASE`` never waits for the stack.
 
 Commands wait in a two-entry queue and leave it one per cycle. The older
 entry goes first. The younger one may pass it when it is refused anyway, when
 it is a ``RELEASE`` that does not name the slot of a ``COMMIT`` ahead of it,
 or when it is a ``COMMIT`` behind an ``INIT``, ``COPY`` or ``SELECT`` that a
-pending ``SELECT`` holds back. A ``SELECT`` counts as pending from the cycle
-after the port takes it, so first beats stop while it waits in the queue.
+pending ``SELECT`` holds back, unless that ``SELECT`` is of its destination
+depth. A ``SELECT`` counts as pending from the cycle after the port takes it
+until it has finished.
 
 - ``INIT qp`` writes every context of all four depths.
 - ``COPY src dst`` copies depth ``src`` into depth ``dst``.
@@ -459,11 +485,12 @@ after the port takes it, so first beats stop while it waits in the queue.
 - ``RELEASE lane slot tag`` frees a held slot.
 - ``SELECT d`` toggles the epoch and loads depth ``d`` into every lane's
   snapshot copy. When ``d`` is the loaded depth and none of its words has
-  changed, there is nothing to load and the ``SELECT`` finishes at once.
-  Otherwise it stops dispatch, waits until no slot is running, and writes
-  the words of ``d`` into all lanes' snapshot copies: every word when ``d``
-  was not loaded, else only the changed words. Beats of the next epoch are
-  then accepted.
+  changed, there is nothing to load and the ``SELECT`` finishes as it leaves
+  the queue. Otherwise it waits until no slot is running, stops dispatch,
+  and writes the words of ``d`` into all lanes' snapshot copies: every word
+  when ``d`` was not loaded, else only the changed words. Beats of the next
+  epoch are then accepted. Section *Dispatcher* gives the cycle in which the
+  load starts.
 
 Any write to depth ``d`` (by ``INIT``, ``COPY`` or ``COMMIT``) marks stale
 every running or held slot whose start depth is ``d``, except the slot being
@@ -904,10 +931,12 @@ block and the lane's context loop at small sizes. They are in
 ``model/rumur/``. ``make model`` runs every configuration below and fails when
 one finds an error or runs longer than five minutes. ``make model-faults``
 runs the models with planted errors, and the messages model also without the
-decisions below. Each of those runs must fail with the error that
-``model/rumur.mk`` names for it. The times are for four threads on the
-development machine, where ``make model`` takes about nine minutes and
-``make model-faults`` two.
+decisions below and without the two rules of a pending ``SELECT`` (sections
+*Dispatcher* and *Snapshot stack and commands*). Each of those runs must fail
+with the error that ``model/rumur.mk`` names for it. The times are for four
+threads on the development machine while other jobs shared it, where ``make
+model`` took 13 minutes and ``make model-faults`` three. In that run the
+unchanged pipeline model took 127 s, against 115 s when it ran alone.
 
 Messages model
 ~~~~~~~~~~~~~~
@@ -919,9 +948,9 @@ two-entry command queue with its passing rules, the stack commands, the
 loaded depth with its changed words, the epoch and the rate port. The mode
 decision is the environment. It presents first beats of its current or next
 epoch, sends later beats, takes results, disables and enables the last lane,
-and sends any command naming any slot. It does not send a ``SELECT`` while a
-first beat of its current epoch waits, since the interface says that such a
-beat then waits for good. After reset the first ``SELECT`` sets the epoch to
+and sends any command naming any slot, also a ``SELECT`` while a first beat
+of its current epoch waits. Such a beat is marked, so that the current-epoch
+check below can follow it. After reset the first ``SELECT`` sets the epoch to
 1, so the first candidates carry epoch 1.
 
 A message that a state does not expect stops the run. This covers a beat, a
@@ -945,6 +974,14 @@ queue that overflows. The checks are these.
    * - Order
      - A candidate of epoch ``e`` starts from the contents that the ``SELECT``
        which began ``e`` loaded into its lane.
+   * - Command order
+     - A ``COMMIT`` that is not refused never leaves the queue while an
+       earlier ``SELECT`` of its destination depth has not finished.
+   * - Current epoch
+     - A ``SELECT`` never loads past a first beat of the epoch it ends that
+       was waiting when the mode decision sent it, while an enabled lane has
+       a free slot for that beat. A ``SELECT`` with nothing to load never
+       finishes past it while an enabled lane has a free or running slot.
    * - Progress
      - From every state the block can drain, with no first beat waiting, no
        command left and every result returned.
@@ -977,32 +1014,32 @@ split as below.
      - clean or dirty
      - no
      - no
-     - 21,804,044
-     - 93 s
+     - 26,079,196
+     - 126 s
    * - ``messages_lanes``
      - 2 x 1
      - 1
      - dirty
      - yes
      - no
-     - 10,329,688
-     - 48 s
+     - 13,634,040
+     - 78 s
    * - ``messages_tags``
      - 1 x 1
      - 2
      - clean or dirty
      - yes
      - yes
-     - 5,285,976
-     - 117 s
+     - 8,966,552
+     - 227 s
    * - ``messages_drain``
      - 1 x 2
      - 1
      - dirty
      - no
      - yes
-     - 5,236,844
-     - 112 s
+     - 6,041,660
+     - 151 s
 
 The model leaves out resets, the capture of the configuration, the counters
 and the sticky error bit, so a refused command simply has no effect. Unknown
@@ -1011,7 +1048,9 @@ lane partition's registers, the collector's rotation and the spacing of
 ``res_take`` are left out, and the model assumes the cycle without
 ``coef_valid`` that section *Dispatcher* asks for before a first beat of a new
 epoch. ``INIT``, ``COPY`` and the load of a ``SELECT`` are single steps, and a
-``COMMIT`` takes one step per word. The mode decision sends ``INIT`` and
+``COMMIT`` takes one step per word. The dispatcher sees a beat on the port at
+once, so the model does not cover a first beat that reaches the port in the
+very cycle in which a load starts. The mode decision sends ``INIT`` and
 ``COPY`` only into an empty queue, since behind another command they can
 neither pass it nor act, and it never copies a depth onto itself. A candidate
 without the hold flag is not followed after its result.
@@ -1122,6 +1161,16 @@ for the beats, commands, register writes, waits and expected results.
        accepted, a ``SELECT`` that loads words would wait for the open slot
        and the first beat for the ``SELECT``, for good.
      - Section *Dispatcher*
+
+The model did not find the cases behind the two rules of a pending
+``SELECT``, since its mode decision then never sent a ``SELECT`` while a
+first beat of its current epoch waited, and no check compared a ``COMMIT``
+with an earlier ``SELECT``. The model now checks both. Without the rule of
+section *Dispatcher* it reports a first beat left behind by a ``SELECT`` with
+nothing to load, and without the rule of section *Snapshot stack and
+commands* a ``COMMIT`` that runs ahead of a ``SELECT`` of its depth. The test
+descriptions are ``protocol_current_epoch_select.txt`` and
+``protocol_commit_behind_select.txt``.
 
 Every planted error is found, as the table shows.
 

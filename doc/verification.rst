@@ -31,7 +31,8 @@ Testbench runs
    * - ``test=commands``
      - Hold, commit into the start depth and another, release, stale slots,
        every refusal, ``SELECT`` with all 16 slots running, DR-2 and DR-3's
-       cases, and the protocol models' counterexamples.
+       cases, the protocol models' counterexamples and the protocol cases
+       below.
    * - ``test=core_reset``, ``test=apb_reset``
      - Each reset alone in mid-traffic, with a candidate and an APB access in
        the first cycle after the reset ends.
@@ -42,12 +43,71 @@ Testbench runs
        candidates, the counters, and a disabled lane taking snapshot writes
        and readouts.
 
-All eleven runs take about 15 s together. ``make bench-faults`` plants 15
+All eleven runs take 16 to 20 s together. ``make bench-faults`` plants 21
 faults in the bench's view of the design (a wrong rate bit, a one-cycle
 pass-through, a transfer during reset and so on) and each one fails its run.
 
 The lane, the walker and the top each have a unit bench of their own in
 ``tests/unit``, which replays vectors from the reference model.
+
+Protocol cases
+--------------
+
+Each protocol case is a list of steps in ``tests/cases`` that the bench runs
+as part of ``test=commands``, and ``make bench-cases`` checks that the
+bench's protocol steps match the files in that folder. The five below test
+the specification's rules for slots, commands and epochs where the plan's
+review found them at risk. Each starts from a core reset, apart from the
+second part of ``protocol_release_during_commit``, and each has a fault that
+shows its checks failing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it shows
+     - Fault
+   * - ``protocol_winner_overlap``
+     - The winner of a set of four runs again alone with the hold flag, and
+       a ``SELECT`` of the loaded, unchanged depth then finishes at once, so
+       the next set's first beat is taken before the winner's result (DR-11).
+       The winner's ``COMMIT`` into depth 1 is taken. The throughput itself is
+       the figure of ``test=workload``.
+     - 16, a ``SELECT`` of a depth that is not loaded
+   * - ``protocol_running_during_write``
+     - A held candidate that runs while a ``COMMIT`` writes its start depth
+       finishes stale even though it codes none of the written contexts. Its
+       ``COMMIT`` into depth 1 is refused and both luma and chroma probes see
+       the old depth 1. A held candidate that starts after the write is
+       ``protocol_start_after_write``.
+     - 17, the bench takes the candidate as not stale
+   * - ``protocol_current_epoch_select``
+     - A first beat of the current epoch that reaches the port while a
+       ``SELECT`` waits for a running slot is taken and computes from the old
+       snapshot. The ``SELECT`` waits for its slot, and the next epoch's first
+       beat then runs from the new depth. A limit of 2,000 cycles turns a
+       beat that waits for good into an error.
+     - 18, the beat carries the next epoch's bit; 19, the same with a
+       ``SELECT`` that has nothing to load
+   * - ``protocol_release_during_commit``, second part
+     - Tag 7 in lane 0 slot 2 with every other slot held. After its
+       ``COMMIT`` into depth 0 and a refused ``RELEASE``, the next first beat
+       waits as long as ``STATUS`` shows the ``COMMIT`` and then takes that
+       slot, a second one waits until a ``RELEASE``, and depth 0 holds tag 7's
+       final state.
+     - 20, one slot left free
+   * - ``protocol_commit_behind_select``
+     - ``SELECT 0`` and then a ``COMMIT`` into depth 0, with the running slot
+       finished before the commands and with it still running. The next
+       candidate's rate is the same in both and comes from depth 0 before
+       the ``COMMIT``, which then takes effect for the following ``SELECT``.
+     - 21, the ``COMMIT`` sent ahead of the ``SELECT``
+
+Where a first beat of the current epoch is taken after the next ``SELECT``,
+the bench accepts it until that ``SELECT`` has finished. It counts a
+``SELECT`` as finished once the next epoch has started, or, for one with
+nothing to load, when the beat reached the port only after the ``SELECT``
+was taken (specification, section *Dispatcher*).
 
 Mutants and coverage
 --------------------

@@ -162,6 +162,7 @@ class Model:
         self.loaded = None
         self.changed = False
         self.select_pending = None
+        self.waiting = None
         self.commands = deque()
         self.stack_busy_until = None
         self.stack_command = None
@@ -186,17 +187,33 @@ class Model:
     def running(self):
         return any(slot.state == "running" for lane in self.lanes for slot in lane)
 
+    def current_epoch(self):
+        return self.epoch ^ (self.select_pending is not None)
+
+    def loading(self):
+        return self.stack_command is not None and self.stack_command[0] == "select"
+
+    def first_waits(self, running_counts):
+        """A first beat of the current epoch waits from an earlier cycle and will get a slot."""
+        if self.waiting is None or self.loaded is None or self.waiting.epoch != self.current_epoch():
+            return False
+        if self.free_slot() is not None:
+            return True
+        return running_counts and self.running()
+
     def offer_beat(self, job, number):
         """The port offers beat number of job; returns True when it is taken this cycle."""
         latency = self.latency
         if number == 0:
-            if self.loaded is None or self.select_pending is not None or job.epoch != self.epoch:
+            self.waiting = job
+            if self.loaded is None or self.loading() or job.epoch != self.current_epoch():
                 self.stall_select += 1
                 return False
             slot = self.free_slot()
             if slot is None:
                 self.stall_slots += 1
                 return False
+            self.waiting = None
             slot.state = "running"
             slot.job = job
             slot.next_bin = 0
@@ -226,7 +243,8 @@ class Model:
                     self.changed = True
                 done(self.cycle)
             self.stack_command = None
-        if self.select_pending is not None and self.stack_command is None and not self.running():
+        if (self.select_pending is not None and self.stack_command is None and not self.running()
+                and not self.first_waits(False)):
             self.stack_command = ("select", self.select_pending)
             self.stack_busy_until = self.cycle + latency.select_load
             return
@@ -235,7 +253,9 @@ class Model:
         sent, (kind, argument) = self.commands[0]
         if self.cycle < sent + latency.command_to_stack:
             return
-        if kind == "select" and self.select_pending is not None:
+        if kind == "select" and (self.select_pending is not None or self.first_waits(True)):
+            return
+        if kind == "commit" and argument[1] == self.select_pending:
             return
         self.commands.popleft()
         if kind == "select":

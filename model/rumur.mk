@@ -15,8 +15,9 @@ model:
 	$(RUMUR_CHECK) $(PIPELINE) pipeline pass $(RUMUR_OUT) $(THREADS)
 
 # Each run must fail with the named error: the planted errors, a first beat
-# that closes the open candidate only when it is accepted, and the
-# specification without the decisions of section Protocol models.
+# that closes the open candidate only when it is accepted, the specification
+# without the decisions of section Protocol models, and the top without the
+# two rules of a pending SELECT.
 model-faults:
 	$(RUMUR_CHECK) $(MESSAGES) planted_commit_stale "COMMIT from a changed start depth" $(RUMUR_OUT) $(THREADS) PLANT_COMMIT_STALE=true
 	$(RUMUR_CHECK) $(MESSAGES) planted_select_skips_changed "candidate does not start from the depth its epoch loaded" $(RUMUR_OUT) $(THREADS) PLANT_SELECT_SKIPS_CHANGED=true
@@ -27,3 +28,5 @@ model-faults:
 	$(RUMUR_CHECK) $(MESSAGES) written_release_during_commit "readout of a slot that is not held" $(RUMUR_OUT) $(THREADS) COMMIT_CLAIMS_SLOT=false
 	$(RUMUR_CHECK) $(MESSAGES) written_start_after_write "COMMIT from a changed start depth" $(RUMUR_OUT) $(THREADS) START_STALE=false
 	$(RUMUR_CHECK) $(MESSAGES) written_lane_clock_stopped "candidate does not start from the depth its epoch loaded" $(RUMUR_OUT) $(THREADS) LANES=2 SLOTS=1 LANE_TOGGLE=true LANE_CLOCK_ON_REQUEST=false
+	$(RUMUR_CHECK) $(MESSAGES) written_current_epoch_select "first beat that waited for its SELECT is left behind" $(RUMUR_OUT) $(THREADS) CURRENT_EPOCH_PLACED=false
+	$(RUMUR_CHECK) $(MESSAGES) written_commit_behind_select "COMMIT overtakes a SELECT of its depth" $(RUMUR_OUT) $(THREADS) COMMIT_WAITS_FOR_SELECT=false

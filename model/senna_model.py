@@ -435,6 +435,7 @@ class Block:
         self.configured = False
         self.select_pending = None
         self.deferred = []
+        self.waiting = None
         self.results = []
         self.open = None
         self.error = 0
@@ -473,10 +474,35 @@ class Block:
         opcode = (word >> 29) & 7
         if opcode not in FIELD_MASK or word & 0x1FFFFFFF & ~FIELD_MASK[opcode]:
             return self.refuse()
-        if self.select_pending is not None and opcode in (OP_INIT, OP_COPY, OP_SELECT):
+        if self.must_wait(word):
             self.deferred.append(word)
             return True
         return self.execute(opcode, word)
+
+    def must_wait(self, word):
+        """Whether a command waits behind the pending SELECT and the commands already waiting."""
+        opcode = (word >> 29) & 7
+        waiting = [((other >> 29) & 7, other) for other in self.deferred]
+        if opcode in (OP_INIT, OP_COPY):
+            return self.select_pending is not None or bool(waiting)
+        if opcode == OP_SELECT:
+            return self.select_pending is not None or bool(waiting) or self.first_waits()
+        if opcode == OP_COMMIT:
+            destination = (word >> 18) & 3
+            return (self.select_pending == destination
+                    or any(kind == OP_SELECT and other & 3 == destination for kind, other in waiting)
+                    or any(kind == OP_COMMIT for kind, _ in waiting))
+        if opcode == OP_RELEASE:
+            return any(kind == OP_COMMIT and other & 0x1F == word & 0x1F for kind, other in waiting)
+        return False
+
+    def advance(self):
+        deferred, self.deferred = self.deferred, []
+        for word in deferred:
+            if self.must_wait(word):
+                self.deferred.append(word)
+            else:
+                self.execute((word >> 29) & 7, word)
 
     def execute(self, opcode, word):
         if opcode == OP_INIT:
@@ -537,19 +563,17 @@ class Block:
         return True
 
     def finish_select(self):
+        # A first beat of the ending epoch that waits for a free slot goes before the load.
         if self.select_pending is None or self.running():
+            return
+        if self.waiting is not None and self.can_start(self.waiting):
             return
         depth = self.select_pending
         self.snapshot = self.stack[depth].copy()
         self.loaded = depth
         self.changed = set()
         self.select_pending = None
-        deferred, self.deferred = self.deferred, []
-        for number, word in enumerate(deferred):
-            if self.select_pending is not None:
-                self.deferred.extend(deferred[number:])
-                break
-            self.execute((word >> 29) & 7, word)
+        self.advance()
 
     def select_words(self, depth):
         """Words a SELECT of this depth writes into each lane now (0 when it finishes at once)."""
@@ -559,12 +583,25 @@ class Block:
 
     # coefficient port
 
+    def current_epoch(self):
+        """The epoch of the first beats placed now; a pending SELECT has toggled the epoch already."""
+        return self.epoch ^ (self.select_pending is not None)
+
     def can_start(self, desc):
-        if not self.configured or self.loaded is None or self.select_pending is not None:
+        if not self.configured or self.loaded is None:
             return False
-        if (desc >> 16) & 1 != self.epoch:
+        if (desc >> 16) & 1 != self.current_epoch():
             return False
         return self.choose() is not None
+
+    def first_waits(self):
+        """A waiting first beat of the current epoch will get a slot without a command."""
+        if self.waiting is None or not self.configured or self.loaded is None:
+            return False
+        if (self.waiting >> 16) & 1 != self.current_epoch():
+            return False
+        return any((self.enable >> slot.lane) & 1 and slot.state in ("free", "running")
+                   for lane in self.slots for slot in lane)
 
     def choose(self):
         best = None
@@ -581,7 +618,9 @@ class Block:
         if (desc >> 31) & 1:
             self.close()
             if not self.can_start(desc):
+                self.waiting = desc
                 return False
+            self.waiting = None
             slot = self.choose()
             info = BlockInfo.from_desc(desc)
             slot.state = "running"
@@ -602,6 +641,8 @@ class Block:
         slot = self.open
         if (desc >> 30) & 1:
             self.close()
+        if (desc >> 31) & 1:
+            self.advance()
         return slot.lane, slot.index
 
     def close(self):
@@ -774,12 +815,13 @@ def test_block():
     check(block.command(command_word(OP_COMMIT, lane=0, slot=0, tag=1, dst=1)), "second commit into depth 1")
     block.command(command_word(OP_SELECT, depth=1))
     check(block.select_pending == 1, "SELECT waits for running slots")
-    check(block.coef(first_desc(info, 9, 0, last=1), levels) is False, "no dispatch while pending")
+    check(block.coef(first_desc(info, 9, 0, last=1), levels) is False, "next epoch waits while pending")
     block.take_result()
     block.take_result()
     check(block.select_pending == 1, "still waiting")
     block.take_result()
     check(block.select_pending is None and block.loaded == 1 and block.snapshot == reference, "SELECT done")
+    check(block.coef(first_desc(info, 9, 0, last=1), levels) not in (False, None), "next epoch placed")
     check(block.command(command_word(OP_COMMIT, lane=2, slot=0, tag=3, dst=0)), "commit of older epoch slot")
     check(block.command(command_word(OP_RELEASE, lane=3, slot=0, tag=4)), "release")
     check(block.command(0x1 << 29 | 1 << 10) is False, "reserved bit refused")
@@ -818,9 +860,93 @@ def test_block_edges():
     check(block.error == 0, "error cleared")
 
 
+def test_select_order():
+    info = BlockInfo(2, 2, 0, 1, 0)
+    levels = pack_levels([3, -1] + [0] * 14)
+    start = ContextSet().init(32)
+
+    # a first beat of the ending epoch is placed while the SELECT waits, and the SELECT waits for it
+    block = Block()
+    block.configure()
+    block.command(command_word(OP_INIT, qp=32))
+    block.command(command_word(OP_SELECT, depth=0))
+    first = block.coef(first_desc(info, 1, 1, last=1), levels)
+    block.command(command_word(OP_SELECT, depth=1))
+    check(block.select_pending == 1, "SELECT of another depth waits")
+    second = block.coef(first_desc(info, 2, 1, last=1), levels)
+    check(second not in (False, None), "current epoch placed while the SELECT waits")
+    check(block.coef(first_desc(info, 3, 0, last=1), levels) is False, "next epoch waits")
+    block.take_result(*first)
+    check(block.select_pending == 1, "SELECT waits for the slot placed behind it")
+    word = block.take_result(*second)
+    check((word >> 63) & 1 == 1 and word & MASK32 == start.copy().rate(*candidate_bins(info, {(0, 0): levels})),
+          "placed candidate counts in its own epoch")
+    check(block.select_pending is None and block.loaded == 1, "SELECT loads after both")
+
+    # a beat that waits for a slot takes the one that frees before the SELECT loads
+    block = Block(lanes=1, slots=2)
+    block.configure()
+    block.command(command_word(OP_INIT, qp=32))
+    block.command(command_word(OP_SELECT, depth=0))
+    held = block.coef(first_desc(info, 1, 1, hold=1, last=1), levels)
+    block.take_result(*held)
+    running = block.coef(first_desc(info, 2, 1, last=1), levels)
+    block.command(command_word(OP_SELECT, depth=1))
+    check(block.coef(first_desc(info, 3, 1, last=1), levels) is False, "no free slot")
+    block.take_result(*running)
+    check(block.select_pending == 1, "SELECT held for the waiting beat")
+    late = block.coef(first_desc(info, 3, 1, last=1), levels)
+    check(late == running, "waiting beat takes the freed slot")
+    block.take_result(*late)
+    check(block.select_pending is None and block.loaded == 1, "SELECT loads after the waiting beat")
+
+    # a SELECT with nothing to load stays queued while a beat waits for a running slot
+    held = block.coef(first_desc(info, 4, 0, hold=1, last=1), levels)
+    check(held == (0, 1), "hold fills the second slot")
+    block.take_result(*held)
+    block.command(command_word(OP_RELEASE, lane=0, slot=0, tag=1))
+    running = block.coef(first_desc(info, 5, 0, last=1), levels)
+    check(block.coef(first_desc(info, 6, 0, last=1), levels) is False, "no free slot again")
+    block.command(command_word(OP_SELECT, depth=1))
+    check(block.epoch == 0 and block.deferred, "SELECT queued behind the waiting beat")
+    block.take_result(*running)
+    check(block.coef(first_desc(info, 6, 0, last=1), levels) == running, "waiting beat placed")
+    check(block.epoch == 1 and block.select_pending is None, "SELECT then finishes at once")
+
+    # every slot held: the SELECT does not wait, and the beat is left to the next epoch
+    block.take_result(*running)
+    block.command(command_word(OP_RELEASE, lane=0, slot=1, tag=4))
+    for tag in (7, 8):
+        block.take_result(*block.coef(first_desc(info, tag, 1, hold=1, last=1), levels))
+    check(block.coef(first_desc(info, 9, 1, last=1), levels) is False, "every slot held")
+    block.command(command_word(OP_SELECT, depth=0))
+    check(block.select_pending is None and block.epoch == 0, "SELECT does not wait for held slots")
+
+    # a COMMIT into the depth of an earlier pending SELECT waits for its load
+    block = Block()
+    block.configure()
+    block.command(command_word(OP_INIT, qp=32))
+    block.command(command_word(OP_SELECT, depth=0))
+    winner = block.coef(first_desc(info, 1, 1, hold=1, last=1), levels)
+    other = block.coef(first_desc(info, 2, 1, hold=1, last=1), levels)
+    block.take_result(*winner)
+    block.take_result(*other)
+    running = block.coef(first_desc(info, 3, 1, last=1), levels)
+    block.command(command_word(OP_SELECT, depth=1))
+    block.command(command_word(OP_COMMIT, lane=other[0], slot=other[1], tag=2, dst=2))
+    check(block.stack[2] != start and block.slot(*other).state == "free", "COMMIT to another depth runs")
+    block.command(command_word(OP_COMMIT, lane=winner[0], slot=winner[1], tag=1, dst=1))
+    check(block.stack[1] == start and block.slot(*winner).state == "held", "COMMIT waits for the SELECT")
+    block.take_result(*running)
+    check(block.snapshot == start, "SELECT loads the depth as it was when sent")
+    check(block.stack[1] != start and block.slot(*winner).state == "free", "COMMIT runs after the load")
+    check(block.changed, "COMMIT into the loaded depth changes words")
+
+
 def selftest():
     tests = [test_tables, test_tables_match_package, test_context_update, test_hand_worked_4x4,
-             test_last_only, test_last_prefix_contexts, test_budget, test_block, test_block_edges]
+             test_last_only, test_last_prefix_contexts, test_budget, test_block, test_block_edges,
+             test_select_order]
     failures = 0
     for test in tests:
         try:

@@ -2,7 +2,8 @@
 // Commands wait in a two-entry queue and issue one per cycle, normally in order. The
 // second entry may go first when it is a refused command, a RELEASE that is not for the
 // slot of a COMMIT in the first entry, or a COMMIT behind an INIT, COPY or SELECT that
-// waits for a pending SELECT.
+// waits for a pending SELECT. A COMMIT never goes ahead of an earlier SELECT of its own
+// destination depth, so what a SELECT loads follows the command order alone.
 module senna_command (
   input  logic              clk,
   input  logic              reset,
@@ -19,6 +20,8 @@ module senna_command (
   input  logic [15:0][1:0]  slot_start,
   input  logic              stack_free,
   input  logic              select_waiting,
+  input  logic [1:0]        select_target,
+  input  logic              first_waiting,
 
   output logic [3:0]        command_index,
   output logic              release_fire,
@@ -81,6 +84,7 @@ module senna_command (
     logic [3:0] index;
     logic       slot_exists;
     logic       held;
+    logic       behind_select;
     assign entry_kind[entry] = decode(entry_data[entry]);
     assign index = {entry_data[entry][1:0], entry_data[entry][3:2]};
     assign slot_exists = !entry_data[entry][4];
@@ -91,10 +95,15 @@ module senna_command (
     assign entry_held[entry] = held;
     assign entry_committable[entry] = held && !slot_stale[index];
 
+    // A COMMIT into the depth of the pending SELECT waits until the load has finished.
+    assign behind_select = select_waiting && entry_data[entry][19:18] == select_target;
+
+    // A SELECT stays queued while a first beat of the epoch it ends waits for a slot, since
+    // one with nothing to load would end that epoch at once.
     assign entry_ready[entry] = entry_kind[entry].bad || entry_kind[entry].release_slot
-                             || (entry_kind[entry].commit && stack_free)
-                             || ((entry_kind[entry].init || entry_kind[entry].copy || entry_kind[entry].select)
-                                 && stack_free && !select_waiting);
+                             || (entry_kind[entry].commit && stack_free && !behind_select)
+                             || ((entry_kind[entry].init || entry_kind[entry].copy) && stack_free && !select_waiting)
+                             || (entry_kind[entry].select && stack_free && !select_waiting && !first_waiting);
   end
 
   // Issue
@@ -102,13 +111,15 @@ module senna_command (
   logic issue_second;
   logic overtake;
   logic same_slot;
+  logic same_depth;
   logic deferred;
 
   assign same_slot = entry_index[0] == entry_index[1] && entry_data[0][4] == entry_data[1][4];
+  assign same_depth = entry_kind[0].select && entry_data[0][1:0] == entry_data[1][19:18];
   assign deferred = (entry_kind[0].init || entry_kind[0].copy || entry_kind[0].select) && select_waiting;
   assign overtake = entry_kind[1].bad
                  || (entry_kind[1].release_slot && !(entry_kind[0].commit && same_slot))
-                 || (entry_kind[1].commit && deferred);
+                 || (entry_kind[1].commit && deferred && !same_depth);
 
   assign issue_first = entry_valid[0] && entry_ready[0];
   assign issue_second = entry_valid[1] && !issue_first && overtake && entry_ready[1];

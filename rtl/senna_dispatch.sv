@@ -2,7 +2,9 @@
 // A beat is placed in the cycle the port takes it, so the lanes' load registers are the
 // port's registers. A first beat takes the slot chosen in the cycle before, and the other
 // beats follow the open candidate. coef_ready comes from a flop, so we decide it a cycle
-// ahead from the beat that the sender holds on the port.
+// ahead from the beat that the sender holds on the port. Until a pending SELECT starts its
+// load, first beats of the epoch it ends are still placed, and we hold the SELECT back
+// while such a beat waits for a slot.
 module senna_dispatch (
   input  logic             clk,
   input  logic             reset,
@@ -20,6 +22,7 @@ module senna_dispatch (
   input  logic             epoch,
   input  logic             loaded_valid,
   input  logic [1:0]       loaded_depth,
+  input  logic             select_waiting,
   input  logic             select_block,
   input  logic [3:0]       stale_mark,
   input  logic             loaded_written,
@@ -39,6 +42,8 @@ module senna_dispatch (
   output logic [15:0]      slot_stale,
   output logic [15:0][1:0] slot_start,
   output logic             any_running,
+  output logic             first_waiting,
+  output logic             select_hold,
 
   output logic [3:0]       load_valid,
   output logic [3:0][2:0]  load_slot,
@@ -150,16 +155,20 @@ module senna_dispatch (
   end
 
   // Ready for the next cycle
+  // The epoch toggles when a SELECT leaves the command queue, so while it waits or loads
+  // the current epoch is the one before it.
+  logic current_epoch;
   logic first_ok;
   logic same_beat;
   logic ready_next;
 
+  assign current_epoch = epoch ^ select_waiting;
   assign first_ok = ports_open && loaded_valid && !select_block && have_free_next;
   assign same_beat = coef_valid && !transfer;
 
   always_comb begin
     if (same_beat) begin
-      ready_next = !beat_first || (first_ok && !open_next && coef_desc[16] == epoch);
+      ready_next = !beat_first || (first_ok && !open_next && coef_desc[16] == current_epoch);
     end else if (transfer) begin
       ready_next = first_ok && !(fire && open);
     end else begin
@@ -175,6 +184,22 @@ module senna_dispatch (
     end else begin
       coef_ready <= rst_n && ports_open && ready_next;
     end
+  end
+
+  // First beat waiting on the port, registered
+  logic waiting_first;
+  logic waiting_epoch;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      waiting_first <= 1'b0;
+    end else begin
+      waiting_first <= same_beat && beat_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    waiting_epoch <= coef_desc[16];
   end
 
   // Stalls count from the first edge that sees rst_n high, as the port does.
@@ -231,6 +256,19 @@ module senna_dispatch (
   end
 
   assign any_running = |running;
+
+  // A waiting first beat of the current epoch will get a slot without any command when an
+  // enabled lane has a free or running slot. Held slots need a COMMIT or RELEASE, which may
+  // wait for the SELECT, so they do not count.
+  logic [15:0] will_free;
+
+  for (genvar index = 0; index < 16; index++) begin : g_will_free
+    assign will_free[index] = lane_enable[index / 4] && (free[index] || running[index]);
+  end
+
+  assign first_waiting = waiting_first && waiting_epoch == current_epoch && ports_open && loaded_valid
+                      && |will_free;
+  assign select_hold = coef_ready || first_waiting;
 
   for (genvar index = 0; index < 16; index++) begin : g_table
     logic start_here;

@@ -84,6 +84,8 @@ module senna_re (
   logic [15:0]       slot_stale;
   logic [15:0][1:0]  slot_start;
   logic              any_running;
+  logic              first_waiting;
+  logic              select_hold;
 
   // Commands
   logic [3:0] command_index;
@@ -105,6 +107,8 @@ module senna_re (
   // Stack state
   logic       stack_free;
   logic       select_waiting;
+  logic       select_loading;
+  logic [1:0] select_target;
   logic       pass_busy;
   logic       epoch;
   logic       loaded_valid;
@@ -152,7 +156,8 @@ module senna_re (
     .epoch             (epoch),
     .loaded_valid      (loaded_valid),
     .loaded_depth      (loaded_depth),
-    .select_block      (queue_select || select_waiting),
+    .select_waiting    (select_waiting),
+    .select_block      (select_loading),
     .stale_mark        (stale_mark),
     .loaded_written    (loaded_written),
     .accept            (accept),
@@ -169,6 +174,8 @@ module senna_re (
     .slot_stale        (slot_stale),
     .slot_start        (slot_start),
     .any_running       (any_running),
+    .first_waiting     (first_waiting),
+    .select_hold       (select_hold),
     .load_valid        (load_valid),
     .load_slot         (load_slot),
     .load_first        (load_first),
@@ -192,6 +199,8 @@ module senna_re (
     .slot_start         (slot_start),
     .stack_free         (stack_free),
     .select_waiting     (select_waiting),
+    .select_target      (select_target),
+    .first_waiting      (first_waiting),
     .command_index      (command_index),
     .release_fire       (release_fire),
     .commit_fire        (commit_fire),
@@ -224,8 +233,11 @@ module senna_re (
     .select_fire        (select_fire),
     .select_depth       (select_depth),
     .any_running        (any_running),
+    .select_hold        (select_hold),
     .stack_free         (stack_free),
     .select_waiting     (select_waiting),
+    .select_loading     (select_loading),
+    .select_target      (select_target),
     .pass_busy          (pass_busy),
     .epoch              (epoch),
     .loaded_valid       (loaded_valid),

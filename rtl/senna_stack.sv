@@ -19,9 +19,12 @@ module senna_stack (
   input  logic              select_fire,
   input  logic [1:0]        select_depth,
   input  logic              any_running,
+  input  logic              select_hold,
 
   output logic              stack_free,
   output logic              select_waiting,
+  output logic              select_loading,
+  output logic [1:0]        select_target,
   output logic              pass_busy,
   output logic              epoch,
   output logic              loaded_valid,
@@ -73,8 +76,12 @@ module senna_stack (
   logic select_now;
   logic [127:0] changed;
 
+  // The dispatcher holds the start while the port may take a first beat in this cycle or a
+  // current-epoch first beat is waiting for a free slot. Both come from flops, so the start
+  // never races a beat that the port takes, and the load blocks first beats from here on.
   assign pass_busy = pass != Idle;
-  assign select_start = select_waiting && !any_running && !pass_busy;
+  assign select_start = select_waiting && !any_running && !pass_busy && !select_hold;
+  assign select_loading = select_start || pass == Select;
   assign stack_free = !pass_busy && !select_start;
   assign select_now = loaded_valid && select_depth == loaded_depth && changed == 128'd0;
 
@@ -170,6 +177,8 @@ module senna_stack (
       loaded_depth <= source;
     end
   end
+
+  assign select_target = select_depth_held;
 
   assign commit_done = pass == Commit && last_step;
   assign commit_done_index = slot_index;

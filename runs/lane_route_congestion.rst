@@ -114,3 +114,49 @@ A round took 9 to 17 minutes, and the run was stopped in its third round
 at the end of the session, so it left no routed database. The next run splits
 global routing and detailed routing into stages of their own, so that the
 router can be restarted from the saved global route.
+
+Less of M2 for the global router
+--------------------------------
+
+The rerun from the new placement (commit e01dc81) gave the same picture at
+0.15 on every layer: zero overflow at global route, -25.2 ps of setup after
+repair, and 23,334 markers after the detailed router's first round, most of
+them on M2, where the cells' pins are reached::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+    EOL                  0      0   1526      0    387      0    167      0      9
+    Metal Spacing      145      0    545      0   1384      0    365      0    125
+    Short                0      1   2186     96    763     17    398     30    129
+    eolKeepOut           0      0   7518      0   1264      0    816      0     39
+
+Global routing had put 54% of M2's derated capacity to use, against 30% of
+M5. Holding back half of M2 and 0.3 of M3 (commit 59a4d51) moved wire up to
+M4 and M5 and still left no overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Demand at 0.15 everywhere
+     - Demand at 0.5, 0.3, 0.15, 0.15
+   * - M2
+     - 153,001
+     - 109,160
+   * - M3
+     - 225,586
+     - 204,407
+   * - M4
+     - 103,094
+     - 148,075
+   * - M5
+     - 84,046
+     - 112,882
+   * - Setup after repair at global route
+     - -25.2 ps
+     - -11.2 ps
+   * - Hold after repair at global route
+     - +6.7 ps
+     - +5.5 ps
+
+The detailed router of the first run was stopped in its second round, and
+the detailed route was started again from the new global route.

@@ -62,7 +62,7 @@ bench-one: $(BENCH_BINARY)
 
 # each injected fault must make its run fail
 BENCH_FAULTS := 1:directed 2:directed 3:apb 4:apb 5:apb 6:core_reset 7:apb 8:directed 9:directed 10:apb 11:commands \
-  12:commands 13:commands 14:apb 15:commands
+  12:commands 13:commands 14:apb 15:commands 16:commands 17:commands 18:commands 19:commands 20:commands 21:commands
 
 bench-faults: $(BENCH_BINARY)
 	@status=0; for entry in $(BENCH_FAULTS); do \

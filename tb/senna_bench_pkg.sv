@@ -206,9 +206,16 @@ package senna_bench_pkg;
     bit stale;
     int lane;
     int slot;
+    int offer_cycle;
+    int start_cycle;
+    int result_cycle;
+    int unsigned got_rate;
 
     function new();
       life = QUEUED;
+      offer_cycle = -1;
+      start_cycle = -1;
+      result_cycle = -1;
       lane = -1;
       slot = -1;
       stale = 1'b0;

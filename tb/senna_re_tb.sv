@@ -455,6 +455,7 @@ module senna_re_tb;
   function void first_beat_accepted(Candidate candidate);
     int serial;
     candidate.life = RUNNING;
+    candidate.start_cycle = cycle;
     running_count++;
     serial = candidate.epoch_index;
     if (!snapshot_of.exists(serial)) begin
@@ -471,8 +472,14 @@ module senna_re_tb;
       candidate.evaluate(snapshot_of[serial]);
     if (select_accept.exists(serial) && select_accept[serial] >= cycle)
       fail($sformatf("first beat of tag %0d accepted before its SELECT", candidate.tag));
-    if (select_accept.exists(serial + 1) && select_accept[serial + 1] >= 0 && select_accept[serial + 1] <= cycle - 2)
-      fail($sformatf("first beat of tag %0d accepted after the next SELECT was taken", candidate.tag));
+
+    // A first beat of the current epoch may still go in while the next SELECT
+    // is pending, but not once that SELECT has finished. We know it has when
+    // the next epoch has started, or when it had nothing to load and the beat
+    // reached the port only after the SELECT was taken.
+    if (select_accept.exists(serial + 1) && select_accept[serial + 1] >= 0 && select_accept[serial + 1] <= cycle - 2
+        && (last_epoch_started > serial || (select_trivial[serial + 1] && candidate.offer_cycle > select_accept[serial + 1])))
+      fail($sformatf("first beat of tag %0d accepted after the next SELECT had finished", candidate.tag));
     if (!select_trivial[serial])
       foreach (live[i])
         if (live[i].life == RUNNING && live[i] != candidate && live[i].epoch_index < serial)
@@ -528,6 +535,8 @@ module senna_re_tb;
         coef_wait = max_int(coef_wait, 1);
     end
     if (coef_current != null && coef_wait == 0) begin
+      if (coef_current.first && coef_current.candidate.offer_cycle < 0)
+        coef_current.candidate.offer_cycle = cycle;
       coef_valid_drive = 1'b1;
       coef_desc_drive = coef_current.desc;
       coef_data_drive = coef_current.data;
@@ -578,6 +587,8 @@ module senna_re_tb;
       return;
     end
     candidate = by_tag[tag];
+    candidate.result_cycle = cycle;
+    candidate.got_rate = word[31:0];
     candidate.lane = int'(word[46:45]);
     candidate.slot = int'(word[49:47]);
     if (candidate.slot >= SLOTS)
@@ -1800,6 +1811,13 @@ module senna_re_tb;
     Candidate twice;
     ContextSet after_a;
     logic [31:0] status;
+    Candidate seven;
+    Candidate fillers [$];
+    Candidate n;
+    Candidate m;
+    Candidate p;
+    Command commit;
+    int busy_read;
     note("case protocol_release_during_commit");
     send_init(32);
     send_select(0);
@@ -1849,6 +1867,82 @@ module senna_re_tb;
     twice.evaluate(after_a);
     if (c.rate != twice.rate)
       fail("bench: depth 1 after the COMMIT is not A's final state");
+
+    // Tag 7 in lane 0 slot 2 from depth 0, every other slot held. Tag 7 is
+    // reserved before the fillers take their tags.
+    send_select(0);
+    wait_stack_idle();
+    clear_error();
+    seven = unit_block(1'b0, 1'b1);
+    seven.tag = 7;
+    if (by_tag.exists(7))
+      fail("bench: tag 7 is in use");
+    by_tag[7] = seven;
+    for (int i = 0; i < 2 * LANES; i++) begin
+      fillers.push_back(unit_block(1'b1, 1'b1));
+      queue_candidate(fillers[i], 1'b0, 0);
+    end
+    queue_candidate(seven, 1'b0, 0);
+    for (int i = 0; i < LANES * SLOTS - 2 * LANES - 1 - int'(fault == 20); i++) begin
+      fillers.push_back(unit_block(1'b1, 1'b1));
+      queue_candidate(fillers[fillers.size() - 1], 1'b0, 0);
+    end
+    wait_result(seven, 5000);
+    foreach (fillers[i])
+      wait_result(fillers[i], 5000);
+    if (seven.lane != 0 || seven.slot != 2)
+      fail($sformatf("release during commit: tag 7 went to lane %0d slot %0d, not lane 0 slot 2", seven.lane, seven.slot));
+
+    // COMMIT into depth 0 and RELEASE of tag 7, then N, which only lane 0 slot 2 can take
+    if (send_commit(seven, 0))
+      fail("bench: COMMIT of tag 7 would be refused");
+    commit = last_command;
+    if (!send_release(seven))
+      fail("bench: RELEASE of a committing slot would be taken");
+    n = unit_block(1'b0, 1'b1);
+    queue_candidate(n, 1'b0, 0);
+
+    // N waits as long as STATUS shows the COMMIT. A read reflects the stack
+    // a few cycles after it is issued, so 24 cycles of margin are ample.
+    while (commit.accept_cycle < 0)
+      @(posedge clk);
+    wait_cycles(20);
+    busy_read = -1;
+    do begin
+      int issued;
+      issued = cycle;
+      apb_read(REG_STATUS, status);
+      if (status[0])
+        busy_read = issued;
+    end while (status[0] && cycle < commit.accept_cycle + 2000);
+    wait_started(n, 1000);
+    if (busy_read < 0)
+      fail("release during commit: STATUS never showed the COMMIT of tag 7");
+    else if (n.start_cycle >= 0 && n.start_cycle < busy_read - 24)
+      fail($sformatf("release during commit: N taken at cycle %0d, while the COMMIT of tag 7 still ran (STATUS busy in a read at cycle %0d)",
+                     n.start_cycle, busy_read));
+    wait_result(n, 5000);
+    if (n.lane != 0 || n.slot != 2)
+      fail($sformatf("release during commit: N went to lane %0d slot %0d, not lane 0 slot 2", n.lane, n.slot));
+
+    // the slot was freed once, so M waits until a RELEASE
+    m = unit_block(1'b0, 1'b0);
+    queue_candidate(m, 1'b0, 0);
+    expect_waiting(m, 200, "release during commit: a first beat with every slot held after the COMMIT");
+    void'(send_release(n));
+    foreach (fillers[i])
+      void'(send_release(fillers[i]));
+    wait_result(m, 5000);
+    wait_stack_idle();
+    check_counters("release during commit, lane 0 slot 2");
+
+    // depth 0 holds tag 7's final state, so P codes the block a second time
+    send_select(0);
+    p = unit_block(1'b0, 1'b0);
+    queue_candidate(p, 1'b0, 0);
+    wait_result(p, 5000);
+    if (p.got_rate != twice.rate)
+      fail($sformatf("release during commit: P has rate %0d from depth 0, tag 7 coded twice gives %0d", p.got_rate, twice.rate));
   endtask
 
   task automatic case_start_after_write();
@@ -1925,6 +2019,270 @@ module senna_re_tb;
     wait_stack_idle();
     if (fault != 15)
       wait_result(b, 2000);
+  endtask
+
+  // rate of a block coded from the given contexts
+  function int unsigned rate_from(Candidate shape, ContextSet start);
+    Candidate copy;
+    copy = clone(shape);
+    copy.evaluate(start);
+    return copy.rate;
+  endfunction
+
+  function ContextSet init_contexts(int qp);
+    ContextSet contexts;
+    contexts = new();
+    contexts.fill_init(qp);
+    return contexts;
+  endfunction
+
+  function ContextSet final_contexts(Candidate candidate);
+    ContextSet contexts;
+    contexts = new();
+    contexts.state = candidate.final_state;
+    return contexts;
+  endfunction
+
+  task automatic case_winner_overlap();
+    Candidate set [$];
+    Candidate winner;
+    Candidate next [$];
+    Candidate probe_block;
+    int best;
+    note("case protocol_winner_overlap");
+    start_core(32);
+    send_select(0);
+    wait_stack_idle();
+
+    // a set of four 16x16 candidates, one per lane
+    for (int i = 0; i < LANES; i++) begin
+      set.push_back(full_block(2, i + 1, 1'b0));
+      queue_candidate(set[i], 1'b0, 0);
+    end
+    foreach (set[i])
+      wait_result(set[i], 10000);
+
+    // the winner alone again with the hold flag, then SELECT 0 and the next set
+    best = 0;
+    foreach (set[i])
+      if (set[i].got_rate < set[best].got_rate)
+        best = i;
+    winner = clone(set[best]);
+    winner.hold = 1'b1;
+    queue_candidate(winner, 1'b0, 0);
+    wait_started(winner, 100);
+    send_select(fault == 16 ? 1 : 0);
+    for (int i = 0; i < LANES; i++) begin
+      next.push_back(one_beat(i));
+      queue_candidate(next[i], 1'b0, 0);
+    end
+    wait_started(next[0], 5000);
+    if (next[0].start_cycle < 0 || (winner.result_cycle >= 0 && winner.result_cycle <= next[0].start_cycle))
+      fail($sformatf("winner overlap: the next set started at cycle %0d, not before the winner's result at cycle %0d",
+                     next[0].start_cycle, winner.result_cycle));
+    foreach (next[i])
+      wait_result(next[i], 5000);
+    wait_result(winner, 10000);
+    note($sformatf("winner overlap: winner is candidate %0d of the set; SELECT 0 taken at cycle %0d, next set from cycle %0d, winner's result at cycle %0d",
+                   best, last_select.accept_cycle, next[0].start_cycle, winner.result_cycle));
+
+    // the winner's COMMIT is taken, and depth 1 holds its final state
+    void'(send_commit(winner, 1));
+    wait_stack_idle();
+    check_counters("winner overlap");
+    send_select(1);
+    probe_block = unit_block(1'b0, 1'b0);
+    queue_candidate(probe_block, 1'b0, 0);
+    wait_result(probe_block, 5000);
+    if (probe_block.got_rate != rate_from(probe_block, final_contexts(winner)))
+      fail("winner overlap: depth 1 does not hold the winner's final state");
+  endtask
+
+  task automatic case_running_during_write();
+    Candidate a;
+    Candidate b;
+    Candidate c;
+    Candidate d;
+    Command commit;
+    note("case protocol_running_during_write");
+    start_core(32);
+    send_select(0);
+    wait_stack_idle();
+
+    // A is luma, held, and writes contexts 0, 24 and 87
+    a = unit_block(1'b0, 1'b1);
+    queue_candidate(a, 1'b0, 0);
+    wait_result(a, 5000);
+
+    // B is a held 8x8 chroma candidate, which never codes those contexts
+    b = full_block(1, 2, 1'b1);
+    b.chroma = 1'b1;
+    queue_candidate(b, 1'b0, 0);
+    wait_started(b, 100);
+
+    // COMMIT A into depth 0 while B runs
+    void'(send_commit(a, 0));
+    commit = last_command;
+    wait_stack_idle();
+    if (b.result_cycle >= 0 && b.result_cycle <= commit.accept_cycle + 4)
+      fail("bench: B had finished before the COMMIT of A began");
+
+    // B ends held and stale, so its COMMIT into depth 1 is refused
+    wait_result(b, 10000);
+    if (fault == 17)
+      b.stale = 1'b0;
+    void'(send_commit(b, 1));
+    wait_stack_idle();
+    check_counters("running during write");
+    if (b.life == HELD)
+      void'(send_release(b));
+
+    // depth 1 keeps the INIT state for the contexts of both
+    send_select(1);
+    c = unit_block(1'b0, 1'b0);
+    d = unit_block(1'b1, 1'b0);
+    queue_candidate(c, 1'b0, 0);
+    queue_candidate(d, 1'b0, 0);
+    wait_result(c, 5000);
+    wait_result(d, 5000);
+    if (c.got_rate != a.got_rate)
+      fail($sformatf("running during write: luma probe of depth 1 has rate %0d, the INIT state gives %0d", c.got_rate, a.got_rate));
+    if (d.got_rate != rate_from(d, init_contexts(32)))
+      fail($sformatf("running during write: chroma probe of depth 1 has rate %0d, the INIT state gives %0d",
+                     d.got_rate, rate_from(d, init_contexts(32))));
+  endtask
+
+  // An RTL without the rule of this case makes X wait for good. A cycle limit
+  // ends the wait, and the core reset of the next case clears the port.
+  task automatic case_current_epoch_select();
+    Candidate h;
+    Candidate r;
+    Candidate x;
+    Candidate y;
+    Command select_command;
+    int polls;
+    note("case protocol_current_epoch_select");
+    start_core(32);
+    send_select(0);
+    wait_stack_idle();
+
+    // depth 1 differs from depth 0 by the COMMIT of H
+    h = unit_block(1'b0, 1'b1);
+    queue_candidate(h, 1'b0, 0);
+    wait_result(h, 5000);
+    void'(send_commit(h, 1));
+    wait_stack_idle();
+
+    // R keeps a slot running, so SELECT 1 stays pending
+    r = full_block(1, 2, 1'b0);
+    queue_candidate(r, 1'b0, 0);
+    wait_until_sent(100);
+
+    // X of the current epoch reaches the port once the SELECT is pending, Y of
+    // the next epoch follows
+    send_select(fault == 19 ? 0 : 1);
+    select_command = last_select;
+    while (select_command.accept_cycle < 0)
+      @(posedge clk);
+    wait_cycles(4);
+    x = unit_block(1'b0, 1'b0);
+    queue_candidate(x, 1'b0, -1);
+    if (fault == 18 || fault == 19)
+      coef_queue[coef_queue.size() - 1].desc[16] = epoch_bit;
+    y = unit_block(1'b0, 1'b0);
+    queue_candidate(y, 1'b0, 0);
+
+    // X goes into a free slot while the SELECT waits for R
+    polls = 0;
+    while (x.life == QUEUED && polls < 2000) begin
+      @(posedge clk);
+      polls++;
+    end
+    if (x.life == QUEUED) begin
+      fail($sformatf("current epoch during SELECT: first beat of tag %0d not taken in %0d cycles, R's result at cycle %0d",
+                     x.tag, polls, r.result_cycle));
+      return;
+    end
+    if (x.start_cycle <= select_command.accept_cycle + 4)
+      fail("bench: X was taken before the SELECT was pending");
+    if (r.result_cycle >= 0 && r.result_cycle < x.start_cycle)
+      fail($sformatf("current epoch during SELECT: tag %0d taken at cycle %0d, after R's result at cycle %0d ended the wait of the SELECT",
+                     x.tag, x.start_cycle, r.result_cycle));
+
+    // X from the old snapshot, then the SELECT, then Y from depth 1
+    wait_result(x, 2000);
+    wait_result(y, 5000);
+    if (x.got_rate != rate_from(x, init_contexts(32)))
+      fail($sformatf("current epoch during SELECT: X has rate %0d, the snapshot of depth 0 gives %0d", x.got_rate, rate_from(x, init_contexts(32))));
+    if (y.start_cycle <= x.result_cycle)
+      fail($sformatf("current epoch during SELECT: Y of the next epoch taken at cycle %0d, before X's result at cycle %0d",
+                     y.start_cycle, x.result_cycle));
+    if (y.got_rate != rate_from(y, final_contexts(h)))
+      fail($sformatf("current epoch during SELECT: Y has rate %0d, depth 1 gives %0d", y.got_rate, rate_from(y, final_contexts(h))));
+    wait_stack_idle();
+    check_counters("current epoch during SELECT");
+  endtask
+
+  task automatic case_commit_behind_select();
+    Candidate w;
+    Candidate b;
+    Candidate p [2];
+    Candidate e;
+    Command commit;
+    note("case protocol_commit_behind_select");
+    for (int variant = 0; variant < 2; variant++) begin
+      start_core(32);
+      send_select(1);
+      wait_stack_idle();
+
+      // W is held from depth 1, and B is short or still running
+      w = unit_block(1'b0, 1'b1);
+      queue_candidate(w, 1'b0, 0);
+      wait_result(w, 5000);
+      b = variant == 0 ? unit_block(1'b1, 1'b0) : full_block(1, 2, 1'b0);
+      queue_candidate(b, 1'b0, 0);
+      if (variant == 0)
+        wait_result(b, 5000);
+      else
+        wait_started(b, 100);
+
+      // SELECT 0, then COMMIT W into depth 0, then P of the next epoch
+      send_select(0);
+      void'(send_commit(w, 0));
+      commit = last_command;
+      if (fault == 21) begin
+        Command later;
+        later = cmd_queue.pop_back();
+        cmd_queue.insert(cmd_queue.size() - 1, later);
+      end
+      p[variant] = unit_block(1'b0, 1'b0);
+      queue_candidate(p[variant], 1'b0, 0);
+      wait_result(p[variant], 10000);
+      if (variant == 1 && b.result_cycle >= 0 && b.result_cycle <= commit.accept_cycle)
+        fail("bench: B had finished before the COMMIT was taken");
+      wait_idle(10000);
+      wait_stack_idle();
+      check_counters($sformatf("commit behind select, variant %0d", variant));
+
+      // the COMMIT was not lost: depth 0 now holds W
+      send_select(0);
+      e = unit_block(1'b0, 1'b0);
+      queue_candidate(e, 1'b0, 0);
+      wait_result(e, 5000);
+    end
+    note($sformatf("commit behind select: P has rate %0d with B short and %0d with B long, %0d from depth 0",
+                   p[0].got_rate, p[1].got_rate, rate_from(p[0], init_contexts(32))));
+    if (p[0].got_rate != p[1].got_rate)
+      fail($sformatf("commit behind select: P has rate %0d with B short and %0d with B long", p[0].got_rate, p[1].got_rate));
+    for (int variant = 0; variant < 2; variant++) begin
+      string length;
+      length = "short";
+      if (variant == 1)
+        length = "long";
+      if (p[variant].got_rate != rate_from(p[variant], init_contexts(32)))
+        fail($sformatf("commit behind select: P has rate %0d with B %s, depth 0 before the COMMIT gives %0d",
+                       p[variant].got_rate, length, rate_from(p[variant], init_contexts(32))));
+    end
   endtask
 
   task automatic test_commands();
@@ -2139,7 +2497,8 @@ module senna_re_tb;
     foreach (next[i])
       wait_result(next[i], 20000);
 
-    // COMMIT ahead of a SELECT that waits, which then loads the committed state
+    // COMMIT into the depth of a SELECT that waits: the SELECT loads the depth
+    // as it was, and the COMMIT follows the load
     hold_and_wait(h);
     ready_mode = READY_BLOCKED;
     group.delete();
@@ -2159,12 +2518,14 @@ module senna_re_tb;
       queue_candidate(candidate, 1'b0, 0);
     end
     wait_cycles(40);
-    send_commit_ahead(h, 2);
+    void'(send_commit(h, 2));
     expect_waiting(next[0], 200, "next epoch behind a SELECT that waits");
     ready_mode = READY_ALWAYS;
     foreach (next[i])
       wait_result(next[i], 20000);
-    probe(1, "depth 2 after a COMMIT ahead of the SELECT");
+    probe(1, "depth 2 as loaded ahead of the COMMIT behind the SELECT");
+    send_select(2);
+    probe(1, "depth 2 after the COMMIT behind the SELECT");
 
     // a SELECT of the loaded depth finishes at once after writes to other depths
     send_copy(0, 3);
@@ -2191,7 +2552,8 @@ module senna_re_tb;
     ready_mode = READY_ALWAYS;
     wait_idle(20000);
 
-    // a COMMIT passes a COPY that a pending SELECT holds back in the queue
+    // A COMMIT passes a COPY that a pending SELECT holds back in the queue.
+    // The COPY reads the committed depth, so the model applies it after the COMMIT.
     hold_and_wait(h);
     ready_mode = READY_BLOCKED;
     group.delete();
@@ -2203,12 +2565,16 @@ module senna_re_tb;
     end
     wait_until_sent(2000);
     send_select(1);
-    send_copy(0, 3);
-    send_commit_ahead(h, 1);
+    void'(push_command({OP_COPY, 25'd0, 2'(3), 2'(2)}, 1'b0, null));
+    send_commit_ahead(h, 2);
+    stack[3] = stack[2].copy();
+    mark_written(3, null);
     wait_until_sent(200);
     wait_cycles(STATUS_LAG);
     ready_mode = READY_ALWAYS;
-    probe(3, "depth 1 after a COMMIT that passed a held-back COPY");
+    probe(3, "depth 1 behind a COMMIT that passed a held-back COPY");
+    send_select(3);
+    probe(2, "depth 3 from a COPY that a COMMIT into its source passed");
     wait_stack_idle();
 
     // a first beat closes an open candidate; a lone later beat is dropped
@@ -2247,6 +2613,12 @@ module senna_re_tb;
     e.broken = 1'b1;
     queue_candidate(e, 1'b0, 0);
     wait_idle(20000);
+
+    // protocol cases from the review of the plan, each from a core reset
+    case_winner_overlap();
+    case_running_during_write();
+    case_current_epoch_select();
+    case_commit_behind_select();
   endtask
 
   // resets
@@ -2292,7 +2664,8 @@ module senna_re_tb;
 
   task automatic test_core_reset();
     Candidate post;
-    Candidate stuck;
+    Candidate current;
+    Candidate later;
     logic [31:0] status;
     start_core(32);
     send_select(0);
@@ -2301,15 +2674,18 @@ module senna_re_tb;
     recon_percent = 40;
     traffic_for(1500);
 
-    // a SELECT waits for running slots; a first beat of the old epoch waits for good
+    // a SELECT waits for running slots; a first beat of the epoch it ends still
+    // goes in, and one of the next epoch waits
     wait_until_sent(50000);
     ready_mode = READY_BLOCKED;
     send_select(1);
     wait_until_sent(1000);
-    stuck = one_beat(5);
-    queue_candidate(stuck, 1'b0, -1);
-    queue_candidate(dense(1'b0), 1'b0, 0);
-    expect_waiting(stuck, 300, "first beat of the old epoch after its SELECT");
+    current = one_beat(5);
+    queue_candidate(current, 1'b0, -1);
+    later = dense(1'b0);
+    queue_candidate(later, 1'b0, 0);
+    wait_started(current, 300);
+    expect_waiting(later, 300, "first beat of the next epoch while its SELECT waits");
 
     // the reset with slots running, a SELECT pending and beats waiting
     rst_n_next = 1'b0;

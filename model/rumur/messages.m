@@ -23,6 +23,8 @@ const
   COMMIT_CLAIMS_SLOT : true;
   START_STALE : true;
   LANE_CLOCK_ON_REQUEST : true;
+  CURRENT_EPOCH_PLACED : true;
+  COMMIT_WAITS_FOR_SELECT : true;
 
   -- planted errors
   PLANT_COMMIT_STALE : false;
@@ -83,12 +85,15 @@ type
     dst : depth_t;
   end;
 
+  -- early: a first beat of the mode decision's current epoch that already
+  -- waited when the mode decision sent a SELECT
   beat_t : record
     valid : boolean;
     tag : tag_t;
     epoch : epoch_t;
     hold : boolean;
     last : boolean;
+    early : boolean;
   end;
 
   commit_t : record
@@ -236,6 +241,31 @@ begin
   return dispatch[l][s].state = HELD & dispatch[l][s].tag = tag;
 end;
 
+function lane_has_running(l : lane_t) : boolean;
+begin
+  for s : slot_t do
+    if dispatch[l][s].state = RUNNING then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- A first beat of the current epoch waits on the port and an enabled lane
+-- has a free slot for it, or with soon also a running slot that will free.
+function first_waits(soon : boolean) : boolean;
+begin
+  return port.valid & loaded_valid & port.epoch = epoch
+         & exists l : lane_t do
+             lanes[l].enable & (free_count(l) > 0 | (soon & lane_has_running(l)))
+           endexists;
+end;
+
+function early_left(soon : boolean) : boolean;
+begin
+  return first_waits(soon) & port.early;
+end;
+
 -- stack write: stale marking, changed words, and what the copies still match
 
 procedure stack_write(d : depth_t; w : word_t; committing : boolean; cl : lane_t; cs : slot_t);
@@ -285,7 +315,9 @@ begin
   case RELEASE:
     return true;
   case COMMIT:
-    return !commit.busy;
+    return !commit.busy & !(COMMIT_WAITS_FOR_SELECT & select_pending & select_depth = c.dst);
+  case SELECT:
+    return !commit.busy & !select_pending & !(CURRENT_EPOCH_PLACED & first_waits(true));
   else
     return !commit.busy & !select_pending;
   endswitch;
@@ -300,7 +332,8 @@ begin
   case RELEASE:
     return !(old.op = COMMIT & old.lane = young.lane & old.slot = young.slot);
   case COMMIT:
-    return (old.op = INIT | old.op = COPY | old.op = SELECT) & select_pending;
+    return (old.op = INIT | old.op = COPY | old.op = SELECT) & select_pending
+           & !(COMMIT_WAITS_FOR_SELECT & old.op = SELECT & old.dst = young.dst);
   else
     return false;
   endswitch;
@@ -406,6 +439,7 @@ ruleset tag : tag_t; next_epoch : boolean; hold : boolean; last : boolean do
     port.epoch := next_epoch ? 1 - md_epoch : md_epoch;
     port.hold := hold;
     port.last := last;
+    port.early := false;
   end;
 endruleset;
 
@@ -423,12 +457,11 @@ endruleset;
 
 -- mode decision: command port
 
--- A SELECT sent while a first beat of the mode decision's current epoch
--- waits would leave that beat waiting for good, as the interface says, so
--- the mode decision does not do it.
+-- A first beat of the current epoch that waits when the SELECT is sent
+-- must still be placed in that epoch.
 ruleset depth : depth_t do
   rule "md sends SELECT"
-    queue_count < 2 & !(port.valid & port.epoch = md_epoch)
+    queue_count < 2
   ==>
   var c : command_t;
   begin
@@ -436,6 +469,11 @@ ruleset depth : depth_t do
     c.op := SELECT;
     c.dst := depth;
     push(c);
+    if port.valid then
+      if port.epoch = md_epoch then
+        port.early := true;
+      endif;
+    endif;
     md_epoch := 1 - md_epoch;
     md_selected := true;
   end;
@@ -536,7 +574,8 @@ begin
 end;
 
 rule "dispatcher accepts first beat"
-  port.valid & loaded_valid & !select_pending & !select_queued() & port.epoch = epoch
+  port.valid & loaded_valid & port.epoch = epoch
+  & (CURRENT_EPOCH_PLACED | !select_pending & !select_queued())
   & exists l : lane_t do lanes[l].enable & free_count(l) > 0 endexists
 ==>
 var best : lane_t;
@@ -662,6 +701,7 @@ begin
 
   case COMMIT:
     if !refused(c) then
+      assert !(select_pending & select_depth = c.dst) "COMMIT overtakes a SELECT of its depth";
       commit.busy := true;
       commit.lost := false;
       commit.lane := c.lane;
@@ -689,6 +729,7 @@ begin
   case SELECT:
     if loaded_valid & loaded = c.dst & !any_changed() then
       -- nothing to load
+      assert !early_left(true) "first beat that waited for its SELECT is left behind";
       finish_select(c.dst);
     else
       select_pending := true;
@@ -712,6 +753,8 @@ rule "queue issues younger command"
 ==>
 var c : command_t;
 begin
+  assert !(queue[1].op = COMMIT & !refused(queue[1]) & queue[0].op = SELECT & queue[0].dst = queue[1].dst)
+    "COMMIT overtakes a SELECT of its depth";
   c := queue[1];
   remove(1);
   execute(c);
@@ -754,11 +797,12 @@ begin
 end;
 
 rule "stack loads SELECT"
-  select_pending & !commit.busy & !any_running()
+  select_pending & !commit.busy & !any_running() & !(CURRENT_EPOCH_PLACED & first_waits(false))
 ==>
 var d : depth_t;
 var full : boolean;
 begin
+  assert !early_left(false) "first beat that waited for its SELECT is left behind";
   d := select_depth;
   full := !loaded_valid | loaded != d;
   for l : lane_t do
