@@ -469,8 +469,9 @@ from the order of the commands alone and never from how long the running
 slots take. ``RELEASE`` never waits for the stack.
 
 Commands wait in a two-entry queue and leave it one per cycle. The older
-entry goes first. The younger one may pass it when it is refused anyway, when
-it is a ``RELEASE`` that does not name the slot of a ``COMMIT`` ahead of it,
+entry goes first. The younger one may pass it when it is malformed (an
+unknown opcode or a nonzero unused field), since it is refused whatever runs
+ahead of it, when it is a ``RELEASE`` that does not name the slot of a ``COMMIT`` ahead of it,
 or when it is a ``COMMIT`` behind an ``INIT``, ``COPY`` or ``SELECT`` that a
 pending ``SELECT`` holds back, unless that ``SELECT`` is of its destination
 depth. A ``SELECT`` counts as pending from the cycle after the port takes it
