@@ -8,7 +8,7 @@ set_thread_count $::env(THREADS)
 suppress_message STA 1212
 set build $::env(LANE_BUILD)
 
-read_db [file join $build 5_route.odb]
+read_db [file join $build 5_2_eco.odb]
 write_db [file join $build 6_final.odb]
 write_def [file join $build 6_final.def]
 
@@ -16,3 +16,4 @@ write_def [file join $build 6_final.def]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $kit_dir rcx_patterns.rules]
 write_spef [file join $build 6_final.spef]
+write_verilog [file join $build 6_final.v]
