@@ -79,7 +79,8 @@ detailed_route -output_drc [file join $build 5_2_eco_drc.rpt] -droute_end_iter 2
 set violations [detailed_route_num_drvs]
 puts "eco: $violations violations after detailed route"
 
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 write_db [file join $build 5_2_eco.odb]

@@ -18,10 +18,13 @@ detailed_route -output_drc [file join $build 5_route_drc.rpt] -drc_report_iter_s
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed route"
 
+# Markers left by the router stay in the database for the sign-off's routing check and for the ECO stage.
+write_db [file join $build 5_route.odb]
+
 # Filler in every gap of every row, the taps kept
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# The placer wants a filler of each threshold voltage that the rows hold.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
-
-# Markers left by the router stay in the database for the sign-off's routing check and for the ECO stage.
 write_db [file join $build 5_route.odb]
