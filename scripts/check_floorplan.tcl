@@ -1,8 +1,11 @@
 # Floorplan and scan targets of a placed level, run as openroad -exit with CHECK_LEVEL and CHECK_DB
 
 set level $::env(CHECK_LEVEL)
-if {$level ne "lane"} {
-  error "check_floorplan: no targets for level $level yet"
+if {$level ni {lane top}} {
+  error "check_floorplan: no targets for level $level"
+}
+if {![file exists $::env(CHECK_DB)]} {
+  error "check_floorplan: no database $::env(CHECK_DB)"
 }
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -43,6 +46,59 @@ proc layer_index {name} {
   return [[[[ord::get_db] getTech] findLayer $name] getRoutingLevel]
 }
 
+# Top targets
+# The four lanes stand in a row inside the die, with a channel of at most 12 um between each outer lane and its
+# neighbour, and the spine between lanes 1 and 2.
+if {$level eq "top"} {
+  set channel_limit 12.0
+  set die [$block getDieArea]
+
+  # For the check's own test, one lane moves east by CHECK_SHIFT_LANE = "name microns".
+  if {[info exists ::env(CHECK_SHIFT_LANE)]} {
+    lassign $::env(CHECK_SHIFT_LANE) name shift
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + [ord::microns_to_dbu $shift]}] $y
+    puts "check_floorplan: $name moved $shift um east"
+  }
+
+  set errors {}
+  set lanes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "senna_lane"} {
+      set box [$inst getBBox]
+      lappend lanes [list [$box xMin] [$box xMax] [$inst getName]]
+      if {[$box xMin] < [$die xMin] || [$box xMax] > [$die xMax] || [$box yMin] < [$die yMin] || [$box yMax] > [$die yMax]} {
+        lappend errors "[$inst getName] reaches outside the die"
+      }
+    }
+  }
+  set lanes [lsort -integer -index 0 $lanes]
+  set widths {}
+  if {[llength $lanes] != 4} {
+    lappend errors "[llength $lanes] lanes, four are needed"
+  } else {
+    foreach {west east} {0 1 2 3} {
+      lassign [lindex $lanes $west] - west_edge west_name
+      lassign [lindex $lanes $east] east_edge - east_name
+      set width [um [expr {$east_edge - $west_edge}]]
+      lappend widths [format %.3f $width]
+      if {$width < 0 || $width > $channel_limit} {
+        lappend errors [format "the channel between %s and %s is %.3f um wide" $west_name $east_name $width]
+      }
+    }
+    set spine [um [expr {[lindex $lanes 2 0] - [lindex $lanes 1 1]}]]
+    if {$spine <= 0} {
+      lappend errors "no spine between [lindex $lanes 1 2] and [lindex $lanes 2 2]"
+    }
+  }
+  verdict "channels: [join $widths { and }] um between the outer lanes and their neighbours, at most $channel_limit um" \
+    $errors
+  puts "[expr {$failures ? "FAIL" : "PASS"}]: $failures of 1 checks failed"
+  exit [expr {$failures ? 1 : 0}]
+}
+
 # Lane targets
 regexp {parameter\s+(?:int\s+)?SLOTS\s*=\s*(\d+)} [read [open rtl/senna_lane.sv]] -> slots
 if {![info exists slots]} {
@@ -63,12 +119,16 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # Utilization
+# Filler counts as free space, so the routed lane reads as the placed one did.
 set macro_area 0.0
 set cell_area 0.0
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]

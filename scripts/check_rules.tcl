@@ -49,6 +49,37 @@ proc row_occupancy {} {
   return $rows
 }
 
+# Shapes of a routed wire as {layer kind x_min y_min x_max y_max}, kind being wire or via, with each via given
+# as its boxes on their layers. The path iterator reuses its shape, so each is copied out at once.
+proc wire_boxes {wire} {
+  set boxes {}
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {![$shape isVia]} {
+        lappend boxes [list [[$shape getTechLayer] getName] wire [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lassign [$shape getViaXY] x y
+      foreach box [$via getBoxes] {
+        if {[$box getTechLayer] ne "NULL"} {
+          lappend boxes [list [[$box getTechLayer] getName] via [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
 # For the check's own test, one padded cell moves onto the one-site filler on its right and abuts the next cell.
 if {[info exists ::env(CHECK_ABUT)]} {
   set site [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -74,12 +105,50 @@ if {[info exists ::env(CHECK_ABUT)]} {
   }
 }
 
+# For the check's own test, the first trunk net gets a 5 um segment on M3 beside its first pin.
+if {[info exists ::env(CHECK_TRUNK_DETOUR)]} {
+  set net [lindex [clock_trunk_nets [lindex $clock_ports 0]] 0]
+  set iterm [lindex [$net getITerms] 0]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set encoder [odb::dbWireEncoder]
+  if {[$net getWire] eq "NULL"} {
+    $encoder begin [odb::dbWire_create $net]
+  } else {
+    $encoder append [$net getWire]
+  }
+  $encoder newPath [[[ord::get_db] getTech] findLayer M3] ROUTED
+  $encoder addPoint $x $y
+  $encoder addPoint [expr {$x + [ord::microns_to_dbu 5.0]}] $y
+  $encoder end
+  puts "check_rules: [$net getName] given a 5 um segment on M3"
+}
+
+# For the check's own test, a supply wire is drawn along the middle reserved track.
+if {[info exists ::env(CHECK_TRACK_SHAPE)]} {
+  set value [[odb::dbStringProperty_find $block reserved_tracks] getValue]
+  set layer [[[ord::get_db] getTech] findLayer [lindex $value 0]]
+  set centres [lsort -real [lrange $value 1 end]]
+  set centre [ord::microns_to_dbu [lindex $centres [expr {[llength $centres] / 2}]]]
+  set half [expr {[$layer getWidth] / 2}]
+  set die [$block getDieArea]
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "POWER"} {
+      break
+    }
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $swire $layer [expr {$centre - $half}] [$die yMin] [expr {$centre + $half}] \
+    [expr {[$die yMin] + [ord::microns_to_dbu 10.0]}] STRIPE
+  puts "check_rules: [$net getName] given a 10 um strap on [$layer getName] along a reserved track"
+}
+
 # Clock trunks on their layers
 # A trunk net's wire segments must lie on the trunk layers. Vias and the via landings at the pins, which carry no
 # segment of their own, may pass through the layers below.
 set errors {}
 set checked 0
-set shape [odb::new_dbShape]
 foreach port $clock_ports {
   if {[$block findBTerm $port] eq "NULL"} {
     lappend errors "no clock port $port"
@@ -93,14 +162,13 @@ foreach port $clock_ports {
       continue
     }
     set off {}
-    for {set index 0} {$index < [$wire count]} {incr index} {
-      $wire getShape $index $shape
-      if {[$shape isVia]} {
+    foreach box [wire_boxes $wire] {
+      lassign $box layer kind x_min y_min x_max y_max
+      if {$kind eq "via"} {
         continue
       }
-      set layer [[$shape getTechLayer] getName]
-      set length [expr {max([$shape getDX], [$shape getDY])}]
-      set width [expr {min([$shape getDX], [$shape getDY])}]
+      set length [expr {max($x_max - $x_min, $y_max - $y_min)}]
+      set width [expr {min($x_max - $x_min, $y_max - $y_min)}]
       if {$layer ni $trunk_layers && $length > 2 * $width} {
         if {![dict exists $off $layer] || [dict get $off $layer] < $length} {
           dict set off $layer $length
@@ -178,21 +246,10 @@ if {$property eq "NULL"} {
     if {$wire eq "NULL"} {
       continue
     }
-    for {set index 0} {$index < [$wire count]} {incr index} {
-      $wire getShape $index $shape
-      if {[$shape isVia]} {
-        set via [$shape getVia]
-        if {$via eq "NULL"} {
-          set via [$shape getTechVia]
-        }
-        foreach via_box [$via getBoxes] {
-          if {[$via_box getTechLayer] ne "NULL" && [[$via_box getTechLayer] getName] eq $layer} {
-            set x [lindex [$shape getViaXY] 0]
-            lappend boxes [list "[$net getName] via" [expr {$x + [$via_box xMin]}] [expr {$x + [$via_box xMax]}]]
-          }
-        }
-      } elseif {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq $layer} {
-        lappend boxes [list "[$net getName] wire" [$shape xMin] [$shape xMax]]
+    foreach box [wire_boxes $wire] {
+      lassign $box box_layer kind x_min - x_max
+      if {$box_layer eq $layer} {
+        lappend boxes [list "[$net getName] $kind" $x_min $x_max]
       }
     }
   }

@@ -31,7 +31,7 @@ signoff_step() {
 function_group() {
   local level=$1
   step "$level-function" signoff_step "$logs/$level-function" signoff/$level.toml \
-    --only lock,design,bench,mutants --out build/signoff/ci_$level -j 4
+    --only lock,design,bench,mutants,coverage --out build/signoff/ci_$level -j 4
 }
 
 flow_group() {
