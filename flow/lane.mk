@@ -142,15 +142,7 @@ $(LANE_DIR)/5_route.stamp: $(LANE_DIR)/5_1_grt.odb FORCE
 $(LANE_DIR)/5_route.odb: $(LANE_DIR)/5_route.stamp
 	$(call LANE_OPENROAD,route,5_route)
 
-# ECO on the routed database: repair on extracted parasitics and the router's last markers
-$(LANE_DIR)/5_2_eco.stamp: $(LANE_DIR)/5_route.odb FORCE
-	$(call content_stamp,flow/lane/eco.tcl flow/lane/extract.tcl $(LANE_COMMON) $(LANE_DIR)/5_route.odb,$(LANE_THREADS))
-
-$(LANE_DIR)/5_2_eco.odb: $(LANE_DIR)/5_2_eco.stamp | $(KIT_UNPACKED)
-	EXTRACT_DB=$(LANE_DIR)/5_route.odb EXTRACT_SPEF=$(LANE_DIR)/5_route.spef $(call LANE_OPENROAD,extract,5_route_extract)
-	$(call LANE_OPENROAD,eco,5_2_eco)
-
-$(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.spef $(LANE_DIR)/6_final.v &: $(LANE_DIR)/5_2_eco.odb flow/lane/finish.tcl
+$(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.spef $(LANE_DIR)/6_final.v &: $(LANE_DIR)/5_route.odb flow/lane/finish.tcl
 	$(call LANE_OPENROAD,finish,6_finish)
 
 # GDS with the kit's cell layouts as instances. The RAMs have no layout in the kit and stay black boxes.
@@ -189,11 +181,10 @@ $(BUILD)/signoff/lane_full/report.json: $(LANE_DIR)/6_final.gds $(foreach corner
 	signoff run signoff/senna_lane.toml --out $(BUILD)/signoff/lane_full -j $(LANE_THREADS) > $(LANE_DIR)/logs/signoff.log 2>&1; \
 	  status=$$?; tail -3 $(LANE_DIR)/logs/signoff.log; exit $$status
 
-.PHONY: lane-cts lane-grt lane-route lane-eco lane-final lane-gds lane-views lane-final-report lane-signoff
+.PHONY: lane-cts lane-grt lane-route lane-final lane-gds lane-views lane-final-report lane-signoff
 lane-cts: $(LANE_DIR)/4_cts.odb
 lane-grt: $(LANE_DIR)/5_1_grt.odb
 lane-route: $(LANE_DIR)/5_route.odb
-lane-eco: $(LANE_DIR)/5_2_eco.odb
 lane-final: $(LANE_DIR)/6_final.odb
 lane-gds: $(LANE_DIR)/6_final.gds
 lane-views: $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_VIEWS_DIR)/senna_lane_$(corner).lib)

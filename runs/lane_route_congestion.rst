@@ -160,3 +160,83 @@ M4 and M5 and still left no overflow:
 
 The detailed router of the first run was stopped in its second round, and
 the detailed route was started again from the new global route.
+
+First complete detailed route
+-----------------------------
+
+From the global route at 0.5, 0.3, 0.15 and 0.15 (commit 59a4d51) the
+detailed router fell fast after its third round and ended its 30 rounds with
+8 markers, in 36 minutes on 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 7
+     - 10
+     - 30
+   * - Markers
+     - 18,354
+     - 3,627
+     - 2,972
+     - 159
+     - 26
+     - 16
+     - 15
+     - 8
+
+The markers of the twentieth round lay at the RAMs' pin edges, all on M4.
+Three were spacing faults between the lowest pin of a level RAM (its read data
+bit 0, 0.048 um above its edge) and the level RAM below it, which it abutted.
+Six were one net from a slew buffer to a level RAM's write data, whose wire ran
+into the pins of the neighbouring level RAM, and two were a context RAM's read
+data wire that touched the RAM's own VSS pin in the 0.1 um band that the RAM
+leaves free of obstruction along its pin edge.
+
+The stage then stopped in filler placement (``DPL-0050 No fillers found for
+LVTN``) before it wrote its database, so the route was lost. The stage now
+writes the routed database before the fillers and gives the placer fillers of
+all three threshold voltages.
+
+Gaps between the level RAMs, tried
+----------------------------------
+
+A second run placed the level RAMs with 2.16 um gaps (the column's spare
+height in four shares, one left at the north end), to clear the spacing
+markers between abutted RAMs. A first try with the spare height in three
+gaps put the top RAM against the core's north edge, and pdngen then left
+every rail of the core unconnected (``PSM-0069``). With four shares the grid
+was whole, but the placement came out slower: -78.3 ps after repair at global
+route against -11.2 ps, with the walker's context stage and the bypass bit
+sum of the accumulator as the worst paths, and 3,937 markers after the
+detailed router's second round against 3,627. It was stopped there, and the
+abutted column stays.
+
+ECO stage on the routed lane, tried
+-----------------------------------
+
+The routed lane (route stage of commit a20a132) reads -88.3 ps of setup and
++5.7 ps of hold at the slow and fast corners on its extracted parasitics, far
+from the -11.2 ps that repair left at global route. The worst paths start at
+two registers that fan out over the whole lane, and their buffer trees take
+most of the period::
+
+    store.rdo_addr_q_$_DFF_P__Q_3/QN  ->  store.rdo_read_dirty_$_DFF_P__Q/D   -88.3
+      (the readout's 128-to-1 select of the dirty bits, 470 ps of buffering)
+    reset_n_q_$_DFF_P__Q/QN  ->  walkers[3] context stage                     -45.5
+      (the lane's one reset register, 400 ps of buffering)
+
+A scripted ECO stage on the routed database was tried twice. Setup repair
+stopped on a net that the global routes, even made again with the routing
+stage's settings, did not reach (``RSZ-0074 Failed to build tree from global
+routes ... found route to 1 pins, expected 7``). Routing the five nets that
+the router's markers named again from scratch ended with 13 markers, against
+the 8 it started from. The stage was dropped, the routed database goes to the
+final stage as it is, and both paths are taken back to the RTL: the dirty bit
+select is split over the spare cycle before the readout port, and each unit
+gets its own reset register.

@@ -8,7 +8,7 @@ set_thread_count $::env(THREADS)
 suppress_message STA 1212
 set build $::env(LANE_BUILD)
 
-read_db [file join $build 5_2_eco.odb]
+read_db [file join $build 5_route.odb]
 write_db [file join $build 6_final.odb]
 write_def [file join $build 6_final.def]
 
