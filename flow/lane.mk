@@ -152,9 +152,9 @@ LANE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(KIT_LEF)/
 
 $(LANE_DIR)/6_final.gds: $(LANE_DIR)/6_final.def flow/common/stream.py
 	klayout -zz -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd def_file=$< -rd lefs="$(LANE_LEFS)" \
-	  -rd cells="$(KIT_GDS)" -rd top=senna_lane -rd allow_empty='fake.*' -rd out=$@.part \
+	  -rd cells="$(KIT_GDS)" -rd top=senna_lane -rd allow_empty='fake.*' -rd out=$(LANE_DIR)/6_final.part.gds \
 	  -r flow/common/stream.py > $(LANE_DIR)/logs/6_stream.log 2>&1 || { tail -20 $(LANE_DIR)/logs/6_stream.log; exit 1; }
-	mv $@.part $@
+	mv $(LANE_DIR)/6_final.part.gds $@
 
 # Views for the top, one corner a session
 LANE_VIEWS_DIR := $(LANE_DIR)/views
