@@ -4,6 +4,10 @@ proc is_tap {master} {
   return [expr {[$master getType] eq "CORE_WELLTAP"}]
 }
 
+proc is_filler {master} {
+  return [expr {[$master getType] eq "CORE_SPACER"}]
+}
+
 # Cells and taps over the core less the macros, and the same with the macros counted in
 proc report_utilization {} {
   set block [ord::get_db_block]
@@ -15,6 +19,9 @@ proc report_utilization {} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[is_filler $master]} {
+      continue
+    }
     if {[$master isBlock]} {
       set macros [expr {$macros + $area}]
     } elseif {[is_tap $master]} {
@@ -36,6 +43,9 @@ proc report_cells {} {
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
+    if {[is_filler $master]} {
+      continue
+    }
     if {[$master isBlock]} {
       dict incr counts macros
       continue
