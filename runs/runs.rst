@@ -76,3 +76,58 @@ the macros. The commit is the one that holds the run's scripts and RTL.
      - not run
      - spine 2,693 um2, 42.1%
      - top_place.rst
+   * - lane global route, 0.15 on every layer
+     - e01dc81
+     - lane
+     - detailed route, stopped in round 2
+     - -25.2 (global route)
+     - not recorded
+     - +6.7 (global route)
+     - 0
+     - 23,334 after round 1
+     - not recorded
+     - lane_route_congestion.rst
+   * - lane global route, M2 0.5 and M3 0.3
+     - 59a4d51
+     - lane
+     - detailed route, lost in filler placement
+     - -11.2 (global route)
+     - not recorded
+     - +5.5 (global route)
+     - 0
+     - 8 after round 30
+     - not recorded
+     - lane_route_congestion.rst
+   * - lane with gaps between the level RAMs
+     - 59a4d51 and a floorplan change
+     - lane
+     - detailed route, stopped in round 2
+     - -78.3 (global route)
+     - not recorded
+     - +5.3 (global route)
+     - 0
+     - 3,937 after round 2
+     - not recorded
+     - lane_route_congestion.rst
+   * - lane routed, final
+     - a20a132
+     - lane
+     - GDS, views, sign-off
+     - -88.3 (extracted)
+     - -953.7
+     - +5.7 (fast corner, extracted)
+     - 0
+     - 8 markers, 1 LVS short
+     - 5,608 um2, 54.8%
+     - lane_route_congestion.rst, lane_signoff_first.rst
+   * - lane ECO on the routed database
+     - f752ea1
+     - lane
+     - ECO, dropped
+     - -88.3, not repaired
+     - -953.7
+     - +5.7
+     - 0
+     - 13 markers
+     - not recorded
+     - lane_route_congestion.rst

@@ -60,6 +60,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports only"
 
+[[allow]]
+what = "constant_output"
+names = ["res_data[46]"]
+reason = "the top bit of the result's 3-bit slot field, which is always 0 with SLOTS = 4; the field is 3 bits wide so that the top's decoding holds for SLOTS up to 6"
+
 [[coverage.exclude]]
 module = "senna_walker"
 text = ["seen_key <= beat_valid ? beat_key : '1;"]
