@@ -61,3 +61,13 @@ What failed, and what follows:
 Figures from the run: 37,921 synthesized cells, core 18,037 um2, cell area
 5,608 um2 (54.8% of the core outside the macros after routing, against 52%
 at placement), wire length 334,400 um, 74.1 mW at the workload's activity.
+
+A second whole run of the same build with ``--record`` wrote
+``runs/signoff.csv`` and read the pending list, with ``res_data[46]`` now
+allowed::
+
+    SIGNOFF FAIL senna_lane (not signed off): 22 passed; failed: routing;
+    open: rtl, lvs, slack, electrical
+
+The routing check also reports the RAM read data short as an item of its
+own (``shorts``), which the pending list now names too.
