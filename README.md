@@ -12,63 +12,81 @@ pass-through.
 
 ![The placed top: four lanes in a row, the spine with its stack RAMs between lanes 1 and 2](runs/senna_re_place.png)
 
-**Status: not signed off.** The RTL, the testbench, the constraints and the
-flow through placement exist for both levels, and the lane's clock tree runs.
-Routing, GDS, views and the full sign-off runs are the next work.
+**Status: not signed off.** The lane has been through every stage to GDS,
+its timing views and a whole sign-off run, which fails on setup timing, slew,
+8 routing markers with one short, and the RTL comparison (listed with their
+figures in `signoff/pending`). The top is placed with its clock tree, and its
+routing is open. RTL freeze is not declared: the lane's timing calls for the
+RTL change described below, and the lane must be rebuilt from it.
 
 ## Targets and results
 
-Figures come from the commit that carries this README, from the runs named in
-the last column (records in `runs/`).
+Figures come from the runs named in the last column (records in `runs/`).
+The lane figures come from its layout at commit a20a132 (route stage) and the
+sign-off run at commit 012ec7f, whose lane RTL is that of commit 89d7656.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, 5% OCV | 943 ps | lane placed -5.0 ps, top placed -0.7 ps (ideal clocks) | `runs/runs.rst` |
-| Lane after the clock tree | 943 ps | +0.4 ps setup, hold repaired | `runs/lane_cts_first.rst` |
+| Core clock, SS, 5% OCV, lane | 943 ps | routed lane -88.3 ps setup (33 endpoints), hold +5.7 ps; shift mode met | `runs/lane_signoff_first.rst` |
+| Core clock, top | 943 ps | placed top -0.7 ps (ideal clocks); not routed | `runs/top_place.rst` |
 | Context-coded bins per cycle | at least 3.5 | 3.647 (RTL bench), 3.669 (cycle model) | `test=workload` |
 | Pass-through latency | exactly 2 cycles | 2 in every bench run | bench |
 | Outline | 2:1 | 436.32 x 218.16 um at placement | `runs/top_place.rst` |
 | Channels between lanes | at most 12 um | 11.394 um | `runs/top_place.rst` |
-| Lane utilization | 52% | 51.6% after placement | `runs/lane_outline.rst` |
-| SLVT share | at most 25% | 0.17% lane, 0.15% top with lanes | `make check-vt` |
-| Lane instances | about 25,000 | about 35,900 cells with 5,903 flops at `SLOTS` = 4, the smallest value allowed | `make lane` |
-| Static IR drop | 0.5% lane, 1.5% top | lane 0.33% at placement; top 2.0% worst at a cell, open | `runs/top_place.rst` |
-| Cross-lane skew | 100 ps | open (no top clock tree yet) | |
-| Sign-off | SIGNOFF PASS at both levels | lock, design, bench and mutants pass at both levels; coverage passes; the rest is not run | `make test` |
+| Lane utilization | 52% | 51.6% after placement, 54.8% after routing | `runs/lane_signoff_first.rst` |
+| SLVT share | at most 25% | 0.4% of the routed lane's cells | `make check-vt-lane` |
+| Lane instances | about 25,000 | 37,921 synthesized cells, 38,062 routed with 5,903 flops at `SLOTS` = 4, the smallest value allowed | lane sign-off run |
+| Static IR drop | 0.5% lane, 1.5% top | lane passes sign-off's `ir`; top 2.0% worst at placement, open | `runs/top_place.rst` |
+| Cross-lane skew | 100 ps | open (the top is not routed) | |
+| Lane sign-off | SIGNOFF PASS | FAIL: 21 checks pass; slack, electrical, routing, lvs, rtl and record fail | `runs/lane_signoff_first.rst` |
+| Top sign-off | SIGNOFF PASS | not run; lock, design, bench, mutants and coverage pass in CI | `make test` |
+| Manufacturability rule check, lane | no violation | padding and reserved tracks pass; 240 trunk segments below M4 | `make check-rules-lane` |
 
 ## What is closed and what is open
 
 Closed:
 
 - Specification, interface description, integration notes, verification
-  notes and the design review table (`doc/`).
+  notes and the design review table with both reviews (`doc/`).
 - Bit-exact reference model, cycle model, directed cases and two Rumur
   protocol models (`model/`, `tests/cases/`).
-- RTL of both levels (`rtl/`) and the self-checking top testbench (`tb/`).
-  `signoff run --only lock,design,bench,mutants` passes at both levels, and
-  coverage passes at both levels.
+- RTL of both levels (`rtl/`) and the self-checking top testbench (`tb/`),
+  with the directed protocol steps of the second review. `signoff run --only
+  lock,design,bench,mutants,coverage` passes at both levels, with 100% of
+  lines and branches, and runs in CI.
 - Constraints for the functional and scan shift modes (`constraints/`).
-- Synthesis, floorplan, power grid and placement of both levels (`flow/`),
-  held to the floorplan by `scripts/check_floorplan.tcl`, with the own checks
-  for pin edges, the SLVT share, a four-state simulation after reset and the
-  scan shift through every chain (`scripts/`).
+- The lane's flow from synthesis to GDS and views (`flow/lane/`), with
+  global routing and detailed routing as stages of their own.
+- Own checks (`make own-checks`): on the routed lane the four-state
+  simulation, the scan shift through its four chains, the SLVT share, the
+  pin edges and the floorplan check pass.
 
 Open:
 
-- The lane's routing: global routing now passes, and detailed routing has
-  not yet finished a run.
-- The scan stitching leaves the old tie net named ``scan_out[0]`` on the
-  RAMs' constant inputs and the lane's constant slot bit, so a netlist
-  written from the database drives ``scan_out[0]`` twice. The stitching must
-  rename that net before the final netlist is written.
-- The own checks in `scripts/` are not yet part of `make test`.
-- The top's clock tree, routing and drop: the top's drop at placement is over
-  its 1.5% share, with each lane taken at an estimated 40 mW.
-- GDS, LEF and Liberty views of both levels, and every later sign-off check.
-  There is no `signoff/pending` list yet, because no whole sign-off run has
-  been made.
-- The lane has about 35,900 cells against the estimate of 25,000. `SLOTS` is
+- Lane timing: setup misses by 88.3 ps on two registers that fan out over
+  the whole lane (the readout address into the dirty-bit select, and the
+  lane's one reset register). The RTL at the head of the branch splits the
+  select over the spare cycle before the readout port and gives each unit its
+  own reset register (bench, unit bench, mutants and coverage pass on it);
+  the lane has not yet been rebuilt from it. 187 pins also break the slew
+  limit, because repair at global route trusts the kit's wire estimates.
+- Lane routing: 8 markers at the RAMs' pin edges and one short to VDD; three
+  of them need a gap between the abutted level RAMs.
+- The RTL comparison of sign-off (`rtl`) finds registers that differ from
+  the RTL in random runs, while `equiv` and `gatesim` pass. The cause is not
+  found yet.
+- The lane's clock trunks have short segments on M2 and M3 where the router
+  reaches the tree buffers' pins, which the rule check counts.
+- The top: routing over the lanes, where every east-west net has only M6,
+  its GDS and views, its drop (2.0% at placement against 1.5%), the
+  cross-lane skew, flat timing, and its sign-off run.
+- `make top-unit` (the top's transaction-level unit bench, outside CI) fails
+  on three seeds, from faults in its transaction model that the
+  specification contradicts.
+- The lane has about 38,000 cells against the estimate of 25,000. `SLOTS` is
   at 4, the smallest value that requirement 5 allows, so the count stands.
+- RTL freeze, with the outline figures in the specification, waits for a
+  lane that closes timing.
 
 ## Using the repository
 
@@ -81,8 +99,10 @@ Python 3 and, for `make model` only, Rumur.
 | `make test` | the landing checks that CI runs (`.ci/run`) |
 | `make bench` | every testbench run, with a summary in `build/bench/` |
 | `make lane` | the lane from synthesis through placement, with reports and picture |
+| `make lane-gds lane-views` | the routed lane's GDS, LEF, Liberty for each corner and netlist |
 | `make top-place` | the top through placement |
-| `make own-checks` | the project's own checks on whatever databases exist |
+| `make own-checks` | the project's own checks on the routed databases; a missing input fails (`OWN_PARTIAL=1` runs what exists) |
+| `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the own checks (hours, outside CI) |
 | `make cases` | regenerates and verifies the directed cases |
 | `make cycle-model` | the workload's cycle model |
 | `make model` | the Rumur protocol models (outside CI) |
