@@ -1,10 +1,10 @@
 # Senna-RE top level
-include = "signoff/senna_re.limits.toml"
+include = ["signoff/senna_re.limits.toml", "signoff/senna_re.power.toml"]
 design = "design.json"
 patience = 4
 
 [files]
-synth = "build/senna_re/1_synth.v"
+synth = "build/synth/senna_re.v"
 odb = "build/senna_re/6_final.odb"
 gds = "build/senna_re/6_final.gds"
 

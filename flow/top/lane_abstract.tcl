@@ -62,11 +62,17 @@ write_timing_model -library_name senna_lane_$corner -cell_name $lane_master $lib
 # unbuffered before the tree, as nanoseconds of insertion delay on the clock
 # pin, and the top's timer then moves every output by that much. So an
 # earlier lane's model loses its clock tree arcs, and its clock counts as
-# ideal like the top's.
+# ideal like the top's. Its clock pin also carries the whole untreed clock
+# net (over 600 fF), and takes the input of the lane's root buffer instead.
 if {![file exists $spef]} {
   set handle [open $lib]
   set text [read $handle]
   close $handle
+  set root_cap [get_property [lindex [get_lib_pins */BUFx12f_ASAP7_75t_L/A] 0] capacitance]
+  if {![regsub {(pin\("clk"\) \{\n\s*direction : input;\n\s*clock : true;\n\s*capacitance : )[0-9.]+;} \
+      $text "\\1[format %.4f $root_cap];" text]} {
+    error "lane_abstract: no clock pin capacitance in the model"
+  }
   set pattern {\n *timing\(\) \{\n *timing_sense : positive_unate;\n *timing_type : (?:min|max)_clock_tree_path;\n(?: {8}.*\n)*? {6}\}}
   set removed [regsub -all -line $pattern $text {} text]
   if {$removed != 2} {

@@ -72,10 +72,13 @@ foreach strap [supply_straps M8 [um [$core yMin]] [um [$core yMax]]] {
   lappend m8_blocked [list [expr {$low - 0.1}] [expr {$high + 0.1}]]
 }
 set m6_free [free_tracks M6 0.5 [expr {$die_height - 0.5}] $m8_blocked]
+# The pass-through's wires cross two lanes on M6, which is the only layer
+# running east-west over them, so their pins spread over the whole edge.
 set west_ports [ports_matching {recon_in_valid recon_in_data*}]
 set east_ports [ports_matching {recon_out_valid recon_out_data*}]
-place_edge $west_ports west M6 $m6_free 2
-place_edge $east_ports east M6 $m6_free 2
+set stride [expr {max(2, ([llength $m6_free] - 1) / ([llength $west_ports] - 1))}]
+place_edge $west_ports west M6 $m6_free $stride
+place_edge $east_ports east M6 $m6_free $stride
 
 # Horizontal edges: M5 tracks over the spine, clear of the spine's M5 straps.
 set m5_blocked {}
@@ -85,8 +88,52 @@ foreach strap [supply_straps M5 [um [$core xMin]] [um [$core xMax]]] {
 }
 set spine_margin 1.0
 set m5_free [free_tracks M5 [expr {$spine_west + $spine_margin}] [expr {$spine_east - $spine_margin}] $m5_blocked]
+
+# The lanes' own scan ports stand on the south edge beside their lane: below
+# the channels for lanes 0 and 3, and at the ends of the spine for lanes 1
+# and 2. A chain's wire then runs down beside its lane instead of across the
+# die, which took up to 300 ps of the half period that functional mode
+# leaves these ports.
+set lane_scan {}
+foreach port [ports_matching {scan_in* scan_out*}] {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $lane_master} {
+      dict lappend lane_scan [[$iterm getInst] getName] $port
+    }
+  }
+}
+set placed_scan {}
+foreach name $lanes index {0 1 2 3} {
+  if {![dict exists $lane_scan $name]} continue
+  set ports [dict get $lane_scan $name]
+  set count [expr {2 * [llength $ports]}]
+  switch $index {
+    0 {
+      set free [free_tracks M5 [expr {[lindex $channels 0] + 0.5}] [expr {[lindex $channels 1] - 0.5}] $m5_blocked]
+    }
+    1 {
+      set free [lrange $m5_free 0 [expr {$count - 1}]]
+      set m5_free [lrange $m5_free $count end]
+    }
+    2 {
+      set free [lrange $m5_free end-[expr {$count - 1}] end]
+      set m5_free [lrange $m5_free 0 end-$count]
+    }
+    3 {
+      set free [free_tracks M5 [expr {[lindex $channels 2] + 0.5}] [expr {[lindex $channels 3] - 0.5}] $m5_blocked]
+    }
+  }
+  place_edge $ports south M5 $free 2
+  lappend placed_scan {*}$ports
+}
+
 set north_ports [ports_matching {coef_valid coef_ready coef_desc* coef_data* cmd_valid cmd_ready cmd_data*}]
-set south_ports [ports_matching {rate_valid rate_ready rate_data* rst_n apb_pclk apb_presetn apb_p* scan_en scan_in* scan_out*}]
+set south_ports {}
+foreach port [ports_matching {rate_valid rate_ready rate_data* rst_n apb_pclk apb_presetn apb_p* scan_en scan_in* scan_out*}] {
+  if {$port ni $placed_scan} {
+    lappend south_ports $port
+  }
+}
 set stride [expr {[llength $m5_free] >= 2 * [llength $north_ports] ? 2 : 1}]
 place_edge $north_ports north M5 $m5_free $stride
 set stride [expr {[llength $m5_free] >= 2 * [llength $south_ports] ? 2 : 1}]

@@ -24,8 +24,8 @@ puts "place: [pad_dense_cells] masters padded"
 # Channel repeaters
 # Every net between the spine and a terminal beyond a channel (a pin on the
 # west or east edge, or a pin of lane 0 or 3) gets one buffer in that
-# channel, at the height of the far terminal, so its wire crosses the lane
-# beside it straight on M6. Only ports and lane pins have places yet, and
+# channel, so its wire crosses the lane beside it straight on M6. A port's
+# buffer stands at the port's height. Only ports and lane pins have places yet, and
 # every other terminal counts as near. The buffer drives the far sinks, or is
 # driven by the far driver and drives the rest. Clock nets are left to the
 # tree.
@@ -57,11 +57,20 @@ proc net_terminals {net} {
   return $terminals
 }
 
+# A lane's pins sit in its interface window, 40 um tall, and its far nets
+# would cross the next lane in that band alone, where M6 has too few tracks
+# for them (up to 188 nets in 10 um at the first global route). So the
+# repeaters of lane pins spread, in the order of their pins, over the lanes'
+# whole height.
+lassign [block_property lanes] lanes_south lanes_north
 set repeaters 0
 set repeater_names {}
 foreach {side channel_west channel_east} [list west {*}[lrange $channels 0 1] east {*}[lrange $channels 2 3]] {
-  set limit [expr {$side eq "west" ? $channel_west : $channel_east}]
+  # Terminals in the channel count as far, so a lane's scan port below the
+  # channel needs no repeater.
+  set limit [expr {$side eq "west" ? $channel_east : $channel_west}]
   set x [expr {($channel_west + $channel_east) / 2}]
+  set crossings {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net getName] in $clock_nets} continue
     set far {}
@@ -88,20 +97,38 @@ foreach {side channel_west channel_east} [list west {*}[lrange $channels 0 1] ea
       }
       lappend loads $pin
     }
-    set y [lindex $far 0 1 1]
+    set lane_pin [expr {[lindex $far 0 3] ne ""}]
+    lappend crossings [list [$net getName] [lindex $far 0 1 1] $lane_pin $port_load $loads [llength $near]]
+  }
+
+  # Heights of the lane pins' repeaters
+  set lane_crossings [lsort -real -index 1 [lsearch -all -inline -index 2 $crossings 1]]
+  set heights {}
+  if {[llength $lane_crossings]} {
+    set step [expr {($lanes_north - $lanes_south) / [llength $lane_crossings]}]
+    foreach entry $lane_crossings {
+      dict set heights [lindex $entry 0] [expr {$lanes_south + ([dict size $heights] + 0.5) * $step}]
+    }
+  }
+
+  foreach entry $crossings {
+    lassign $entry net_name y lane_pin port_load loads near_count
+    if {$lane_pin} {
+      set y [dict get $heights $net_name]
+    }
     set name channel_repeater_[incr repeaters]
     if {$port_load} {
       # A port among the far loads: the net's driver is its only near terminal,
       # so the buffer takes the whole net.
-      if {[llength $near] != 1} {
-        error "place: [$net getName] crosses the $side channel to a port and has other near terminals"
+      if {$near_count != 1} {
+        error "place: $net_name crosses the $side channel to a port and has other near terminals"
       }
-      set inserted [insert_buffer -buffer_cell $repeater_master -net [$net getName] -location [list $x $y] \
+      set inserted [insert_buffer -buffer_cell $repeater_master -net $net_name -location [list $x $y] \
         -buffer_name $name]
     } else {
       # insert_buffer takes a single load on its own, without the net, and
       # then names the buffer itself.
-      set net_argument [expr {[llength $loads] > 1 ? [list -net [$net getName]] : {}}]
+      set net_argument [expr {[llength $loads] > 1 ? [list -net $net_name] : {}}]
       set inserted [insert_buffer -buffer_cell $repeater_master {*}$net_argument -load_pins $loads \
         -location [list $x $y] -buffer_name $name]
     }
@@ -256,6 +283,11 @@ if {$stitched != [llength [scan_flops]]} {
   error "place: $stitched of [llength [scan_flops]] scan flops on a chain"
 }
 puts "place: $stitched flops on four chains"
+
+# Port buffers
+# The scan outputs are stitched by now. Repair may take a port's buffer out again, so it is checked once
+# more after repair.
+puts "place: [buffer_ports_alone] port buffers"
 check_constraints
 
 # Legal placement, then the electrical and setup repairs
@@ -265,8 +297,18 @@ check_constraints
 # spine or a channel.
 detailed_placement
 estimate_parasitics -placement
+# Repair leaves unbuffering out: it took port buffers and channel repeaters
+# away, and left a coefficient port driving 150 um of wire (28 fF).
 repair_design -max_wire_length 250
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -max_passes 10
+repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap" -max_passes 10
+puts "place: [buffer_ports_alone] port buffers after repair"
+# Repair sizes some repeaters up, so they may move now to clear their neighbours.
+foreach name $repeater_names {
+  set repeater [$block findInst $name]
+  if {$repeater ne "NULL"} {
+    $repeater setPlacementStatus PLACED
+  }
+}
 detailed_placement -max_displacement {1700 100}
 check_placement -verbose
 check_macros

@@ -26,12 +26,12 @@ set cell_growth 1.15
 # power grid: M5 straps in the spine and channels, an M8 and M9 mesh, with
 # offsets to the first (power) strap's centre from the core's corner
 set m5_width 0.12
-set m5_pitch 3.84
+set m5_pitch 1.92
 set m5_offset 0.144
-set m8_width 1.2
+set m8_width 1.8
 set m8_pitch 10.8
 set m8_offset 2.7
-set m9_width 1.6
+set m9_width 1.8
 set m9_pitch 8.0
 set m9_offset 4.0
 set bump_pitch 40.0
@@ -62,6 +62,19 @@ proc read_corner_liberty {corner} {
   global vts ram_master abstract_dir
   read_kit_liberty $corner $vts $ram_master
   read_liberty [file join $abstract_dir senna_lane_[dict get {SS slow TT typical FF fast} $corner].lib]
+}
+
+# Several corners in one session, by the lane views' names (slow, typical, fast)
+proc read_corners {names} {
+  global vts ram_master abstract_dir
+  set corners {}
+  foreach name $names {
+    lappend corners $name [dict get {slow SS typical TT fast FF} $name]
+  }
+  read_kit_corners $corners $vts $ram_master
+  foreach name $names {
+    read_liberty -corner $name [file join $abstract_dir senna_lane_$name.lib]
+  }
 }
 
 proc read_stage {db corner} {
@@ -153,4 +166,40 @@ proc on_reserved_track {low high half centres} {
     }
   }
   return 0
+}
+
+# Every port that switches, but the clock ports, meets a buffer of its own beside its pin. The port keeps its net,
+# and a new buffer takes the net's cells over to a net of its own. Returns the number of buffers added.
+proc buffer_ports_alone {} {
+  set block [ord::get_db_block]
+  set clock_nets [lmap port {clk apb_pclk} {[[$block findBTerm $port] getNet] getName}]
+  set core [$block getCoreArea]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] in $clock_nets} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+    set name port_buffer_[$bterm getId]
+    for {set copy 1} {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {incr copy} {
+      set name port_buffer_[$bterm getId]_$copy
+    }
+    set buffer [odb::dbInst_create $block $master $name]
+    set inner [odb::dbNet_create $block ${name}_net]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    [$buffer findITerm A] connect [expr {$input ? $net : $inner}]
+    [$buffer findITerm Y] connect [expr {$input ? $inner : $net}]
+    set box [$bterm getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [expr {min(max([um [expr {([$box yMin] + [$box yMax]) / 2}]], [um [$core yMin]]), [um [$core yMax]] - 0.27)}]
+    $buffer setLocation [dbu $x] [dbu $y]
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  return $added
 }

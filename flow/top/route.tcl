@@ -1,0 +1,75 @@
+# Routing of the top on M2 to M7, with repair at global route and filler in the spine and channels
+source [file join [file dirname [info script]] settings.tcl]
+source [file join $common clock.tcl]
+
+read_db [file join $build 4_cts.odb]
+read_corners {slow fast}
+set ::clock_tree_built 1
+read_constraints $::env(TOP_SDC)
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set_kit_rc
+set block [ord::get_db_block]
+
+# Signals stop at M7, whose reserved tracks the floorplan took out of the grid. Clock nets that feed other
+# clock cells keep to M6 and M7, and the router counts the leaf nets as signals.
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */DFF* */ICG*}]
+
+# Global route
+# The global router counts half of M6's tracks over a lane, although the
+# lane's abstract has nothing on M6: with the lanes taken out, M6's resources
+# rise from 1.42 to 2.50 million. M6 is the only layer running east-west over
+# a lane, and about 1,030 nets cross lanes 1 and 2 on its 3,071 tracks, so the
+# router's overflow there is its own count. M6 keeps its whole capacity, and
+# the stage goes on with what overflow is left after 15 rounds, which the
+# log reports.
+set_global_routing_layer_adjustment M2-M7 0.15
+set_global_routing_layer_adjustment M6 0
+global_route -congestion_iterations 15 -allow_congestion \
+  -congestion_report_file [file join $build 5_route_congestion.rpt] -verbose
+
+# Repair at global route
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+global_route -start_incremental
+repair_design
+repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap" -max_passes 30
+set delay_cells [get_lib_cells */HB*]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5
+set_dont_use $delay_cells
+puts "route: [buffer_ports_alone] port buffers put back after repair"
+pad_dense_cells
+detailed_placement -max_displacement {1700 100}
+check_placement -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file [file join $build 5_route_congestion_repair.rpt]
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+
+# Antennas
+# The kit's technology LEF states no antenna rules, so the check finds nothing to repair. It runs so that
+# a rule added to the LEF would stop the stage here.
+set antennas [check_antennas]
+if {$antennas} {
+  error "route: $antennas nets break the antenna rules"
+}
+
+# Detailed route
+detailed_route -output_drc [file join $build 5_route_drc.rpt] -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1
+set violations [detailed_route_num_drvs]
+puts "route: $violations violations after detailed route"
+
+# Filler in every gap of the spine's and channels' rows, the taps kept
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+check_supplies {VDD VSS}
+
+write_db [file join $build 5_route.odb]
+if {$violations} {
+  error "route: $violations violations left by the detailed router"
+}
