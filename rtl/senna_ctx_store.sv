@@ -52,7 +52,7 @@ module senna_ctx_store #(
   logic [SLOTS-1:0][255:0] dirty;
   logic [SLOTS-1:0]        written;
   logic [SLOTS-1:0]        dirty_at_read;
-  logic [SLOTS-1:0][1:0]   dirty_at_readout;
+  logic [SLOTS-1:0][63:0]  dirty_at_readout;
   logic                    read_valid;
   logic [SLOTS-1:0]        read_slots;
   logic [7:0]              read_context;
@@ -103,7 +103,9 @@ module senna_ctx_store #(
     end
 
     assign dirty_at_read[slot] = dirty[slot][read_context];
-    assign dirty_at_readout[slot] = dirty[slot][2*rdo_addr_q +: 2];
+    for (genvar group = 0; group < 32; group++) begin : groups
+      assign dirty_at_readout[slot][2*group +: 2] = dirty[slot][8*group + 2*rdo_addr_q[1:0] +: 2];
+    end
   end
 
   // A snapshot write wins over a bin read. The top writes only while no slot runs.
@@ -173,17 +175,21 @@ module senna_ctx_store #(
                       | (selected_snap[29:0] & {30{state_choice[0]}});
 
   // readout, three cycles from the pins
+  // The dirty bits are picked in two cycles, first within groups of four words by
+  // the low address bits and then by the group, because rdo_addr_q fans out to
+  // every dirty flop of the lane and a 128:1 pick behind that tree missed setup.
   logic             rdo_read_valid;
   logic [SLOTS-1:0] rdo_read_slots;
-  logic [1:0]       rdo_read_dirty;
-  logic [1:0]       rdo_dirty_next;
+  logic [4:0]       rdo_read_group;
+  logic [63:0]      rdo_read_dirty;
+  logic [63:0]      rdo_dirty_next;
   logic [63:0]      rdo_data_next;
 
   always_comb begin
     rdo_dirty_next = '0;
     rdo_data_next = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      rdo_dirty_next = rdo_dirty_next | (dirty_at_readout[slot] & {2{readout[slot]}});
+      rdo_dirty_next = rdo_dirty_next | (dirty_at_readout[slot] & {64{readout[slot]}});
       rdo_data_next = rdo_data_next | (private_data[slot] & {64{rdo_read_slots[slot]}});
     end
   end
@@ -197,9 +203,10 @@ module senna_ctx_store #(
       rdo_rvalid <= rdo_read_valid;
     end
     rdo_read_slots <= readout;
+    rdo_read_group <= rdo_addr_q[6:2];
     rdo_read_dirty <= rdo_dirty_next;
     rdo_data <= rdo_data_next;
-    rdo_dirty <= rdo_read_dirty;
+    rdo_dirty <= rdo_read_dirty[2*rdo_read_group +: 2];
   end
 
 endmodule

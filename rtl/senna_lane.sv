@@ -45,18 +45,36 @@ module senna_lane #(
 );
 
   // reset and lane clock
-  logic reset_n_q;
+  logic gate_reset_n_q;
   logic reset;
   logic cfg_enable_q;
   logic load_active;
   logic core_clk;
 
-  always_ff @(posedge clk) begin
-    reset_n_q <= rst_n;
+  (* keep *) always_ff @(posedge clk) begin
+    gate_reset_n_q <= rst_n;
     cfg_enable_q <= cfg_enable;
   end
 
-  assign reset = !reset_n_q;
+  assign reset = !gate_reset_n_q;
+
+  // The clock gate, every unit and every walker take their reset from a flop of
+  // their own, placed next to them, because one reset flop for the whole lane
+  // spent 400 ps of the period in its buffer tree. keep stops synthesis from
+  // merging the copies.
+  logic load_reset_n_q;
+  logic issue_reset_n_q;
+  logic store_reset_n_q;
+  logic update_reset_n_q;
+  logic accum_reset_n_q;
+  logic results_reset_n_q;
+
+  (* keep *) always_ff @(posedge clk) load_reset_n_q <= rst_n;
+  (* keep *) always_ff @(posedge clk) issue_reset_n_q <= rst_n;
+  (* keep *) always_ff @(posedge clk) store_reset_n_q <= rst_n;
+  (* keep *) always_ff @(posedge clk) update_reset_n_q <= rst_n;
+  (* keep *) always_ff @(posedge clk) accum_reset_n_q <= rst_n;
+  (* keep *) always_ff @(posedge clk) results_reset_n_q <= rst_n;
 
   // The walkers and the context loop stop when the lane is disabled and idle.
   // The gate stays open through reset so that their flops are reset.
@@ -83,7 +101,7 @@ module senna_lane #(
 
   senna_lane_load #(.SLOTS(SLOTS)) load (
     .clk           (clk),
-    .reset         (reset),
+    .reset         (!load_reset_n_q),
     .load_valid    (load_valid),
     .load_slot     (load_slot),
     .load_first    (load_first),
@@ -113,9 +131,13 @@ module senna_lane #(
   logic [SLOTS-1:0][15:0]  bypass_bits;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : walkers
+    logic reset_n_q;
+
+    (* keep *) always_ff @(posedge clk) reset_n_q <= rst_n;
+
     senna_walker walker (
       .clk           (core_clk),
-      .reset         (reset),
+      .reset         (!reset_n_q),
       .start         (start[slot]),
       .start_info    (start_info),
       .beat_valid    (beat_valid[slot]),
@@ -157,7 +179,7 @@ module senna_lane #(
 
   senna_issue #(.SLOTS(SLOTS)) issue (
     .clk           (core_clk),
-    .reset         (reset),
+    .reset         (!issue_reset_n_q),
     .bin_valid     (bin_valid),
     .bin_context   (bin_context),
     .bin_value     (bin_value),
@@ -171,7 +193,7 @@ module senna_lane #(
   senna_ctx_store #(.SLOTS(SLOTS)) store (
     .clk            (clk),
     .core_clk       (core_clk),
-    .reset          (reset),
+    .reset          (!store_reset_n_q),
     .start          (start),
     .issue_valid    (issue_valid),
     .issue_slots    (bin_taken),
@@ -200,7 +222,7 @@ module senna_lane #(
 
   senna_update #(.SLOTS(SLOTS)) update (
     .clk            (core_clk),
-    .reset          (reset),
+    .reset          (!update_reset_n_q),
     .select_valid   (select_valid),
     .select_slots   (select_slots),
     .select_context (select_context),
@@ -225,7 +247,7 @@ module senna_lane #(
 
   senna_accum #(.SLOTS(SLOTS)) accum (
     .clk          (core_clk),
-    .reset        (reset),
+    .reset        (!accum_reset_n_q),
     .start        (start),
     .update_valid (update_valid),
     .update_slots (update_slots),
@@ -243,7 +265,7 @@ module senna_lane #(
 
   senna_lane_results #(.SLOTS(SLOTS)) results (
     .clk          (clk),
-    .reset        (reset),
+    .reset        (!results_reset_n_q),
     .start        (start),
     .push_valid   (push_valid),
     .push_slot    (push_slot),
