@@ -23,6 +23,13 @@ foreach partition $partitions {
 read_slang --top $top {*}$slang_args {*}$::env(SYNTH_RTL)
 hierarchy -check -top $top
 
+# Register arrays and table lookups become flops and logic here, before synthesis can fold an index
+# register into a table's ROM (memory_dff) or widen the words of one array instance (opt_mem_widen).
+# Both keep the function but leave registers that sign-off's rtl check cannot pair with the RTL.
+yosys proc
+memory_collect
+memory_map
+
 # Generic synthesis
 synth -top $top -flatten -noabc -run :check
 opt_clean -purge
@@ -43,8 +50,9 @@ foreach partition $partitions {
 }
 
 # Flops
-# The flops take their names from the RTL signals they drive first, so that timing reports and sign-off can name them.
-autoname {t:$_*FF*}
+# Each flop is named after the RTL bit it drives (store.rdo_read_dirty[1]$_DFF_P_), so that timing reports
+# can name it and sign-off pairs it with its own RTL register. Yosys' autoname drops the bit index.
+yosys rename -wire {t:$_*FF*}
 # Every flop maps to DFFHQNx1, whose scan twin SDFHx1 has the same output polarity, and the floorplan swaps them.
 set dff_lib [lsearch -inline -glob $mapped_libs *_SEQ_*]
 dfflibmap -liberty $dff_lib -dont_use DFFHQx4* -dont_use DFFASRHQN* -dont_use DFFL* -dont_use *DHL* -dont_use *DLL*
