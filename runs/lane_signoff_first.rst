@@ -51,9 +51,13 @@ What failed, and what follows:
      - 218 of 2,358 registers, 1 output (``res_valid``) and 133 macro inputs
        differ from the RTL in the check's random runs
      - ``equiv`` (final against synthesized netlist) and ``gatesim`` pass, so
-       the synthesized netlist differs from the RTL in states that the bench
-       does not reach, or the check reads a construct differently. The cause
-       is not yet found.
+       the check paired registers wrongly. Synthesis named flops by a
+       counter, not by their bit (``rdo_read_dirty_$_DFF_P__Q`` holds bit 1),
+       and folded table index registers into ROMs. The counterexample file
+       holds none. A resynthesis with flops named by their RTL bit and
+       register arrays mapped first passed the check 6 of 6 on the
+       synthesized lane, and failed it again with two D pins swapped, so the
+       pass is not vacuous.
    * - record
      - no row in ``runs/signoff.csv``
      - A second run with ``--record`` writes it.

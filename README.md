@@ -72,9 +72,12 @@ Open:
   limit, because repair at global route trusts the kit's wire estimates.
 - Lane routing: 8 markers at the RAMs' pin edges and one short to VDD; three
   of them need a gap between the abutted level RAMs.
-- The RTL comparison of sign-off (`rtl`) finds registers that differ from
-  the RTL in random runs, while `equiv` and `gatesim` pass. The cause is not
-  found yet.
+- The RTL comparison of sign-off (`rtl`) failed on the routed lane because
+  synthesis named flops by a counter rather than by their bit, and folded
+  table index registers into ROMs, so registers were paired wrongly; no
+  counterexample exists. The synthesis script now names flops by their RTL
+  bit and maps register arrays first, which passes the check on the
+  synthesized lane; the routed lane predates it.
 - The lane's clock trunks have short segments on M2 and M3 where the router
   reaches the tree buffers' pins, which the rule check counts.
 - The top: routing over the lanes, where every east-west net has only M6,
