@@ -102,8 +102,9 @@ $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(
 	$(call top_run,finish,,6_finish)
 
 # GDS: the kit's cells and the routed lane as instances. The stack memories have no layout and stay black boxes.
+# KLayout finds a relative LEF path from the DEF's folder, so the lane's abstract is named by its full path.
 TOP_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(KIT_LEF)/fakeram7_256x32.lef $(LANE_VIEWS)/senna_lane.lef
+  $(KIT_LEF)/fakeram7_256x32.lef $(abspath $(LANE_VIEWS)/senna_lane.lef)
 
 $(TOP)/6_final_gds.stamp: $(TOP)/6_final.def top-stamps
 	$(call top_stamp,$< $(LANE_GDS) flow/top/stream.py,)

@@ -131,3 +131,36 @@ the macros. The commit is the one that holds the run's scripts and RTL.
      - 13 markers
      - not recorded
      - lane_route_congestion.rst
+   * - top power grid at the stack RAMs' row ends
+     - 4781d89
+     - top
+     - placement
+     - -5.9
+     - -35.3
+     - not judged
+     - not run
+     - not run
+     - not recorded
+     - top_power_grid.rst
+   * - top global route, crossings over lanes 1 and 2
+     - 4781d89
+     - top
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 17,039, then 8,639 (2 rounds)
+     - not run
+     - not recorded
+     - top_route_congestion.rst
+   * - top tree and route around the routed lane's views
+     - 7075878 with the top flow of the next commit
+     - top
+     - detailed route, stopped in its first round
+     - -170.3 at global route (-29.2 after the tree)
+     - -73,036 at global route
+     - -2.2 at global route (+7.1 after the tree)
+     - 2,417 (2 rounds)
+     - 9,179 markers at 30% of the first round
+     - not recorded
+     - top_route.rst

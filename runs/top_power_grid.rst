@@ -78,9 +78,24 @@ includes.
 Open
 ----
 
-The solver puts each lane's whole current into one node, which reads 5.0% on
-VDD and 2.8% on VSS. That node stands for the lane's own grid, whose share is
-0.5%, so the top's figure is taken at its cells. Whether sign-off treats a
-hardened block's current the same way has not been checked. The lanes'
-measured power and the workload's activity will replace the 40 mW and the
-default activity once the lane's own sign-off run exists.
+The solver puts each lane's whole current into one node, which reads 5.9% on
+VDD and 4.1% on VSS at 40 mW. That node stands for the lane's own grid, whose
+share is 0.5%, so the top's figure is taken at its cells. Whether sign-off
+treats a hardened block's current the same way has not been checked.
+
+The lane's own sign-off run has since measured 74.1 mW a lane. With that
+figure, on the placement of the final run (with the lanes' stacks six cuts
+long, see ``top_route_congestion.rst``), the top is over its share again on
+VDD, and the worst cell now stands in the east channel beside lane 2's
+centre, where the lanes' current crosses the mesh::
+
+    lanes at 74.1 mW each, stack memories at 1.0 mW each, supply 0.70 V
+    net    average      worst at a cell     worst at a macro
+    VDD      0.69%                1.70%               10.86%
+    VSS      0.58%                1.15%                7.62%
+
+The top's cells still run at ``report_power``'s default activity. The mesh
+needs another round once sign-off's view of the lanes' current is known:
+in the scratch runs, widening M8 from 1.2 to 2 um (the deck's limit) gained
+0.37 points, and the adopted 1.8 um leaves a little of that, so the M8 pitch
+is the next lever.

@@ -31,9 +31,11 @@ That took the overflow to 7,903, still over the lanes. The router counts only
 half of M6's tracks over a macro. With the lanes taken out of a scratch copy,
 M6's resources rose from 1.42 to 2.50 million, although the lane's abstract
 has no shape on M6. Over lane 1 the 1,030 crossing nets take about a third of
-M6's 3,071 tracks. So M6 now has no capacity held back (the other layers keep
-0.15), the global route runs 15 rounds, and the stage goes on with what the
-router still counts as overflow. The detailed router sees every track.
+M6's 3,071 tracks. So M6 now has no capacity held back (the other layers
+keep 0.15), and the stage goes on with what the router still counts as
+overflow. The detailed router sees every track. The global route runs two extra rounds only: in a
+run with 15, each round took longer than the last, and the eleventh had not
+ended after 17 minutes.
 
 ::
 
@@ -41,7 +43,7 @@ router still counts as overflow. The detailed router sees every track.
     six-cut lane stacks          M6  1074949            483185          7903
     no M6 adjustment (0 rounds)  M6  1415166            526606          8316
 
-.. list-table:: Global route of the top, placed-lane abstract
+.. list-table:: Global route of the top (placed-lane abstract but for the last row)
    :header-rows: 1
 
    * - Change
@@ -59,6 +61,9 @@ router still counts as overflow. The detailed router sees every track.
    * - and no adjustment on M6, 0 rounds
      - 8,316
      - 12,322
+   * - final run: routed lane's views, lanes' scan ports beside their lanes, 2 rounds
+     - 2,012
+     - 2,417
 
 The spine's own crossing counts too. The stack RAMs stand in one column
 through most of the spine's height and block M1 to M4, so traffic between

@@ -29,7 +29,7 @@ foreach command {
   tee -append -file $report -quiet $command
 }
 set handle [open $report a]
-puts $handle [lane_clock_lines]
+puts $handle [lane_clock_lines $corner]
 close $handle
 
 # Clock wiring by layer: the trunks, which should run on M6 and M7 but for their drops to the pins, and the

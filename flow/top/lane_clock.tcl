@@ -9,11 +9,11 @@ set lane_root_master BUFx12f_ASAP7_75t_L
 set lane_driver_master BUFx8_ASAP7_75t_L
 set lane_delay_master BUFx4_ASAP7_75t_L
 
-# The lane's insertion delay at the slow corner in ps: the model's max_clock_tree_path arc on the clock pin,
-# taken at the smallest input slew, or 0 for a model without one.
-proc lane_insertion_delay {} {
+# The lane's insertion delay at a corner in ps: the model's max_clock_tree_path arc on the clock pin, taken at
+# the smallest input slew, or 0 for a model without one.
+proc lane_insertion_delay {{corner slow}} {
   global abstract_dir
-  set handle [open [file join $abstract_dir senna_lane_slow.lib]]
+  set handle [open [file join $abstract_dir senna_lane_$corner.lib]]
   set text [read $handle]
   close $handle
   set unit 1.0
@@ -155,8 +155,8 @@ proc build_lane_branch {pins} {
 }
 
 # Lines on the arrival at each lane clock pin, the lanes' flops and the top's registers, at the loaded corner
-proc lane_clock_lines {} {
-  set insertion [lane_insertion_delay]
+proc lane_clock_lines {{corner slow}} {
+  set insertion [lane_insertion_delay $corner]
   set lines {}
   set arrivals {}
   foreach lane [instances_of senna_lane] {

@@ -1,4 +1,4 @@
-# Routing of the top on M2 to M7, with repair at global route and filler in the spine and channels
+# Routing of the top on M2 to M7, with filler in the spine and channels
 source [file join [file dirname [info script]] settings.tcl]
 source [file join $common clock.tcl]
 
@@ -22,46 +22,36 @@ set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */DFF* */ICG*}]
 # rise from 1.42 to 2.50 million. M6 is the only layer running east-west over
 # a lane, and about 1,030 nets cross lanes 1 and 2 on its 3,071 tracks, so the
 # router's overflow there is its own count. M6 keeps its whole capacity, and
-# the stage goes on with what overflow is left after 15 rounds, which the
-# log reports.
+# the stage goes on with what overflow is left after two rounds, which the
+# log reports. Later rounds took longer each time, the eleventh over 17
+# minutes.
 set_global_routing_layer_adjustment M2-M7 0.15
 set_global_routing_layer_adjustment M6 0
-global_route -congestion_iterations 15 -allow_congestion \
+global_route -congestion_iterations 2 -allow_congestion \
   -congestion_report_file [file join $build 5_route_congestion.rpt] -verbose
 
-# Repair at global route
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-global_route -start_incremental
-repair_design
-repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap" -max_passes 30
-set delay_cells [get_lib_cells */HB*]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5
-set_dont_use $delay_cells
-puts "route: [buffer_ports_alone] port buffers put back after repair"
-pad_dense_cells
-detailed_placement -max_displacement {1700 100}
-check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_report_file [file join $build 5_route_congestion_repair.rpt]
+# Timing at global route
+# There is no repair here. With the router's overflow left over the lanes,
+# repair_design had not finished its first pass after 15 minutes, so the
+# repairs of the tree stage stand.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -max -digits 1
 
+# Detailed route
+detailed_route -output_drc [file join $build 5_route_drc.rpt] -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
+set violations [detailed_route_num_drvs]
+puts "route: $violations violations after detailed route"
+
 # Antennas
-# The kit's technology LEF states no antenna rules, so the check finds nothing to repair. It runs so that
-# a rule added to the LEF would stop the stage here.
+# The kit's technology LEF states no antenna rules, so the check on the
+# routed wires finds nothing to repair. It runs so that a rule added to the
+# LEF would stop the stage here.
 set antennas [check_antennas]
 if {$antennas} {
   error "route: $antennas nets break the antenna rules"
 }
-
-# Detailed route
-detailed_route -output_drc [file join $build 5_route_drc.rpt] -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1
-set violations [detailed_route_num_drvs]
-puts "route: $violations violations after detailed route"
 
 # Filler in every gap of the spine's and channels' rows, the taps kept
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

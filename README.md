@@ -15,8 +15,8 @@ pass-through.
 **Status: not signed off.** The lane has been through every stage to GDS,
 its timing views and a whole sign-off run, which fails on setup timing, slew,
 8 routing markers with one short, and the RTL comparison (listed with their
-figures in `signoff/pending`). The top is placed with its clock tree, and its
-routing is open. RTL freeze is not declared: the lane's timing calls for the
+figures in `signoff/pending`). The top has its clock tree and a global route, and
+its detailed routing is open. RTL freeze is not declared: the lane's timing calls for the
 RTL change described below, and the lane must be rebuilt from it.
 
 ## Targets and results
@@ -28,7 +28,7 @@ sign-off run at commit 012ec7f, whose lane RTL is that of commit 89d7656.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Core clock, SS, 5% OCV, lane | 943 ps | routed lane -88.3 ps setup (33 endpoints), hold +5.7 ps; shift mode met | `runs/lane_signoff_first.rst` |
-| Core clock, top | 943 ps | placed top -0.7 ps (ideal clocks); not routed | `runs/top_place.rst` |
+| Core clock, top | 943 ps | after the tree -29.2 ps, at global route -170.3 ps (the dispatcher's 512-bit load data enable); not routed | `runs/top_route.rst` |
 | Context-coded bins per cycle | at least 3.5 | 3.647 (RTL bench), 3.669 (cycle model) | `test=workload` |
 | Pass-through latency | exactly 2 cycles | 2 in every bench run | bench |
 | Outline | 2:1 | 436.32 x 218.16 um at placement | `runs/top_place.rst` |
@@ -36,8 +36,8 @@ sign-off run at commit 012ec7f, whose lane RTL is that of commit 89d7656.
 | Lane utilization | 52% | 51.6% after placement, 54.8% after routing | `runs/lane_signoff_first.rst` |
 | SLVT share | at most 25% | 0.4% of the routed lane's cells | `make check-vt-lane` |
 | Lane instances | about 25,000 | 37,921 synthesized cells, 38,062 routed with 5,903 flops at `SLOTS` = 4, the smallest value allowed | lane sign-off run |
-| Static IR drop | 0.5% lane, 1.5% top | lane passes sign-off's `ir`; top 2.0% worst at placement, open | `runs/top_place.rst` |
-| Cross-lane skew | 100 ps | open (the top is not routed) | |
+| Static IR drop | 0.5% lane, 1.5% top | lane passes sign-off's `ir`; top at placement 1.70% VDD with the lane's measured 74.1 mW (flow's own analysis), open | `runs/top_power_grid.rst` |
+| Cross-lane skew | 100 ps | 34.9 ps at global route, slow corner (flow estimate, not flat timing) | `runs/top_route.rst` |
 | Lane sign-off | SIGNOFF PASS | FAIL: 21 checks pass; slack, electrical, routing, lvs, rtl and record fail | `runs/lane_signoff_first.rst` |
 | Top sign-off | SIGNOFF PASS | not run; lock, design, bench, mutants and coverage pass in CI | `make test` |
 | Manufacturability rule check, lane | no violation | padding and reserved tracks pass; 240 trunk segments below M4 | `make check-rules-lane` |
@@ -80,9 +80,12 @@ Open:
   synthesized lane; the routed lane predates it.
 - The lane's clock trunks have short segments on M2 and M3 where the router
   reaches the tree buffers' pins, which the rule check counts.
-- The top: routing over the lanes, where every east-west net has only M6,
-  its GDS and views, its drop (2.0% at placement against 1.5%), the
-  cross-lane skew, flat timing, and its sign-off run.
+- The top: global routing keeps 2,417 of overflow after two rounds, most of
+  it on M6 over lanes 1 and 2, where every east-west net has only M6; the
+  detailed route was stopped in its first round. Setup at global route is
+  -170.3 ps on the dispatcher's load data registers, whose enable fans out to
+  512 gates. Its GDS, views, drop with the lane's real power (1.70% against
+  1.5%), flat timing and sign-off run are open.
 - `make top-unit` (the top's transaction-level unit bench, outside CI) fails
   on three seeds, from faults in its transaction model that the
   specification contradicts.
