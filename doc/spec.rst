@@ -627,8 +627,9 @@ window, so the top's trunk reaches it from M6 through one via. The top's tree
 balances the four lane clock pins so that the lanes' flops see the clock
 within 100 ps of each other. The static drop limit of 2% per rail is shared as
 0.5% inside the lane and 1.5% at the top. The lane's M5 straps are 4.32 um
-apart; the top has M5 straps 3.84 um apart in the spine and channels, and an
-M8 and M9 mesh (10.8 um and 8.0 um pitches) fed from bumps 40 um apart.
+apart; the top has M5 straps 1.92 um apart in the spine and channels, and an
+M8 and M9 mesh of 1.8 um straps (10.8 um and 8.0 um pitches) fed from bumps
+40 um apart.
 
 Workload and throughput
 -----------------------

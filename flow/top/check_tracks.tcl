@@ -52,22 +52,28 @@ foreach net [$block getNets] {
 }
 
 # Signal wires and vias
-set shape [odb::new_dbShape]
+# The path iterator reuses its shape, so each is read at once.
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  for {set index 0} {$index < [$wire count]} {incr index} {
-    $wire getShape $index $shape
-    if {[$shape isVia]} {
-      set via [$shape getVia]
-      if {$via eq "NULL"} {
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} {
         set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        foreach span [via_boxes $via [lindex [$shape getViaXY] 0]] {
+          check_box "[$net getName] via" {*}$span
+        }
+      } elseif {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq $layer} {
+        check_box "[$net getName] wire" [$shape xMin] [$shape xMax]
       }
-      foreach span [via_boxes $via [lindex [$shape getViaXY] 0]] {
-        check_box "[$net getName] via" {*}$span
-      }
-    } elseif {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq $layer} {
-      check_box "[$net getName] wire" [$shape xMin] [$shape xMax]
     }
   }
 }

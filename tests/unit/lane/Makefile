@@ -33,12 +33,15 @@ $(BUILD)/standin.vec $(BUILD)/standin6.vec $(BUILD)/walker.vec $(BUILD)/corrupt.
 	python3 gen_lane_vectors.py --seed $(SEED) --corrupt-rate --out $(BUILD)/corrupt.vec
 
 $(BUILD)/standin/Vlane_bench: $(LANE_RTL) senna_walker_standin.sv $(BENCH)
+	mkdir -p $(BUILD)
 	$(VERILATOR) -Mdir $(BUILD)/standin lane_bench_pkg.sv $(LANE_RTL) senna_walker_standin.sv lane_bench.sv > $(BUILD)/standin.build.log
 
 $(BUILD)/standin6/Vlane_bench: $(LANE_RTL) senna_walker_standin.sv $(BENCH)
+	mkdir -p $(BUILD)
 	$(VERILATOR) -GSLOTS=6 -Mdir $(BUILD)/standin6 lane_bench_pkg.sv $(LANE_RTL) senna_walker_standin.sv lane_bench.sv > $(BUILD)/standin6.build.log
 
 $(BUILD)/walker/Vlane_bench: $(LANE_RTL) $(WALKER_RTL) $(BENCH)
+	mkdir -p $(BUILD)
 	$(VERILATOR) -Mdir $(BUILD)/walker lane_bench_pkg.sv $(LANE_RTL) $(WALKER_RTL) lane_bench.sv > $(BUILD)/walker.build.log
 
 # bins from the stand-in walker: bypass, throughput and readout cases
