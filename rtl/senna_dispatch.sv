@@ -239,11 +239,18 @@ module senna_dispatch (
       .gated_clk (data_clk)
     );
 
+    // A closing beat carries zero data. The zero is applied behind the register, from a flag
+    // taken on the same gated clock, because the closing decode comes from the coefficient
+    // port and fanned out to all 1,024 data bits ahead of the registers (setup -170.3 ps at the
+    // top's global route). The value at load_data in each cycle is unchanged.
+    logic data_zero;
+
     always_ff @(posedge data_clk) begin
-      data <= close_beat ? 256'd0 : coef_data;
+      data <= coef_data;
+      data_zero <= close_beat;
     end
 
-    assign load_data[lane] = data;
+    assign load_data[lane] = data_zero ? 256'd0 : data;
   end
 
   // Slot table
