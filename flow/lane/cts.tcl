@@ -60,7 +60,7 @@ report_clock_skew -hold
 # kit's delay cells do it with half the cells of plain buffers, so hold repair alone may use them. Legalizing the
 # hold buffers moves cells on setup paths, so a second round follows the first at a smaller hold margin.
 set delay_cells [get_lib_cells */HB*]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -max_passes 10
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10

@@ -97,11 +97,17 @@ proc below {y} {
 }
 
 # Level RAMs in the west column, pins facing east
-# Their pins are on the west edge of the LEF, so we mirror them about the y axis.
+# Their pins are on the west edge of the LEF, so we mirror them about the y axis. Abutted, a RAM's lowest pin
+# stood too close to the RAM below for the M4 spacing rule (three markers on the routed lane), so each RAM keeps
+# 0.96 um (20 M4 tracks) from the next. The column still fits the core's height with room to spare.
+set level_gap 0.96
 set y [above $core_bottom]
 foreach inst $level_rams {
   place_macro -macro_name [$inst getName] -location [list 0 $y] -orientation MY -exact
-  set y [expr {$y + [height_of $inst]}]
+  set y [above [expr {$y + [height_of $inst] + $level_gap}]]
+}
+if {$y - $level_gap > $core_top} {
+  error "floorplan: the level RAM column does not fit the core's height"
 }
 
 # Context and snapshot RAMs in the east column, pins facing west

@@ -38,7 +38,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
-repair_design
+# The extracted lane-wide nets came out slower than the router's estimate: 187 pins were over sign-off's 320 ps
+# slew limit (worst 364 ps) after a repair without margin. The margins hold repair 20% under the limits.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -max_passes 30
 set delay_cells [get_lib_cells */HB*]
 unset_dont_use $delay_cells
