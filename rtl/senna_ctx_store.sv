@@ -102,7 +102,15 @@ module senna_ctx_store #(
       end
     end
 
-    assign dirty_at_read[slot] = dirty[slot][read_context];
+    // Each slot picks its dirty bit with a copy of the read context of its own, loaded as
+    // read_context is, since one register fanned out to all 1,024 dirty bits of the lane and
+    // its buffer tree missed setup into state_choice by 118 ps at the lane's global route.
+    // keep stops synthesis from merging the copies.
+    logic [7:0] dirty_context;
+
+    (* keep *) always_ff @(posedge core_clk) dirty_context <= issue_context;
+
+    assign dirty_at_read[slot] = dirty[slot][dirty_context];
     for (genvar group = 0; group < 32; group++) begin : groups
       assign dirty_at_readout[slot][2*group +: 2] = dirty[slot][8*group + 2*rdo_addr_q[1:0] +: 2];
     end
