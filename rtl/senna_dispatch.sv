@@ -208,11 +208,21 @@ module senna_dispatch (
   end
 
   // Load registers, one set per lane
+  // A lane reads its load registers only in a cycle in which its load_valid is set, so they
+  // load whenever a beat may go to the lane: a coefficient on the port while the lane holds
+  // the registered slot choice or the open candidate, or a pending close into it. That
+  // covers every beat to the lane, and the enable is two gates from the port, where the exact
+  // lane decode fanned out from the coefficient port and missed setup into the clock gates
+  // and the load registers by up to 168 ps at the top's global route. load_valid stays exact.
+  // make prove-load-enable proves that to_lane implies may_load in every state.
   for (genvar lane = 0; lane < 4; lane++) begin : g_load
     logic         to_lane;
+    logic         may_load;
     logic         data_clk;
     logic [255:0] data;
     assign to_lane = beat_valid && beat_lane == lane;
+    assign may_load = (coef_valid && (choice_lane == lane || open_lane == lane))
+                      || (close_pending && closing_lane == lane);
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -223,7 +233,7 @@ module senna_dispatch (
     end
 
     always_ff @(posedge clk) begin
-      if (to_lane) begin
+      if (may_load) begin
         load_slot[lane] <= {1'b0, beat_slot};
         load_first[lane] <= fire;
         load_last[lane] <= close_beat || beat_ends;
@@ -234,7 +244,7 @@ module senna_dispatch (
 
     senna_clock_gate u_data_gate (
       .clk       (clk),
-      .enable    (to_lane),
+      .enable    (may_load),
       .scan_en   (scan_en),
       .gated_clk (data_clk)
     );
@@ -242,7 +252,7 @@ module senna_dispatch (
     // A closing beat carries zero data. The zero is applied behind the register, from a flag
     // taken on the same gated clock, because the closing decode comes from the coefficient
     // port and fanned out to all 1,024 data bits ahead of the registers (setup -170.3 ps at the
-    // top's global route). The value at load_data in each cycle is unchanged.
+    // top's global route). The value at load_data in each cycle with load_valid is unchanged.
     logic data_zero;
 
     always_ff @(posedge data_clk) begin

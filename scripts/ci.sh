@@ -46,6 +46,7 @@ flow_group() {
 
 step model-selftest python3 model/senna_model.py --selftest
 step model-cases python3 model/make_cases.py --out tests/cases --verify
+step proofs make prove
 
 function_group senna_lane &
 function_group senna_re &
@@ -65,7 +66,7 @@ for verdict in "$logs"/*.verdict; do
     tail -n 25 "$logs/$name.log" | sed 's/^/    /'
   fi
 done
-expected=9
+expected=10
 if [ $((passed + failed)) -ne $expected ]; then
   echo "only $((passed + failed)) of $expected steps reported"
   failed=$((failed + expected - passed - failed))
