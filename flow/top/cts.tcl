@@ -15,7 +15,6 @@ set_false_path -from [get_ports scan_en]
 
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */DFF* */ICG*}]
-set_wire_rc -signal -layer M6
 set_wire_rc -clock -layer M6
 
 # Register trees

@@ -6,9 +6,9 @@ read_constraints $::env(TOP_SDC)
 set_kit_rc
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The long nets of the top cross the lanes on M6 by plan, so estimates take
-# M6's resistance; the spine's local nets are too short for theirs to matter.
-set_wire_rc -signal -layer M6
+# Signal estimates keep the kit's per-unit figures. With M6's resistance the
+# placed top read 150 ps better than at global route, where the spine's nets
+# run on M2 to M4; the dispatcher's paths then failed with no repair left.
 
 # The kit's fractional drives crowd the pins, and flops and clock gates are
 # chosen before placement.

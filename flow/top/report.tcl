@@ -5,7 +5,6 @@ read_stage [file join $build 3_place.odb] SS
 read_constraints $::env(TOP_SDC)
 check_constraints
 set_kit_rc
-set_wire_rc -signal -layer M6
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set report [file join $build 3_place.rpt]
