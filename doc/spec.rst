@@ -353,7 +353,9 @@ stages of one cycle each:
 1. Read. The slot's private RAM and the snapshot RAM return word ``c >> 1``,
    which is registered.
 2. Select. The half word ``c mod 2`` is taken, from the private word if the
-   context's dirty bit is set, else from the snapshot word.
+   context's dirty bit is set, else from the snapshot word. The dirty bit is
+   picked during the Read stage, in each slot by its own copy of the read
+   context.
 3. Update. The cost and both new estimates are computed, and the cost is
    added to the slot's accumulator.
 4. Write. The new state is written into the private RAM with the half-word
@@ -412,7 +414,13 @@ candidate, since subblock 0 comes last in coding order, so a later beat with
 bit 31 clear is dropped.
 
 A beat is placed in the cycle the port takes it, and the lanes' load
-registers are the port's registers. ``coef_ready`` comes from a flop, so the
+registers are the port's registers. A lane reads its load registers only in a
+cycle in which its ``load_valid`` is set, so they load, and their clock gate
+opens, whenever a beat may go to the lane: a coefficient on the port while the
+lane holds the registered slot choice or the open candidate, or a pending
+close into the lane. ``load_valid`` alone follows the exact placement. A
+closing beat's zero data is applied behind the data registers, from a flag
+taken on the same clock. ``coef_ready`` comes from a flop, so the
 dispatcher decides it a cycle ahead from the beat on the port, which the
 sender holds until it is taken. A beat that waits on the port is judged
 exactly. In the cycle after a transfer the next beat has not been seen yet,

@@ -109,6 +109,15 @@ the bench accepts it until that ``SELECT`` has finished. It counts a
 nothing to load, when the beat reached the port only after the ``SELECT``
 was taken (specification, section *Dispatcher*).
 
+Proofs
+------
+
+``make prove`` (in CI) proves with Yosys' SAT solver, over every state of the
+registers, that each lane's load enable in the dispatcher is set whenever a
+beat goes to that lane (specification, section *Dispatcher*), which is what
+lets the enable be wider than the exact placement. Its own test pairs each
+lane's beats with the next lane's enable and must find a counterexample.
+
 Mutants and coverage
 --------------------
 
