@@ -87,8 +87,15 @@ $(TOP)/4_cts.stamp: $(TOP)/3_place.odb top-stamps
 $(TOP)/4_cts.odb: $(TOP)/4_cts.stamp
 	$(call top_run,cts,,4_cts)
 
+# Global routing and repair
+$(TOP)/5_1_grt.stamp: $(TOP)/4_cts.odb top-stamps
+	$(call top_stamp,$< $(TOP_LANE_VIEWS) flow/top/grt.tcl $(TOP_COMMON),$(TOP_THREADS))
+
+$(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.stamp
+	$(call top_run,grt,,5_1_grt)
+
 # Routing
-$(TOP)/5_route.stamp: $(TOP)/4_cts.odb top-stamps
+$(TOP)/5_route.stamp: $(TOP)/5_1_grt.odb top-stamps
 	$(call top_stamp,$< $(TOP_LANE_VIEWS) flow/top/route.tcl $(TOP_COMMON),$(TOP_THREADS))
 
 $(TOP)/5_route.odb: $(TOP)/5_route.stamp
@@ -148,7 +155,7 @@ $(TOP)/6_final.png: $(TOP)/6_final.def flow/common/picture.py
 	klayout -zz -rd layout=$< -rd lefs="$(TOP_LEFS)" -rd image=$@ -rd width=2000 -rd height=1000 \
 	  -rd wires="M2 M3 M4 M5" -r flow/common/picture.py
 
-.PHONY: top-views top-floorplan top-place top-report top-check-tracks top-cts top-route top-final top-gds \
+.PHONY: top-views top-floorplan top-place top-report top-check-tracks top-cts top-grt top-route top-final top-gds \
   top-handoff top-final-report top-signoff
 top-views: $(TOP_LANE_VIEWS)
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -156,6 +163,7 @@ top-place: $(TOP)/3_place.odb
 top-report: $(TOP)/3_place.rpt $(TOP)/3_place_ir.rpt $(TOP)/3_place.tracks
 top-check-tracks: $(TOP)/3_place.tracks
 top-cts: $(TOP)/4_cts.odb
+top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds

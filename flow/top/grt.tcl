@@ -1,0 +1,58 @@
+# Global routing of the top on M2 to M7, with repair at its parasitics
+source [file join [file dirname [info script]] settings.tcl]
+source [file join $common clock.tcl]
+
+read_db [file join $build 4_cts.odb]
+read_corners {slow fast}
+set ::clock_tree_built 1
+read_constraints $::env(TOP_SDC)
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set_kit_rc
+set block [ord::get_db_block]
+
+# Signals stop at M7, whose reserved tracks the floorplan took out of the grid. Clock nets that feed other
+# clock cells keep to M6 and M7, and the router counts the leaf nets as signals.
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */DFF* */ICG*}]
+
+# Global route
+# Over a lane the global router gives each 0.57 um cell of M6 a capacity of
+# 4 tracks, where the spine's cells get 8 and the layer's pitch gives 8.9,
+# although the lane's abstract has no shape on M6. M6 is the only layer
+# running east-west over a lane, and about 1,030 nets cross lanes 1 and 2,
+# so the router's overflow there is largely its own count; the detailed
+# router sees every track. M6 keeps its whole capacity, and the stage goes on
+# with what overflow is left after two rounds, which the log reports. Later
+# rounds took longer each time, the eleventh over 17 minutes.
+set_global_routing_layer_adjustment M2-M7 0.15
+set_global_routing_layer_adjustment M6 0
+global_route -congestion_iterations 2 -allow_congestion \
+  -congestion_report_file [file join $build 5_1_grt_congestion.rpt] -verbose
+
+# Repair at global route
+# Incremental global routing with the router's overflow over the lanes had
+# not finished the first pass of repair_design after 15 minutes, so repair
+# works on the global route's parasitics without rerouting; the route stage
+# routes the repaired netlist again from the start. Buffers and resized cells
+# are legalized in the spine and channels.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+set delay_cells [get_lib_cells */HB*]
+repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap" -max_passes 10
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5
+set_dont_use $delay_cells
+puts "grt: [buffer_ports_alone] port buffers put back after repair"
+pad_dense_cells
+detailed_placement -max_displacement {1700 100}
+check_placement -verbose
+global_connect
+check_supplies {VDD VSS}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+
+write_db [file join $build 5_1_grt.odb]
