@@ -146,9 +146,28 @@ if {[info exists ::env(CHECK_TRACK_SHAPE)]} {
 
 # Clock trunks on their layers
 # A trunk net's wire segments must lie on the trunk layers. Vias and the via landings at the pins, which carry no
-# segment of their own, may pass through the layers below.
+# segment of their own, may pass through the layers below. The cells' pins are on M1, so the router drops from
+# the trunk to each pin through the layers below, and where the pin's access point is off the via stack it
+# adds a short jog there (up to 0.495 um on M3 on the first routed lane). A segment below the trunk layers
+# therefore passes when it lies wholly within 1 um of a pin of its own net; any other segment off the trunk
+# layers, and any segment above them, fails.
+set pin_reach [ord::microns_to_dbu 1.0]
+proc near_own_pin {net x_min y_min x_max y_max} {
+  global pin_reach
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    if {$x_min >= [$box xMin] - $pin_reach && $x_max <= [$box xMax] + $pin_reach &&
+        $y_min >= [$box yMin] - $pin_reach && $y_max <= [$box yMax] + $pin_reach} {
+      return 1
+    }
+  }
+  return 0
+}
+set tech [[ord::get_db] getTech]
+set lowest_trunk [[$tech findLayer [lindex $trunk_layers 0]] getRoutingLevel]
 set errors {}
 set checked 0
+set pin_jogs 0
 foreach port $clock_ports {
   if {[$block findBTerm $port] eq "NULL"} {
     lappend errors "no clock port $port"
@@ -170,6 +189,11 @@ foreach port $clock_ports {
       set length [expr {max($x_max - $x_min, $y_max - $y_min)}]
       set width [expr {min($x_max - $x_min, $y_max - $y_min)}]
       if {$layer ni $trunk_layers && $length > 2 * $width} {
+        if {[[$tech findLayer $layer] getRoutingLevel] < $lowest_trunk &&
+            [near_own_pin $net $x_min $y_min $x_max $y_max]} {
+          incr pin_jogs
+          continue
+        }
         if {![dict exists $off $layer] || [dict get $off $layer] < $length} {
           dict set off $layer $length
         }
@@ -180,6 +204,7 @@ foreach port $clock_ports {
     }
   }
 }
+puts "check_rules: $pin_jogs segments below [lindex $trunk_layers 0] lie within 1 um of their nets' pins"
 verdict "trunks: $checked clock trunk nets of $clock_ports on [join $trunk_layers -]" $errors
 
 # Padding
