@@ -6,8 +6,8 @@ TOP_SDC ?= constraints/senna_re.sdc
 LANE_SDC ?= constraints/senna_lane.sdc
 TOP_POWER_INCLUDE := signoff/senna_re.power.toml
 
-# The physical stages run at a fixed 4 threads, so that a rerun gives the same layout whatever THREADS says.
-TOP_THREADS := 4
+# The physical stages run at a fixed 6 threads, so that a rerun gives the same layout whatever THREADS says.
+TOP_THREADS := 6
 
 # Lane views
 # Once the routed lane has written its own views, the top uses them. Until then it takes an abstract of

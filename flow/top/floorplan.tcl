@@ -134,13 +134,19 @@ set rams [instances_of $ram_master]
 if {[llength $rams] != 4} {
   error "floorplan: expected four stack memories, found [llength $rams]"
 }
+# Each memory's lower edge sits on a multiple of 2.16 um, which is a whole
+# number of rows and of M4 tracks (0.048 um), so that its M4 pins lie on the
+# tracks. Two memories that sat half a track off had pins that the detailed
+# router could not reach (DRT-0255).
+set ram_grid 2.16
 set ram_x [snap_down [expr {($spine_west + $spine_east - $ram_width) / 2}] $site_width]
-set column_height [expr {4 * $ram_height + 6 * $ram_halo}]
-set ram_y [snap_down [expr {($die_height - $column_height) / 2}] $row_height]
+set ram_pitch [snap_up [expr {$ram_height + 2 * $ram_halo}] $ram_grid]
+set column_height [expr {3 * $ram_pitch + $ram_height}]
+set ram_y [snap_down [expr {($die_height - $column_height) / 2}] $ram_grid]
 foreach name [lreverse $rams] {
   place_macro -macro_name $name -location [list $ram_x $ram_y] -orientation R0 -exact
   [$block findInst $name] setPlacementStatus FIRM
-  set ram_y [snap_up [expr {$ram_y + $ram_height + 2 * $ram_halo}] $row_height]
+  set ram_y [expr {$ram_y + $ram_pitch}]
 }
 puts "floorplan: [check_macros] macros placed"
 
