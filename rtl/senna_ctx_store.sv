@@ -41,7 +41,6 @@ module senna_ctx_store #(
 );
 
   logic                    rdo_valid_q;
-  logic [2:0]              rdo_slot_q;
   logic [6:0]              rdo_addr_q;
   logic                    snap_valid_q;
   logic [6:0]              snap_addr_q;
@@ -72,7 +71,6 @@ module senna_ctx_store #(
       rdo_valid_q <= rdo_valid;
       snap_valid_q <= snap_valid;
     end
-    rdo_slot_q <= rdo_slot;
     rdo_addr_q <= rdo_addr;
     snap_addr_q <= snap_addr;
     snap_data_q <= snap_data;
@@ -80,7 +78,16 @@ module senna_ctx_store #(
 
   // private RAMs and dirty bits
   for (genvar slot = 0; slot < SLOTS; slot++) begin : slots
-    assign readout[slot] = rdo_valid_q && rdo_slot_q == 3'(slot);
+    // The readout port's slot is decoded ahead of its register, since the registered slot
+    // number fanned out through its decode to every readout select and missed setup into
+    // rdo_read_dirty by 91 ps on the routed lane.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        readout[slot] <= 1'b0;
+      end else begin
+        readout[slot] <= rdo_valid && rdo_slot == 3'(slot);
+      end
+    end
     assign written[slot] = write_low[slot] || write_high[slot];
 
     senna_ctx_ram ram (

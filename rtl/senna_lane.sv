@@ -90,6 +90,7 @@ module senna_lane #(
 
   // load port and level RAMs
   logic [SLOTS-1:0]        start;
+  logic [SLOTS-1:0][3:0]   walker_start;
   logic [14:0]             start_info;
   logic [SLOTS-1:0]        beat_valid;
   logic [5:0]              beat_address;
@@ -111,6 +112,7 @@ module senna_lane #(
     .load_data     (load_data),
     .load_active   (load_active),
     .start         (start),
+    .walker_start  (walker_start),
     .start_info    (start_info),
     .beat_valid    (beat_valid),
     .beat_address  (beat_address),
@@ -138,7 +140,7 @@ module senna_lane #(
     senna_walker walker (
       .clk           (core_clk),
       .reset         (!reset_n_q),
-      .start         (start[slot]),
+      .start         (walker_start[slot]),
       .start_info    (start_info),
       .beat_valid    (beat_valid[slot]),
       .beat_address  (beat_address),

@@ -17,6 +17,7 @@ module senna_lane_load #(
 
   output logic                    load_active,
   output logic [SLOTS-1:0]        start,
+  output logic [SLOTS-1:0][3:0]   walker_start,
   output logic [14:0]             start_info,
   output logic [SLOTS-1:0]        beat_valid,
   output logic [5:0]              beat_address,
@@ -46,6 +47,21 @@ module senna_lane_load #(
     beat_address <= load_addr;
     start_info <= load_info;
     data_q <= load_data;
+  end
+
+  // Each walker takes start from four copies of its own, one for each group of its registers,
+  // since one start flop fed every register of a walker through a chain of seven buffers and
+  // missed setup by 113 ps on the routed lane. keep stops synthesis from merging the copies.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : starts
+    for (genvar copy = 0; copy < 4; copy++) begin : copies
+      (* keep *) always_ff @(posedge clk) begin
+        if (reset) begin
+          walker_start[slot][copy] <= 1'b0;
+        end else begin
+          walker_start[slot][copy] <= load_valid && load_first && load_slot == 3'(slot);
+        end
+      end
+    end
   end
 
   assign load_active = |beat_valid;

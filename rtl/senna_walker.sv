@@ -10,7 +10,7 @@ module senna_walker
   input  logic         clk,
   input  logic         reset,
 
-  input  logic         start,
+  input  logic [3:0]   start,
   input  logic [14:0]  start_info,
 
   input  logic         beat_valid,
@@ -30,6 +30,18 @@ module senna_walker
   output logic         walk_done,
   output logic [15:0]  bypass_bits
 );
+
+  // start comes as four equal copies, one for each group of registers below, so that no
+  // single flop drives the whole walker (see senna_lane_load).
+  logic start_header;
+  logic start_pipe;
+  logic start_schedule;
+  logic start_emit;
+
+  assign start_header = start[0];
+  assign start_pipe = start[1];
+  assign start_schedule = start[2];
+  assign start_emit = start[3];
 
   localparam logic [7:0] LASTX = 8'd0;
   localparam logic [7:0] LASTY = 8'd24;
@@ -118,7 +130,7 @@ module senna_walker
   assign start_last_y = start_info[14:10] & size_mask(start_info[3:2]);
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (start_header) begin
       width_code <= start_info[1:0];
       height_code <= start_info[3:2];
       chroma <= start_info[4];
@@ -150,10 +162,10 @@ module senna_walker
   logic       beat_in_range;
 
   assign beat_key = scan_key(beat_address[2:0], beat_address[5:3]);
-  assign beat_in_range = start || beat_key <= last_key;
+  assign beat_in_range = start_header || beat_key <= last_key;
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (start_header) begin
       sent <= '0;
     end
     if (beat_valid && beat_in_range) begin
@@ -165,7 +177,7 @@ module senna_walker
     if (reset) begin
       seen_key <= '1;
       beats_closed <= 1'b0;
-    end else if (start) begin
+    end else if (start_header) begin
       seen_key <= beat_valid ? beat_key : '1;
       beats_closed <= beat_valid && beat_last;
     end else if (beat_valid) begin
@@ -294,7 +306,7 @@ module senna_walker
   assign ram_address = request_address;
 
   always_ff @(posedge clk) begin
-    if (reset || start) begin
+    if (reset || start_pipe) begin
       request_valid <= 1'b0;
       fetch_valid <= 1'b0;
     end else begin
@@ -349,7 +361,7 @@ module senna_walker
   logic [5:0]   edge_corner;
 
   always_ff @(posedge clk) begin
-    if (reset || start) begin
+    if (reset || start_pipe) begin
       staging_valid <= 1'b0;
     end else begin
       staging_valid <= fetch_valid && fetch_kind != READ_OWN;
@@ -557,7 +569,7 @@ module senna_walker
       schedule_state <= SCHEDULE_IDLE;
       csbf_pending <= 1'b0;
       reads_left <= '0;
-    end else if (start) begin
+    end else if (start_schedule) begin
       schedule_state <= SCHEDULE_WAIT;
       csbf_pending <= 1'b0;
       reads_left <= '0;
@@ -641,7 +653,7 @@ module senna_walker
   logic [5:0]  p1_diagonal;
 
   always_ff @(posedge clk) begin
-    if (reset || start) begin
+    if (reset || start_pipe) begin
       p1_valid <= 1'b0;
     end else if (p1_room) begin
       p1_valid <= inject_csbf || inject_position;
@@ -681,7 +693,7 @@ module senna_walker
 
   senna_walker_context context_stages (
     .clk              (clk),
-    .reset            (reset || start),
+    .reset            (reset || start_pipe),
     .chroma           (chroma),
     .in_valid         (p1_valid),
     .in_ready         (context_ready),
@@ -785,7 +797,7 @@ module senna_walker
       walk_done <= 1'b0;
       item_started <= 1'b0;
       suffix_pending <= 1'b0;
-    end else if (start) begin
+    end else if (start_emit) begin
       emit_state <= EMIT_LAST_X;
       bin_valid <= 1'b0;
       finished <= 1'b0;

@@ -4,7 +4,7 @@
 module senna_walker (
   input  logic         clk,
   input  logic         reset,
-  input  logic         start,
+  input  logic [3:0]   start,
   input  logic [14:0]  start_info,
   input  logic         beat_valid,
   input  logic [5:0]   beat_address,
@@ -73,7 +73,7 @@ module senna_walker (
         wait_cycles = $urandom_range(script.gap, 0);
       end
 
-      if (start) begin
+      if (start[0]) begin
         check(scripts[slot].size() > 0, $sformatf("slot %0d started with no script", slot));
         if (scripts[slot].size() > 0) begin
           script = scripts[slot].pop_front();
@@ -92,7 +92,7 @@ module senna_walker (
       if (wait_cycles > 0) begin
         wait_cycles--;
       end
-      bin_valid <= !start && position < script.contexts.size() && wait_cycles == 0;
+      bin_valid <= !start[0] && position < script.contexts.size() && wait_cycles == 0;
       if (position < script.contexts.size()) begin
         bin_context <= 8'(script.contexts[position]);
         bin_value <= script.values[position];
@@ -101,7 +101,7 @@ module senna_walker (
       if (reads.size() > 0) begin
         ram_address <= reads[0];
       end
-      if (!start && position == script.contexts.size() && last_seen && reads.size() == 0 && !checking) begin
+      if (!start[0] && position == script.contexts.size() && last_seen && reads.size() == 0 && !checking) begin
         walk_done <= 1'b1;
         bypass_bits <= 16'(script.bypass);
       end

@@ -8,7 +8,7 @@ module walker_tb;
 
   logic         clk = 1'b0;
   logic         reset = 1'b1;
-  logic         start = 1'b0;
+  logic [3:0]   start = '0;
   logic [14:0]  start_info = '0;
   logic         beat_valid = 1'b0;
   logic [5:0]   beat_address = '0;
@@ -191,7 +191,7 @@ module walker_tb;
             cycles++;
           end
         end
-        start = beat == 0;
+        start = {4{beat == 0}};
         start_info = header[14:0];
         beat_valid = 1'b1;
         beat_address = beats[beat_base + beat][261:256];
@@ -199,7 +199,7 @@ module walker_tb;
         beat_data = beats[beat_base + beat][255:0];
         @(negedge clk);
         cycles++;
-        start = 1'b0;
+        start = '0;
         beat_valid = 1'b0;
         beat_last = 1'b0;
         if (beat == 0 && walk_done) begin
