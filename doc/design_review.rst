@@ -99,10 +99,11 @@ directed step of the bench.
      - The lane's clock pin is an M5 shape inside its outline, reached from
        M6 by one via. The top's ``clk`` port is an M7 pin on a free track.
      - The floorplan check in CI (pin layers); the manufacturability rule
-       check on the routed lane (``make check-rules-lane``, run on the lane of
-       commit a20a132: the clock pin and trunk layers hold apart from short
-       segments at the tree buffers' pins, listed as open) and later on the
-       routed top.
+       check on the routed lane (``make check-rules-lane`` on the lane of
+       commit 4036a78, ``runs/lane_rebuild.rst``: the clock pin and trunk
+       layers hold apart from 36 segments on M2 and M3 farther than 1 um from
+       a pin, listed as open) and on the routed top
+       (``runs/top_first_pass.rst``).
    * - DR-7
      - The plan's own state needs at least 4,551 flops, and the macros' 50 ps
        of hold adds about 2,000 buffers, so the cells come to about
@@ -112,8 +113,9 @@ directed step of the bench.
        a 44 um spine. The outline is derived from the first synthesis.
      - Cell and flop counts of the first synthesis in the specification; the
        utilization at placement in the CI floorplan check; the lane's whole
-       sign-off run (``runs/lane_signoff_first.rst``: 37,921 synthesized
-       cells, 54.8% after routing).
+       sign-off runs (``runs/lane_signoff_first.rst``: 37,921 synthesized
+       cells, 54.8% after routing; ``runs/lane_rebuild.rst``, build 3:
+       38,481 synthesized and 38,776 routed cells, 55.4% after routing).
    * - DR-8
      - The layer table gave the top's M1 to M5 to signals only, so the
        spine's cells had no rails and the stack RAMs' M4 supply pins met no
@@ -123,8 +125,10 @@ directed step of the bench.
        over the stack RAMs too, joined to the M8 and M9 mesh by via stacks.
      - The grid check of ``signoff run --early`` at the top; the flow's
        unconnected-supply check; the grid and ir checks of the lane's whole
-       sign-off run (``runs/lane_signoff_first.rst``, both pass). The top's
-       whole run is still to come.
+       sign-off runs (``runs/lane_signoff_first.rst`` and
+       ``runs/lane_rebuild.rst``, both pass, 0.315% of drop on build 3). The
+       top's grid and drop on its routed database are in
+       ``runs/top_first_pass.rst``.
    * - DR-9
      - The plan gave the context loop about 3.6 ns, but each stage holds
        another slot's bin, so every stage has one cycle. The stage after a

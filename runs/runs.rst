@@ -164,3 +164,47 @@ the macros. The commit is the one that holds the run's scripts and RTL.
      - 9,179 markers at 30% of the first round
      - not recorded
      - top_route.rst
+   * - lane build 1 from the split readout and reset RTL
+     - b70440f RTL, 220e122 flow
+     - lane
+     - global route (stopped in detailed route)
+     - -118.2 at global route
+     - not recorded
+     - +5.2 at global route
+     - 0
+     - not run
+     - not recorded
+     - lane_rebuild.rst
+   * - lane build 2, a read context copy for each slot
+     - d7a8b21
+     - lane
+     - sign-off, both modes
+     - -113.2
+     - -2,713
+     - +5.8
+     - 0
+     - 0 router markers, sign-off drc passes
+     - 5,726 um2, 55.5%
+     - lane_rebuild.rst
+   * - lane build 3, walker start copies and one-hot readout slot
+     - 4036a78
+     - lane
+     - sign-off, both modes, recorded
+     - -44.6
+     - -204.9
+     - +2.3
+     - 0
+     - 0 router markers, sign-off drc passes
+     - 5,713 um2, 55.4%
+     - lane_rebuild.rst
+   * - top first full pass around the lane of build 2
+     - 95aca41
+     - top
+     - detailed route, two rounds; lost at filler placement
+     - -67.8 at global route after repair; -128.3 when routed again
+     - -570.1 at global route after repair
+     - -3.7 at global route
+     - not recorded
+     - 15,036 router markers after two rounds
+     - not recorded
+     - top_first_pass.rst

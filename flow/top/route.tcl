@@ -29,11 +29,11 @@ report_worst_slack -min -digits 1
 report_tns -max -digits 1
 
 # Detailed route
-# One round only, for now: on the first full pass the first round took 27
-# minutes and left 24,960 markers, and the second had done a fifth of its
-# work after 12 minutes, so ten rounds would take about five hours. The
-# markers that are left stay in the database for sign-off's routing check.
-detailed_route -output_drc [file join $build 5_route_drc.rpt] -droute_end_iter 1 -verbose 1
+# The first round only, for now: on the first full pass the first round took
+# 27 minutes and left 24,960 markers, and the second took 35 and left 15,036,
+# so ten rounds would take about five hours. The markers that are left stay
+# in the database for sign-off's routing check.
+detailed_route -output_drc [file join $build 5_route_drc.rpt] -droute_end_iter 0 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed route"
 
@@ -46,8 +46,15 @@ if {$antennas} {
   error "route: $antennas nets break the antenna rules"
 }
 
+# The routed database is written before the filler, so that a failure there
+# does not lose the route.
+write_db [file join $build 5_route.odb]
+
 # Filler in every gap of the spine's and channels' rows, the taps kept
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# The placer wants a filler of each threshold voltage that the rows hold
+# (DPL-0050 with the RVT filler alone).
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 check_supplies {VDD VSS}

@@ -13,34 +13,38 @@ pass-through.
 ![The placed top: four lanes in a row, the spine with its stack RAMs between lanes 1 and 2](runs/senna_re_place.png)
 
 **Status: not signed off.** The lane has been through every stage to GDS,
-its timing views and a whole sign-off run, which fails on setup timing, slew,
-8 routing markers with one short, and the RTL comparison (listed with their
-figures in `signoff/pending`). The top has its clock tree and a global route, and
-its detailed routing is open. RTL freeze is not declared: the lane's timing calls for the
-RTL change described below, and the lane must be rebuilt from it.
+its timing views and whole sign-off runs in both modes. Its routing, DRC, LVS,
+drop, slew and RTL comparison now pass; setup misses by 44.6 ps on 11
+endpoints (listed in `signoff/pending`). The top has been through floorplan,
+grid, placement, clock tree, global routing with repair and one round of
+detailed routing; its routed database, GDS, views and sign-off run are still open (the first full route, two rounds with 15,036 markers left, was lost to a filler error that is now fixed). RTL freeze is not declared: the lane and the top
+still miss setup, and the paths named below call for RTL and flow changes.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`).
-The lane figures come from its layout at commit a20a132 (route stage) and the
-sign-off run at commit 012ec7f, whose lane RTL is that of commit 89d7656.
+The lane figures come from the lane built from the RTL and flow of commit
+4036a78 (build 3 of `runs/lane_rebuild.rst`) and its recorded sign-off run
+(`runs/signoff.csv`). The top figures come from the top of commits 95aca41 and its successor,
+built around the lane of commit d7a8b21 (build 2), whose views were ready
+first; its lane RTL differs from the head only inside the lane.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, 5% OCV, lane | 943 ps | routed lane -88.3 ps setup (33 endpoints), hold +5.7 ps; shift mode met | `runs/lane_signoff_first.rst` |
-| Core clock, top | 943 ps | after the tree -29.2 ps, at global route -170.3 ps (the dispatcher's 512-bit load data enable); not routed | `runs/top_route.rst` |
+| Core clock, SS, 5% OCV, lane | 943 ps | -44.6 ps setup on 11 endpoints (sign-off), hold +2.3 ps; shift mode met | `runs/lane_rebuild.rst` |
+| Core clock, top | 943 ps | after the tree -80.4 ps (hold +6.1 ps); at global route after repair -67.8 ps (hold -3.7 ps), and -128.3 ps when the repaired netlist is routed again; not yet extracted | `runs/top_first_pass.rst` |
 | Context-coded bins per cycle | at least 3.5 | 3.647 (RTL bench), 3.669 (cycle model) | `test=workload` |
 | Pass-through latency | exactly 2 cycles | 2 in every bench run | bench |
-| Outline | 2:1 | 436.32 x 218.16 um at placement | `runs/top_place.rst` |
-| Channels between lanes | at most 12 um | 11.394 um | `runs/top_place.rst` |
-| Lane utilization | 52% | 51.6% after placement, 54.8% after routing | `runs/lane_signoff_first.rst` |
-| SLVT share | at most 25% | 0.4% of the routed lane's cells | `make check-vt-lane` |
-| Lane instances | about 25,000 | 37,921 synthesized cells, 38,062 routed with 5,903 flops at `SLOTS` = 4, the smallest value allowed | lane sign-off run |
-| Static IR drop | 0.5% lane, 1.5% top | lane passes sign-off's `ir`; top at placement 1.70% VDD with the lane's measured 74.1 mW (flow's own analysis), open | `runs/top_power_grid.rst` |
-| Cross-lane skew | 100 ps | 34.9 ps at global route, slow corner (flow estimate, not flat timing) | `runs/top_route.rst` |
-| Lane sign-off | SIGNOFF PASS | FAIL: 21 checks pass; slack, electrical, routing, lvs, rtl and record fail | `runs/lane_signoff_first.rst` |
-| Top sign-off | SIGNOFF PASS | not run; lock, design, bench, mutants and coverage pass in CI | `make test` |
-| Manufacturability rule check, lane | no violation | padding and reserved tracks pass; 240 trunk segments below M4 | `make check-rules-lane` |
+| Outline | 2:1 | die 437.4 x 218.7 um, lane 92.448 x 196.56 um | `runs/top_first_pass.rst` |
+| Channels between lanes | at most 12 um | 11.394 um | `runs/top_first_pass.rst` |
+| Lane utilization | 52% | 55.4% of the core outside the macros after routing (52% sets the outline) | `runs/lane_rebuild.rst` |
+| SLVT share | at most 25% | 0.2% of the routed lane's cells | lane final report |
+| Lane instances | about 25,000 | 38,776 routed cells with 5,975 flops at `SLOTS` = 4, the smallest value allowed | `runs/lane_rebuild.rst` |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.315% (sign-off `ir` passes); top not measured on a routed database (1.70% at placement in the last round) | `runs/lane_rebuild.rst`, `runs/top_first_pass.rst` |
+| Cross-lane skew | 100 ps | 17.5 ps after the top's tree (flow estimate, slow corner); flat timing waits for a routed top | `runs/top_first_pass.rst` |
+| Lane sign-off | SIGNOFF PASS | FAIL: 25 checks pass; slack open (-44.6 ps); electrical failed only on a pending row with nothing left under it, since removed | `runs/lane_rebuild.rst` |
+| Top sign-off | SIGNOFF PASS | not run on a routed top; lock, design, bench, mutants and coverage pass in CI | `runs/top_first_pass.rst` |
+| Manufacturability rule check | no violation | lane: padding and reserved tracks pass, 36 trunk segments off M4 and M5 beyond 1 um of a pin; top: not run on a routed top | `make check-rules-lane`, `make check-rules-top` |
 
 ## What is closed and what is open
 
@@ -50,49 +54,57 @@ Closed:
   notes and the design review table with both reviews (`doc/`).
 - Bit-exact reference model, cycle model, directed cases and two Rumur
   protocol models (`model/`, `tests/cases/`).
-- RTL of both levels (`rtl/`) and the self-checking top testbench (`tb/`),
-  with the directed protocol steps of the second review. `signoff run --only
-  lock,design,bench,mutants,coverage` passes at both levels, with 100% of
-  lines and branches, and runs in CI.
+- RTL of both levels (`rtl/`) and the self-checking top testbench (`tb/`).
+  `signoff run --only lock,design,bench,mutants,coverage` passes at both
+  levels, with 100% of lines and branches, and runs in CI. `make prove` (in
+  CI) proves the dispatcher's widened load enable.
 - Constraints for the functional and scan shift modes (`constraints/`).
-- The lane's flow from synthesis to GDS and views (`flow/lane/`), with
-  global routing and detailed routing as stages of their own.
+- The lane's flow from synthesis to GDS and views (`flow/lane/`). The lane
+  routes with no marker, and sign-off's routing, DRC, LVS, drop, slew, RTL
+  comparison, equivalence, gate simulation and mutants pass on it.
+- The top's flow from synthesis to GDS and views (`flow/top/`), run once to
+  the end with one round of detailed routing.
 - Own checks (`make own-checks`): on the routed lane the four-state
   simulation, the scan shift through its four chains, the SLVT share, the
-  pin edges and the floorplan check pass.
+  pin edges and the floorplan check pass. The top's own checks wait for a routed top.
 
 Open:
 
-- Lane timing: setup misses by 88.3 ps on two registers that fan out over
-  the whole lane (the readout address into the dirty-bit select, and the
-  lane's one reset register). The RTL at the head of the branch splits the
-  select over the spare cycle before the readout port and gives each unit its
-  own reset register (bench, unit bench, mutants and coverage pass on it);
-  the lane has not yet been rebuilt from it. 187 pins also break the slew
-  limit, because repair at global route trusts the kit's wire estimates.
-- Lane routing: 8 markers at the RAMs' pin edges and one short to VDD; three
-  of them need a gap between the abutted level RAMs.
-- The RTL comparison of sign-off (`rtl`) failed on the routed lane because
-  synthesis named flops by a counter rather than by their bit, and folded
-  table index registers into ROMs, so registers were paired wrongly; no
-  counterexample exists. The synthesis script now names flops by their RTL
-  bit and maps register arrays first, which passes the check on the
-  synthesized lane; the routed lane predates it.
-- The lane's clock trunks have short segments on M2 and M3 where the router
-  reaches the tree buffers' pins, which the rule check counts.
-- The top: global routing keeps 2,417 of overflow after two rounds, most of
-  it on M6 over lanes 1 and 2, where every east-west net has only M6; the
-  detailed route was stopped in its first round. Setup at global route is
-  -170.3 ps on the dispatcher's load data registers, whose enable fans out to
-  512 gates. Its GDS, views, drop with the lane's real power (1.70% against
-  1.5%), flat timing and sign-off run are open.
+- Lane timing: 11 endpoints miss by up to 44.6 ps. Each slot's copy of the
+  read context still reaches its 256 dirty bits through five buffer stages,
+  and the register after the pick is clocked 45 ps before the copy. Two RTL
+  changes of this round (a copy of the read context for each slot, four
+  copies of each walker's start flop, and a registered one-hot readout
+  slot) took the lane from -118.2 ps at global route and -113.2 ps at
+  sign-off to -44.6 ps.
+- The lane's clock trunks: 36 segments on M2 and M3 farther than 1 um from
+  a pin of their net (the rule check lets a drop to a buffer's M1 pin pass).
+- The top: setup misses at global route on the pass-through's input stage
+  (hold repair put weak delay cells at its input ports, ahead of the
+  channel's wire, and its clock gates are clocked about 110 ps before the
+  registers), on the dispatcher's slot table and on the stack memories'
+  input registers. Detailed routing leaves 15,036 markers after two rounds,
+  which took an hour; the route stage now runs one round so that the final
+  stages can run, and the routing itself is open. The top's GDS, views,
+  drop, flat timing, cross-lane skew, own checks and sign-off run have not
+  yet run on a routed top.
+- The global router gives M6 over a lane half the capacity that it gives
+  M6 in the spine, although the lane's abstract has nothing on M6; its
+  overflow over lanes 1 and 2 is therefore its own count.
+- Global routing drops the double-spacing rule on some top clock nets to
+  ease congestion (GRT-0273); the rule check tests trunk layers, not their
+  spacing.
 - `make top-unit` (the top's transaction-level unit bench, outside CI) fails
   on three seeds, from faults in its transaction model that the
   specification contradicts.
-- The lane has about 38,000 cells against the estimate of 25,000. `SLOTS` is
+- The Rumur message model lets commands that a slot's state refuses pass;
+  only the RTL refuses them.
+- The lane has about 38,800 cells against the estimate of 25,000. `SLOTS` is
   at 4, the smallest value that requirement 5 allows, so the count stands.
-- RTL freeze, with the outline figures in the specification, waits for a
-  lane that closes timing.
+- `make signoff` (every level from a clean checkout) has not been run end to
+  end; its stages have each been run on their own.
+- RTL freeze, with the outline figures in the specification, waits for both
+  levels to close timing.
 
 ## Using the repository
 
