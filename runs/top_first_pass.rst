@@ -2,7 +2,7 @@ Top: first full pass
 ====================
 
 The top was built from synthesis to GDS and views with the RTL and flow of
-commits 95aca41 (route stage of the next commit), around the views of the lane of commit d7a8b21 (build 2 of
+commit 95aca41, around the views of the lane of commit d7a8b21 (build 2 of
 ``lane_rebuild.rst``; the lane RTL at the head differs only inside the
 lane, and the top's netlist from both is the same file). Each openroad stage
 ran at 6 threads. Timing is at the slow corner with 5% derates and 28 ps of

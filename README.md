@@ -25,7 +25,7 @@ still miss setup, and the paths named below call for RTL and flow changes.
 Figures come from the runs named in the last column (records in `runs/`).
 The lane figures come from the lane built from the RTL and flow of commit
 4036a78 (build 3 of `runs/lane_rebuild.rst`) and its recorded sign-off run
-(`runs/signoff.csv`). The top figures come from the top of commits 95aca41 and its successor,
+(`runs/signoff.csv`). The top figures come from the top of commit 95aca41,
 built around the lane of commit d7a8b21 (build 2), whose views were ready
 first; its lane RTL differs from the head only inside the lane.
 
