@@ -119,9 +119,9 @@ $(TOP)/6_final_gds.stamp: $(TOP)/6_final.def top-stamps
 $(TOP)/6_final.gds: $(TOP)/6_final_gds.stamp
 	klayout -zz -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd def_file=$(TOP)/6_final.def \
 	  -rd lefs="$(TOP_LEFS)" -rd cells="$(KIT_GDS)" -rd blocks="$(LANE_GDS)" -rd top=senna_re \
-	  -rd allow_empty='fake.*' -rd out=$@.part -r flow/top/stream.py > $(TOP)/logs/6_stream.log 2>&1 \
+	  -rd allow_empty='fake.*' -rd out=$(TOP)/6_final.part.gds -r flow/top/stream.py > $(TOP)/logs/6_stream.log 2>&1 \
 	  || { tail -n 20 $(TOP)/logs/6_stream.log; exit 1; }
-	mv $@.part $@
+	mv $(TOP)/6_final.part.gds $@
 
 # Hand-off views: the abstract, netlist, parasitics and constraints, and one timing model a corner
 TOP_VIEWS := $(TOP)/views
