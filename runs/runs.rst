@@ -197,7 +197,7 @@ the macros. The commit is the one that holds the run's scripts and RTL.
      - 0 router markers, sign-off drc passes
      - 5,713 um2, 55.4%
      - lane_rebuild.rst
-   * - top first full pass around the lane of build 2
+   * - top first full route around the lane of build 2
      - 95aca41
      - top
      - detailed route, two rounds; lost at filler placement
@@ -206,5 +206,16 @@ the macros. The commit is the one that holds the run's scripts and RTL.
      - -3.7 at global route
      - not recorded
      - 15,036 router markers after two rounds
+     - not recorded
+     - top_first_pass.rst
+   * - top first full pass, one round of detailed routing
+     - 0b77b00
+     - top
+     - GDS, views, own checks, sign-off of part of its checks
+     - -145.9 (sign-off), -154.2 (flat)
+     - -14,580 (sign-off)
+     - -1.7 (sign-off), -8.1 (flat)
+     - not recorded
+     - 28,047 router markers
      - not recorded
      - top_first_pass.rst

@@ -110,11 +110,62 @@ and sign-off run on the top for the first time; the markers stay in the
 database for sign-off's routing check. Most of the markers of the first
 round's report were not read in this round.
 
+Second route, final stages and checks
+-------------------------------------
+
+The route stage ran again with the first round only and the filler of
+every threshold voltage (commit 0b77b00): 28,047 markers stay in the routed
+database, 469,643 filler cells were placed, and both supplies are connected.
+The final database, netlist and SPEF, the GDS (the lane's GDS of build 2
+merged, the stack memories as black boxes) and the views (LEF, netlist,
+SPEF, SDC, Liberty for each corner in a session of its own) were written,
+after two fixes found on the way (commit of this record: the GDS's part
+file needs a .gds name, and the view script used return at the top level).
+
+Own checks on the routed top (``make check-rules-top check-vt-top
+check-pins-top check-floorplan-top fourstate-top-netlist flat-timing
+cross-lane-skew``)::
+
+    check_rules: 1570 segments below M6 lie within 1 um of their nets' pins
+    FAIL trunks: 133 clock trunk nets of clk apb_pclk on M6-M7 (66 segments off M6 and M7)
+    PASS padding: 5431 cells with five or more signal pins have an empty site on each side
+    PASS reserved tracks: 43377 shapes on M7 clear of 1367 reserved tracks
+    check_vt: PASS SLVT share 0.21% of senna_re, at most 25%
+    check_pins: PASS pins of 1549 ports on their edges, clk on M7
+    PASS channels: 11.394 and 11.394 um between the outer lanes and their neighbours
+    fourstate top: PASS in 168 s
+    cross-lane skew: PASS at all 3 corners (76.0 ps slow, 69.4 typical, 65.2 fast)
+
+Flat timing (both netlists and SPEFs in one session, one corner at a time)::
+
+    corner   mode   check     WNS ps      TNS ps  worst endpoint
+    slow     func   setup     -154.2    -27990.8  u_passthrough.g_stage[13].words[17]$_DFF_P_/D
+    slow     func   hold        -4.2        -4.2  u_stack.data_sample[84]$_DFF_P_/D
+    typical  func   setup      -26.4      -163.7  u_passthrough.g_stage[9].u_stage_gate.gate/ENA
+    fast     func   setup       26.3         0.0  u_passthrough.g_stage[9].u_stage_gate.gate/ENA
+    fast     func   hold        -8.1       -29.2  u_stack.data_sample[84]$_DFF_P_/D
+    shift mode: setup met at every corner, hold as in func
+
+A sign-off run of part of the checks (``--only placement,grid,parasitics,
+corners,slack,electrical,clocks,power,ir``) gives::
+
+    SIGNOFF FAIL senna_re (not signed off): 6 passed; failed: ir, slack, electrical
+    setup/func/SS: -145.9 ps, recon_in_data[433] to u_passthrough.g_stage[13].words[17]; 440 of 10365 endpoints miss, by 14.58 ns in all
+    setup/func/TT: -12.4 ps, recon_in_valid to u_passthrough.g_stage[9].u_stage_gate.gate/ENA
+    hold/func/FF: -1.7 ps, 2 endpoints (a scan shift path between stack memory input registers)
+    slew/func/SS: 193 pins over the 320 ps limit, worst 426 ps at a channel repeater
+    drop/VDD: 8.88% (62.1 mV) at u_lane0 (79.1, 108.5); drop/VSS: 10.38% at u_lane0
+
+Placement, grid, parasitics, corners, power and clocks pass. The drop is
+read at a point inside lane 0, where sign-off puts the lane's current; the
+top's own cells were at 1.70% at placement in the last round. How sign-off
+spreads a hardened block's current over its supply pins has not been
+looked into yet.
+
 Not run
 -------
 
-The top's final database, parasitics, GDS, views, final timing reports,
-drop on the routed database, own checks (rule check, SLVT share, pin edges,
-floorplan, four-state simulation, scan shift, flat timing, cross-lane skew)
-and its sign-off run. A second route of one round was started at the end of
-this round.
+The whole sign-off run of the top (its drc, lvs, routing, rtl, gatesim and
+the other checks), the scan shift simulation through the top's chains, and
+more rounds of detailed routing. The top's routing, timing, slew and drop
+are open.

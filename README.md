@@ -17,7 +17,7 @@ its timing views and whole sign-off runs in both modes. Its routing, DRC, LVS,
 drop, slew and RTL comparison now pass; setup misses by 44.6 ps on 11
 endpoints (listed in `signoff/pending`). The top has been through floorplan,
 grid, placement, clock tree, global routing with repair and one round of
-detailed routing; its routed database, GDS, views and sign-off run are still open (the first full route, two rounds with 15,036 markers left, was lost to a filler error that is now fixed). RTL freeze is not declared: the lane and the top
+detailed routing (28,047 markers left), final database, GDS and views, own checks and a sign-off run of part of its checks; its whole sign-off run is open. RTL freeze is not declared: the lane and the top
 still miss setup, and the paths named below call for RTL and flow changes.
 
 ## Targets and results
@@ -25,14 +25,14 @@ still miss setup, and the paths named below call for RTL and flow changes.
 Figures come from the runs named in the last column (records in `runs/`).
 The lane figures come from the lane built from the RTL and flow of commit
 4036a78 (build 3 of `runs/lane_rebuild.rst`) and its recorded sign-off run
-(`runs/signoff.csv`). The top figures come from the top of commit 95aca41,
+(`runs/signoff.csv`). The top figures come from the top of commit 0b77b00 (its GDS and views with the fixes of the next commit),
 built around the lane of commit d7a8b21 (build 2), whose views were ready
 first; its lane RTL differs from the head only inside the lane.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Core clock, SS, 5% OCV, lane | 943 ps | -44.6 ps setup on 11 endpoints (sign-off), hold +2.3 ps; shift mode met | `runs/lane_rebuild.rst` |
-| Core clock, top | 943 ps | after the tree -80.4 ps (hold +6.1 ps); at global route after repair -67.8 ps (hold -3.7 ps), and -128.3 ps when the repaired netlist is routed again; not yet extracted | `runs/top_first_pass.rst` |
+| Core clock, top | 943 ps | sign-off (part): setup -145.9 ps at SS on 440 endpoints, hold -1.7 ps at FF; flat timing: setup -154.2 ps, hold -8.1 ps at FF | `runs/top_first_pass.rst` |
 | Context-coded bins per cycle | at least 3.5 | 3.647 (RTL bench), 3.669 (cycle model) | `test=workload` |
 | Pass-through latency | exactly 2 cycles | 2 in every bench run | bench |
 | Outline | 2:1 | die 437.4 x 218.7 um, lane 92.448 x 196.56 um | `runs/top_first_pass.rst` |
@@ -40,11 +40,11 @@ first; its lane RTL differs from the head only inside the lane.
 | Lane utilization | 52% | 55.4% of the core outside the macros after routing (52% sets the outline) | `runs/lane_rebuild.rst` |
 | SLVT share | at most 25% | 0.2% of the routed lane's cells | lane final report |
 | Lane instances | about 25,000 | 38,776 routed cells with 5,975 flops at `SLOTS` = 4, the smallest value allowed | `runs/lane_rebuild.rst` |
-| Static IR drop | 0.5% lane, 1.5% top | lane 0.315% (sign-off `ir` passes); top not measured on a routed database (1.70% at placement in the last round) | `runs/lane_rebuild.rst`, `runs/top_first_pass.rst` |
-| Cross-lane skew | 100 ps | 17.5 ps after the top's tree (flow estimate, slow corner); flat timing waits for a routed top | `runs/top_first_pass.rst` |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.315% (sign-off `ir` passes); top 8.88% VDD, 10.38% VSS at a point inside lane 0 (sign-off, routed top) | `runs/lane_rebuild.rst`, `runs/top_first_pass.rst` |
+| Cross-lane skew | 100 ps | 76.0 ps at SS, 69.4 TT, 65.2 FF (flat timing of the routed top) | `runs/top_first_pass.rst` |
 | Lane sign-off | SIGNOFF PASS | FAIL: 25 checks pass; slack open (-44.6 ps); electrical failed only on a pending row with nothing left under it, since removed | `runs/lane_rebuild.rst` |
-| Top sign-off | SIGNOFF PASS | not run on a routed top; lock, design, bench, mutants and coverage pass in CI | `runs/top_first_pass.rst` |
-| Manufacturability rule check | no violation | lane: padding and reserved tracks pass, 36 trunk segments off M4 and M5 beyond 1 um of a pin; top: not run on a routed top | `make check-rules-lane`, `make check-rules-top` |
+| Top sign-off | SIGNOFF PASS | part run: FAIL on slack, electrical (193 pins over the slew limit) and ir; placement, grid, parasitics, corners, power and clocks pass; whole run not yet made; lock, design, bench, mutants and coverage pass in CI | `runs/top_first_pass.rst` |
+| Manufacturability rule check | no violation | lane: padding and reserved tracks pass, 36 trunk segments off M4 and M5 beyond 1 um of a pin; top: padding and reserved M7 tracks pass, 66 trunk segments off M6 and M7 beyond 1 um of a pin | `make check-rules-lane`, `make check-rules-top` |
 
 ## What is closed and what is open
 
@@ -63,10 +63,10 @@ Closed:
   routes with no marker, and sign-off's routing, DRC, LVS, drop, slew, RTL
   comparison, equivalence, gate simulation and mutants pass on it.
 - The top's flow from synthesis to GDS and views (`flow/top/`), run once to
-  the end with one round of detailed routing.
+  the end with one round of detailed routing (`runs/top_first_pass.rst`).
 - Own checks (`make own-checks`): on the routed lane the four-state
   simulation, the scan shift through its four chains, the SLVT share, the
-  pin edges and the floorplan check pass. The top's own checks wait for a routed top.
+  pin edges and the floorplan check pass. On the routed top the SLVT share, pin edges, floorplan, four-state simulation and cross-lane skew pass; the rule check fails on trunk segments; the scan shift through the top's chains has not run.
 
 Open:
 
@@ -83,11 +83,13 @@ Open:
   (hold repair put weak delay cells at its input ports, ahead of the
   channel's wire, and its clock gates are clocked about 110 ps before the
   registers), on the dispatcher's slot table and on the stack memories'
-  input registers. Detailed routing leaves 15,036 markers after two rounds,
-  which took an hour; the route stage now runs one round so that the final
-  stages can run, and the routing itself is open. The top's GDS, views,
-  drop, flat timing, cross-lane skew, own checks and sign-off run have not
-  yet run on a routed top.
+  input registers. Detailed routing left 15,036 markers after two rounds,
+  which took an hour; the route stage now runs one round (28,047 markers)
+  so that the final stages can run, and the routing itself is open. Slew is
+  over its limit on 193 pins, mostly channel repeaters. Sign-off reads 8.88%
+  of drop at a point inside lane 0, where it puts the lane's current; how it
+  spreads a hardened block's current has not been looked into. The whole
+  sign-off run and the scan shift through the top's chains are open.
 - The global router gives M6 over a lane half the capacity that it gives
   M6 in the spine, although the lane's abstract has nothing on M6; its
   overflow over lanes 1 and 2 is therefore its own count.
