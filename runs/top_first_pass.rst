@@ -162,6 +162,8 @@ top's own cells were at 1.70% at placement in the last round. How sign-off
 spreads a hardened block's current over its supply pins has not been
 looked into yet.
 
+The picture of the routed top is ``senna_re_route.png`` (M2 to M5 drawn).
+
 Not run
 -------
 

@@ -10,7 +10,7 @@ partition, hardened once and placed four times, and a top with the dispatcher,
 the snapshot stack, the APB registers and a 512-bit reconstruction
 pass-through.
 
-![The placed top: four lanes in a row, the spine with its stack RAMs between lanes 1 and 2](runs/senna_re_place.png)
+![The routed top (commit 0b77b00, M2 to M5 drawn): four lanes in a row, the channels and the spine with its stack RAMs between lanes 1 and 2](runs/senna_re_route.png)
 
 **Status: not signed off.** The lane has been through every stage to GDS,
 its timing views and whole sign-off runs in both modes. Its routing, DRC, LVS,
