@@ -354,8 +354,9 @@ stages of one cycle each:
    which is registered.
 2. Select. The half word ``c mod 2`` is taken, from the private word if the
    context's dirty bit is set, else from the snapshot word. The dirty bit is
-   picked during the Read stage, in each slot by its own copy of the read
-   context.
+   picked during the Read stage, in each slot and each quarter of its 256
+   dirty bits by a copy of the read context's low six bits, and then by a
+   copy of its two high bits.
 3. Update. The cost and both new estimates are computed, and the cost is
    added to the slot's accumulator.
 4. Write. The new state is written into the private RAM with the half-word

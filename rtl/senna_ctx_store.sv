@@ -109,15 +109,24 @@ module senna_ctx_store #(
       end
     end
 
-    // Each slot picks its dirty bit with a copy of the read context of its own, loaded as
-    // read_context is, since one register fanned out to all 1,024 dirty bits of the lane and
-    // its buffer tree missed setup into state_choice by 118 ps at the lane's global route.
-    // keep stops synthesis from merging the copies.
-    logic [7:0] dirty_context;
+    // Each slot picks its dirty bit with copies of the read context of its own, loaded as
+    // read_context is. One register for the lane fanned out to all 1,024 dirty bits and
+    // missed setup into state_choice by 118 ps at the lane's global route; one copy for each
+    // slot still reached its 256 bits through five buffer stages and missed by 44.6 ps at
+    // sign-off (lane build 3). Each quarter of 64 bits now has its own copy of the low six
+    // bits, and a fifth copy of the two high bits picks the quarter. keep stops synthesis
+    // from merging the copies.
+    logic [3:0][5:0] dirty_word;
+    logic [1:0]      dirty_quarter;
+    logic [3:0]      dirty_in_quarter;
 
-    (* keep *) always_ff @(posedge core_clk) dirty_context <= issue_context;
+    (* keep *) always_ff @(posedge core_clk) dirty_quarter <= issue_context[7:6];
+    for (genvar quarter = 0; quarter < 4; quarter++) begin : quarters
+      (* keep *) always_ff @(posedge core_clk) dirty_word[quarter] <= issue_context[5:0];
+      assign dirty_in_quarter[quarter] = dirty[slot][64*quarter + dirty_word[quarter]];
+    end
 
-    assign dirty_at_read[slot] = dirty[slot][dirty_context];
+    assign dirty_at_read[slot] = dirty_in_quarter[dirty_quarter];
     for (genvar group = 0; group < 32; group++) begin : groups
       assign dirty_at_readout[slot][2*group +: 2] = dirty[slot][8*group + 2*rdo_addr_q[1:0] +: 2];
     end
