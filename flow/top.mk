@@ -8,6 +8,8 @@ TOP_POWER_INCLUDE := signoff/senna_re.power.toml
 
 # The physical stages run at a fixed 6 threads, so that a rerun gives the same layout whatever THREADS says.
 TOP_THREADS := 6
+# Detailed routing is most of the top's time and runs at a fixed 7 threads, beside a lane stage's 8.
+TOP_ROUTE_THREADS := 7
 
 # Lane views
 # Once the routed lane has written its own views, the top uses them. Until then it takes an abstract of
@@ -96,10 +98,10 @@ $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.stamp
 
 # Routing
 $(TOP)/5_route.stamp: $(TOP)/5_1_grt.odb top-stamps
-	$(call top_stamp,$< $(TOP_LANE_VIEWS) flow/top/route.tcl $(TOP_COMMON),$(TOP_THREADS))
+	$(call top_stamp,$< $(TOP_LANE_VIEWS) flow/top/route.tcl $(TOP_COMMON),$(TOP_ROUTE_THREADS))
 
 $(TOP)/5_route.odb: $(TOP)/5_route.stamp
-	$(call top_run,route,,5_route)
+	$(call top_run,route,THREADS=$(TOP_ROUTE_THREADS),5_route)
 
 # Final database, DEF, netlist and parasitics
 $(TOP)/6_final.stamp: $(TOP)/5_route.odb top-stamps

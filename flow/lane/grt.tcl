@@ -42,9 +42,10 @@ global_route -start_incremental
 # slew limit (worst 364 ps) after a repair without margin. The margins hold repair 20% under the limits.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -max_passes 30
+# Flat timing of the top read the lane's hold 4 to 6 ps worse than the lane alone, so the lane keeps 10 ps.
 set delay_cells [get_lib_cells */HB*]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 set_dont_use $delay_cells
 set padded [pad_dense_cells]
 detailed_placement

@@ -79,14 +79,18 @@ set delay_cells [get_lib_cells */HB*]
 repair_design
 repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap" -max_passes 10
 unset_dont_use $delay_cells
+set before [instance_names]
 repair_timing -hold -hold_margin 10
 set_dont_use $delay_cells
+puts "cts: [move_hold_buffers_to_loads $before] hold buffers moved beside their loads"
 detailed_placement -max_displacement {1700 100}
 estimate_parasitics -placement
 repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap" -max_passes 10
 unset_dont_use $delay_cells
+set before [instance_names]
 repair_timing -hold -hold_margin 5
 set_dont_use $delay_cells
+puts "cts: [move_hold_buffers_to_loads $before] hold buffers moved beside their loads"
 puts "cts: [buffer_ports_alone] port buffers put back after repair"
 detailed_placement -max_displacement {1700 100}
 check_placement -verbose

@@ -41,12 +41,28 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -max -digits 1
 set delay_cells [get_lib_cells */HB*]
+# The first routed top had 193 pins over sign-off's 320 ps slew limit, at channel repeaters and hold buffers
+# that drove wire across a lane, after a stage that repaired timing only. Slew and load are repaired here with
+# the lane's margins.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap" -max_passes 10
 unset_dont_use $delay_cells
+set before [instance_names]
 repair_timing -hold -hold_margin 5
 set_dont_use $delay_cells
+puts "grt: [move_hold_buffers_to_loads $before] hold buffers moved beside their loads"
 puts "grt: [buffer_ports_alone] port buffers put back after repair"
 pad_dense_cells
+detailed_placement -max_displacement {1700 100}
+# A moved hold buffer no longer has the wire ahead of it as delay, so hold is repaired once more at the
+# placement's estimates, which the route stage's global route replaces.
+estimate_parasitics -placement
+unset_dont_use $delay_cells
+set before [instance_names]
+repair_timing -hold -hold_margin 5
+set_dont_use $delay_cells
+puts "grt: [move_hold_buffers_to_loads $before] hold buffers of the second round moved beside their loads"
+puts "grt: [buffer_ports_alone] port buffers put back after the second round"
 detailed_placement -max_displacement {1700 100}
 check_placement -verbose
 global_connect

@@ -254,7 +254,10 @@ foreach inst [$block getInsts] {
     $group addInst $inst
   }
 }
-global_placement -density 0.6 -timing_driven -routability_driven
+# The spine's rows are about 43% full, and at a target density of 0.6 the logic
+# gathered at mid-height: on the first routed top nine of ten of the detailed
+# router's markers lay there, on M2 to M4. A target of 0.5 spreads it.
+global_placement -density 0.5 -timing_driven -routability_driven
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
 

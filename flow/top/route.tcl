@@ -29,11 +29,12 @@ report_worst_slack -min -digits 1
 report_tns -max -digits 1
 
 # Detailed route
-# The first round only, for now: on the first full pass the first round took
-# 27 minutes and left 24,960 markers, and the second took 35 and left 15,036,
-# so ten rounds would take about five hours. The markers that are left stay
-# in the database for sign-off's routing check.
-detailed_route -output_drc [file join $build 5_route_drc.rpt] -droute_end_iter 0 -verbose 1
+# On the first full pass the first round took 27 minutes and left 24,960
+# markers, and the second took 35 and left 15,036, with the logic gathered at
+# mid-height of the spine. The router now runs up to 20 rounds, and stops
+# early once no marker is left; what it leaves stays in the database for
+# sign-off's routing check.
+detailed_route -output_drc [file join $build 5_route_drc.rpt] -droute_end_iter 19 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed route"
 

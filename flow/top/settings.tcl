@@ -203,3 +203,59 @@ proc buffer_ports_alone {} {
   }
   return $added
 }
+
+# Names of the block's instances now, as a dict, to tell later which are new.
+proc instance_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+# Hold repair puts its buffer where the driver stands, so that a weak delay
+# cell drives the whole wire after it: on the first routed top one HB4xp67
+# drove 15 fF across a lane in 242 ps and made both the pass-through's setup
+# and the slew limit fail. Each hold buffer that is not in before and whose
+# loads lie within reach (um) of each other moves beside them, so that the
+# driver, a port buffer, channel repeater or lane pin, drives the wire. The
+# legalizer then finds it a site. Returns the number of buffers moved.
+proc move_hold_buffers_to_loads {before {reach 20.0}} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] || ![string match hold* $name]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {![llength $xs]} continue
+    set x_low [tcl::mathfunc::min {*}$xs]
+    set x_high [tcl::mathfunc::max {*}$xs]
+    set y_low [tcl::mathfunc::min {*}$ys]
+    set y_high [tcl::mathfunc::max {*}$ys]
+    if {[um [expr {$x_high - $x_low}]] > $reach || [um [expr {$y_high - $y_low}]] > $reach} continue
+    set master [$inst getMaster]
+    set x [expr {($x_low + $x_high) / 2 - [$master getWidth] / 2}]
+    set y [expr {($y_low + $y_high) / 2 - [$master getHeight] / 2}]
+    lassign [$inst getLocation] old_x old_y
+    if {abs($x - $old_x) + abs($y - $old_y) < [dbu 2.0]} continue
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  return $moved
+}
