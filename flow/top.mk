@@ -142,7 +142,10 @@ $(addprefix $(TOP_VIEWS)/senna_re,.lef .v .spef .sdc) &: $(TOP_VIEWS)/views.stam
 $(TOP)/3_place.rpt: $(TOP)/3_place.odb flow/top/report.tcl
 	$(call top_run,report,QT_QPA_PLATFORM=offscreen,3_report)
 
-$(TOP)/%_ir.rpt: $(TOP)/%.odb flow/top/ir.tcl $(TOP)/bumps.tcl
+$(TOP)/%_ir_taps.odb: $(TOP)/%.odb flow/top/ir_taps.tcl
+	$(call top_run,ir_taps,IR_STAGE=$*,$*_ir_taps)
+
+$(TOP)/%_ir.rpt: $(TOP)/%_ir_taps.odb flow/top/ir.tcl $(TOP)/bumps.tcl
 	$(call top_run,ir,IR_STAGE=$*,$*_ir)
 
 $(TOP)/%.tracks: $(TOP)/%.odb flow/top/check_tracks.tcl

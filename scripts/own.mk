@@ -76,6 +76,17 @@ check-rules-lane:
 check-rules-top:
 	CHECK_LEVEL=top CHECK_DB=$(OWN_TOP_DB) $(OWN_OPENROAD) scripts/check_rules.tcl
 
+# Static drop of the routed top with each lane's current spread over its via stacks (flow/top/ir_taps.tcl and
+# flow/top/ir.tcl), against the top's share of 1.5%. It stands in for sign-off's ir check at the top, whose
+# solver feeds each lane's whole current into one node.
+.PHONY: check-ir-top
+check-ir-top:
+	@mkdir -p $(OWN_DIR)/logs
+	@$(TOP_ENV) IR_STAGE=6_final $(TOP_OPENROAD) flow/top/ir_taps.tcl > $(OWN_DIR)/logs/ir_taps.log 2>&1 \
+	  || { tail -5 $(OWN_DIR)/logs/ir_taps.log; exit 1; }
+	@$(TOP_ENV) IR_STAGE=6_final IR_STRICT=1 $(TOP_OPENROAD) flow/top/ir.tcl 2>&1 | grep -E '^(ir:|Error)'; \
+	  exit $${PIPESTATUS[0]}
+
 # Flat timing of the top with its four lanes at every corner and mode, and the cross-lane skew
 FLAT_ENV := FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) \
   FLAT_LANE_NETLIST=$(OWN_LANE_NETLIST) FLAT_TOP_SPEF=$(OWN_TOP_SPEF) FLAT_LANE_SPEF=$(OWN_LANE_SPEF)
@@ -112,6 +123,7 @@ OWN_CHECKS := fourstate:design.json \
   check-floorplan-top:$(OWN_TOP_DB) \
   check-rules-lane:$(OWN_LANE_DB) \
   check-rules-top:$(OWN_TOP_DB) \
+  check-ir-top:$(OWN_TOP_DB) \
   flat-timing:$(OWN_TOP_NETLIST):$(OWN_LANE_NETLIST):$(OWN_TOP_SPEF):$(OWN_LANE_SPEF) \
   cross-lane-skew:$(OWN_TOP_NETLIST):$(OWN_LANE_NETLIST):$(OWN_TOP_SPEF):$(OWN_LANE_SPEF)
 
@@ -172,6 +184,8 @@ own-checks-bad:
 	@$(call own_refuses,rules_top_trunk_on_m3,CHECK_LEVEL=top CHECK_DB=$(OWN_TOP_DB) CHECK_TRUNK_DETOUR=1 $(OWN_OPENROAD) scripts/check_rules.tcl,um segment on M3)
 	@$(call own_refuses,rules_top_abut,CHECK_LEVEL=top CHECK_DB=$(OWN_TOP_DB) CHECK_ABUT=1 $(OWN_OPENROAD) scripts/check_rules.tcl,FAIL padding)
 	@$(call own_refuses,rules_top_reserved_track,CHECK_LEVEL=top CHECK_DB=$(OWN_TOP_DB) CHECK_TRACK_SHAPE=1 $(OWN_OPENROAD) scripts/check_rules.tcl,FAIL reserved tracks)
+	@$(call own_refuses,ir_top_lanes_fourfold,$(TOP_ENV) IR_STAGE=6_final $(TOP_OPENROAD) flow/top/ir_taps.tcl && \
+	  $(TOP_ENV) IR_STAGE=6_final IR_TAG=_bad LANE_POWER_MW=300 IR_STRICT=1 $(TOP_OPENROAD) flow/top/ir.tcl,over the top's share of 1.5%)
 	@$(call own_refuses,flat_timing_no_spef,$(FLAT_ENV) FLAT_LANE_SPEF=$(OWN_BAD)/absent.spef python3 scripts/flat_timing.py --out $(OWN_BAD)/flat_no_spef --threads $(THREADS),missing or empty file $(OWN_BAD)/absent.spef)
 	@$(call own_refuses,flat_timing_skew_10ps,$(FLAT_ENV) python3 scripts/flat_timing.py --out $(OWN_BAD)/flat_skew --threads $(THREADS) --corners slow --skew-limit 10,cross-lane skew .* ps is over 10.0 ps)
 	@$(call own_refuses,skew_over_10ps,$(MAKE) --no-print-directory cross-lane-skew FLAT_SUMMARY=$(OWN_BAD)/flat_skew/summary.txt,cross-lane skew: FAIL)

@@ -33,7 +33,11 @@ set m8_pitch 10.8
 set m8_offset 2.7
 set m9_width 1.8
 set m9_pitch 8.0
-set m9_offset 4.0
+# M9's offset centres the bump array: VDD bumps from 8.7 um and VSS bumps to
+# 8.7 um from the east edge, eleven columns each. With VSS from 40 um and ten
+# columns, VSS dropped 1.98% at the west edge with the lanes' current spread
+# over their stacks; centred, the worst was 1.37% at the floorplan.
+set m9_offset 8.7
 set bump_pitch 40.0
 set bump_size 12.0
 
