@@ -43,6 +43,31 @@ source [file join [file dirname [info script]] lane_clock.tcl]
 lassign [build_lane_branch $lane_pins] lane_target lane_spread
 puts [format "cts: lane clock pins aimed at %.1f ps, spread %.1f ps at the slow corner" $lane_target $lane_spread]
 
+# Later clock for the pass-through's input gates
+# Each of the input stage's 16 clock gates stands at a leaf of the register
+# tree, two buffer stages ahead of its registers. On the trial top (the grt
+# stage of commit 09578d9's flow) the gates were clocked 135 ps before the
+# registers' mean at the slow corner, and their enable, straight from
+# recon_in_valid across lane 1, missed its setup by up to 51 ps; their data
+# had about 100 ps to spare. Three buffers ahead of each gate delay the gate
+# and its registers by about 60 ps, which leaves the registers still before
+# the mean, so the ports' hold is kept.
+set skew_master BUFx4_ASAP7_75t_L
+set skewed 0
+for {set stage 0} {$stage < 16} {incr stage} {
+  set gate [$block findInst "u_passthrough.g_stage\\\[$stage\\\].u_stage_gate.gate"]
+  if {$gate eq "NULL"} {
+    error "cts: no input clock gate for pass-through stage $stage"
+  }
+  lassign [$gate getLocation] x y
+  for {set step 1} {$step <= 3} {incr step} {
+    insert_buffer -buffer_cell $skew_master -load_pins [get_pins "u_passthrough.g_stage\\\[$stage\\\].u_stage_gate.gate/CLK"] \
+      -location [list [um $x] [um $y]] -buffer_name passthrough_skew_${stage}_$step -net_name passthrough_skew_${stage}_$step
+    incr skewed
+  }
+}
+puts "cts: $skewed buffers ahead of the pass-through's input clock gates"
+
 # Trunks at double spacing
 if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
   create_double_spacing_rule clock_trunk {M6 M7}

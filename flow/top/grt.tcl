@@ -32,38 +32,42 @@ global_route -congestion_iterations 2 -allow_congestion \
 
 # Repair at global route
 # Incremental global routing with the router's overflow over the lanes had
-# not finished the first pass of repair_design after 15 minutes, so repair
-# works on the global route's parasitics without rerouting; the route stage
-# routes the repaired netlist again from the start. Buffers and resized cells
-# are legalized in the spine and channels.
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -max -digits 1
+# not finished the first pass of repair_design after 15 minutes, so each
+# round of repair works on a whole global route's parasitics without
+# rerouting, and the next round routes the repaired netlist again from the
+# start, as the route stage does. Buffers and resized cells are legalized in
+# the spine and channels.
+#
+# The first routed top had 193 pins over sign-off's 320 ps slew limit, at
+# channel repeaters and hold buffers that drove wire across a lane, after a
+# stage that repaired timing only; slew and load are now repaired with the
+# lane's margins. On the trial of commit 09578d9's flow, a second hold round
+# at the placement's estimates left -51.4 ps, which the route stage's global
+# route read as -105.0 ps: the second round now works at a second global
+# route, and setup is repaired after hold once more.
 set delay_cells [get_lib_cells */HB*]
-# The first routed top had 193 pins over sign-off's 320 ps slew limit, at channel repeaters and hold buffers
-# that drove wire across a lane, after a stage that repaired timing only. Slew and load are repaired here with
-# the lane's margins.
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap" -max_passes 10
-unset_dont_use $delay_cells
-set before [instance_names]
-repair_timing -hold -hold_margin 5
-set_dont_use $delay_cells
-puts "grt: [move_hold_buffers_to_loads $before] hold buffers moved beside their loads"
-puts "grt: [buffer_ports_alone] port buffers put back after repair"
-pad_dense_cells
-detailed_placement -max_displacement {1700 100}
-# A moved hold buffer no longer has the wire ahead of it as delay, so hold is repaired once more at the
-# placement's estimates, which the route stage's global route replaces.
-estimate_parasitics -placement
-unset_dont_use $delay_cells
-set before [instance_names]
-repair_timing -hold -hold_margin 5
-set_dont_use $delay_cells
-puts "grt: [move_hold_buffers_to_loads $before] hold buffers of the second round moved beside their loads"
-puts "grt: [buffer_ports_alone] port buffers put back after the second round"
-detailed_placement -max_displacement {1700 100}
+proc grt_round {round} {
+  global delay_cells
+  estimate_parasitics -global_routing
+  puts "grt: round $round at global route"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -max -digits 1
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap" -max_passes 10
+  unset_dont_use $delay_cells
+  set before [instance_names]
+  repair_timing -hold -hold_margin 5
+  set_dont_use $delay_cells
+  puts "grt: round $round, [move_hold_buffers_to_loads $before] hold buffers moved beside their loads"
+  repair_timing -setup -sequence "sizeup,swap,vt_swap" -max_passes 5
+  puts "grt: round $round, [buffer_ports_alone] port buffers put back after repair"
+  pad_dense_cells
+  detailed_placement -max_displacement {1700 100}
+}
+grt_round 1
+global_route -congestion_iterations 2 -allow_congestion -verbose
+grt_round 2
 check_placement -verbose
 global_connect
 check_supplies {VDD VSS}

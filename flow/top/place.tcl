@@ -282,6 +282,64 @@ proc stitch_clock_domain {clock inputs outputs} {
 }
 set stitched [stitch_clock_domain clk {scan_in[16] scan_in[17] scan_in[18]} {scan_out[16] scan_out[17] scan_out[18]}]
 incr stitched [stitch_clock_domain apb_pclk {scan_in[19]} {scan_out[19]}]
+# No chain may end on a synchronizer's first stage, which sign-off's
+# crossings check fails; chain 19 of the first routed top ended on
+# u_apb.u_sync.first_stage[5]. Such a last flop trades places with the flop
+# ahead of it until the chain ends elsewhere.
+proc chain_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc end_chain_off_synchronizers {port_name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $port_name]
+  # The chain reaches the port straight, or through the port's buffer once there is one.
+  set mover $port
+  set driver [chain_driver [$port getNet]]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set mover [[$driver getInst] findITerm A]
+  }
+  set swaps 0
+  while 1 {
+    set driver [chain_driver [$mover getNet]]
+    if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "QN"} {
+      error "place: $port_name is driven by no scan flop"
+    }
+    set last [$driver getInst]
+    if {![string match {*u_sync.first_stage*} [$last getName]]} {
+      return $swaps
+    }
+    set driver [chain_driver [[$last findITerm SI] getNet]]
+    if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "QN"
+        || [llength [[$driver getNet] getBTerms]]} {
+      error "place: [$last getName] ends chain $port_name and cannot trade places"
+    }
+    set previous [$driver getInst]
+    set ahead [[$previous findITerm SI] getNet]
+    set previous_out [[$previous findITerm QN] getNet]
+    set last_out [[$last findITerm QN] getNet]
+    [$last findITerm SI] disconnect
+    [$last findITerm SI] connect $ahead
+    [$previous findITerm SI] disconnect
+    [$previous findITerm SI] connect $last_out
+    $mover disconnect
+    $mover connect $previous_out
+    incr swaps
+    if {$swaps > 100} {
+      error "place: $port_name still ends on a synchronizer after 100 swaps"
+    }
+  }
+}
+foreach chain {16 17 18 19} {
+  set swaps [end_chain_off_synchronizers "scan_out\[$chain\]"]
+  if {$swaps} {
+    puts "place: chain $chain ends off the synchronizers after $swaps swaps"
+  }
+}
 if {$stitched != [llength [scan_flops]]} {
   error "place: $stitched of [llength [scan_flops]] scan flops on a chain"
 }
