@@ -8,8 +8,8 @@ TOP_POWER_INCLUDE := signoff/senna_re.power.toml
 
 # The physical stages run at a fixed 6 threads, so that a rerun gives the same layout whatever THREADS says.
 TOP_THREADS := 6
-# Detailed routing is most of the top's time and runs at a fixed 7 threads, beside a lane stage's 8.
-TOP_ROUTE_THREADS := 7
+# Detailed routing is most of the top's time and runs at a fixed 10 threads.
+TOP_ROUTE_THREADS := 10
 
 # Lane views
 # Once the routed lane has written its own views, the top uses them. Until then it takes an abstract of

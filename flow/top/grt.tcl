@@ -25,8 +25,17 @@ set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */DFF* */ICG*}]
 # router sees every track. M6 keeps its whole capacity, and the stage goes on
 # with what overflow is left after two rounds, which the log reports. Later
 # rounds took longer each time, the eleventh over 17 minutes.
-set_global_routing_layer_adjustment M2-M7 0.15
+# In the spine, M2 and M3 took three of five of the detailed router's
+# markers on the first routed top (7,944 and 7,684 of 26,000, against 1,973
+# on M6 and 273 on M7), while M7 carried 4% of its capacity. The lower
+# layers are held back further, so that the global router lifts the spine's
+# longer wires.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.2
 set_global_routing_layer_adjustment M6 0
+set_global_routing_layer_adjustment M7 0.15
 global_route -congestion_iterations 2 -allow_congestion \
   -congestion_report_file [file join $build 5_1_grt_congestion.rpt] -verbose
 

@@ -19,8 +19,17 @@ set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */DFF* */ICG*}]
 # Global route
 # The netlist repaired at the grt stage is routed again from the start, with
 # the grt stage's settings (see flow/top/grt.tcl).
-set_global_routing_layer_adjustment M2-M7 0.15
+# In the spine, M2 and M3 took three of five of the detailed router's
+# markers on the first routed top (7,944 and 7,684 of 26,000, against 1,973
+# on M6 and 273 on M7), while M7 carried 4% of its capacity. The lower
+# layers are held back further, so that the global router lifts the spine's
+# longer wires.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.2
 set_global_routing_layer_adjustment M6 0
+set_global_routing_layer_adjustment M7 0.15
 global_route -congestion_iterations 2 -allow_congestion \
   -congestion_report_file [file join $build 5_route_congestion.rpt] -verbose
 estimate_parasitics -global_routing
