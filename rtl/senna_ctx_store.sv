@@ -127,8 +127,16 @@ module senna_ctx_store #(
     end
 
     assign dirty_at_read[slot] = dirty_in_quarter[dirty_quarter];
+    // Each slot picks its readout dirty bits with a copy of the registered address's low bits
+    // of its own, since rdo_addr_q fanned out to the picks of all four slots and missed setup
+    // into rdo_read_dirty by 28.4 ps on the routed lane (build 4). keep stops synthesis from
+    // merging the copies with rdo_addr_q.
+    logic [1:0] readout_low;
+
+    (* keep *) always_ff @(posedge clk) readout_low <= rdo_addr[1:0];
+
     for (genvar group = 0; group < 32; group++) begin : groups
-      assign dirty_at_readout[slot][2*group +: 2] = dirty[slot][8*group + 2*rdo_addr_q[1:0] +: 2];
+      assign dirty_at_readout[slot][2*group +: 2] = dirty[slot][8*group + 2*readout_low +: 2];
     end
   end
 
