@@ -284,8 +284,8 @@ set stitched [stitch_clock_domain clk {scan_in[16] scan_in[17] scan_in[18]} {sca
 incr stitched [stitch_clock_domain apb_pclk {scan_in[19]} {scan_out[19]}]
 # No chain may end on a synchronizer's first stage, which sign-off's
 # crossings check fails; chain 19 of the first routed top ended on
-# u_apb.u_sync.first_stage[5]. Such a last flop trades places with the flop
-# ahead of it until the chain ends elsewhere.
+# u_apb.u_sync.first_stage[5]. The nearest flop ahead of the chain's end
+# that is no such stage moves to the end; the flops between keep their order.
 proc chain_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -303,41 +303,44 @@ proc end_chain_off_synchronizers {port_name} {
   if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     set mover [[$driver getInst] findITerm A]
   }
-  set swaps 0
-  while 1 {
-    set driver [chain_driver [$mover getNet]]
-    if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "QN"} {
-      error "place: $port_name is driven by no scan flop"
-    }
-    set last [$driver getInst]
-    if {![string match {*u_sync.first_stage*} [$last getName]]} {
-      return $swaps
-    }
-    set driver [chain_driver [[$last findITerm SI] getNet]]
-    if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "QN"
-        || [llength [[$driver getNet] getBTerms]]} {
-      error "place: [$last getName] ends chain $port_name and cannot trade places"
-    }
-    set previous [$driver getInst]
-    set ahead [[$previous findITerm SI] getNet]
-    set previous_out [[$previous findITerm QN] getNet]
-    set last_out [[$last findITerm QN] getNet]
-    [$last findITerm SI] disconnect
-    [$last findITerm SI] connect $ahead
-    [$previous findITerm SI] disconnect
-    [$previous findITerm SI] connect $last_out
-    $mover disconnect
-    $mover connect $previous_out
-    incr swaps
-    if {$swaps > 100} {
-      error "place: $port_name still ends on a synchronizer after 100 swaps"
-    }
+  set driver [chain_driver [$mover getNet]]
+  if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "QN"} {
+    error "place: $port_name is driven by no scan flop"
   }
+  set last [$driver getInst]
+  set flop $last
+  set follower NULL
+  set passed 0
+  while {[string match {*u_sync.first_stage*} [$flop getName]]} {
+    set driver [chain_driver [[$flop findITerm SI] getNet]]
+    if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "QN"} {
+      error "place: chain $port_name has only synchronizer stages at its end"
+    }
+    set follower $flop
+    set flop [$driver getInst]
+    incr passed
+  }
+  if {!$passed} {
+    return 0
+  }
+  if {[llength [[[$flop findITerm QN] getNet] getBTerms]]} {
+    error "place: [$flop getName] drives a port and cannot end chain $port_name"
+  }
+  set ahead [[$flop findITerm SI] getNet]
+  set flop_out [[$flop findITerm QN] getNet]
+  set last_out [[$last findITerm QN] getNet]
+  [$follower findITerm SI] disconnect
+  [$follower findITerm SI] connect $ahead
+  [$flop findITerm SI] disconnect
+  [$flop findITerm SI] connect $last_out
+  $mover disconnect
+  $mover connect $flop_out
+  return $passed
 }
 foreach chain {16 17 18 19} {
   set swaps [end_chain_off_synchronizers "scan_out\[$chain\]"]
   if {$swaps} {
-    puts "place: chain $chain ends off the synchronizers after $swaps swaps"
+    puts "place: chain $chain ends off the synchronizers, its last flop moved past $swaps of their stages"
   }
 }
 if {$stitched != [llength [scan_flops]]} {
