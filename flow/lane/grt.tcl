@@ -46,6 +46,21 @@ repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -max_passes
 set delay_cells [get_lib_cells */HB*]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10
+# Hold repair leaves a few registers under its margin (RSZ-0064): on build 4 the readout slot register
+# store.readout[1], fed from the rdo ports, missed hold by 11.1 ps at the fast corner at sign-off with 78.7 ps
+# of setup to spare, and two level RAM write registers by a few ps. In two rounds, each register still under
+# the margin here with at least 40 ps of setup to spare takes a delay cell straight at its data pin.
+set mended 0
+for {set round 1} {$round <= 2} {incr round} {
+  foreach pin [all_registers -data_pins] {
+    if {[get_property $pin slack_min] >= 10 || [get_property $pin slack_max] < 40} continue
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin -buffer_name hold_mend_$mended \
+      -net_name hold_mend_$mended
+    incr mended
+  }
+  estimate_parasitics -global_routing
+}
+puts "grt: $mended delay cells put at registers' data pins"
 set_dont_use $delay_cells
 set padded [pad_dense_cells]
 detailed_placement
