@@ -142,8 +142,11 @@ $(LANE_DIR)/5_route.stamp: $(LANE_DIR)/5_1_grt.odb FORCE
 $(LANE_DIR)/5_route.odb: $(LANE_DIR)/5_route.stamp
 	$(call LANE_OPENROAD,route,5_route)
 
-$(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.spef $(LANE_DIR)/6_final.v &: $(LANE_DIR)/5_route.odb flow/lane/finish.tcl
+# The final database, then the ECO on it (flow/lane/eco.tcl), which rewrites the database, DEF and netlist.
+$(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.spef $(LANE_DIR)/6_final.v &: $(LANE_DIR)/5_route.odb \
+  flow/lane/finish.tcl flow/lane/eco.tcl
 	$(call LANE_OPENROAD,finish,6_finish)
+	$(call LANE_OPENROAD,eco,6_eco)
 
 # GDS with the kit's cell layouts as instances. The RAMs have no layout in the kit and stay black boxes.
 KIT_GDS := $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds)
