@@ -39,11 +39,14 @@ report_tns -max -digits 1
 
 # Detailed route
 # On the first full pass the first round took 27 minutes and left 24,960
-# markers, and the second took 35 and left 15,036, with the logic gathered at
-# mid-height of the spine. The router now runs up to 20 rounds, and stops
-# early once no marker is left; what it leaves stays in the database for
-# sign-off's routing check.
-detailed_route -output_drc [file join $build 5_route_drc.rpt] -droute_end_iter 19 -verbose 1
+# markers, and the second took 35 and left 15,036. With the flow of commit
+# 9049efc, at 10 threads, rounds one to five left 15,173, 6,048, 5,180,
+# 3,345 and 3,148 markers in 19, 23, 11, 13 and 12 minutes: the count had
+# levelled off, and twenty rounds would not end within a working session.
+# The router now runs four rounds, and writes its markers after each; what
+# it leaves stays in the database for sign-off's routing check.
+detailed_route -output_drc [file join $build 5_route_drc.rpt] -drc_report_iter_step 1 \
+  -droute_end_iter 3 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed route"
 
