@@ -1,8 +1,8 @@
 Lane rebuilt from the timing RTL changes
 ========================================
 
-The lane was rebuilt three times in this round, each from synthesis, with the
-flow at 8 threads. Figures are at the slow corner with 5% derates and 28 ps
+The lane was rebuilt five times, each from synthesis, with the flow at 8
+threads (builds 1 to 3 in one round, builds 4 and 5 in the next). Figures are at the slow corner with 5% derates and 28 ps
 of setup uncertainty; "global route" is after the grt stage's repair, on the
 global route's parasitics.
 
@@ -32,6 +32,22 @@ global route's parasitics.
      - +5.7 ps setup, hold -6.6 ps (one level RAM write enable)
      - 0 router violations after detailed routing
      - sign-off: setup -44.6 ps, hold +2.3 ps (below)
+   * - 4
+     - RTL of 3fa797b (a read context copy for each quarter of a slot's
+       dirty bits), flow with a 10 ps hold margin at global route
+     - -40.0 ps before repair, 0.0 ps after; hold -13.0 ps
+       (``store.readout[1]``, RSZ-0064)
+     - 0 router violations after detailed routing
+     - sign-off: setup -28.4 ps on 1 endpoint, hold -11.1 ps on 3 (below)
+   * - 5
+     - RTL of c3630b8 (a readout address copy for each slot), flow of
+       7e4f819 (a delay cell at a data pin that hold repair left under its
+       margin), then the ECO stage of d78bf17
+     - -23.4 ps before repair, +2.6 ps after; hold +10.0 ps, no register
+       left for the delay cells
+     - 0 router violations after detailed routing
+     - sign-off: SIGNOFF PASS in both modes, recorded; setup +4.9 ps, hold
+       +8.5 ps (below)
 
 Build 1: the dirty-bit pick
 ---------------------------
@@ -127,3 +143,66 @@ fail.
 The rule check on build 2 (``make check-rules-lane``): padding and reserved
 tracks pass; 1,016 trunk segments below M4 lie within 1 um of their nets'
 pins and pass, 51 lie farther (the longest listed 1.440 um on M3) and fail.
+
+Build 4: sign-off
+-----------------
+
+The quarter copies took the dirty-bit pick off the critical list: global
+route read -40.0 ps before repair (-89.6 ps on build 3) and the flow's
+extracted timing of the routed lane +0.8 ps on every ``state_choice`` and
+``update_cost`` path. The whole sign-off run (both modes, not recorded)::
+
+    SIGNOFF FAIL senna_lane (not signed off): 26 passed; failed: slack, record
+
+record fails only because the run was not recorded (its wire length differs
+from build 3's record). routing, drc, lvs, rtl, equiv, gatesim, ir,
+electrical, coverage and mutants pass; power is 74.8 mW. Setup misses by
+28.4 ps on one endpoint, ``rdo_read_dirty[63]``, where the registered readout
+address fans out to the readout picks of all four slots. Hold misses by 11.1
+ps at the fast corner on ``store.readout[1]`` (fed from ``rdo_valid`` and
+``rdo_slot``, clocked 34 ps after the registers' mean) and by 3.2 and 1.6
+ps on two level RAM write registers; hold repair had stopped on them with
+RSZ-0064 although the readout register had 78.7 ps of setup to spare.
+
+Build 5 gives each slot its own copy of the readout address's low bits, and
+the grt stage puts a delay cell at the data pin of any register that hold
+repair leaves under its margin while setup has 40 ps to spare.
+
+Build 5: sign-off
+-----------------
+
+The flow's own extracted timing of the routed lane gave +4.9 ps of setup.
+A first whole sign-off run (stopped once its timing checks had reported)
+passed setup and hold but found one pin, ``_42095_/B2``, at 324.4 ps of slew
+against the Liberty limit of 320 ps, and asked for the lane's setup row to
+leave the pending list. The ECO stage (``flow/lane/eco.tcl``, after the
+final database) moves the driver of each pin within 5% of the limit to the
+SLVT flavour of its cell, which keeps the layout and every wire::
+
+    eco: bin_context[12]$_DFFE_PP_ SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_SL for _42095_/B2
+    eco: _70140_ TIELOx1_ASAP7_75t_L TIELOx1_ASAP7_75t_SL for res_data[46]
+    eco: 2 drivers moved to SLVT
+
+The GDS and views were written again from the changed database, and the
+whole sign-off run, in both modes, recorded (``runs/signoff.csv``)::
+
+    SIGNOFF PASS senna_lane: 27 passed; not applicable: frozen, antenna,
+    rebuilt, levels, goals, faults, record
+
+Setup +4.9 ps at the slow corner (``load_slot[1]`` to a walker's start
+copy), hold +8.5 ps at the fast corner; the shift mode meets both. Drop
+0.31% (VSS) and 0.26% (VDD); power 74.7 mW; 38,738 cells with 6,053 flops,
+55.1% of the core outside the macros, 0.1% SLVT; 0 router violations and
+0 DRC violations; lines and branches 100%, mutants 86.7% (all control
+mutants caught). The picture is ``senna_lane_route.png``.
+
+The project's own checks on build 5 (``make check-rules-lane check-vt-lane
+check-pins-lane check-floorplan-lane``): SLVT share 0.10%, pins in the east
+window on M2 and M4 with ``clk`` on M5 inside, floorplan 6 of 6 pass,
+padding and reserved tracks pass; the trunk rule fails on 35 segments on M2
+and M3 farther than 1 um from a pin of their net (998 shorter drops pass).
+
+The top of this round (``top_second_pass.rst``) was built around build 4's
+views, which were ready first; build 5 differs from it inside the lane
+only (the readout address copies, the delay cells and the ECO's two
+flavours).

@@ -219,3 +219,47 @@ the macros. The commit is the one that holds the run's scripts and RTL.
      - 28,047 router markers
      - not recorded
      - top_first_pass.rst
+   * - lane build 4, a read context copy for each quarter of a slot's dirty bits
+     - 3fa797b
+     - lane
+     - sign-off, both modes, not recorded
+     - -28.4 (one endpoint)
+     - -28.4
+     - -11.1
+     - 0
+     - 0 router markers, sign-off drc passes
+     - 5,749 um2, 55.3%
+     - lane_rebuild.rst
+   * - top trial A around lane build 3 (hold buffers at their loads, spine density 0.5)
+     - 09578d9
+     - top
+     - detailed route, stopped in its second round
+     - -51.4 at global route after repair; -105.0 when routed again
+     - -472.3 at global route after repair
+     - +5.0 at global route after repair
+     - M2 175, M4 21, M6 1,819 (over the lanes)
+     - 20,098 router markers after one round
+     - not recorded
+     - top_second_pass.rst
+   * - top run B around lane build 4, first route (twenty rounds asked)
+     - 9049efc
+     - top
+     - detailed route, stopped in its sixth round
+     - -34.3 at the route stage's global route
+     - -203.5
+     - -11.4
+     - M2 346, M4 32, M6 3,169 (over the lanes)
+     - 3,148 router markers after five rounds
+     - not recorded
+     - top_second_pass.rst
+   * - lane build 5, readout address copies, delay cells at hold misses, ECO flavour swaps
+     - d78bf17
+     - lane
+     - sign-off, both modes, recorded: SIGNOFF PASS
+     - +4.9
+     - 0
+     - +8.5
+     - 0
+     - 0 router markers, sign-off drc passes
+     - 5,726 um2, 55.1%
+     - lane_rebuild.rst

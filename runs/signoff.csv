@@ -2,15 +2,15 @@ name,figure,value
 senna_lane,bench_ctx_bins_per_cycle,3.647
 senna_lane,bench_cycles,23567
 senna_lane,bench_passthrough_cycles,2
-senna_lane,cell_area_um2,5712.91
-senna_lane,core_area_um2,18121.7
-senna_lane,die_area_um2,18171.6
+senna_lane,cell_area_um2,5726.11
+senna_lane,core_area_um2,18206.3
+senna_lane,die_area_um2,18256.5
 senna_lane,excepted_endpoints,0
 senna_lane,exceptions,1
-senna_lane,hold_slack_ns,0.002324
+senna_lane,hold_slack_ns,0.008539
 senna_lane,period_ns,0.943
-senna_lane,power_mw,74.8452
-senna_lane,setup_slack_ns,-0.04456
-senna_lane,synth_cells,38481
-senna_lane,timed_endpoints,27560
-senna_lane,wire_length_um,345666
+senna_lane,power_mw,74.7451
+senna_lane,setup_slack_ns,0.004893
+senna_lane,synth_cells,38556
+senna_lane,timed_endpoints,27872
+senna_lane,wire_length_um,329400
