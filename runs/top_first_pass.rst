@@ -164,10 +164,17 @@ looked into yet.
 
 The picture of the routed top is ``senna_re_route.png`` (M2 to M5 drawn).
 
+The scan shift through the top's 20 chains ran in the next round on this
+top's netlist (``make scan-shift-top``)::
+
+    scan shift top: PASS, 20 chains of at most 1491 flops, in 228 s
+
+It also showed chain 19 ending on ``u_apb.u_sync.first_stage[5]``, a
+synchronizer's first stage, which the next round's placement avoids.
+
 Not run
 -------
 
 The whole sign-off run of the top (its drc, lvs, routing, rtl, gatesim and
-the other checks), the scan shift simulation through the top's chains, and
-more rounds of detailed routing. The top's routing, timing, slew and drop
-are open.
+the other checks) and more rounds of detailed routing. The top's routing,
+timing, slew and drop are open.

@@ -12,39 +12,39 @@ pass-through.
 
 ![The routed top (commit 0b77b00, M2 to M5 drawn): four lanes in a row, the channels and the spine with its stack RAMs between lanes 1 and 2](runs/senna_re_route.png)
 
-**Status: not signed off.** The lane has been through every stage to GDS,
-its timing views and whole sign-off runs in both modes. Its routing, DRC, LVS,
-drop, slew and RTL comparison now pass; setup misses by 44.6 ps on 11
-endpoints (listed in `signoff/pending`). The top has been through floorplan,
-grid, placement, clock tree, global routing with repair and one round of
-detailed routing (28,047 markers left), final database, GDS and views, own checks and a sign-off run of part of its checks; its whole sign-off run is open. RTL freeze is not declared: the lane and the top
-still miss setup, and the paths named below call for RTL and flow changes.
+**Status: the lane is signed off; the top is not.** The lane built from the
+RTL of commit c3630b8 and the flow of commit d78bf17 (build 5 of
+`runs/lane_rebuild.rst`) gives **SIGNOFF PASS** in both modes, recorded in
+`runs/signoff.csv`. The top was built a second time with the flow changes of
+`runs/top_second_pass.rst`, around the views of lane build 4 (ready first;
+build 5 differs inside the lane only); its detailed routing is limited to
+four rounds and leaves markers, and its whole sign-off run is open. RTL freeze
+is not declared: the top still has to close.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`).
-The lane figures come from the lane built from the RTL and flow of commit
-4036a78 (build 3 of `runs/lane_rebuild.rst`) and its recorded sign-off run
-(`runs/signoff.csv`). The top figures come from the top of commit 0b77b00 (its GDS and views with the fixes of the next commit),
-built around the lane of commit d7a8b21 (build 2), whose views were ready
-first; its lane RTL differs from the head only inside the lane.
+Lane figures come from build 5 and its recorded sign-off run. Top figures
+marked "first pass" come from the top of commit 0b77b00 around lane build 2
+(`runs/top_first_pass.rst`); those marked "second pass" from run B of
+`runs/top_second_pass.rst` (flow of commit 8cde8dd, around lane build 4).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, 5% OCV, lane | 943 ps | -44.6 ps setup on 11 endpoints (sign-off), hold +2.3 ps; shift mode met | `runs/lane_rebuild.rst` |
-| Core clock, top | 943 ps | sign-off (part): setup -145.9 ps at SS on 440 endpoints, hold -1.7 ps at FF; flat timing: setup -154.2 ps, hold -8.1 ps at FF | `runs/top_first_pass.rst` |
+| Core clock, SS, 5% OCV, lane | 943 ps | met: setup +4.9 ps, hold +8.5 ps (sign-off, both modes) | `runs/lane_rebuild.rst`, build 5 |
+| Core clock, top | 943 ps | second pass: -34.3 ps setup, -11.4 ps hold at the route stage's global route (flow estimate); first pass: sign-off (part) -145.9 ps setup, -1.7 ps hold | `runs/top_second_pass.rst`, `runs/top_first_pass.rst` |
 | Context-coded bins per cycle | at least 3.5 | 3.647 (RTL bench), 3.669 (cycle model) | `test=workload` |
 | Pass-through latency | exactly 2 cycles | 2 in every bench run | bench |
 | Outline | 2:1 | die 437.4 x 218.7 um, lane 92.448 x 196.56 um | `runs/top_first_pass.rst` |
 | Channels between lanes | at most 12 um | 11.394 um | `runs/top_first_pass.rst` |
-| Lane utilization | 52% | 55.4% of the core outside the macros after routing (52% sets the outline) | `runs/lane_rebuild.rst` |
-| SLVT share | at most 25% | 0.2% of the routed lane's cells | lane final report |
-| Lane instances | about 25,000 | 38,776 routed cells with 5,975 flops at `SLOTS` = 4, the smallest value allowed | `runs/lane_rebuild.rst` |
-| Static IR drop | 0.5% lane, 1.5% top | lane 0.315% (sign-off `ir` passes); top 8.88% VDD, 10.38% VSS at a point inside lane 0 (sign-off, routed top) | `runs/lane_rebuild.rst`, `runs/top_first_pass.rst` |
-| Cross-lane skew | 100 ps | 76.0 ps at SS, 69.4 TT, 65.2 FF (flat timing of the routed top) | `runs/top_first_pass.rst` |
-| Lane sign-off | SIGNOFF PASS | FAIL: 25 checks pass; slack open (-44.6 ps); electrical failed only on a pending row with nothing left under it, since removed | `runs/lane_rebuild.rst` |
-| Top sign-off | SIGNOFF PASS | part run: FAIL on slack, electrical (193 pins over the slew limit) and ir; placement, grid, parasitics, corners, power and clocks pass; whole run not yet made; lock, design, bench, mutants and coverage pass in CI | `runs/top_first_pass.rst` |
-| Manufacturability rule check | no violation | lane: padding and reserved tracks pass, 36 trunk segments off M4 and M5 beyond 1 um of a pin; top: padding and reserved M7 tracks pass, 66 trunk segments off M6 and M7 beyond 1 um of a pin | `make check-rules-lane`, `make check-rules-top` |
+| Lane utilization | 52% | 55.1% of the core outside the macros after routing (52% sets the outline) | `runs/lane_rebuild.rst` |
+| SLVT share | at most 25% | 0.10% of the routed lane's cells | `make check-vt-lane`, build 5 |
+| Lane instances | about 25,000 | 38,738 routed cells with 6,053 flops at `SLOTS` = 4, the smallest value allowed | `runs/lane_rebuild.rst` |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.31% (sign-off); top: sign-off reads 8.88% at the one node where it puts a lane's current (a 'tool:' row); the flow's analysis with each lane's current spread over its via stacks reads 1.98% on the first pass and 1.37% with the centred bumps at the second pass's floorplan | `runs/lane_rebuild.rst`, `runs/top_second_pass.rst` |
+| Cross-lane skew | 100 ps | first pass: 76.0 ps at SS, 69.4 TT, 65.2 FF (flat timing) | `runs/top_first_pass.rst` |
+| Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, both modes, 27 checks, recorded | `runs/lane_rebuild.rst` |
+| Top sign-off | SIGNOFF PASS | first pass, part run: FAIL on slack, electrical and ir; whole run not yet made; lock, design, bench, mutants and coverage pass in CI | `runs/top_first_pass.rst` |
+| Manufacturability rule check | no violation | lane build 5: padding and reserved tracks pass, 35 trunk segments off M4 and M5 beyond 1 um of a pin; top first pass: padding and reserved M7 tracks pass, 66 trunk segments off M6 and M7 beyond 1 um of a pin | `make check-rules-lane`, `make check-rules-top` |
 
 ## What is closed and what is open
 
@@ -59,54 +59,53 @@ Closed:
   levels, with 100% of lines and branches, and runs in CI. `make prove` (in
   CI) proves the dispatcher's widened load enable.
 - Constraints for the functional and scan shift modes (`constraints/`).
-- The lane's flow from synthesis to GDS and views (`flow/lane/`). The lane
-  routes with no marker, and sign-off's routing, DRC, LVS, drop, slew, RTL
-  comparison, equivalence, gate simulation and mutants pass on it.
-- The top's flow from synthesis to GDS and views (`flow/top/`), run once to
-  the end with one round of detailed routing (`runs/top_first_pass.rst`).
+- The lane: its flow from synthesis to GDS, ECO and views (`flow/lane/`),
+  and its whole sign-off run in both modes, SIGNOFF PASS (build 5). Its
+  own checks pass but the trunk rule (below).
+- The top's flow from synthesis to GDS and views (`flow/top/`), run to the
+  end once (first pass) and a second time with the fixes that the first
+  pass's reports called for (`runs/top_second_pass.rst`).
 - Own checks (`make own-checks`): on the routed lane the four-state
   simulation, the scan shift through its four chains, the SLVT share, the
-  pin edges and the floorplan check pass. On the routed top the SLVT share, pin edges, floorplan, four-state simulation and cross-lane skew pass; the rule check fails on trunk segments; the scan shift through the top's chains has not run.
+  pin edges and the floorplan check pass. On the first pass's routed top
+  the SLVT share, pin edges, floorplan, four-state simulation, cross-lane
+  skew and the scan shift through all 20 chains pass; the rule check fails
+  on trunk segments. `make check-ir-top` (drop with the lanes' current
+  spread, against 1.5%) is new and is seen to fail at four times the lane
+  power.
 
 Open:
 
-- Lane timing: 11 endpoints miss by up to 44.6 ps. Each slot's copy of the
-  read context still reaches its 256 dirty bits through five buffer stages,
-  and the register after the pick is clocked 45 ps before the copy. Two RTL
-  changes of this round (a copy of the read context for each slot, four
-  copies of each walker's start flop, and a registered one-hot readout
-  slot) took the lane from -118.2 ps at global route and -113.2 ps at
-  sign-off to -44.6 ps.
-- The lane's clock trunks: 36 segments on M2 and M3 farther than 1 um from
+- The top's detailed routing. Run B's router left 15,173, 6,048, 5,180,
+  3,345 and 3,148 markers after its first five rounds (about 12 minutes a
+  round after the second), so the count levels off where the spine is
+  crowded; the route stage now stops after four rounds. The top's timing
+  (-34.3 ps at the route stage's global route), its slew, its whole sign-off
+  run and its own checks on the second pass are open.
+- The top's drop: sign-off feeds a lane's whole current into one node
+  (8.88% at that node on the first pass), which is how the tool treats a
+  hardened block, so its ir row is a 'tool:' row; the flow's analysis with
+  the current spread stands in (`make check-ir-top`).
+- The lane's clock trunks: 35 segments on M2 and M3 farther than 1 um from
   a pin of their net (the rule check lets a drop to a buffer's M1 pin pass).
-- The top: setup misses at global route on the pass-through's input stage
-  (hold repair put weak delay cells at its input ports, ahead of the
-  channel's wire, and its clock gates are clocked about 110 ps before the
-  registers), on the dispatcher's slot table and on the stack memories'
-  input registers. Detailed routing left 15,036 markers after two rounds,
-  which took an hour; the route stage now runs one round (28,047 markers)
-  so that the final stages can run, and the routing itself is open. Slew is
-  over its limit on 193 pins, mostly channel repeaters. Sign-off reads 8.88%
-  of drop at a point inside lane 0, where it puts the lane's current; how it
-  spreads a hardened block's current has not been looked into. The whole
-  sign-off run and the scan shift through the top's chains are open.
-- The global router gives M6 over a lane half the capacity that it gives
-  M6 in the spine, although the lane's abstract has nothing on M6; its
-  overflow over lanes 1 and 2 is therefore its own count.
-- Global routing drops the double-spacing rule on some top clock nets to
-  ease congestion (GRT-0273); the rule check tests trunk layers, not their
-  spacing.
+  The top's: 66 such segments on the first pass.
+- The global router halves M6 over a lane: the lane abstract's full-area
+  M5 obstruction makes it halve the layer above (a one-lane experiment read
+  350,712 M6 resources with the abstract, 626,671 without the M5
+  obstruction). Its overflow over lanes 1 and 2 is therefore its own count,
+  and it drops the double-spacing rule on some top clock nets (GRT-0273); a
+  top-level M5 blockage in place of the obstruction has not been tried.
 - `make top-unit` (the top's transaction-level unit bench, outside CI) fails
   on three seeds, from faults in its transaction model that the
   specification contradicts.
 - The Rumur message model lets commands that a slot's state refuses pass;
   only the RTL refuses them.
-- The lane has about 38,800 cells against the estimate of 25,000. `SLOTS` is
+- The lane has about 38,700 cells against the estimate of 25,000. `SLOTS` is
   at 4, the smallest value that requirement 5 allows, so the count stands.
 - `make signoff` (every level from a clean checkout) has not been run end to
   end; its stages have each been run on their own.
-- RTL freeze, with the outline figures in the specification, waits for both
-  levels to close timing.
+- RTL freeze, with the outline figures in the specification, waits for the
+  top to close timing.
 
 ## Using the repository
 
