@@ -99,11 +99,12 @@ directed step of the bench.
      - The lane's clock pin is an M5 shape inside its outline, reached from
        M6 by one via. The top's ``clk`` port is an M7 pin on a free track.
      - The floorplan check in CI (pin layers); the manufacturability rule
-       check on the routed lane (``make check-rules-lane`` on the lane of
-       commit 4036a78, ``runs/lane_rebuild.rst``: the clock pin and trunk
-       layers hold apart from 36 segments on M2 and M3 farther than 1 um from
-       a pin, listed as open) and on the routed top
-       (``runs/top_first_pass.rst``).
+       check on the routed lane (``make check-rules-lane`` on lane build 5,
+       commit d78bf17, ``runs/lane_rebuild.rst``: the clock pin is on M5
+       inside the outline and the trunks on M4 and M5, apart from 35
+       segments on M2 and M3 farther than 1 um from a pin, listed as open)
+       and on the routed top (``runs/top_first_pass.rst``: ``clk`` on M7,
+       66 trunk segments off M6 and M7, open).
    * - DR-7
      - The plan's own state needs at least 4,551 flops, and the macros' 50 ps
        of hold adds about 2,000 buffers, so the cells come to about
@@ -114,8 +115,9 @@ directed step of the bench.
      - Cell and flop counts of the first synthesis in the specification; the
        utilization at placement in the CI floorplan check; the lane's whole
        sign-off runs (``runs/lane_signoff_first.rst``: 37,921 synthesized
-       cells, 54.8% after routing; ``runs/lane_rebuild.rst``, build 3:
-       38,481 synthesized and 38,776 routed cells, 55.4% after routing).
+       cells, 54.8% after routing; ``runs/lane_rebuild.rst``, build 5:
+       38,556 synthesized and 38,738 routed cells, 6,053 flops, 55.1% after
+       routing, SIGNOFF PASS).
    * - DR-8
      - The layer table gave the top's M1 to M5 to signals only, so the
        spine's cells had no rails and the stack RAMs' M4 supply pins met no
@@ -126,9 +128,11 @@ directed step of the bench.
      - The grid check of ``signoff run --early`` at the top; the flow's
        unconnected-supply check; the grid and ir checks of the lane's whole
        sign-off runs (``runs/lane_signoff_first.rst`` and
-       ``runs/lane_rebuild.rst``, both pass, 0.315% of drop on build 3). The
+       ``runs/lane_rebuild.rst``, both pass, 0.31% of drop on build 5). The
        top's grid and drop on its routed database are in
-       ``runs/top_first_pass.rst``.
+       ``runs/top_first_pass.rst`` (grid passes) and
+       ``runs/top_second_pass.rst`` (drop with each lane's current spread
+       over its via stacks, ``make check-ir-top``).
    * - DR-9
      - The plan gave the context loop about 3.6 ns, but each stage holds
        another slot's bin, so every stage has one cycle. The stage after a
