@@ -604,20 +604,20 @@ snapshot RAM of 21.6 um make 156.0 um, and the interface window adds 40 um and
 two rows, which rounds up to 196.56 um on the 2.16 um grid. The west column of
 level RAMs is 187.2 um, 190.08 um with the 0.96 um between them, and fits
 beside it. The width then follows from 52% utilization of the core outside
-the macros. With the synthesized cell area of 4,878 um2 (the netlist of
-commit 4036a78), 8.4% of growth in placement repair (measured on the first
-placed lane), 121 um2 of taps and 7,709 um2 of macros, the lane is 92.448 um
-wide on the 0.432 um grid. The routed lane (build 2 of
-``runs/lane_rebuild.rst``) comes out at 55.5%, since repair at the tree and at
-global route adds buffers.
+the macros. With the synthesized cell area of 4,918 um2 (the netlist of
+commit c3630b8), 8.4% of growth in placement repair (measured on the first
+placed lane), 121 um2 of taps and 7,709 um2 of macros, the lane is 92.88 um
+wide on the 0.432 um grid (92.448 um with the 4,878 um2 of commit 4036a78).
+The routed lane (build 5 of ``runs/lane_rebuild.rst``) comes out at 55.1%,
+since repair at the tree and at global route adds buffers.
 
 Die
 ~~~
 
-The die is set by the row of lanes. Four lanes of 92.448 um, two channels of
-11.394 um and a spine of 44.8 um make 437.4 um, so the 2:1 outline is
-437.4 um by 218.7 um, and the lanes sit 10.8 um in from the south edge and
-11.34 um from the north edge. The spine holds the stack RAMs (8.36 um wide with their
+The die is set by the row of lanes. Four lanes of 92.88 um, two channels of
+11.448 um and a spine of 44.55 um make 439.02 um, so the 2:1 outline is
+439.02 um by 219.51 um (437.4 um by 218.7 um with the lane of commit
+4036a78), and the lanes sit 10.8 um in from the south edge. The spine holds the stack RAMs (8.36 um wide with their
 halos) and about 2,500 um2 of cells, taken with 15% growth at 50% use over
 its height. The channels stay under the 12 um limit and hold only repeaters.
 

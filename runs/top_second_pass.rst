@@ -95,6 +95,24 @@ Detailed routing markers after each round:
      - 15,036 (35 min)
      - stopped at 80% (11,344 so far)
      - 6,048 (23 min)
+   * - 3
+     -
+     -
+     - 5,180 (11 min)
+   * - 4
+     -
+     -
+     - 3,345 (13 min)
+   * - 5
+     -
+     -
+     - 3,148 (12 min; first route of run B only)
+
+Run B's first route asked for twenty rounds. After the fifth the count had
+levelled off at about 3,100, so the stage was stopped and now runs four
+rounds (commit 8cde8dd). The second route of run B, from the same global
+route at the same 10 threads, gave the same counts round by round (15,173,
+6,048, 5,180, 3,345): the router repeats exactly at a fixed thread count.
 
 Global router's capacity over a lane
 ------------------------------------
@@ -128,3 +146,62 @@ bump column, since VSS bumps began at x = 40 um with ten columns. With the
 array centred (eleven columns of each net, VDD from 8.7 um, VSS to 8.7 um
 from the east edge) the same analysis at the floorplan read 1.24% (VDD)
 and 1.37% (VSS). A fourfold lane power makes the check fail, as it must.
+
+Run B to the end
+----------------
+
+After the four rounds, the final database, GDS (the lane's GDS of build 4
+merged) and views (LEF, netlist, SPEF, SDC, Liberty a corner a session)
+were written. The flow's final timing report stopped on a call that Tcl
+refuses (``dbWire getShape``); it now reads the shapes through the wire path
+iterator, and has not been run again on this top. The picture is
+``senna_re_route.png`` (M2 to M5 drawn).
+
+The 3,345 markers left all lie in the spine: 1,983 on M6, 497 on M5 and 368
+on M4, with M2 and M3 down to 63 and 79; VSS or VDD is one of the two
+shapes in 832 of them. The spine's M5 straps stand 0.96 um apart, each
+with a via stack to M8 at every M8 strap, and the stacks' M6 pads lie
+across the M6 tracks that carry the lanes' and pass-through's wires into
+the spine. Fewer stacks in the spine is the next step; it has not been
+tried.
+
+Own checks on run B's routed top::
+
+    check_vt: PASS SLVT share 0.22% of senna_re, at most 25%
+    check_pins: PASS pins of 1549 ports on their edges (513 west, 513 east, 324 north, 199 south), clk on M7
+    PASS channels: 11.448 and 11.448 um between the outer lanes and their neighbours, at most 12.0 um
+    ir: worst drop 1.33% against 1.5%: PASS            (make check-ir-top)
+    FAIL trunks: 108 clock trunk segments off M6 and M7 farther than 1 um from a pin of their net
+    PASS padding, PASS reserved tracks (42,883 shapes on M7 clear of 1,372 reserved tracks)
+
+A sign-off run of all checks but the functional ones (bench, coverage and
+mutants pass in CI), drc, lvs, gatesim, equiv and rtl (``--only lock,
+placement,grid,size,structure,design,electrical,parasitics,corners,slack,
+crossings,exceptions,constrained,clocks,sdc,power,routing,macros,ir,
+levels``), at commit 8cde8dd::
+
+    SIGNOFF FAIL senna_re (not signed off): 12 passed; failed: structure,
+    crossings, routing, clocks, levels; open: ir, slack, electrical
+    setup/func/SS: -32.1 ps, recon_in_data[131] to u_passthrough.g_stage[4].words[3]; 116 of 10365 endpoints miss
+    hold/func/SS: -44.2 ps, recon_in_data[303] to u_passthrough.g_stage[9].words[15]; 300 endpoints miss (-27.2 ps at FF)
+    slew: 49 pins over at SS (worst 355 ps at a channel repeater), 53 at FF
+    port_skew/func/SS/clk: 80.9 ps (at most 47.2), u_passthrough.g_stage[11].words[7] at 482 ps, mean 401 ps
+    drop: 9.05% (VDD) at u_lane3, 9.90% (VSS) at u_lane0, at the node that takes each lane's current
+    routing: the router's markers (above)
+    structure: rate_data[49] is constant and 28 inputs are unread (apb_pwdata[10] and up) with no [[allow]] entry
+    crossings: 180 crossings with no [[crossing]] entry (synchronizers, the reset and cfg_value)
+    levels: the lane's sign-off report in this build is build 4's, which fails
+
+Against the first pass: setup from -145.9 to -32.1 ps and slew from 193 to
+49 pins, but hold from -1.7 to -44.2 ps and a new port-skew miss. Both come
+from the three buffers ahead of the pass-through's input clock gates: they
+clock the input registers 80 ps after the registers' mean, so the ports'
+hold needs that much more delay, and sign-off's port-skew check allows
+47 ps. That change is to be taken back; the gates' enable needs a faster
+path from ``recon_in_valid`` instead. The structure and crossings entries
+are configuration that the top's sign-off file still lacks; the lane's
+passes. Power is 326 mW in all (four lanes of 74.7 mW and the top).
+
+Not run on run B: drc, lvs, gatesim, equiv and rtl at the top, flat timing
+and the cross-lane skew (started, not finished before this record), the scan
+shift and the four-state simulation of its netlist.

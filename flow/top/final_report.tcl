@@ -42,17 +42,23 @@ foreach lane [instances_of $lane_master] {
   lappend trunks [[[[ord::get_db_block] findInst $lane] findITerm clk] getNet]
 }
 set lengths {trunk {} leaf {}}
-set shape [odb::new_dbShape]
+# The wire's shapes through the path iterator (dbWire getShape refuses a shape argument from Tcl; the
+# first routed top stopped here). The iterator reuses its shape, so each is read at once.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
   set kind [expr {$net in $trunks ? "trunk" : "leaf"}]
-  set wire [$net getWire]
-  for {set index 0} {$index < [$wire count]} {incr index} {
-    $wire getShape $index $shape
-    if {[$shape isVia]} continue
-    set layer [[$shape getTechLayer] getName]
-    set length [um [expr {max([$shape getDX], [$shape getDY])}]]
-    dict set lengths $kind $layer [expr {[dict exists $lengths $kind $layer] ? [dict get $lengths $kind $layer] + $length : $length}]
+  set paths [odb::dbWirePathItr]
+  $paths begin [$net getWire]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia] || [$shape getTechLayer] eq "NULL"} continue
+      set layer [[$shape getTechLayer] getName]
+      set length [um [expr {max([$shape getDX], [$shape getDY])}]]
+      dict set lengths $kind $layer [expr {[dict exists $lengths $kind $layer] ? [dict get $lengths $kind $layer] + $length : $length}]
+    }
   }
 }
 set handle [open $report a]

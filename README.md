@@ -10,16 +10,18 @@ partition, hardened once and placed four times, and a top with the dispatcher,
 the snapshot stack, the APB registers and a 512-bit reconstruction
 pass-through.
 
-![The routed top (commit 0b77b00, M2 to M5 drawn): four lanes in a row, the channels and the spine with its stack RAMs between lanes 1 and 2](runs/senna_re_route.png)
+![The routed top (run B of the second pass, commit 8cde8dd, M2 to M5 drawn): four lanes in a row, the channels and the spine with its stack RAMs between lanes 1 and 2](runs/senna_re_route.png)
 
 **Status: the lane is signed off; the top is not.** The lane built from the
 RTL of commit c3630b8 and the flow of commit d78bf17 (build 5 of
 `runs/lane_rebuild.rst`) gives **SIGNOFF PASS** in both modes, recorded in
 `runs/signoff.csv`. The top was built a second time with the flow changes of
 `runs/top_second_pass.rst`, around the views of lane build 4 (ready first;
-build 5 differs inside the lane only); its detailed routing is limited to
-four rounds and leaves markers, and its whole sign-off run is open. RTL freeze
-is not declared: the top still has to close.
+build 5 differs inside the lane only), through routing (four rounds, 3,345
+markers left in the spine), GDS and views, its own checks and a sign-off run
+of all but its functional, drc, lvs, gatesim, equiv and rtl checks: setup
+-32.1 ps and hold -44.2 ps, with the causes named. RTL freeze is not
+declared: the top still has to close.
 
 ## Targets and results
 
@@ -32,19 +34,19 @@ marked "first pass" come from the top of commit 0b77b00 around lane build 2
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Core clock, SS, 5% OCV, lane | 943 ps | met: setup +4.9 ps, hold +8.5 ps (sign-off, both modes) | `runs/lane_rebuild.rst`, build 5 |
-| Core clock, top | 943 ps | second pass: -34.3 ps setup, -11.4 ps hold at the route stage's global route (flow estimate); first pass: sign-off (part) -145.9 ps setup, -1.7 ps hold | `runs/top_second_pass.rst`, `runs/top_first_pass.rst` |
+| Core clock, top | 943 ps | second pass, sign-off (part): setup -32.1 ps on 116 endpoints, hold -44.2 ps on 300 (the pass-through's input registers); first pass: -145.9 ps setup, -1.7 ps hold | `runs/top_second_pass.rst` |
 | Context-coded bins per cycle | at least 3.5 | 3.647 (RTL bench), 3.669 (cycle model) | `test=workload` |
 | Pass-through latency | exactly 2 cycles | 2 in every bench run | bench |
-| Outline | 2:1 | die 437.4 x 218.7 um, lane 92.448 x 196.56 um | `runs/top_first_pass.rst` |
-| Channels between lanes | at most 12 um | 11.394 um | `runs/top_first_pass.rst` |
+| Outline | 2:1 | die 439.02 x 219.51 um, lane 92.88 x 196.56 um (from the synthesized cells of commit c3630b8; the first pass had 437.4 x 218.7 and 92.448) | `runs/top_second_pass.rst` |
+| Channels between lanes | at most 12 um | 11.448 um (second pass) | `make check-floorplan-top` |
 | Lane utilization | 52% | 55.1% of the core outside the macros after routing (52% sets the outline) | `runs/lane_rebuild.rst` |
 | SLVT share | at most 25% | 0.10% of the routed lane's cells | `make check-vt-lane`, build 5 |
 | Lane instances | about 25,000 | 38,738 routed cells with 6,053 flops at `SLOTS` = 4, the smallest value allowed | `runs/lane_rebuild.rst` |
-| Static IR drop | 0.5% lane, 1.5% top | lane 0.31% (sign-off); top: sign-off reads 8.88% at the one node where it puts a lane's current (a 'tool:' row); the flow's analysis with each lane's current spread over its via stacks reads 1.98% on the first pass and 1.37% with the centred bumps at the second pass's floorplan | `runs/lane_rebuild.rst`, `runs/top_second_pass.rst` |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.31% (sign-off); top: sign-off reads 8.88% at the one node where it puts a lane's current (a 'tool:' row); the flow's analysis with each lane's current spread over its via stacks (`make check-ir-top`) reads 1.98% on the first pass and **1.33% on the second pass's routed top, which passes** | `runs/lane_rebuild.rst`, `runs/top_second_pass.rst` |
 | Cross-lane skew | 100 ps | first pass: 76.0 ps at SS, 69.4 TT, 65.2 FF (flat timing) | `runs/top_first_pass.rst` |
 | Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, both modes, 27 checks, recorded | `runs/lane_rebuild.rst` |
-| Top sign-off | SIGNOFF PASS | first pass, part run: FAIL on slack, electrical and ir; whole run not yet made; lock, design, bench, mutants and coverage pass in CI | `runs/top_first_pass.rst` |
-| Manufacturability rule check | no violation | lane build 5: padding and reserved tracks pass, 35 trunk segments off M4 and M5 beyond 1 um of a pin; top first pass: padding and reserved M7 tracks pass, 66 trunk segments off M6 and M7 beyond 1 um of a pin | `make check-rules-lane`, `make check-rules-top` |
+| Top sign-off | SIGNOFF PASS | second pass, part run: 12 checks pass (placement, grid, size, design, parasitics, corners, power, macros, exceptions, constrained, sdc, lock); fail: structure and crossings (entries not yet written), routing (router markers), clocks (port skew 80.9 ps), levels; open: slack, electrical (49 slew pins), ir ('tool:'); drc, lvs, gatesim, equiv and rtl not run; lock, design, bench, mutants and coverage pass in CI | `runs/top_second_pass.rst` |
+| Manufacturability rule check | no violation | lane build 5: padding and reserved tracks pass, 35 trunk segments off M4 and M5 beyond 1 um of a pin; top second pass: padding and reserved M7 tracks pass, 108 trunk segments off M6 and M7 beyond 1 um of a pin | `make check-rules-lane`, `make check-rules-top` |
 
 ## What is closed and what is open
 
@@ -78,17 +80,28 @@ Open:
 
 - The top's detailed routing. Run B's router left 15,173, 6,048, 5,180,
   3,345 and 3,148 markers after its first five rounds (about 12 minutes a
-  round after the second), so the count levels off where the spine is
-  crowded; the route stage now stops after four rounds. The top's timing
-  (-34.3 ps at the route stage's global route), its slew, its whole sign-off
-  run and its own checks on the second pass are open.
+  round after the second), so the count levels off; the route stage stops
+  after four rounds. The markers lie in the spine, mostly on M6 and M5 beside
+  the power via stacks at every spine M5 strap; fewer stacks there is the
+  next step.
+- The top's timing: setup -32.1 ps, hold -44.2 ps and port skew 80.9 ps on
+  the pass-through's input stage. The buffers ahead of its clock gates
+  (this round) fixed their enable's setup but clock the registers 80 ps
+  late; they are to be taken back, with a faster enable path from
+  `recon_in_valid`. Slew: 49 pins, mostly channel repeaters.
+- The top's sign-off file lacks its [[crossing]] entries (180 crossings:
+  synchronizers, the reset, cfg_value) and [[allow]] entries for a constant
+  result bit and 28 unread APB write bits; drc, lvs, gatesim, equiv and rtl
+  have not run at the top; levels needs the top rebuilt around lane build 5.
+  Flat timing, cross-lane skew, scan shift and four-state simulation of the
+  second pass's netlist have not run (the first pass's passed).
 - The top's drop: sign-off feeds a lane's whole current into one node
   (8.88% at that node on the first pass), which is how the tool treats a
   hardened block, so its ir row is a 'tool:' row; the flow's analysis with
   the current spread stands in (`make check-ir-top`).
 - The lane's clock trunks: 35 segments on M2 and M3 farther than 1 um from
   a pin of their net (the rule check lets a drop to a buffer's M1 pin pass).
-  The top's: 66 such segments on the first pass.
+  The top's: 108 such segments on the second pass.
 - The global router halves M6 over a lane: the lane abstract's full-area
   M5 obstruction makes it halve the layer above (a one-lane experiment read
   350,712 M6 resources with the abstract, 626,671 without the M5
