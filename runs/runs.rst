@@ -263,3 +263,14 @@ the macros. The commit is the one that holds the run's scripts and RTL.
      - 0 router markers, sign-off drc passes
      - 5,726 um2, 55.1%
      - lane_rebuild.rst
+   * - top run B around lane build 4, four rounds of detailed routing
+     - 8cde8dd
+     - top
+     - GDS, views, own checks, sign-off of most checks
+     - -32.1 (sign-off)
+     - -913.1 (sign-off)
+     - -44.2 (sign-off, slow corner)
+     - M2 346, M4 32, M6 3,169 (over the lanes)
+     - 3,345 router markers, all in the spine
+     - 3,408 um2 of top cells
+     - top_second_pass.rst
