@@ -202,6 +202,25 @@ path from ``recon_in_valid`` instead. The structure and crossings entries
 are configuration that the top's sign-off file still lacks; the lane's
 passes. Power is 326 mW in all (four lanes of 74.7 mW and the top).
 
-Not run on run B: drc, lvs, gatesim, equiv and rtl at the top, flat timing
-and the cross-lane skew (started, not finished before this record), the scan
-shift and the four-state simulation of its netlist.
+Flat timing of run B's top with lane build 4 (``make flat-timing
+cross-lane-skew``; both netlists and SPEFs in one session, a corner at a
+time)::
+
+    corner   mode   check     WNS ps      TNS ps  worst endpoint
+    slow     func   setup      -28.4      -456.2  u_lane1/store.rdo_read_dirty[63]$_DFF_P_/D
+    slow     func   hold       -63.8    -12988.3  u_passthrough.g_stage[9].words[15]$_DFF_P_/D
+    slow     shift  hold       -11.9       -84.9  snap_addr[4]$_DFFE_PP_/SI
+    typical  func   hold       -37.2     -5279.8  u_passthrough.g_stage[9].words[15]$_DFF_P_/D
+    fast     func   hold       -28.3     -3126.2  u_passthrough.g_stage[9].words[15]$_DFF_P_/D
+    fast     shift  hold       -13.0      -197.0  u_stack.data_sample[166]$_DFF_P_/D
+    setup met at typical and fast; the shift mode meets setup everywhere
+    FAIL at every corner and mode also because 44 drivers carry no parasitics
+    cross-lane skew: PASS at all 3 corners (47.1 ps slow, 43.9 typical, 42.4 fast)
+
+The worst setup path is build 4's own miss inside the lane (build 5 mends
+it); hold is the pass-through's input stage again. The 44 drivers without
+parasitics in the top's SPEF have not been looked into; the check fails on
+them, as it must.
+
+Not run on run B: drc, lvs, gatesim, equiv and rtl at the top, and the
+four-state simulation of its netlist.

@@ -43,7 +43,7 @@ marked "first pass" come from the top of commit 0b77b00 around lane build 2
 | SLVT share | at most 25% | 0.10% of the routed lane's cells | `make check-vt-lane`, build 5 |
 | Lane instances | about 25,000 | 38,738 routed cells with 6,053 flops at `SLOTS` = 4, the smallest value allowed | `runs/lane_rebuild.rst` |
 | Static IR drop | 0.5% lane, 1.5% top | lane 0.31% (sign-off); top: sign-off reads 8.88% at the one node where it puts a lane's current (a 'tool:' row); the flow's analysis with each lane's current spread over its via stacks (`make check-ir-top`) reads 1.98% on the first pass and **1.33% on the second pass's routed top, which passes** | `runs/lane_rebuild.rst`, `runs/top_second_pass.rst` |
-| Cross-lane skew | 100 ps | first pass: 76.0 ps at SS, 69.4 TT, 65.2 FF (flat timing) | `runs/top_first_pass.rst` |
+| Cross-lane skew | 100 ps | second pass: 47.1 ps at SS, 43.9 TT, 42.4 FF (flat timing); first pass 76.0, 69.4, 65.2 | `runs/top_second_pass.rst` |
 | Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, both modes, 27 checks, recorded | `runs/lane_rebuild.rst` |
 | Top sign-off | SIGNOFF PASS | second pass, part run: 12 checks pass (placement, grid, size, design, parasitics, corners, power, macros, exceptions, constrained, sdc, lock); fail: structure and crossings (entries not yet written), routing (router markers), clocks (port skew 80.9 ps), levels; open: slack, electrical (49 slew pins), ir ('tool:'); drc, lvs, gatesim, equiv and rtl not run; lock, design, bench, mutants and coverage pass in CI | `runs/top_second_pass.rst` |
 | Manufacturability rule check | no violation | lane build 5: padding and reserved tracks pass, 35 trunk segments off M4 and M5 beyond 1 um of a pin; top second pass: padding and reserved M7 tracks pass, 108 trunk segments off M6 and M7 beyond 1 um of a pin | `make check-rules-lane`, `make check-rules-top` |
@@ -93,8 +93,11 @@ Open:
   synchronizers, the reset, cfg_value) and [[allow]] entries for a constant
   result bit and 28 unread APB write bits; drc, lvs, gatesim, equiv and rtl
   have not run at the top; levels needs the top rebuilt around lane build 5.
-  Flat timing, cross-lane skew, scan shift and four-state simulation of the
-  second pass's netlist have not run (the first pass's passed).
+  Flat timing of the second pass fails: hold -63.8 ps at SS on the
+  pass-through's inputs, build 4's own setup miss inside the lane (-28.4
+  ps), and 44 drivers without parasitics in the top's SPEF, not yet looked
+  into; the cross-lane skew passes (47.1 ps). The four-state simulation of
+  the second pass's netlist has not run (the first pass's passed).
 - The top's drop: sign-off feeds a lane's whole current into one node
   (8.88% at that node on the first pass), which is how the tool treats a
   hardened block, so its ir row is a 'tool:' row; the flow's analysis with
