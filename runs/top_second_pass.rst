@@ -222,5 +222,10 @@ it); hold is the pass-through's input stage again. The 44 drivers without
 parasitics in the top's SPEF have not been looked into; the check fails on
 them, as it must.
 
-Not run on run B: drc, lvs, gatesim, equiv and rtl at the top, and the
-four-state simulation of its netlist.
+The scan shift through the 20 chains of run B's netlist with lane build 4's
+(``make scan-shift-top``) passes, chains of at most 1,512 flops, and chain 19
+now ends on ``u_apb.status_sync[2]``, no synchronizer's first stage. The
+four-state simulation of the netlists (``make fourstate-top-netlist``)
+passes: no control output is unknown after reset.
+
+Not run on run B: drc, lvs, gatesim, equiv and rtl at the top.

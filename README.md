@@ -96,8 +96,8 @@ Open:
   Flat timing of the second pass fails: hold -63.8 ps at SS on the
   pass-through's inputs, build 4's own setup miss inside the lane (-28.4
   ps), and 44 drivers without parasitics in the top's SPEF, not yet looked
-  into; the cross-lane skew passes (47.1 ps). The four-state simulation of
-  the second pass's netlist has not run (the first pass's passed).
+  into; the cross-lane skew passes (47.1 ps), and so do the scan shift
+  through its 20 chains and the four-state simulation of its netlists.
 - The top's drop: sign-off feeds a lane's whole current into one node
   (8.88% at that node on the first pass), which is how the tool treats a
   hardened block, so its ir row is a 'tool:' row; the flow's analysis with
