@@ -42,7 +42,7 @@ marked "first pass" come from the top of commit 0b77b00 around lane build 2
 | Lane utilization | 52% | 55.1% of the core outside the macros after routing (52% sets the outline) | `runs/lane_rebuild.rst` |
 | SLVT share | at most 25% | 0.10% of the routed lane's cells | `make check-vt-lane`, build 5 |
 | Lane instances | about 25,000 | 38,738 routed cells with 6,053 flops at `SLOTS` = 4, the smallest value allowed | `runs/lane_rebuild.rst` |
-| Static IR drop | 0.5% lane, 1.5% top | lane 0.31% (sign-off); top: sign-off reads 8.88% at the one node where it puts a lane's current (a 'tool:' row); the flow's analysis with each lane's current spread over its via stacks (`make check-ir-top`) reads 1.98% on the first pass and **1.33% on the second pass's routed top, which passes** | `runs/lane_rebuild.rst`, `runs/top_second_pass.rst` |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.31% (sign-off); top: sign-off reads 9.05% (VDD) and 9.90% (VSS) on the second pass at the one node where it puts each lane's current (a 'tool:' row); the flow's analysis with each lane's current spread over its via stacks (`make check-ir-top`) reads 1.98% on the first pass and **1.33% on the second pass's routed top, which passes** | `runs/lane_rebuild.rst`, `runs/top_second_pass.rst` |
 | Cross-lane skew | 100 ps | second pass: 47.1 ps at SS, 43.9 TT, 42.4 FF (flat timing); first pass 76.0, 69.4, 65.2 | `runs/top_second_pass.rst` |
 | Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, both modes, 27 checks, recorded | `runs/lane_rebuild.rst` |
 | Top sign-off | SIGNOFF PASS | second pass, part run: 12 checks pass (placement, grid, size, design, parasitics, corners, power, macros, exceptions, constrained, sdc, lock); fail: structure and crossings (entries not yet written), routing (router markers), clocks (port skew 80.9 ps), levels; open: slack, electrical (49 slew pins), ir ('tool:'); drc, lvs, gatesim, equiv and rtl not run; lock, design, bench, mutants and coverage pass in CI | `runs/top_second_pass.rst` |
