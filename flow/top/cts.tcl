@@ -32,6 +32,30 @@ foreach iterm $detached {
 }
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
+
+# The pass-through's input clock gates (see "Pass-through input stage" below) become ICGx4 in SLVT and lose
+# the builder's buffers under them, before any parasitics are estimated, which remove_buffers refuses after.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set input_gates {}
+set gate_buffers {}
+for {set stage 0} {$stage < 16} {incr stage} {
+  set gate [$block findInst "u_passthrough.g_stage\\\[$stage\\\].u_stage_gate.gate"]
+  if {$gate eq "NULL"} {
+    error "cts: no input clock gate for pass-through stage $stage"
+  }
+  $gate swapMaster $gate_master
+  lappend input_gates $gate
+  foreach cell [get_cells -quiet "clkbuf_*u_passthrough.g_stage?${stage}?.u_stage_gate.gated_clk*"] {
+    lappend gate_buffers $cell
+  }
+}
+# remove_buffers with no argument would take out every buffer, the trees too.
+if {![llength $gate_buffers]} {
+  error "cts: the builder put no buffers under the pass-through's input clock gates"
+}
+remove_buffers {*}$gate_buffers
+puts "cts: [llength $gate_buffers] clock buffers under the pass-through's input clock gates removed"
+
 puts "cts: [attach_macro_clocks clk $ram_pins] stack memory clock pins on buffers of their own"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -43,30 +67,63 @@ source [file join [file dirname [info script]] lane_clock.tcl]
 lassign [build_lane_branch $lane_pins] lane_target lane_spread
 puts [format "cts: lane clock pins aimed at %.1f ps, spread %.1f ps at the slow corner" $lane_target $lane_spread]
 
-# Later clock for the pass-through's input gates
-# Each of the input stage's 16 clock gates stands at a leaf of the register
-# tree, two buffer stages ahead of its registers. On the trial top (the grt
-# stage of commit 09578d9's flow) the gates were clocked 135 ps before the
-# registers' mean at the slow corner, and their enable, straight from
-# recon_in_valid across lane 1, missed its setup by up to 51 ps; their data
-# had about 100 ps to spare. Three buffers ahead of each gate delay the gate
-# and its registers by about 60 ps, which leaves the registers still before
-# the mean, so the ports' hold is kept.
-set skew_master BUFx4_ASAP7_75t_L
-set skewed 0
-for {set stage 0} {$stage < 16} {incr stage} {
-  set gate [$block findInst "u_passthrough.g_stage\\\[$stage\\\].u_stage_gate.gate"]
-  if {$gate eq "NULL"} {
-    error "cts: no input clock gate for pass-through stage $stage"
+# Pass-through input stage
+# Each of the input stage's 16 clock gates takes its enable straight from
+# recon_in_valid, across lane 1, and must see it a setup time ahead of its own
+# clock. On the trial of run C's floorplan, at this stage with the flow of
+# commit 3ba51a1 less the buffers ahead of the gates, the gates stood at
+# leaves of the register tree, 73 ps before the registers' mean (late
+# arrivals), the builder hung two levels of buffers (about 90 ps with the
+# gate) under each, and the enable missed setup by 65.1 ps, of which 58.7 ps
+# was the gate's own setup. Three changes, each measured on that database:
+# the gates are ICGx4 in SLVT (setup 38.7 ps; above), without the builder's
+# buffers under them, so that each gate drives its 32 registers (45 ps from
+# gate clock to register; the enable then missed by 25.9 ps), and delay
+# buffers ahead of each gate's clock pin bring its registers to the target
+# below after the registers' mean (slow corner, late arrival). Sign-off holds
+# registers on port paths within 47.2 ps of the mean (5% of the period), and
+# the gates' clock arrives the later the nearer the registers come to that
+# bound.
+set gate_target 25.0
+set delay_master BUFx4_ASAP7_75t_L
+
+proc gate_register_arrival {stage} {
+  set registers [get_pins -quiet -of_objects [get_cells -quiet "u_passthrough.g_stage?${stage}?.words*"] -filter "name == CLK"]
+  if {[llength $registers] != 32} {
+    error "cts: pass-through stage $stage has [llength $registers] registers, expected 32"
   }
-  lassign [$gate getLocation] x y
-  for {set step 1} {$step <= 3} {incr step} {
-    insert_buffer -buffer_cell $skew_master -load_pins [get_pins "u_passthrough.g_stage\\\[$stage\\\].u_stage_gate.gate/CLK"] \
-      -location [list [um $x] [um $y]] -buffer_name passthrough_skew_${stage}_$step -net_name passthrough_skew_${stage}_$step
-    incr skewed
+  set sum 0.0
+  foreach pin $registers {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
   }
+  return [expr {$sum / 32}]
 }
-puts "cts: $skewed buffers ahead of the pass-through's input clock gates"
+
+set delays 0
+for {set round 0} {$round < 8} {incr round} {
+  set mean [mean_clock_arrival clk slow]
+  set added 0
+  for {set stage 0} {$stage < 16} {incr stage} {
+    # A buffer moves the registers by about 20 ps, so one goes in while they are more than 12 ps short.
+    if {[gate_register_arrival $stage] >= $mean + $gate_target - 12.0} continue
+    set gate [lindex $input_gates $stage]
+    lassign [$gate getLocation] x y
+    set name passthrough_delay_${stage}_$round
+    insert_buffer -buffer_cell $delay_master -load_pins [get_pins -of_objects [get_cells -quiet \
+      "u_passthrough.g_stage?${stage}?.u_stage_gate.gate"] -filter "name == CLK"] \
+      -location [list [um $x] [um $y]] -buffer_name $name -net_name $name
+    incr added
+  }
+  if {!$added} break
+  incr delays $added
+  estimate_parasitics -placement
+}
+set mean [mean_clock_arrival clk slow]
+for {set stage 0} {$stage < 16} {incr stage} {
+  puts [format "cts: pass-through stage %d registers at %+.1f ps from the mean" $stage \
+    [expr {[gate_register_arrival $stage] - $mean}]]
+}
+puts "cts: $delays delay buffers ahead of the pass-through's input clock gates"
 
 # Trunks at double spacing
 if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
@@ -126,6 +183,9 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -max -digits 1
+# The pass-through's input clock gates take their enable straight from recon_in_valid.
+report_checks -path_delay max -through [get_pins -hierarchical u_passthrough.g_stage*.u_stage_gate.gate/ENA] \
+  -format full_clock_expanded -digits 1
 write_db [file join $build 4_cts.odb]
 
 set_case_analysis 0 [get_ports scan_en]

@@ -3,7 +3,46 @@ source [file join [file dirname [info script]] settings.tcl]
 
 # Design
 read_kit_lefs $vts $ram_master
-read_lef [file join $abstract_dir senna_lane.lef]
+# The lane's abstract is read less its M5 obstruction, and the floorplan
+# blocks M5 over each lane with an obstruction of the top's own instead (see
+# "Lanes" below). With the abstract's full-area M5 obstruction the global
+# router gave M6, the only layer that runs east-west over a lane, half its
+# tracks' capacity there (350,712 against 626,671 in a one-lane experiment),
+# which made run B's M6 overflow over the lanes the router's own count and
+# made it drop the trunks' spacing rule (GRT-0273). A block obstruction on M5
+# leaves M6 whole.
+set lane_lef [file join $build senna_lane_top.lef]
+set handle [open [file join $abstract_dir senna_lane.lef]]
+set text [read $handle]
+close $handle
+if {![regexp {\n  OBS\n(.*?)\n  END\n} $text - obstructions]} {
+  error "floorplan: the lane's abstract has no OBS section"
+}
+set kept {}
+set dropped 0
+set layer {}
+foreach line [split $obstructions "\n"] {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line - layer]} {
+    if {$layer ne "M5"} {
+      lappend kept $line
+    }
+    continue
+  }
+  if {$layer eq "M5"} {
+    incr dropped
+  } else {
+    lappend kept $line
+  }
+}
+if {!$dropped} {
+  error "floorplan: the lane's abstract has no M5 obstruction"
+}
+set text [string map [list "\n  OBS\n$obstructions\n  END\n" "\n  OBS\n[join $kept \n]\n  END\n"] $text]
+set handle [open $lane_lef w]
+puts -nonewline $handle $text
+close $handle
+read_lef $lane_lef
+puts "floorplan: lane abstract read less its $dropped M5 obstruction shapes"
 read_corner_liberty SS
 read_verilog $::env(TOP_NETLIST)
 link_design senna_re
@@ -111,6 +150,34 @@ foreach name $lanes x $nominal index {0 1 2 3} {
   puts [format "floorplan: %s at %.3f %.3f %s, %d of %d M5 straps on a reserved track" \
     $name [lindex $lane_x end] $lane_y $orient $collisions [llength $lane_straps]]
 }
+# M5 over each lane is blocked but for a window at the lane's clock pin,
+# which the top reaches from M6. The window is the pin's box widened by
+# 0.5 um on each side.
+set window 0.5
+set blocked 0
+foreach name $lanes {
+  set inst [$block findInst $name]
+  set clock_pin [$inst findITerm clk]
+  set box [$inst getBBox]
+  set pin [$clock_pin getBBox]
+  set wx0 [expr {[$pin xMin] - [dbu $window]}]
+  set wx1 [expr {[$pin xMax] + [dbu $window]}]
+  set wy0 [expr {[$pin yMin] - [dbu $window]}]
+  set wy1 [expr {[$pin yMax] + [dbu $window]}]
+  set m5 [[$block getTech] findLayer M5]
+  foreach rect [list \
+      [list [$box xMin] [$box yMin] $wx0 [$box yMax]] \
+      [list $wx1 [$box yMin] [$box xMax] [$box yMax]] \
+      [list $wx0 [$box yMin] $wx1 $wy0] \
+      [list $wx0 $wy1 $wx1 [$box yMax]]] {
+    lassign $rect x0 y0 x1 y1
+    if {$x1 <= $x0 || $y1 <= $y0} continue
+    odb::dbObstruction_create $block $m5 $x0 $y0 $x1 $y1
+    incr blocked
+  }
+}
+puts "floorplan: $blocked M5 obstructions over the lanes, open at their clock pins"
+
 set spine_west [expr {[lindex $lane_x 1] + $lane_width}]
 set spine_east [lindex $lane_x 2]
 set channels [list [expr {[lindex $lane_x 0] + $lane_width}] [lindex $lane_x 1] \

@@ -17,14 +17,16 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */DFF* */ICG*}]
 
 # Global route
-# Over a lane the global router gives each 0.57 um cell of M6 a capacity of
-# 4 tracks, where the spine's cells get 8 and the layer's pitch gives 8.9,
-# although the lane's abstract has no shape on M6. M6 is the only layer
-# running east-west over a lane, and about 1,030 nets cross lanes 1 and 2,
-# so the router's overflow there is largely its own count; the detailed
-# router sees every track. M6 keeps its whole capacity, and the stage goes on
-# with what overflow is left after two rounds, which the log reports. Later
-# rounds took longer each time, the eleventh over 17 minutes.
+# Over a lane the global router gave M6 half its tracks' capacity while the
+# lane's abstract carried a full-area M5 obstruction: 1,503,213 of M6's
+# resources and an M6 overflow of 1,481 and 1,093 in this stage's two rounds
+# on the trial without the change below, and 2,602 at run B's route stage,
+# where it lay over the lanes and trunks lost their spacing rule (GRT-0273). The
+# floorplan now blocks M5 over the lanes by obstructions of the top's own,
+# which leave M6 whole: 2,596,440 resources and an overflow of 47 and 29 on
+# the trial with them. The stage goes on with what overflow is left
+# after two rounds, which the log reports. Later rounds took longer each
+# time, the eleventh over 17 minutes.
 # In the spine, M2 and M3 took three of five of the detailed router's
 # markers on the first routed top (7,944 and 7,684 of 26,000, against 1,973
 # on M6 and 273 on M7), while M7 carried 4% of its capacity. The lower

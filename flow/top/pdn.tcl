@@ -31,7 +31,12 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m
   -spacing [expr {$m9_pitch / 2 - $m9_width}] -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# In the spine the stacks are six cuts long, as over the lanes: at the
+# strap's full width (1.8 um) each stack's M6 patch took every M6 track
+# under the M8 strap, a third of the spine's M6 tracks, and 1,983 of the
+# 3,345 markers left after run B's detailed routing lay on M6 in the spine,
+# most beside those stacks.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Lanes: their M5 supply pins meet the M8 straps through stacks six cuts

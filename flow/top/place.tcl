@@ -137,6 +137,49 @@ foreach {side channel_west channel_east} [list west {*}[lrange $channels 0 1] ea
 }
 puts "place: $repeaters channel repeaters"
 
+# Lane scan ports below a channel
+# A net between a pin of lane 0 or 3 and a scan port below the channel beside
+# it crosses no lane, so it gets no repeater above. On the trial of run C the
+# placement stage's repair took the 117 um of such a net to buffers in the
+# spine, 100 um away (u_lane3/scan_out[3] to scan_out[15] through place5701
+# and wire4074), and the port missed setup by 130 ps after the tree, where
+# run B, with no buffer on the net, met it. A repeater midway down the channel
+# takes half the wire each side and stays fixed there.
+set scan_repeaters 0
+foreach {channel_west channel_east} $channels {
+  set x [expr {($channel_west + $channel_east) / 2}]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getName] in $clock_nets} continue
+    set terminals [net_terminals $net]
+    if {[llength $terminals] != 2} continue
+    set ports [lsearch -all -inline -index 3 $terminals {}]
+    if {[llength $ports] != 1} continue
+    set pins [lsearch -all -inline -index 3 -not $terminals {}]
+    lassign [lindex $ports 0] port port_place port_drives
+    lassign [lindex $pins 0] iterm pin_place pin_drives pin
+    if {$pin_place eq "" || [[[$iterm getInst] getMaster] getName] ne $lane_master} continue
+    set inside 1
+    foreach place [list $port_place $pin_place] {
+      if {[lindex $place 0] < $channel_west - 0.5 || [lindex $place 0] > $channel_east + 0.5} {
+        set inside 0
+      }
+    }
+    if {!$inside || abs([lindex $port_place 1] - [lindex $pin_place 1]) < 40.0} continue
+    set y [expr {([lindex $port_place 1] + [lindex $pin_place 1]) / 2}]
+    set name channel_repeater_[incr repeaters]
+    if {$pin_drives} {
+      set inserted [insert_buffer -buffer_cell $repeater_master -net [$net getName] -location [list $x $y] \
+        -buffer_name $name]
+    } else {
+      set inserted [insert_buffer -buffer_cell $repeater_master -load_pins [list $pin] -location [list $x $y] \
+        -buffer_name $name]
+    }
+    lappend repeater_names [[sta::sta_to_db_inst $inserted] getName]
+    incr scan_repeaters
+  }
+}
+puts "place: $scan_repeaters repeaters on lane pins' nets to ports below the channels"
+
 # Repeaters on legal sites
 # Each repeater takes the free sites nearest its height in its channel's
 # rows, nearest the channel's middle, and then stays fixed.

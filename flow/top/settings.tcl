@@ -184,6 +184,9 @@ proc buffer_ports_alone {} {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] in $clock_nets} continue
     set iterms [$net getITerms]
+    # An unread input (apb_pwdata[31:4]) keeps no buffer: on run B such buffers drove nets without wires,
+    # which the flat timing run counted among its drivers without parasitics.
+    if {![llength $iterms]} continue
     if {[llength $iterms] == 1 && [regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
     set name port_buffer_[$bterm getId]
     for {set copy 1} {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {incr copy} {
