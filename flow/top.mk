@@ -104,11 +104,14 @@ $(TOP)/5_route.odb: $(TOP)/5_route.stamp
 	$(call top_run,route,THREADS=$(TOP_ROUTE_THREADS),5_route)
 
 # Final database, DEF, netlist and parasitics
+# The final database, then the ECO on it (flow/top/eco.tcl: flavour swaps only), which rewrites the database,
+# DEF and netlist; the parasitics hold, since no cell moves and no wire changes.
 $(TOP)/6_final.stamp: $(TOP)/5_route.odb top-stamps
-	$(call top_stamp,$< flow/top/finish.tcl $(TOP_COMMON),$(TOP_THREADS))
+	$(call top_stamp,$< flow/top/finish.tcl flow/top/eco.tcl $(TOP_COMMON),$(TOP_THREADS))
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/6_final.stamp
 	$(call top_run,finish,,6_finish)
+	$(call top_run,eco,,6_eco)
 
 # GDS: the kit's cells and the routed lane as instances. The stack memories have no layout and stay black boxes.
 # KLayout finds a relative LEF path from the DEF's folder, so the lane's abstract is named by its full path.

@@ -56,7 +56,30 @@ global_route -congestion_iterations 2 -allow_congestion \
 # at the placement's estimates left -51.4 ps, which the route stage's global
 # route read as -105.0 ps: the second round now works at a second global
 # route, and setup is repaired after hold once more.
-set delay_cells [get_lib_cells */HB*]
+# Hold repair here may use the two smaller delay cells only. On run C's first
+# global-route stage, the hold round put 152 delay cells on pass-through
+# inputs that had 3 to 10 ps of hold to spare at the fast corner, mostly
+# HB4xp67, and each moved beside its channel repeater at the far end of the
+# port's wire: there its input slew of 256 ps gave 185 ps at the slow corner,
+# and the route stage's global route read setup -82.6 ps on those inputs
+# (hold +183 ps with the cell). The nets of the input ports are also kept
+# from hold repair, so that a delay goes in further on, where the cell moves
+# beside its registers and sees a channel repeater's slew.
+set delay_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_*}]
+# The input ports' nets, the clock ports' aside, by name
+proc input_port_nets {} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$bterm getName] in {clk apb_pclk}} continue
+    lappend names [$net getName]
+  }
+  if {[llength $names] < 600} {
+    error "grt: only [llength $names] input port nets found"
+  }
+  return [get_nets $names]
+}
 proc grt_round {round} {
   global delay_cells
   estimate_parasitics -global_routing
@@ -67,8 +90,11 @@ proc grt_round {round} {
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap" -max_passes 10
   unset_dont_use $delay_cells
+  set port_nets [input_port_nets]
+  set_dont_touch $port_nets
   set before [instance_names]
   repair_timing -hold -hold_margin 5
+  unset_dont_touch $port_nets
   set_dont_use $delay_cells
   puts "grt: round $round, [move_hold_buffers_to_loads $before] hold buffers moved beside their loads"
   repair_timing -setup -sequence "sizeup,swap,vt_swap" -max_passes 5

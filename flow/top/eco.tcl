@@ -1,0 +1,169 @@
+# Top ECO on the final database: threshold-voltage swaps only
+#
+# The flavours of an ASAP7 cell (L, R, SL) share their layout, so a swap
+# keeps every cell in its place and every wire as it is, and the extracted
+# parasitics of the final database still hold. The stage reads the final
+# database with its parasitics at the slow and fast corners, and then:
+#   1. setup: each cell on a path that misses setup moves to its SLVT flavour;
+#   2. slew: the driver of any pin within 5% of the slew limit moves to its
+#      SLVT flavour, as in the lane's ECO stage.
+# The database, DEF and netlist are written again. Pins left over the slew
+# limit and setup and hold misses left are reported, and sign-off judges
+# them. Hold is left to the flow's repair: a trial of moving
+# the drivers of registers that miss hold one flavour slower stopped the
+# program (signal 11) in its first search for hold paths.
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_db [file join $build 6_final.odb]
+read_corners {slow fast}
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $build 6_final.spef]
+}
+set ::clock_tree_built 1
+read_constraints $::env(TOP_SDC)
+# The resizer wants wire values even where the parasitics are read in.
+set_kit_rc
+set block [ord::get_db_block]
+
+proc timing_line {label} {
+  puts [format "eco: %s setup %.1f ps (TNS %.1f), hold %.1f ps" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+timing_line before
+
+proc faster_flavour {cell} {
+  if {[regexp {^(.+_ASAP7_75t_)(L|R)$} $cell -> stem]} {
+    return ${stem}SL
+  }
+  return ""
+}
+proc leaf_driver {pin} {
+  if {[get_property $pin direction] ne "output"} {
+    return ""
+  }
+  set inst [get_cells -quiet -of_objects $pin]
+  if {![llength $inst] || [get_property $inst is_hierarchical]} {
+    return ""
+  }
+  set cell [get_property $inst ref_name]
+  if {[regexp {^(SDF|DFF|ICG|senna_lane|fakeram)} $cell]} {
+    return ""
+  }
+  return $inst
+}
+# 1. Setup
+# Each cell that drives a pin on a path that misses setup moves to SLVT, path
+# by path from the worst, while the path still misses. (repair_timing with
+# the swap as its only move stopped the program in the global router's
+# callback on the routed database.)
+set setup_swaps 0
+for {set round 1} {$round <= 4} {incr round} {
+  # The cells of this round's failing paths are gathered first, since the
+  # swaps change the paths.
+  set cells {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $end points] {
+      set inst [leaf_driver [get_property $point pin]]
+      if {$inst eq ""} continue
+      set faster [faster_flavour [get_property $inst ref_name]]
+      if {$faster ne ""} {
+        dict set cells [get_full_name $inst] $faster
+      }
+    }
+  }
+  if {![dict size $cells]} break
+  dict for {name faster} $cells {
+    replace_cell [get_cells $name] $faster
+  }
+  incr setup_swaps [dict size $cells]
+}
+puts "eco: $setup_swaps cells moved to SLVT for setup"
+timing_line "after the setup swaps"
+
+# 2. Slew
+set limit 320.0
+set_max_transition [expr {0.95 * $limit}] [current_design]
+set slew_swaps {}
+set stuck {}
+for {set round 1} {$round <= 3} {incr round} {
+  set lines [with_output_to_variable report {report_check_types -max_slew -violators}]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "eco: unparsed line in the slew report: $line"
+    }
+  }
+  if {![llength $pins]} break
+  set changed 0
+  foreach name [lsort -unique $pins] {
+    if {[string first / $name] < 0} {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        error "eco: no port $name"
+      }
+      set driver {}
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    } else {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {[llength $pin] != 1} {
+        error "eco: $name found [llength $pin] times"
+      }
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+      } else {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      }
+    }
+    if {[llength $driver] != 1} {
+      dict set stuck $name "no single driver"
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    if {[get_property $inst is_hierarchical]} {
+      dict set stuck $name "driven from inside a lane"
+      continue
+    }
+    if {[dict exists $slew_swaps [get_full_name $inst]]} continue
+    set cell [get_property $inst ref_name]
+    if {![regexp {^(.+_ASAP7_75t_)(L|R)$} $cell -> stem]} {
+      dict set stuck $name "driver [get_full_name $inst] is $cell"
+      continue
+    }
+    replace_cell $inst ${stem}SL
+    dict set slew_swaps [get_full_name $inst] "$cell ${stem}SL for $name"
+    incr changed
+  }
+  if {!$changed} break
+}
+set_max_transition $limit [current_design]
+dict for {inst change} $slew_swaps {
+  puts "eco: $inst $change"
+}
+puts "eco: [dict size $slew_swaps] drivers moved to SLVT for slew"
+dict for {name reason} $stuck {
+  puts "eco: $name stays within 5% of the slew limit: $reason"
+}
+set lines [with_output_to_variable report {report_check_types -max_slew -violators}]
+set over 0
+foreach line [split $report "\n"] {
+  if {[regexp {VIOLATED} $line]} {
+    puts "eco: still over the limit: $line"
+    incr over
+  }
+}
+# Pins left over the limit are listed for sign-off to judge; the stage goes on, so that the GDS and views
+# follow.
+puts "eco: $over pins over the slew limit after the swaps"
+timing_line after
+
+write_db [file join $build 6_final.odb]
+write_def [file join $build 6_final.def]
+write_verilog [file join $build 6_final.v]
