@@ -4,14 +4,14 @@
 # keeps every cell in its place and every wire as it is, and the extracted
 # parasitics of the final database still hold. The stage reads the final
 # database with its parasitics at the slow and fast corners, and then:
-#   1. setup: each cell on a path that misses setup moves to its SLVT flavour;
-#   2. slew: the driver of any pin within 5% of the slew limit moves to its
+#   1. hold: the driver of a register's data pin on a path that misses hold
+#      moves one flavour slower where setup allows;
+#   2. setup: each cell on a path that misses setup moves to its SLVT flavour;
+#   3. slew: the driver of any pin within 5% of the slew limit moves to its
 #      SLVT flavour, as in the lane's ECO stage.
 # The database, DEF and netlist are written again. Pins left over the slew
 # limit and setup and hold misses left are reported, and sign-off judges
-# them. Hold is left to the flow's repair: a trial of moving
-# the drivers of registers that miss hold one flavour slower stopped the
-# program (signal 11) in its first search for hold paths.
+# them.
 
 source [file join [file dirname [info script]] settings.tcl]
 
@@ -53,7 +53,63 @@ proc leaf_driver {pin} {
   }
   return $inst
 }
-# 1. Setup
+# 1. Hold
+# The cell that drives a register's data pin on a path that misses hold
+# moves one flavour slower (SL to L, L to R), where the setup slack at its
+# output is at least 40 ps, and moves back if that slack then falls under
+# 10 ps. This comes first: on a trial the timer stopped on its graph when
+# asked for hold paths after the setup swaps.
+proc slower_flavour {cell} {
+  if {[regexp {^(.+_ASAP7_75t_)SL$} $cell -> stem]} {
+    return ${stem}L
+  }
+  if {[regexp {^(.+_ASAP7_75t_)L$} $cell -> stem]} {
+    return ${stem}R
+  }
+  return ""
+}
+set hold_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  # The endpoints' names come first: a slack query refreshes the timer and leaves the found paths stale.
+  set endpoints {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max 0 \
+      -sort_by_slack] {
+    lappend endpoints [get_full_name [$end pin]]
+  }
+  set cells {}
+  foreach name $endpoints {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set inst [leaf_driver $driver]
+    if {$inst eq ""} continue
+    set slower [slower_flavour [get_property $inst ref_name]]
+    if {$slower eq ""} continue
+    set setup_slack [get_property $driver slack_max]
+    if {$setup_slack eq "" || $setup_slack < 40.0} continue
+    dict set cells [get_full_name $inst] [list [get_property $inst ref_name] $slower [get_full_name $driver]]
+  }
+  if {![dict size $cells]} break
+  set changed 0
+  dict for {name entry} $cells {
+    lassign $entry cell slower driver
+    replace_cell [get_cells $name] $slower
+    if {[get_property [get_pins $driver] slack_max] < 10.0} {
+      replace_cell [get_cells $name] $cell
+    } else {
+      incr changed
+    }
+  }
+  incr hold_swaps $changed
+  if {!$changed} break
+}
+puts "eco: $hold_swaps cells moved one flavour slower for hold"
+timing_line "after the hold swaps"
+
+# 2. Setup
 # Each cell that drives a pin on a path that misses setup moves to SLVT, path
 # by path from the worst, while the path still misses. (repair_timing with
 # the swap as its only move stopped the program in the global router's
@@ -82,7 +138,42 @@ for {set round 1} {$round <= 4} {incr round} {
 puts "eco: $setup_swaps cells moved to SLVT for setup"
 timing_line "after the setup swaps"
 
-# 2. Slew
+# Where setup still misses with every logic cell in SLVT, the registers and
+# clock gates at the paths' ends move too: a clock gate's setup in SLVT is
+# about 20 ps less than in RVT, and a register's clock to output is shorter.
+# They go back together if the worst hold slack then falls below zero.
+set ends_cells {}
+foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+  set points [get_property $end points]
+  foreach pin [list [get_property [lindex $points 0] pin] [$end pin]] {
+    set inst [get_cells -quiet -of_objects $pin]
+    if {[llength $inst] != 1 || [get_property $inst is_hierarchical]} continue
+    set cell [get_property $inst ref_name]
+    if {![regexp {^(SDF|ICG)} $cell]} continue
+    set faster [faster_flavour $cell]
+    if {$faster ne "" && [llength [get_lib_cells -quiet */$faster]]} {
+      dict set ends_cells [get_full_name $inst] [list $cell $faster]
+    }
+  }
+}
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+dict for {name entry} $ends_cells {
+  replace_cell [get_cells $name] [lindex $entry 1]
+}
+if {[dict size $ends_cells] && [sta::time_sta_ui [sta::worst_slack_cmd min]] < min(0.0, $hold_before)} {
+  dict for {name entry} $ends_cells {
+    replace_cell [get_cells $name] [lindex $entry 0]
+  }
+  puts "eco: [dict size $ends_cells] registers and clock gates at failing paths' ends stay, since hold would fail"
+} else {
+  dict for {name entry} $ends_cells {
+    puts "eco: $name [lindex $entry 0] [lindex $entry 1] at a failing path's end"
+  }
+  puts "eco: [dict size $ends_cells] registers and clock gates at failing paths' ends moved to SLVT"
+}
+timing_line "after the swaps at the paths' ends"
+
+# 3. Slew
 set limit 320.0
 set_max_transition [expr {0.95 * $limit}] [current_design]
 set slew_swaps {}
