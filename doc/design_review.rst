@@ -104,7 +104,9 @@ directed step of the bench.
        inside the outline and the trunks on M4 and M5, apart from 35
        segments on M2 and M3 farther than 1 um from a pin, listed as open)
        and on the routed top (``runs/top_first_pass.rst``: ``clk`` on M7,
-       66 trunk segments off M6 and M7, open).
+       66 trunk segments off M6 and M7, open; run C of
+       ``runs/top_third_pass.rst``, commit 7f7fc73: ``clk`` on M7, 58
+       segments, open).
    * - DR-7
      - The plan's own state needs at least 4,551 flops, and the macros' 50 ps
        of hold adds about 2,000 buffers, so the cells come to about
@@ -132,7 +134,10 @@ directed step of the bench.
        top's grid and drop on its routed database are in
        ``runs/top_first_pass.rst`` (grid passes) and
        ``runs/top_second_pass.rst`` (drop with each lane's current spread
-       over its via stacks, ``make check-ir-top``).
+       over its via stacks, ``make check-ir-top``). On run C's routed top
+       (``runs/top_third_pass.rst``, commit 7f7fc73) the whole sign-off
+       run's grid check passes, and ``make check-ir-top`` reads 1.44%
+       against 1.5% (pass).
    * - DR-9
      - The plan gave the context loop about 3.6 ns, but each stage holds
        another slot's bin, so every stage has one cycle. The stage after a

@@ -274,3 +274,25 @@ the macros. The commit is the one that holds the run's scripts and RTL.
      - 3,345 router markers, all in the spine
      - 3,408 um2 of top cells
      - top_second_pass.rst
+   * - top trial of run C's floorplan (lane M5 obstruction moved to the top), run B's flow less the gate buffers
+     - 3ba51a1 with the floorplan of cf14469
+     - top
+     - global route
+     - -77.4 at global route after repair (the gates' enable)
+     - -604.7
+     - +5.1
+     - M2 3, M4 5, M6 29
+     - not run
+     - not recorded
+     - top_third_pass.rst
+   * - top run C around lane build 5, four rounds of detailed routing, ECO flavour swaps
+     - 7f7fc73
+     - top
+     - GDS, views, own checks, whole sign-off in both modes
+     - setup met (sign-off); -15.9 at the route stage's global route
+     - 0 (sign-off)
+     - met (sign-off); -9.9 in flat timing at FF
+     - 111 in all (M6 106)
+     - 322 router markers, in the spine's middle
+     - not recorded
+     - top_third_pass.rst
