@@ -103,7 +103,9 @@ proc grt_round {round} {
   detailed_placement -max_displacement {1700 100}
 }
 grt_round 1
-global_route -congestion_iterations 2 -allow_congestion -verbose
+# The router writes its congestion report to a file of a garbled name in the working folder unless it is named.
+global_route -congestion_iterations 2 -allow_congestion \
+  -congestion_report_file [file join $build 5_1_grt_congestion_2.rpt] -verbose
 grt_round 2
 check_placement -verbose
 global_connect
