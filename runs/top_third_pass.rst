@@ -189,9 +189,14 @@ Flat timing (both netlists and SPEFs in one session, a corner at a time)::
 
 Flat hold is a few picoseconds worse than sign-off's, which times the lanes
 by their Liberty views: the worst is a lane's event output into
-``u_core_regs.running_sample[4]``. The check also fails on 44 drivers
-without parasitics, which a session of its own listed: the 28 unread
-``apb_pwdata[31:4]`` ports and 16 unused output bits of each lane's snapshot
-memory (``store.snap_ram.ram/rd_out[30, 31, 62, 63]``), all of which drive
-nothing and so have no wire. The check counts them all the same; it is not
-yet refined to leave out drivers without loads.
+``u_core_regs.running_sample[4]``.
+
+The first flat run also failed on 44 drivers without parasitics, which a
+session of its own listed: the 28 unread ``apb_pwdata[31:4]`` ports and 16
+unused output bits of each lane's snapshot memory
+(``store.snap_ram.ram/rd_out[30, 31, 62, 63]``), all of which drive nothing
+and so have no wire. The check now leaves out a driver whose net has no
+load, counts it apart (44 in every session of run C), and still fails on
+any other (``own-checks-bad``: a copy of the top's SPEF less one net's
+parasitics is refused, "1 drivers carry no parasitics"). Run again on run
+C, flat timing fails on hold alone (the table above).

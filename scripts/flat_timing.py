@@ -15,6 +15,7 @@ LANES = ("u_lane0", "u_lane1", "u_lane2", "u_lane3")
 NUMBER = r"-?\d+(?:\.\d+)?"
 PATTERNS = {
     "unannotated": re.compile(r"unannotated (\d+)$"),
+    "unloaded": re.compile(r"(\d+) drivers without parasitics drive nothing and are left out$"),
     "slack": re.compile(rf"(setup|hold) wns ({NUMBER}) tns ({NUMBER}) at (\S+)$"),
     "lane": re.compile(rf"lane (\S+) flops (\d+) min ({NUMBER}) mean ({NUMBER}) max ({NUMBER})$"),
     "skew": re.compile(rf"skew ({NUMBER}) limit ({NUMBER})$"),
@@ -77,6 +78,8 @@ def parse(corner, mode, log):
                 continue
             if kind == "unannotated":
                 results["unannotated"] = int(match[1])
+            elif kind == "unloaded":
+                results["unloaded"] = int(match[1])
             elif kind == "slack":
                 results[match[1]] = (float(match[2]), float(match[3]), match[4])
             elif kind == "lane":
@@ -88,7 +91,7 @@ def parse(corner, mode, log):
     # A session that stopped has said why, and its missing figures add nothing.
     if problems:
         return results, problems
-    expected = ["unannotated", "setup", "hold", "done"] + (["skew"] if mode == "func" else [])
+    expected = ["unannotated", "unloaded", "setup", "hold", "done"] + (["skew"] if mode == "func" else [])
     for key in expected:
         if key not in results:
             problems.append(f"no {key} figure in {log}")

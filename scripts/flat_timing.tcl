@@ -102,7 +102,57 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   fail "no count of unannotated drivers"
 }
 puts [join [lrange [split [string trim $annotation] \n] 0 20] \n]
-puts "flat_timing: $corner $mode unannotated $unannotated"
+
+# A driver whose net has no load has no wire and so no parasitics: run C's 44 were the 28 unread apb_pwdata
+# ports and 16 unused output bits of the lanes' snapshot memories. Those are left out and counted apart; every
+# other listed driver counts. A listed name that is neither a port nor a pin fails the check.
+proc load_count {name} {
+  if {[string first / $name] < 0} {
+    if {![llength [get_ports -quiet $name]]} {
+      fail "the unannotated driver $name is no port"
+    }
+    set net [get_nets -quiet $name]
+  } else {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      fail "the unannotated driver $name is no pin"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+  }
+  if {![llength $net]} {
+    return 0
+  }
+  return [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
+    + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+}
+set listed {}
+set listing 0
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} {
+    set listing 1
+  } elseif {[regexp {^Found } $line]} {
+    set listing 0
+  } elseif {$listing && [string trim $line] ne ""} {
+    lappend listed [string trim $line]
+  }
+}
+if {[llength $listed] != $unannotated} {
+  fail "$unannotated unannotated drivers reported, [llength $listed] listed"
+}
+set unloaded 0
+set loaded {}
+foreach name $listed {
+  if {[load_count $name]} {
+    lappend loaded $name
+  } else {
+    incr unloaded
+  }
+}
+puts "flat_timing: $corner $mode $unloaded drivers without parasitics drive nothing and are left out"
+if {[llength $loaded]} {
+  puts "drivers with loads and no parasitics, such as [lrange $loaded 0 4]"
+}
+puts "flat_timing: $corner $mode unannotated [llength $loaded]"
 
 # Constraints as the sign-off run reads them, with the built tree propagated
 set ::clock_tree_built 1

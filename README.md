@@ -102,10 +102,12 @@ Open:
   port buffer at the north edge over 100 to 125 um; a flavour swap cannot
   mend them.
 - Flat timing of run C (both levels, every corner): setup met, hold -9.9 ps
-  at FF on a lane output into `u_core_regs.running_sample[4]`; the check
-  also counts 44 drivers without parasitics, all of which drive nothing (28
-  unread `apb_pwdata` ports and 16 unused snapshot-memory output bits in the
-  lanes), and is not yet refined to leave those out.
+  at FF on a lane output into `u_core_regs.running_sample[4]` (sign-off,
+  which times the lanes by their Liberty views, meets hold). The 44 drivers
+  without parasitics of the first flat run drive nothing (28 unread
+  `apb_pwdata` ports, 16 unused snapshot-memory output bits in the lanes);
+  the check now leaves such drivers out and still refuses a SPEF that lacks
+  a loaded net's parasitics.
 - The top's drop: sign-off feeds a lane's whole current into one node
   (9.26% and 9.90% there on run C), which is how the tool treats a hardened
   block, so its ir row is a 'tool:' row; the flow's analysis with the
