@@ -125,6 +125,15 @@ for {set stage 0} {$stage < 16} {incr stage} {
 }
 puts "cts: $delays delay buffers ahead of the pass-through's input clock gates"
 
+# Other clock gates
+# Every other clock gate whose registers sit on average more than 12 ps
+# before the registers' mean takes delay buffers ahead of its clock pin (see
+# balance_clock_gates in settings.tcl). The global-route stage does the same
+# with its wires' parasitics.
+set other_gates [other_clock_gates $input_gates]
+puts "cts: [balance_clock_gates $other_gates $delay_master cts placement] delay buffers ahead of\
+  [llength $other_gates] other clock gates"
+
 # Trunks at double spacing
 if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
   create_double_spacing_rule clock_trunk {M6 M7}
@@ -147,6 +156,7 @@ detailed_placement -max_displacement {1700 100}
 # Port budgets follow the tree from here on.
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
+lane_hold_margin
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement

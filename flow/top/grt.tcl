@@ -6,6 +6,7 @@ read_db [file join $build 4_cts.odb]
 read_corners {slow fast}
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
+lane_hold_margin
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set_kit_rc
@@ -102,6 +103,38 @@ proc grt_round {round} {
   pad_dense_cells
   detailed_placement -max_displacement {1700 100}
 }
+# Clock gates against the registers' mean, with the first global route's
+# parasitics; the pass-through's input gates keep the delays that the tree
+# stage gave them. The tree stage adds a buffer for a gate more than 12 ps
+# early (balance_clock_gates in settings.tcl); here the bound is 5 ps, since
+# the extracted wires put u_dispatch.g_load[1]'s registers 17 ps earlier
+# than the global route's on run C. On run D this stage's first global
+# route put that gate 6.2 ps early and u_dispatch.g_load[3]'s 5.0 ps.
+estimate_parasitics -global_routing
+set input_gates {}
+for {set stage 0} {$stage < 16} {incr stage} {
+  lappend input_gates [$block findInst "u_passthrough.g_stage\\\[$stage\\\].u_stage_gate.gate"]
+}
+if {"NULL" in $input_gates} {
+  error "grt: a pass-through input clock gate is missing"
+}
+set mean [mean_clock_arrival clk slow]
+set gate_delays 0
+foreach entry [other_clock_gates $input_gates] {
+  lassign $entry gate pins
+  set offset [expr {[gate_mean_arrival $pins] - $mean}]
+  set count [expr {$offset < -5.0 ? max(1, int(floor(-$offset / 20.0 + 0.5))) : 0}]
+  puts [format "grt: %s, %d registers at %+.1f ps from the mean (global-route parasitics), %d delay buffers" \
+    [$gate getName] [llength $pins] $offset $count]
+  lassign [$gate getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set name grt_gate_delay_[$gate getId]_$index
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [sta_pin $gate CLK] \
+      -location [list [um $x] [um $y]] -buffer_name $name -net_name $name
+    incr gate_delays
+  }
+}
+puts "grt: $gate_delays delay buffers ahead of clock gates"
 grt_round 1
 # The router writes its congestion report to a file of a garbled name in the working folder unless it is named.
 global_route -congestion_iterations 2 -allow_congestion \

@@ -395,6 +395,53 @@ puts "place: $stitched flops on four chains"
 # The scan outputs are stitched by now. Repair may take a port's buffer out again, so it is checked once
 # more after repair.
 puts "place: [buffer_ports_alone] port buffers"
+
+# Long input port nets
+# On run C eleven register data pins broke sign-off's 320 ps slew limit, by
+# much the same at every corner (398 ps at the slow, 370 ps at the fast), so
+# the wire's resistance made it rather than the driver: coefficient ports at
+# the north edge whose BUFx4 port buffer drove 100 to 125 um of wire down the
+# spine to four registers on both sides of the stack memories. A port
+# buffer whose farthest load lies more than 80 um away takes a second buffer
+# halfway to its loads' centre. Nets that go on to a lane or a channel
+# repeater keep the repeaters they have.
+set port_reach 80.0
+set port_repeaters 0
+foreach inst [$block getInsts] {
+  if {![string match port_buffer_* [$inst getName]]} continue
+  set input_net [[$inst findITerm A] getNet]
+  set ports [$input_net getBTerms]
+  if {[llength $ports] != 1 || [[lindex $ports 0] getIoType] ne "INPUT"} continue
+  set net [[$inst findITerm Y] getNet]
+  lassign [terminal_place [$inst findITerm Y]] buffer_x buffer_y
+  set loads {}
+  set sum_x 0.0
+  set sum_y 0.0
+  set reach 0.0
+  set kept 0
+  foreach terminal [net_terminals $net] {
+    lassign $terminal object place drives pin
+    if {$drives} continue
+    if {$pin eq "" || $place eq "" || [[[$object getInst] getMaster] isBlock] || \
+        [[$object getInst] getName] in $repeater_names} {
+      set kept 1
+      break
+    }
+    lassign $place x y
+    lappend loads $pin
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    set reach [expr {max($reach, abs($x - $buffer_x) + abs($y - $buffer_y))}]
+  }
+  if {$kept || ![llength $loads] || $reach <= $port_reach} continue
+  set x [expr {($buffer_x + $sum_x / [llength $loads]) / 2}]
+  set y [expr {($buffer_y + $sum_y / [llength $loads]) / 2}]
+  set name port_repeater_[incr port_repeaters]
+  set net_argument [expr {[llength $loads] > 1 ? [list -net [$net getName]] : {}}]
+  insert_buffer -buffer_cell $repeater_master {*}$net_argument -load_pins $loads -location [list $x $y] \
+    -buffer_name $name
+}
+puts "place: $port_repeaters input port nets longer than $port_reach um take a repeater halfway"
 check_constraints
 
 # Legal placement, then the electrical and setup repairs

@@ -37,16 +37,60 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -max -digits 1
 
+# The lane's M5 obstruction
+# The floorplan read the lane's abstract less its full-area M5 obstruction,
+# so that the global router keeps M6's capacity over the lanes, and blocked
+# M5 over each lane with obstructions of the top's own, open at the lane's
+# clock pin. On run C the detailed router then ran a signal's M5 jog through
+# that opening, onto the lane's own M5 clock wiring, which the top did not
+# see (an lvs short), and sign-off's macros check found the layout's lane
+# unlike the lane's view. The detailed router and every later stage see the
+# lane as its view draws it: the master takes the view's M5 obstruction back
+# here. Run B, whose lane kept the obstruction throughout, had no router
+# marker at any lane's clock pin.
+set lane_view_lef [file join $abstract_dir senna_lane.lef]
+set handle [open $lane_view_lef]
+set text [read $handle]
+close $handle
+if {![regexp {\n  OBS\n(.*?)\n  END\n} $text - obstructions]} {
+  error "route: the lane's view has no OBS section"
+}
+set lane [[ord::get_db] findMaster $lane_master]
+set m5 [[$block getTech] findLayer M5]
+set units [[$block getTech] getDbUnitsPerMicron]
+foreach box [$lane getObstructions] {
+  if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+    error "route: the lane's master already has an M5 obstruction"
+  }
+}
+set restored 0
+set layer {}
+foreach line [split $obstructions "\n"] {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line - layer]} continue
+  if {$layer ne "M5"} continue
+  if {![regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line - x0 y0 x1 y1]} {
+    error "route: unread line in the lane's M5 obstruction: $line"
+  }
+  odb::dbBox_create $lane $m5 {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]
+  incr restored
+}
+if {!$restored} {
+  error "route: the lane's view has no M5 obstruction"
+}
+puts "route: $restored M5 obstruction shapes of the lane's view restored on its master"
+
 # Detailed route
 # On the first full pass the first round took 27 minutes and left 24,960
 # markers, and the second took 35 and left 15,036. With the flow of commit
 # 9049efc, at 10 threads, rounds one to five left 15,173, 6,048, 5,180,
 # 3,345 and 3,148 markers in 19, 23, 11, 13 and 12 minutes: the count had
 # levelled off, and twenty rounds would not end within a working session.
-# The router now runs four rounds, and writes its markers after each; what
-# it leaves stays in the database for sign-off's routing check.
+# Run C's four rounds left 9,283, 2,440, 1,612 and 322 markers (19, 23, 9
+# and 10 minutes), still falling by four fifths in the last round, so the
+# router now runs six rounds, and writes its markers after each; what it
+# leaves stays in the database for sign-off's routing check.
 detailed_route -output_drc [file join $build 5_route_drc.rpt] -drc_report_iter_step 1 \
-  -droute_end_iter 3 -verbose 1
+  -droute_end_iter 5 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed route"
 

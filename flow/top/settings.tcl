@@ -266,3 +266,117 @@ proc move_hold_buffers_to_loads {before {reach 20.0}} {
   }
   return $moved
 }
+
+# Hold margin on the lanes' outputs
+# Sign-off times the lanes by their timing views, and met hold on run C by
+# 2.0 ps; flat timing of the same layout (both netlists and parasitics)
+# missed it by 9.9 ps at the fast corner and 5.1 ps at the slow one, on
+# paths from a lane's output into top registers (u_core_regs.running_sample,
+# the pass-through's stages). The flow's hold repair and the ECO stage time
+# the lanes' arcs 7% faster on early paths (0.88 against the kit's 0.95),
+# about 12 ps of a lane's clock-to-output at the fast corner. Sign-off's
+# constraints keep the kit's derates.
+proc lane_hold_margin {} {
+  global lane_master
+  set lanes [get_cells -quiet -filter "ref_name == $lane_master" *]
+  if {[llength $lanes] != 4} {
+    error "lane_hold_margin: [llength $lanes] lanes found, expected 4"
+  }
+  set_timing_derate -early -cell_delay 0.88 $lanes
+}
+
+# Clock gates and the registers' mean
+# On run C sign-off's port skew was 52.2 ps against 47.2 ps at the slow
+# corner: 235 of 2,635 port registers lay over, the worst the dispatcher's
+# load registers behind u_dispatch.g_load[1]'s data clock gate, 52 ps before
+# the registers' mean; that gate's 257 registers sat 23.6 ps before it on
+# average with the final parasitics, but 7 ps after it with the tree
+# stage's. The tree builder balances gated branches against free ones only
+# coarsely. A clock gate whose registers sit on average more than 12 ps
+# before the mean takes delay buffers ahead of its clock pin, one for each
+# 20 ps short (about a buffer's delay), at the tree stage with placement
+# parasitics and again at the global-route stage with its wires'.
+
+# The timer's pin of an instance's terminal; odb escapes the brackets in the
+# names, which the timer's patterns match as any character.
+proc sta_pin {inst terminal} {
+  set pattern "[string map {\\[ ? \\] ?} [$inst getName]]/$terminal"
+  set pins [get_pins -quiet $pattern]
+  if {[llength $pins] != 1} {
+    error "sta_pin: [llength $pins] pins match $pattern"
+  }
+  return $pins
+}
+
+# The registers' clock pins behind a clock gate, through the tree's buffers
+proc gated_registers {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[regexp {^(SDF|DFF|ASYNC_DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found [sta_pin $inst CLK]
+      }
+    }
+  }
+  return $found
+}
+
+proc gate_mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Clock gates other than those given, with their registers, as {inst pins}
+proc other_clock_gates {skipped} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || $inst in $skipped} continue
+    set pins [gated_registers $inst]
+    if {[llength $pins]} {
+      lappend gates [list $inst $pins]
+    }
+  }
+  return $gates
+}
+
+# Delay buffers ahead of the gates that are early, all at once from the
+# present parasitics; returns how many went in. The stage's parasitics are
+# estimated again by the caller.
+proc balance_clock_gates {gates master stage parasitics} {
+  set mean [mean_clock_arrival clk slow]
+  set added 0
+  foreach entry $gates {
+    lassign $entry gate pins
+    set offset [expr {[gate_mean_arrival $pins] - $mean}]
+    set count [expr {$offset < -12.0 ? int(floor(-$offset / 20.0 + 0.5)) : 0}]
+    if {$offset < -12.0 && !$count} {
+      set count 1
+    }
+    puts [format "%s: %s, %d registers at %+.1f ps from the mean (%s parasitics), %d delay buffers" \
+      $stage [$gate getName] [llength $pins] $offset $parasitics $count]
+    lassign [$gate getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set name ${stage}_gate_delay_[$gate getId]_$index
+      insert_buffer -buffer_cell $master -load_pins [sta_pin $gate CLK] \
+        -location [list [um $x] [um $y]] -buffer_name $name -net_name $name
+      incr added
+    }
+  }
+  return $added
+}
