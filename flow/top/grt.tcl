@@ -119,13 +119,26 @@ if {"NULL" in $input_gates} {
   error "grt: a pass-through input clock gate is missing"
 }
 set mean [mean_clock_arrival clk slow]
-set gate_delays 0
+set gate_counts {}
 foreach entry [other_clock_gates $input_gates] {
   lassign $entry gate pins
   set offset [expr {[gate_mean_arrival $pins] - $mean}]
   set count [expr {$offset < -5.0 ? max(1, int(floor(-$offset / 20.0 + 0.5))) : 0}]
   puts [format "grt: %s, %d registers at %+.1f ps from the mean (global-route parasitics), %d delay buffers" \
     [$gate getName] [llength $pins] $offset $count]
+  if {$count} {
+    lappend gate_counts $gate $count
+  }
+}
+# insert_buffer places each new buffer with the detailed placer, which has to
+# have run once in the session (it crashed with SIGFPE in legalCellPos
+# otherwise). Buffers that odb puts in instead leave the estimator's state
+# inconsistent for the repairs (EST-0104), even after a new global route.
+set gate_delays 0
+if {[llength $gate_counts]} {
+  detailed_placement -max_displacement {1700 100}
+}
+foreach {gate count} $gate_counts {
   lassign [$gate getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
     set name grt_gate_delay_[$gate getId]_$index
