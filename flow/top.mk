@@ -6,8 +6,9 @@ TOP_SDC ?= constraints/senna_re.sdc
 LANE_SDC ?= constraints/senna_lane.sdc
 TOP_POWER_INCLUDE := signoff/senna_re.power.toml
 
-# The physical stages run at a fixed 6 threads, so that a rerun gives the same layout whatever THREADS says.
-TOP_THREADS := 6
+# The physical stages run at a fixed 4 threads, so that a rerun gives the same layout whatever THREADS says
+# (run E, the top of record, was placed, clocked and globally routed at 4 threads beside another run).
+TOP_THREADS := 4
 # Detailed routing is most of the top's time and runs at a fixed 10 threads.
 TOP_ROUTE_THREADS := 10
 
@@ -107,11 +108,16 @@ $(TOP)/5_route.odb: $(TOP)/5_route.stamp
 # The final database, then the ECO on it (flow/top/eco.tcl: flavour swaps only), which rewrites the database,
 # DEF and netlist; the parasitics hold, since no cell moves and no wire changes.
 $(TOP)/6_final.stamp: $(TOP)/5_route.odb top-stamps
-	$(call top_stamp,$< flow/top/finish.tcl flow/top/eco.tcl $(TOP_COMMON),$(TOP_THREADS))
+	$(call top_stamp,$< flow/top/finish.tcl flow/top/eco.tcl flow/top/eco_route.tcl $(TOP_COMMON),$(TOP_THREADS) \
+	  $(TOP_ROUTE_THREADS))
 
+# Registers that still miss hold then take a delay cell, routed on the final database (flow/top/eco_route.tcl,
+# which extracts the parasitics again), and the swaps run once more on the new parasitics.
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/6_final.stamp
 	$(call top_run,finish,,6_finish)
 	$(call top_run,eco,,6_eco)
+	$(call top_run,eco_route,THREADS=$(TOP_ROUTE_THREADS),6_eco_route)
+	$(call top_run,eco,,6_eco_2)
 
 # GDS: the kit's cells and the routed lane as instances. The stack memories have no layout and stay black boxes.
 # KLayout finds a relative LEF path from the DEF's folder, so the lane's abstract is named by its full path.

@@ -194,26 +194,28 @@ puts [format "floorplan: spine %.3f to %.3f um (%.3f um), channels %.3f and %.3f
   $spine_west $spine_east [expr {$spine_east - $spine_west}] \
   [expr {[lindex $channels 1] - [lindex $channels 0]}] [expr {[lindex $channels 3] - [lindex $channels 2]}]]
 
-# Stack memories
-# One column in the middle of the spine, with their pins facing west. Rows on
-# both sides face the pin windows of lanes 1 and 2.
+# Stack memories (trial)
+# Two pairs, one at each end of the spine, each pair back to back with the
+# pins facing outwards (west memory R0, east memory MY), so that the spine's
+# middle, where the lanes' pins are, holds no memory: on run C nearly three
+# of four nets at the router's markers crossed the single column of four
+# memories in the spine's middle, over which M6 is the only layer east-west.
 set rams [instances_of $ram_master]
 if {[llength $rams] != 4} {
   error "floorplan: expected four stack memories, found [llength $rams]"
 }
-# Each memory's lower edge sits on a multiple of 2.16 um, which is a whole
-# number of rows and of M4 tracks (0.048 um), so that its M4 pins lie on the
-# tracks. Two memories that sat half a track off had pins that the detailed
-# router could not reach (DRT-0255).
 set ram_grid 2.16
-set ram_x [snap_down [expr {($spine_west + $spine_east - $ram_width) / 2}] $site_width]
-set ram_pitch [snap_up [expr {$ram_height + 2 * $ram_halo}] $ram_grid]
-set column_height [expr {3 * $ram_pitch + $ram_height}]
-set ram_y [snap_down [expr {($die_height - $column_height) / 2}] $ram_grid]
-foreach name [lreverse $rams] {
-  place_macro -macro_name $name -location [list $ram_x $ram_y] -orientation R0 -exact
+set centre [expr {($spine_west + $spine_east) / 2}]
+set west_x [snap_down [expr {$centre - $ram_halo - $ram_width}] $site_width]
+set east_x [snap_up [expr {$centre + $ram_halo}] $site_width]
+set south_y [snap_up [expr {$row_height + $ram_halo + 4.32}] $ram_grid]
+set north_y [snap_down [expr {$die_height - $row_height - $ram_halo - 4.32 - $ram_height}] $ram_grid]
+foreach name [lreverse $rams] place [list [list $west_x $south_y R0] [list $east_x $south_y MY] \
+    [list $west_x $north_y R0] [list $east_x $north_y MY]] {
+  lassign $place x y orient
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
   [$block findInst $name] setPlacementStatus FIRM
-  set ram_y [expr {$ram_y + $ram_pitch}]
+  puts [format "floorplan: %s at %.3f %.3f %s" $name $x $y $orient]
 }
 puts "floorplan: [check_macros] macros placed"
 
