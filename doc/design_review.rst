@@ -219,3 +219,26 @@ directed step of the bench.
      - ``protocol_commit_behind_select`` in ``test=commands``, with a short
        and a long running slot (the long one failed before the fix); the
        Rumur message model.
+   * - DR-17
+     - With the plan's single column of four stack RAMs in the spine's
+       middle, M6 is the only layer that runs east to west over 168 um of
+       the spine's height. Runs C and D of the top overflowed global routing
+       by 111 and 146, mostly on M6 there, and the router left 322 and 194
+       markers over and beside the column; 142 of the 196 nets at run C's
+       markers had pins on both sides of it.
+     - serious
+     - Changed: the RAMs stand as two back-to-back pairs at the spine's
+       ends, pins facing outwards (specification, "Stack RAMs in the
+       spine"). A review of the change found no fault that makes it
+       unworkable, and three minor ones: seven markers remain beside the
+       pairs at the M2-to-M5 via stacks of the spine straps (open; the fix
+       is to leave those stacks out near a RAM's pin edge), nothing checked
+       the RAMs' orientation at the top (now ``make check-floorplan-top``,
+       seen to refuse a flipped RAM), and the records had to follow. The
+       review also found 133 north ports over the north pair left without a
+       port buffer after repair, with up to 140 um of wire (open).
+     - Run E of ``runs/top_fourth_pass.rst``: no global-route overflow at
+       the global-route stage, 1 at the route stage, 7 markers; the RAM
+       paths met setup by at least 514 ps and input hold by 11.5 ps at the
+       fast corner (estimates: the RAM views are typical only);
+       ``make check-floorplan-top``.

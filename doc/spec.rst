@@ -621,6 +621,59 @@ The die is set by the row of lanes. Four lanes of 92.88 um, two channels of
 halos) and about 2,500 um2 of cells, taken with 15% growth at 50% use over
 its height. The channels stay under the 12 um limit and hold only repeaters.
 
+Stack RAMs in the spine
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan stacked the four stack RAMs in one column in the middle of the
+spine. There they cover 168 um of the spine's height, and over them M6 is
+the only layer that runs east to west (the RAMs block M1 to M4, and M8 and
+M9 carry no signals). On the top's runs C and D of that floorplan the
+router left 322 and 194 markers, all over and beside that column, and 142
+of the 196 signal nets at run C's markers had pins on both sides of it:
+coefficient port nets to the dispatcher's load registers of both lane
+pairs, snapshot and readout data between lanes 1 and 2, and RAM outputs
+read east of the column. Global routing overflowed by 111 and 146, mostly on
+M6 there.
+
+The RAMs therefore stand as two pairs, one at each end of the spine, each
+pair back to back on the spine's centre line with the pins facing outwards:
+the west RAM of a pair in R0 (pins west), the east one mirrored (MY, pins
+east), 2.224 um apart once both snap to the sites. The south pair's lower edge is at 6.48 um and the north
+pair's at 170.64 um, both on the 2.16 um grid that puts the RAMs' M4 pins
+on tracks, 4.32 um clear of the core's edge for the port buffers. The
+spine's middle, from 48.5 um to 170.6 um, where lanes 1 and 2 have their
+pins (70.8 um to 120.8 um), then has every layer free east to west. The
+ports of the north and south edges reach their logic over a pair on M5.
+With this floorplan (run E of the fourth pass) the global-route stage had
+no overflow and the route stage's global route an overflow of 1, where run
+D had 62 and 146, and six routing rounds left 7 markers, against run D's
+194.
+
+Outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+RTL freeze is declared at commit c3630b8, whose RTL lane build 5 and the
+top's runs C and D are built from. With 52% lane utilization and the 2:1
+outline as derived above, the outlines at freeze are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width
+     - Height
+   * - Lane (each of the four placements)
+     - 92.88 um
+     - 196.56 um
+   * - Die
+     - 439.02 um
+     - 219.51 um
+
+The lanes sit 10.8 um in from the die's south edge; the channels are
+11.448 um and the spine 44.55 um wide. A later RTL change needs a reason
+from a report, a review or a failing test, and the outlines are derived
+again from its synthesis.
+
 Budgets
 ~~~~~~~
 

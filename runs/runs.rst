@@ -296,3 +296,25 @@ the macros. The commit is the one that holds the run's scripts and RTL.
      - 322 router markers, in the spine's middle
      - not recorded
      - top_third_pass.rst
+   * - top run D around lane build 5, six routing rounds, M5 obstruction restored, port repeaters, clock-gate balance
+     - 9e989d0
+     - top
+     - GDS, views, flat timing, sign-off stopped after 26 checks
+     - setup met (sign-off); -11.2 at the route stage's global route
+     - 0 (sign-off)
+     - met (sign-off); -1.6 in flat timing at SS
+     - 146 in all (M6 126)
+     - 194 router markers, in the spine's middle
+     - not recorded
+     - top_fourth_pass.rst
+   * - top run E, stack RAMs as two pairs at the spine's ends, otherwise run D's flow
+     - 11f3acc
+     - top
+     - GDS, views, sign-off stopped after 27 checks; final database made again with a routed hold ECO
+     - setup met (sign-off); -9.5 at the route stage's global route
+     - 0 (sign-off)
+     - -3.5 at FF before the routed hold ECO (sign-off)
+     - 0 at the global-route stage, 1 at the route stage
+     - 7 router markers, beside the RAM pairs
+     - not recorded
+     - top_fourth_pass.rst

@@ -95,7 +95,64 @@ if {$level eq "top"} {
   }
   verdict "channels: [join $widths { and }] um between the outer lanes and their neighbours, at most $channel_limit um" \
     $errors
-  puts "[expr {$failures ? "FAIL" : "PASS"}]: $failures of 1 checks failed"
+
+  # Stack memories
+  # Two pairs, one at each end of the spine, back to back on its centre line:
+  # the west memory R0 and the east one MY, so that every signal pin faces
+  # outwards, and each lower edge on the 2.16 um grid that puts the M4 pins on
+  # tracks.
+  set errors {}
+  set rams {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+      lappend rams $inst
+    }
+  }
+  if {[llength $rams] != 4} {
+    lappend errors "[llength $rams] stack memories, four are needed"
+  } elseif {[llength $lanes] == 4} {
+    set centre [expr {([lindex $lanes 1 1] + [lindex $lanes 2 0]) / 2}]
+    set rows {}
+    foreach inst $rams {
+      dict lappend rows [[$inst getBBox] yMin] $inst
+    }
+    if {[dict size $rows] != 2} {
+      lappend errors "the stack memories stand at [dict size $rows] heights, two pairs are needed"
+    }
+    dict for {bottom pair} $rows {
+      if {$bottom % [ord::microns_to_dbu 2.16]} {
+        lappend errors [format "stack memories at %.3f um, off the 2.16 um grid" [um $bottom]]
+      }
+      if {[llength $pair] != 2} {
+        lappend errors [format "%d stack memories at %.3f um, a pair is needed" [llength $pair] [um $bottom]]
+        continue
+      }
+      set pair [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $pair]
+      lassign $pair west east
+      set middle [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]
+      if {abs($middle - $centre) > [ord::microns_to_dbu 0.5]} {
+        lappend errors [format "the pair at %.3f um is centred at %.3f um, the spine at %.3f um" \
+          [um $bottom] [um $middle] [um $centre]]
+      }
+      foreach inst $pair side {west east} orient {R0 MY} {
+        if {[$inst getOrient] ne $orient} {
+          lappend errors "[$inst getName] ([$inst getOrient]) is the $side memory of its pair and must be $orient"
+        }
+        set box [$inst getBBox]
+        set edge [expr {$side eq "west" ? [$box xMin] : [$box xMax]}]
+        foreach iterm [$inst getITerms] {
+          if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+          set pin [$iterm getBBox]
+          if {[$pin xMin] > $edge || [$pin xMax] < $edge} {
+            lappend errors "[$inst getName] ([$inst getOrient]) has its pins away from the $side side"
+            break
+          }
+        }
+      }
+    }
+  }
+  verdict "stack memories: two pairs back to back on the spine's centre line, pins outwards" $errors
+  puts "[expr {$failures ? "FAIL" : "PASS"}]: $failures of 2 checks failed"
   exit [expr {$failures ? 1 : 0}]
 }
 

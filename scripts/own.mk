@@ -178,6 +178,7 @@ own-checks-bad:
 	  MOVE_LAYER=M5 $(OWN_OPENROAD) tests/cases/own/pins_move.tcl > $(OWN_BAD)/pins_top_move.log 2>&1
 	@$(call own_refuses,pins_top_recon_on_north,CHECK_LEVEL=top CHECK_DB=$(OWN_BAD)/pins_top.odb $(OWN_OPENROAD) scripts/check_pins.tcl,recon_in_data\[0\] (M5 at .*) is not on the west edge)
 	@$(call own_refuses,floorplan_lane_ram_flipped,CHECK_LEVEL=lane CHECK_DB=$(OWN_LANE_DB) CHECK_FLIP_MACRO=fakeram7_64x256 $(OWN_OPENROAD) scripts/check_floorplan.tcl,has its pins away from the east side)
+	@$(call own_refuses,floorplan_top_ram_flipped,CHECK_LEVEL=top CHECK_DB=$(OWN_TOP_DB) CHECK_FLIP_MACRO=fakeram7_256x32 $(OWN_OPENROAD) scripts/check_floorplan.tcl,must be MY)
 	@$(call own_refuses,floorplan_top_wide_channel,CHECK_LEVEL=top CHECK_DB=$(OWN_TOP_DB) CHECK_SHIFT_LANE="u_lane1 1.0" $(OWN_OPENROAD) scripts/check_floorplan.tcl,FAIL channels)
 	@$(call own_refuses,rules_lane_abut,CHECK_LEVEL=lane CHECK_DB=$(OWN_LANE_DB) CHECK_ABUT=1 $(OWN_OPENROAD) scripts/check_rules.tcl,FAIL padding)
 	@$(call own_refuses,rules_lane_trunk_on_m3,CHECK_LEVEL=lane CHECK_DB=$(OWN_LANE_DB) CHECK_TRUNK_DETOUR=1 $(OWN_OPENROAD) scripts/check_rules.tcl,um segment on M3)
