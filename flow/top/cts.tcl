@@ -108,10 +108,13 @@ for {set round 0} {$round < 8} {incr round} {
     if {[gate_register_arrival $stage] >= $mean + $gate_target - 12.0} continue
     set gate [lindex $input_gates $stage]
     lassign [$gate getLocation] x y
+    # insert_buffer appends its own count to both names, so the net's name
+    # has a stem of its own (run E gave a buffer and its net one name, which
+    # sign-off's Verilog reader refused).
     set name passthrough_delay_${stage}_$round
     insert_buffer -buffer_cell $delay_master -load_pins [get_pins -of_objects [get_cells -quiet \
       "u_passthrough.g_stage?${stage}?.u_stage_gate.gate"] -filter "name == CLK"] \
-      -location [list [um $x] [um $y]] -buffer_name $name -net_name $name
+      -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}_net
     incr added
   }
   if {!$added} break

@@ -53,7 +53,7 @@ puts "floorplan: $flops flops swapped to scan flops"
 
 # Outline
 # The lanes set the die's width with the channels and the spine, and the 2:1
-# outline then sets its height. The spine holds the stack column and the
+# outline then sets its height. The spine holds the stack memories and the
 # top's cells at half the utilization of its rows. Where the lanes are shorter
 # than the die, they sit in the middle of its height and leave margins north
 # and south.
@@ -194,7 +194,7 @@ puts [format "floorplan: spine %.3f to %.3f um (%.3f um), channels %.3f and %.3f
   $spine_west $spine_east [expr {$spine_east - $spine_west}] \
   [expr {[lindex $channels 1] - [lindex $channels 0]}] [expr {[lindex $channels 3] - [lindex $channels 2]}]]
 
-# Stack memories (trial)
+# Stack memories
 # Two pairs, one at each end of the spine, each pair back to back with the
 # pins facing outwards (west memory R0, east memory MY), so that the spine's
 # middle, where the lanes' pins are, holds no memory: on run C nearly three

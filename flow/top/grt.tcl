@@ -143,7 +143,7 @@ foreach {gate count} $gate_counts {
   for {set index 0} {$index < $count} {incr index} {
     set name grt_gate_delay_[$gate getId]_$index
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [sta_pin $gate CLK] \
-      -location [list [um $x] [um $y]] -buffer_name $name -net_name $name
+      -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}_net
     incr gate_delays
   }
 }

@@ -52,6 +52,77 @@ add_pdn_connect -grid rams -layers {M4 M5}
 
 pdngen
 
+# Stacks near the stack memories
+# The M2-to-M5 stacks within ram_stack_keepout of a memory go: the router
+# reaches the memories' M4 pins on M3 and M4 there (run E left six of its
+# seven markers at such stacks' M3 landings). The rails keep the stacks
+# farther out on the same rows.
+set keepout [dbu $ram_stack_keepout]
+set regions {}
+foreach name [instances_of $ram_master] {
+  set box [[$block findInst $name] getBBox]
+  lappend regions [list [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
+    [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]]
+}
+proc near_memory {x y regions} {
+  foreach region $regions {
+    lassign $region x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+set near_stacks 0
+set near_plates 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    set groups {}
+    set starts {}
+    set plates {}
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        if {[[$box getTechLayer] getName] in {M3 M4}} {
+          lappend plates $box
+        }
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      set bottom [[$via getBottomLayer] getName]
+      if {$bottom ni {M2 M3 M4}} continue
+      set place [$box getViaXY]
+      if {![near_memory {*}$place $regions]} continue
+      dict lappend groups $place $box
+      if {$bottom eq "M2"} {
+        dict set starts $place 1
+      }
+    }
+    foreach box $plates {
+      foreach place [dict keys $starts] {
+        lassign $place px py
+        if {$px >= [$box xMin] && $px <= [$box xMax] && $py >= [$box yMin] && $py <= [$box yMax]} {
+          odb::dbSBox_destroy $box
+          incr near_plates
+          break
+        }
+      }
+    }
+    foreach place [dict keys $starts] {
+      foreach box [dict get $groups $place] {
+        odb::dbSBox_destroy $box
+      }
+      incr near_stacks
+    }
+  }
+}
+if {!$near_stacks} {
+  error "pdn: no M2-to-M5 stack found near the stack memories"
+}
+puts "pdn: $near_stacks M2-to-M5 stacks and $near_plates M3 and M4 plates removed near the stack memories"
+
 # Reserved tracks
 # A stack down to a lane strap that lies on a reserved track goes, its three
 # cuts and its M6 patch together. The spine's
