@@ -47,26 +47,182 @@ foreach name $pins {
   lappend chosen $name
 }
 puts "eco_route: [llength $pins] pins under $hold_margin ps of hold, [llength $chosen] take a delay cell"
-if {![llength $chosen]} {
+
+# Drivers of pins over the slew limit
+# The swap ECO has already moved such drivers to SLVT. A buffer that still
+# leaves a pin over the limit takes the buffer of at least twice its drive,
+# in the same flavour, which the placer then legalizes near its place (run
+# F: two BUFx6f spine buffers of 58 loads each left 13 pins up to 322.2 ps at
+# the slow corner after the swaps).
+set slew_limit 320.0
+set buffer_drives {2 3 4f 5 6f 8 10 12f 16f 24}
+set upsized {}
+set lines [with_output_to_variable report {report_check_types -max_slew -violators}]
+foreach line [split $report "\n"] {
+  if {![regexp {VIOLATED} $line]} continue
+  if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line -> name]} {
+    error "eco_route: unparsed line in the slew report: $line"
+  }
+  if {[string first / $name] < 0} {
+    puts "eco_route: port $name over the slew limit, left"
+    continue
+  }
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} {
+    error "eco_route: $name found [llength $pin] times"
+  }
+  if {[get_property $pin direction] eq "output"} {
+    set driver $pin
+  } else {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  }
+  if {[llength $driver] != 1} {
+    puts "eco_route: $name has no single driver, left"
+    continue
+  }
+  set inst [get_cells -of_objects $driver]
+  set inst_name [get_full_name $inst]
+  if {[dict exists $upsized $inst_name]} continue
+  set cell [get_property $inst ref_name]
+  if {![regexp {^BUFx([0-9]+)f?_ASAP7_75t_(SL|L|R)$} $cell -> drive flavour]} {
+    puts "eco_route: $name is driven by $inst_name, a $cell, left"
+    continue
+  }
+  set target {}
+  foreach step $buffer_drives {
+    if {[string trimright $step f] >= 2 * $drive} {
+      set target BUFx${step}_ASAP7_75t_$flavour
+      break
+    }
+  }
+  if {$target eq ""} {
+    puts "eco_route: $name is driven by $inst_name, a $cell, the strongest buffer, left"
+    continue
+  }
+  dict set upsized $inst_name [list $cell $target]
+}
+dict for {inst_name change} $upsized {
+  puts "eco_route: $inst_name [lindex $change 0] to [lindex $change 1] for slew"
+}
+puts "eco_route: [dict size $upsized] buffers take twice their drive for slew"
+if {![llength $chosen] && ![dict size $upsized]} {
   puts "eco_route: nothing to mend, the final database stays as it is"
   exit
 }
 
 # Edits
-# Every placed cell is locked, so that the placer moves the new cells alone.
-# insert_buffer needs the detailed placer set up in the session.
+# Every placed cell but the upsized buffers is locked, so that the placer
+# moves the new and upsized cells alone. insert_buffer needs the detailed
+# placer set up in the session.
 remove_fillers
 set statuses {}
 foreach inst [$block getInsts] {
   dict set statuses [$inst getName] [$inst getPlacementStatus]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $upsized [$inst getName]]} {
     $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
 set_routing_layers -signal M2-M7 -clock M6-M7
+
+# The lanes as the global router saw them
+# The route stage gave the lane's master its view's M5 obstruction back for
+# detailed routing. With it the global router halves M6's capacity over the
+# lanes (see flow/top/floorplan.tcl), and on run F's first routed ECO the
+# incremental global route took five pass-through input nets that cross
+# lane 1 on M6 60 um south round the lane instead (their delay cells' inputs
+# then read up to 415 ps of slew). For the incremental global route the
+# lanes take a master of the view less its M5 obstruction, under a name of
+# its own, as the floorplan read it; they take their own master back before
+# detailed routing.
+set lane [[ord::get_db] findMaster $lane_master]
+set handle [open [file join $abstract_dir senna_lane.lef]]
+set text [read $handle]
+close $handle
+if {![regexp {\n  OBS\n(.*?)\n  END\n} $text - obstructions]} {
+  error "eco_route: the lane's view has no OBS section"
+}
+set kept {}
+set dropped 0
+set layer {}
+foreach line [split $obstructions "\n"] {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line - layer]} {
+    if {$layer ne "M5"} {
+      lappend kept $line
+    }
+    continue
+  }
+  if {$layer eq "M5"} {
+    incr dropped
+  } else {
+    lappend kept $line
+  }
+}
+if {!$dropped} {
+  error "eco_route: the lane's view has no M5 obstruction"
+}
+set grt_name ${lane_master}_eco_grt
+set text [string map [list "\n  OBS\n$obstructions\n  END\n" "\n  OBS\n[join $kept \n]\n  END\n"] $text]
+set renamed 0
+foreach {pattern replacement} [list "\nMACRO $lane_master\n" "\nMACRO $grt_name\n" \
+    "\n  FOREIGN $lane_master " "\n  FOREIGN $grt_name " "\nEND $lane_master\n" "\nEND $grt_name\n"] {
+  set count [regsub -all -- [string map {[ \\[ ] \\] . \\.} $pattern] $text $replacement text]
+  if {$count != 1} {
+    error "eco_route: the lane's view has $count lines like [string trim $pattern]"
+  }
+}
+set grt_lef [file join $build ${grt_name}.lef]
+set handle [open $grt_lef w]
+puts -nonewline $handle $text
+close $handle
+read_lef $grt_lef
+set grt_lane [[ord::get_db] findMaster $grt_name]
+if {$grt_lane eq "NULL"} {
+  error "eco_route: no master $grt_name after reading $grt_lef"
+}
+# The timer compares the arcs of the two masters' cells on a swap (and
+# stops without a cell), so the new master has the lane's timing views
+# under its name, at each corner of the session.
+foreach corner {slow fast} {
+  set handle [open [file join $abstract_dir senna_lane_$corner.lib]]
+  set text [read $handle]
+  close $handle
+  foreach {old_text new_text} [list "library (senna_lane_$corner)" "library (${grt_name}_$corner)" \
+      "cell (\"$lane_master\")" "cell (\"$grt_name\")"] {
+    set count [llength [regexp -all -inline -indices -- [string map {( \\( ) \\) . \\.} $old_text] $text]]
+    if {$count != 1} {
+      error "eco_route: the lane's $corner view has $count lines like $old_text"
+    }
+    set text [string map [list $old_text $new_text] $text]
+  }
+  set grt_lib [file join $build ${grt_name}_$corner.lib]
+  set handle [open $grt_lib w]
+  puts -nonewline $handle $text
+  close $handle
+  read_liberty -corner $corner $grt_lib
+}
+set lanes [instances_of $lane_master]
+foreach name $lanes {
+  if {![[$block findInst $name] swapMaster $grt_lane]} {
+    error "eco_route: $name did not take the master $grt_name"
+  }
+}
+puts "eco_route: [llength $lanes] lanes on a master less the view's $dropped M5 obstruction shapes for the global route"
+
 global_route -start_incremental
 set touched {}
+dict for {inst_name change} $upsized {
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco_route: no instance $inst_name"
+  }
+  replace_cell [get_cells $inst_name] [lindex $change 1]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+      lappend touched [[$iterm getNet] getName]
+    }
+  }
+}
 set index 0
 foreach name $chosen {
   set pin [get_pins $name]
@@ -103,6 +259,12 @@ foreach name [lsort -unique $touched] {
   }
 }
 global_route -end_incremental -congestion_report_file [file join $build 6_eco_route_congestion.rpt]
+foreach name $lanes {
+  if {![[$block findInst $name] swapMaster $lane]} {
+    error "eco_route: $name did not take its own master back"
+  }
+}
+puts "eco_route: the lanes take their own master back for detailed routing"
 
 # Routing of the touched nets, with the route stage's settings
 detailed_route -output_drc [file join $build 6_eco_route_drc.rpt] -drc_report_iter_step 1 \
