@@ -52,17 +52,35 @@ add_pdn_connect -grid rams -layers {M4 M5}
 
 pdngen
 
-# Stacks near the stack memories
-# The M2-to-M5 stacks within ram_stack_keepout of a memory go: the router
-# reaches the memories' M4 pins on M3 and M4 there (run E left six of its
-# seven markers at such stacks' M3 landings). The rails keep the stacks
-# farther out on the same rows.
+# Stacks near the stack memories' pin edges
+# The M2-to-M5 stacks within ram_stack_keepout of a memory's pin edge, along
+# its height and that far beyond its ends, go: the router reaches the
+# memories' M4 pins on M3 and M4 there (run E left six of its seven markers
+# at such stacks' M3 landings, one of them 1.2 um inside the pin edge, over
+# the memory's end). The band reaches ram_stack_reach_in inside the edge.
+# Only the pin edges: run F kept the stacks 7 um clear of the memories on
+# all sides, and the rows between the pairs' ends and the spine's middle,
+# fed from 16 um away, dropped 4.95% at the flow's analysis.
 set keepout [dbu $ram_stack_keepout]
+set reach_in [dbu $ram_stack_reach_in]
 set regions {}
 foreach name [instances_of $ram_master] {
-  set box [[$block findInst $name] getBBox]
-  lappend regions [list [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
-    [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]]
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  switch [$inst getOrient] {
+    R0 {
+      set x0 [expr {[$box xMin] - $keepout}]
+      set x1 [expr {[$box xMin] + $reach_in}]
+    }
+    MY {
+      set x0 [expr {[$box xMax] - $reach_in}]
+      set x1 [expr {[$box xMax] + $keepout}]
+    }
+    default {
+      error "pdn: $name stands [$inst getOrient], not R0 or MY"
+    }
+  }
+  lappend regions [list $x0 [expr {[$box yMin] - $keepout}] $x1 [expr {[$box yMax] + $keepout}]]
 }
 proc near_memory {x y regions} {
   foreach region $regions {
@@ -121,7 +139,7 @@ foreach net {VDD VSS} {
 if {!$near_stacks} {
   error "pdn: no M2-to-M5 stack found near the stack memories"
 }
-puts "pdn: $near_stacks M2-to-M5 stacks and $near_plates M3 and M4 plates removed near the stack memories"
+puts "pdn: $near_stacks M2-to-M5 stacks and $near_plates M3 and M4 plates removed near the stack memories' pin edges"
 
 # Reserved tracks
 # A stack down to a lane strap that lies on a reserved track goes, its three
