@@ -53,14 +53,14 @@ add_pdn_connect -grid rams -layers {M4 M5}
 pdngen
 
 # Stacks near the stack memories' pin edges
-# The M2-to-M5 stacks within ram_stack_keepout of a memory's pin edge, along
-# its height and that far beyond its ends, go: the router reaches the
-# memories' M4 pins on M3 and M4 there (run E left six of its seven markers
-# at such stacks' M3 landings, one of them 1.2 um inside the pin edge, over
-# the memory's end). The band reaches ram_stack_reach_in inside the edge.
-# Only the pin edges: run F kept the stacks 7 um clear of the memories on
-# all sides, and the rows between the pairs' ends and the spine's middle,
-# fed from 16 um away, dropped 4.95% at the flow's analysis.
+# The M2-to-M5 stacks within ram_stack_keepout of a memory's pin edge,
+# along the memory's height, go: the router reaches the memories' M4 pins on
+# M3 and M4 there (run E left six of its seven markers at such stacks' M3
+# landings, within 6.4 um of a memory). The band reaches ram_stack_reach_in
+# inside the edge. The rows beyond the memories' ends keep their stacks:
+# over the memories and their halos the grid has no M5 strap, so the rows
+# at a pair's ends are fed only from stacks beside the pair, and with those
+# gone (runs F and G) they dropped 4.95% and 2.39% at the flow's analysis.
 set keepout [dbu $ram_stack_keepout]
 set reach_in [dbu $ram_stack_reach_in]
 set regions {}
@@ -80,7 +80,7 @@ foreach name [instances_of $ram_master] {
       error "pdn: $name stands [$inst getOrient], not R0 or MY"
     }
   }
-  lappend regions [list $x0 [expr {[$box yMin] - $keepout}] $x1 [expr {[$box yMax] + $keepout}]]
+  lappend regions [list $x0 [$box yMin] $x1 [$box yMax]]
 }
 proc near_memory {x y regions} {
   foreach region $regions {

@@ -20,10 +20,10 @@ set channel_limit 12.0
 set lane_shift_limit 0.6
 set lane_halo 2.16
 set ram_halo 1.08
-# The spine's M2-to-M5 via stacks stay this far from a stack memory's pin
-# edge, and keep this far inside it clear too (flow/top/pdn.tcl): run E's
-# router left six of its seven markers at the M3 landing of such stacks
-# within 6.4 um of a memory, where the memories' M4 pins are reached.
+# Beside a stack memory's pin edge, the spine's M2-to-M5 via stacks stay
+# this far from it, and keep this far inside it clear too (flow/top/pdn.tcl):
+# run E's router left six of its seven markers at the M3 landing of such
+# stacks within 6.4 um of a memory, where the memories' M4 pins are reached.
 set ram_stack_keepout 7.0
 set ram_stack_reach_in 2.0
 set spine_utilization 0.5
