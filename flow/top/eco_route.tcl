@@ -49,14 +49,20 @@ foreach name $pins {
 puts "eco_route: [llength $pins] pins under $hold_margin ps of hold, [llength $chosen] take a delay cell"
 
 # Drivers of pins over the slew limit
-# The swap ECO has already moved such drivers to SLVT. A buffer that still
-# leaves a pin over the limit takes the buffer of at least twice its drive,
-# in the same flavour, which the placer then legalizes near its place (run
-# F: two BUFx6f spine buffers of 58 loads each left 13 pins up to 322.2 ps at
-# the slow corner after the swaps).
+# The swap ECO has already moved such drivers to SLVT. Where a buffer's
+# loads fall in two groups with 4 um or more between them along x, a buffer
+# of the same cell goes at the centre of the group farther from the driver
+# and drives that group; else the buffer takes the buffer of at least twice
+# its drive, in the same flavour. The placer legalizes both near their
+# places. On run F the swap ECO left 13 pins up to 322.2 ps at the slow
+# corner behind two BUFx6f spine buffers of 58 and 63 loads, 35 of them 14
+# to 22 um east of the driver; twice the drive left 29 of them at up to
+# 341 ps once rerouted, the wire's own delay.
 set slew_limit 320.0
+set split_gap 4.0
 set buffer_drives {2 3 4f 5 6f 8 10 12f 16f 24}
 set upsized {}
+set splits {}
 set lines [with_output_to_variable report {report_check_types -max_slew -violators}]
 foreach line [split $report "\n"] {
   if {![regexp {VIOLATED} $line]} continue
@@ -82,12 +88,61 @@ foreach line [split $report "\n"] {
   }
   set inst [get_cells -of_objects $driver]
   set inst_name [get_full_name $inst]
-  if {[dict exists $upsized $inst_name]} continue
+  if {[dict exists $upsized $inst_name] || [dict exists $splits $inst_name]} continue
   set cell [get_property $inst ref_name]
   if {![regexp {^BUFx([0-9]+)f?_ASAP7_75t_(SL|L|R)$} $cell -> drive flavour]} {
     puts "eco_route: $name is driven by $inst_name, a $cell, left"
     continue
   }
+
+  # The loads' groups along x
+  set driver_x [lindex [[sta::sta_to_db_inst $inst] getLocation] 0]
+  set entries {}
+  set blocks 0
+  foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+    set load_inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+    if {[[$load_inst getMaster] isBlock]} {
+      incr blocks
+      continue
+    }
+    lassign [$load_inst getLocation] x y
+    lappend entries [list $x $y $load]
+  }
+  set entries [lsort -integer -index 0 $entries]
+  set best_gap 0
+  set best_index -1
+  for {set index 1} {$index < [llength $entries]} {incr index} {
+    set gap [expr {[lindex $entries $index 0] - [lindex $entries [expr {$index - 1}] 0]}]
+    if {$gap > $best_gap} {
+      set best_gap $gap
+      set best_index $index
+    }
+  }
+  if {!$blocks && $best_index > 0 && [um $best_gap] >= $split_gap} {
+    set groups [list [lrange $entries 0 [expr {$best_index - 1}]] [lrange $entries $best_index end]]
+    set far {}
+    set far_distance -1
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach entry $group {
+        set sum_x [expr {$sum_x + [lindex $entry 0]}]
+        set sum_y [expr {$sum_y + [lindex $entry 1]}]
+      }
+      set centre [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+      set distance [expr {abs([lindex $centre 0] - $driver_x)}]
+      if {$distance > $far_distance} {
+        set far_distance $distance
+        set far [list $centre [lmap entry $group {lindex $entry 2}]]
+      }
+    }
+    lassign $far centre group_pins
+    dict set splits $inst_name [list $cell $centre $group_pins]
+    puts [format "eco_route: %s (%s) drives %d of its loads through a new buffer at %.2f %.2f, %.1f um from it, for slew" \
+      $inst_name $cell [llength $group_pins] [um [lindex $centre 0]] [um [lindex $centre 1]] [um $far_distance]]
+    continue
+  }
+
   set target {}
   foreach step $buffer_drives {
     if {[string trimright $step f] >= 2 * $drive} {
@@ -104,8 +159,8 @@ foreach line [split $report "\n"] {
 dict for {inst_name change} $upsized {
   puts "eco_route: $inst_name [lindex $change 0] to [lindex $change 1] for slew"
 }
-puts "eco_route: [dict size $upsized] buffers take twice their drive for slew"
-if {![llength $chosen] && ![dict size $upsized]} {
+puts "eco_route: [dict size $splits] buffers split their loads and [dict size $upsized] take twice their drive for slew"
+if {![llength $chosen] && ![dict size $upsized] && ![dict size $splits]} {
   puts "eco_route: nothing to mend, the final database stays as it is"
   exit
 }
@@ -222,6 +277,23 @@ dict for {inst_name change} $upsized {
       lappend touched [[$iterm getNet] getName]
     }
   }
+}
+set split_index 0
+dict for {inst_name split} $splits {
+  lassign $split cell centre group_pins
+  incr split_index
+  set driven [[sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects [get_cells $inst_name] \
+    -filter "direction == output"]]] getName]
+  # insert_buffer appends a number to the names it is given.
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins $group_pins \
+    -location [list [um [lindex $centre 0]] [um [lindex $centre 1]]] \
+    -buffer_name slew_split_$split_index -net_name slew_split_net_$split_index]]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend touched [[$iterm getNet] getName]
+    }
+  }
+  lappend touched $driven
 }
 set index 0
 foreach name $chosen {
