@@ -170,6 +170,11 @@ if {![llength $chosen] && ![dict size $upsized] && ![dict size $splits]} {
 # moves the new and upsized cells alone. insert_buffer needs the detailed
 # placer set up in the session.
 remove_fillers
+# The placer keeps the manufacturability padding of flow/top/place.tcl, one
+# empty site beside each cell with five or more signal pins (run F's second
+# routed ECO put 15 delay cells against their registers without it, which
+# make check-rules-top refused).
+pad_dense_cells
 set statuses {}
 foreach inst [$block getInsts] {
   dict set statuses [$inst getName] [$inst getPlacementStatus]
