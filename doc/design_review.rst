@@ -241,4 +241,8 @@ directed step of the bench.
        the global-route stage, 1 at the route stage, 7 markers; the RAM
        paths met setup by at least 514 ps and input hold by 11.5 ps at the
        fast corner (estimates: the RAM views are typical only);
-       ``make check-floorplan-top``.
+       ``make check-floorplan-top``. Run F of ``runs/top_fifth_pass.rst``
+       (the spine's via stacks kept 7 um clear of the RAMs): 1 marker after
+       routing, none after the routed ECO, and sign-off's routing, lvs and
+       drc pass; its grid starved the rows at the pairs' ends (own drop
+       check 5.23%), which run H's grid feeds again.

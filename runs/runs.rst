@@ -310,7 +310,7 @@ the macros. The commit is the one that holds the run's scripts and RTL.
    * - top run E, stack RAMs as two pairs at the spine's ends, otherwise run D's flow
      - 11f3acc
      - top
-     - GDS, views, sign-off stopped after 27 checks; final database made again with a routed hold ECO
+     - GDS, views, sign-off stopped after 27 checks; its final database with the routed hold ECO was not finished (the machine was replaced)
      - setup met (sign-off); -9.5 at the route stage's global route
      - 0 (sign-off)
      - -3.5 at FF before the routed hold ECO (sign-off)
@@ -318,3 +318,36 @@ the macros. The commit is the one that holds the run's scripts and RTL.
      - 7 router markers, beside the RAM pairs
      - not recorded
      - top_fourth_pass.rst
+   * - lane build 5 again, from a clean build folder on a new machine
+     - c3630b8 (RTL), d78bf17 (flow)
+     - lane
+     - GDS, views, whole sign-off in both modes (not recorded again)
+     - +4.9 (sign-off), as build 5
+     - 0
+     - +8.5 (sign-off)
+     - 0
+     - 0 router violations; SIGNOFF PASS
+     - as build 5
+     - top_fifth_pass.rst
+   * - top run F, M2-to-M5 stacks 7 um clear of the stack RAMs, routed ECO for hold and slew (F1, F2)
+     - 9e069b1, f5380cc
+     - top
+     - GDS, two whole sign-off runs in both modes (not recorded)
+     - setup met (sign-off, +1.9); -18.9 at the route stage's global route
+     - 0 (sign-off)
+     - met at every corner (sign-off, +2.3 on F1)
+     - 2 at the global-route stage, 0 at the route stage
+     - 1 router marker after routing, 0 after the routed ECO; lvs, routing and drc pass; slew: 5 pins up to 415.4 ps (F1), 29 up to 341.4 ps (F2); own drop check 5.23%
+     - not recorded
+     - top_fifth_pass.rst
+   * - top run G, the stacks kept clear only along the RAMs' pin edges and 7 um beyond their ends
+     - ffae2f4
+     - top
+     - placement (stopped in the tree stage)
+     - not judged
+     - not judged
+     - not judged
+     - not reached
+     - not reached; own drop check at placement 3.59%
+     - not recorded
+     - top_fifth_pass.rst

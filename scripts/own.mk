@@ -186,7 +186,7 @@ own-checks-bad:
 	@$(call own_refuses,rules_top_abut,CHECK_LEVEL=top CHECK_DB=$(OWN_TOP_DB) CHECK_ABUT=1 $(OWN_OPENROAD) scripts/check_rules.tcl,FAIL padding)
 	@$(call own_refuses,rules_top_reserved_track,CHECK_LEVEL=top CHECK_DB=$(OWN_TOP_DB) CHECK_TRACK_SHAPE=1 $(OWN_OPENROAD) scripts/check_rules.tcl,FAIL reserved tracks)
 	@$(call own_refuses,ir_top_lanes_fourfold,$(TOP_ENV) IR_STAGE=6_final $(TOP_OPENROAD) flow/top/ir_taps.tcl && \
-	  $(TOP_ENV) IR_STAGE=6_final IR_TAG=_bad LANE_POWER_MW=300 IR_STRICT=1 $(TOP_OPENROAD) flow/top/ir.tcl,over the top's share of 1.5%)
+	  $(TOP_ENV) IR_STAGE=6_final IR_TAG=_bad LANE_POWER_MW=300 IR_STRICT=1 $(TOP_OPENROAD) flow/top/ir.tcl,over the top.s share of 1.5%)
 	@$(call own_refuses,flat_timing_no_spef,$(FLAT_ENV) FLAT_LANE_SPEF=$(OWN_BAD)/absent.spef python3 scripts/flat_timing.py --out $(OWN_BAD)/flat_no_spef --threads $(THREADS),missing or empty file $(OWN_BAD)/absent.spef)
 	@python3 scripts/spef_drop_net.py $(OWN_TOP_SPEF) > $(OWN_BAD)/top_less_one_net.spef
 	@$(call own_refuses,flat_timing_unannotated,$(FLAT_ENV) FLAT_TOP_SPEF=$(OWN_BAD)/top_less_one_net.spef python3 scripts/flat_timing.py --out $(OWN_BAD)/flat_unannotated --threads $(THREADS) --corners slow,drivers carry no parasitics)
