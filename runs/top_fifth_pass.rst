@@ -153,4 +153,4 @@ stacks); the rows beyond the ends keep theirs. At placement the flow's
 analysis reads 1.72% (VSS) at ``held_context_bins[26]`` (232.0, 14.3 um),
 beside the south pair's east pin edge, against the 1.5% share.
 
-TBD
+Run H was being routed when this record was written.
