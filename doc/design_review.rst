@@ -245,4 +245,7 @@ directed step of the bench.
        (the spine's via stacks kept 7 um clear of the RAMs): 1 marker after
        routing, none after the routed ECO, and sign-off's routing, lvs and
        drc pass; its grid starved the rows at the pairs' ends (own drop
-       check 5.23%), which run H's grid feeds again.
+       check 5.23%). Run H keeps the stacks out only beside the pin
+       edges: no marker after the routed ECO, sign-off's routing, lvs and
+       drc pass, and the band's rows drop 1.82% at the flow's analysis
+       (open, over the 1.5% share).

@@ -649,11 +649,22 @@ no overflow and the route stage's global route an overflow of 1, where run
 D had 62 and 146, and six routing rounds left 7 markers, against run D's
 194.
 
+The power grid's M2-to-M5 via stacks in the spine stay out of a band
+beside each RAM's pin edge, along the RAM's height, from 7 um outside the
+edge to 2 um inside it, where the router reaches the RAMs' M4 pins on M3
+and M4: six of run E's seven markers lay at such stacks' M3 landings. The
+rows beyond a pair's ends keep their stacks, since over a RAM and its halo
+the grid has no M5 strap and those rows are fed only from beside the pair
+(run F, which took those stacks away too, dropped 5.23% there). With this
+grid (run H of the fifth pass) the router and the routed ECO leave no
+marker; the band's rows drop up to 1.82% at the flow's analysis, over the
+1.5% share.
+
 Outlines at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~
 
 RTL freeze is declared at commit c3630b8, whose RTL lane build 5 and the
-top's runs C and D are built from. With 52% lane utilization and the 2:1
+top's runs C to H are built from. With 52% lane utilization and the 2:1
 outline as derived above, the outlines at freeze are:
 
 .. list-table::

@@ -332,13 +332,13 @@ the macros. The commit is the one that holds the run's scripts and RTL.
    * - top run F, M2-to-M5 stacks 7 um clear of the stack RAMs, routed ECO for hold and slew (F1, F2)
      - 9e069b1, f5380cc
      - top
-     - GDS, two whole sign-off runs in both modes (not recorded)
+     - GDS, two whole sign-off runs in both modes (F2's recorded, since replaced by run H's)
      - setup met (sign-off, +1.9); -18.9 at the route stage's global route
      - 0 (sign-off)
      - met at every corner (sign-off, +2.3 on F1)
      - 2 at the global-route stage, 0 at the route stage
      - 1 router marker after routing, 0 after the routed ECO; lvs, routing and drc pass; slew: 5 pins up to 415.4 ps (F1), 29 up to 341.4 ps (F2); own drop check 5.23%
-     - not recorded
+     - 3,302 um2 of top cells (sign-off)
      - top_fifth_pass.rst
    * - top run G, the stacks kept clear only along the RAMs' pin edges and 7 um beyond their ends
      - ffae2f4
@@ -350,4 +350,15 @@ the macros. The commit is the one that holds the run's scripts and RTL.
      - not reached
      - not reached; own drop check at placement 3.59%
      - not recorded
+     - top_fifth_pass.rst
+   * - top run H, the stacks kept clear only beside the RAMs' pin edges, routed ECO with padding
+     - 317d447, c1a9f27
+     - top
+     - GDS, views, whole sign-off in both modes, recorded (SIGNOFF OPEN, 28 passed, open: ir), own checks
+     - +2.4 (sign-off); -6.9 at the route stage's global route
+     - 0 (sign-off)
+     - +3.3 (sign-off); +4.4 in flat timing at FF
+     - 0 at the global-route stage and at the route stage
+     - 1 router marker after routing, 0 after the routed ECO; lvs, routing, drc and electrical pass; own drop check 1.82%
+     - 3,300 um2 of top cells (sign-off)
      - top_fifth_pass.rst

@@ -122,12 +122,26 @@ markers, and the pass-through nets kept their M6 routes (no delay cell's
 input over the limit). But the BUFx12f that replaced ``place4327`` left 29
 of its loads 14 to 22 um east of it at up to 341.5 ps once its net was
 routed again, with 27.5 ps at its own output: the wire's delay, which a
-stronger driver does not mend. Setup +1.9 ps, hold +3.5 ps.
+stronger driver does not mend. Setup +1.9 ps, hold +3.5 ps. Sign-off of F2
+(``build/signoff/top_F2``, 8 cores, both modes, with ``--record``)::
+
+    SIGNOFF FAIL senna_re (not signed off): 27 passed; failed: electrical,
+    record; open: ir
+
+electrical failed on those 29 pins (341.4 ps at FF, 321.8 ps at TT), and
+record on the pending row that the run's own record made stale. drc ran on
+194 of the die's 968 windows and passed. Own checks on F2: 13 of 16 pass;
+flat timing: setup +1.9 ps, hold +0.7 ps at SS and +4.9 ps at FF,
+cross-lane skew 48.9 ps (SS), 41.9 ps (TT) and 38.1 ps (FF); check-rules-top
+failed on 32 clock trunk segments and on 15 registers that the delay cells
+abutted (the ECO's placement had not kept the padding; commit c1a9f27 keeps
+it).
 
 F3 is the stage of commit 5282d7f: such a buffer drives the farther group
 of its loads through a new buffer at that group's centre. On F2's database
 the stage, stopped before its routing, took 34 of ``place4327``'s loads to
-a buffer at (232.96, 110.80) um; run H is the first to route it.
+a buffer at (232.96, 110.80) um. Run H had no pin over the limit after its
+swap ECO, so no run has routed the split yet.
 
 The grid's drop
 ~~~~~~~~~~~~~~~
@@ -153,4 +167,67 @@ stacks); the rows beyond the ends keep theirs. At placement the flow's
 analysis reads 1.72% (VSS) at ``held_context_bins[26]`` (232.0, 14.3 um),
 beside the south pair's east pin edge, against the 1.5% share.
 
-Run H was being routed when this record was written.
+Run H was placed, clocked and globally routed at 4 threads and routed at
+10, beside run F's sign-off run, its own checks and CI, in a second
+checkout with its own build folder.
+
+.. list-table:: Run H against run F, slow corner, flow estimates
+   :header-rows: 1
+
+   * - Stage
+     - Run F
+     - Run H (commits 317d447 and c1a9f27)
+   * - global-route stage, after repair
+     - -9.7 ps (TNS -38.5 ps), hold +5.0 ps, overflow 2
+     - -20.4 ps (TNS -163.8 ps), hold +5.4 ps, overflow 0
+   * - route stage's global route
+     - -18.9 ps, hold +4.0 ps, overflow 0
+     - -6.9 ps, hold +5.0 ps, overflow 0
+   * - markers after each routing round
+     - 6,837, 1,103, 920, 20, 1, 1
+     - 7,510, 1,638, 1,208, 104, 1, 1
+   * - swap ECO (extracted)
+     - +2.0 ps, hold -2.5 ps, 13 slew pins
+     - +2.4 ps (98 cells to SLVT), hold +0.1 ps (13 cells one flavour
+       slower), no slew pin
+   * - routed ECO
+     - F2: 26 delay cells, two buffers made twice as strong; rounds 140,
+       8, 2, 1, 1, 0
+     - 13 delay cells, no slew mending; rounds 60, 1, 1, 0
+   * - final database (extracted)
+     - +1.9 ps, hold +3.5 ps, 29 slew pins up to 341.4 ps
+     - +2.4 ps, hold +3.6 ps, no slew pin
+   * - own drop check (worst cell, VDD and VSS)
+     - 5.23%
+     - 1.60% and 1.82%
+
+Run H's one marker after routing was an M3 spacing between ``_12540_`` and
+VDD at (218.97, 163.60) um, 7 um south of the north pair, at a stack of the
+rows beyond the pair's end; the routed ECO's rounds cleared it. Run H's
+worst drop lies at the snapshot read registers beside the north pair's east
+pin edge (``u_stack.read_data[13]`` at 232.0, 176.3 um, 1.82% on VSS), in
+the band whose stacks went: 0.3 points over the share. The band's width
+(7 um, from run E's markers up to 6.3 um out) is what sets it; a narrower
+band, or cells kept out of it, is the next step.
+
+Sign-off of run H (``build/signoff/top_H``, 12 cores, both modes, with
+``--record``)::
+
+    SIGNOFF OPEN senna_re (not signed off): 28 passed; open: ir; not
+    applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +2.4 ps and hold +3.3 ps at every corner in both modes; no pin over
+the slew limit; routing finds no marker, no short and no open; lvs, drc
+(194 of the die's 968 windows, as sign-off draws them), macros, clocks
+(port skew), grid, power (325.5 mW) and the rest pass. ir reads 9.26% and
+9.90% at the single nodes where it feeds each lane's current, the row that
+stays 'tool:'. Its figures replaced run F's in ``runs/signoff.csv``.
+
+Own checks on run H (``make own-checks``, 2 threads): 13 of 16 pass. Flat
+timing of both levels at every corner and mode: setup +2.4 ps at SS, hold
++5.0 ps at SS and +4.4 ps at FF; cross-lane skew 43.9 ps (SS), 37.4 ps (TT)
+and 33.9 ps (FF); SLVT share 0.18%; scan shift through all 20 chains and
+the four-state simulations pass. check-ir-top fails at 1.82%, check-rules-top
+on 30 clock trunk segments off M6 and M7 (padding passes now), and
+check-rules-lane on the lane's 35, as before. ``make own-checks-bad`` (on
+run F's database) saw every check refuse its bad input.

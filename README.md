@@ -10,7 +10,7 @@ partition, hardened once and placed four times, and a top with the dispatcher,
 the snapshot stack, the APB registers and a 512-bit reconstruction
 pass-through.
 
-![The routed top (run F of the fifth pass, commit f5380cc, after its routed ECO, M2 to M5 drawn): four lanes in a row, the channels, and the spine with its two pairs of stack RAMs at the ends](runs/senna_re_route.png)
+![The routed top (run H of the fifth pass, commits 317d447 and c1a9f27, after its routed ECO, M2 to M5 drawn): four lanes in a row, the channels, and the spine with its two pairs of stack RAMs at the ends](runs/senna_re_route.png)
 
 **Status: the lane is signed off; the top is not yet.** The lane built from
 the RTL of commit c3630b8 and the flow of commit d78bf17 (build 5 of
@@ -18,44 +18,44 @@ the RTL of commit c3630b8 and the flow of commit d78bf17 (build 5 of
 `runs/signoff.csv`, and gave the same figures again when it was rebuilt
 from a clean build folder on a new machine (`runs/top_fifth_pass.rst`).
 RTL freeze is declared at commit c3630b8 (below). The top's fifth pass
-(`runs/top_fifth_pass.rst`) keeps the spine's power-grid via stacks away
-from the stack RAMs and adds a routed ECO for hold and slew. Its run F
-(flow of commit f5380cc) routes with no marker and, in its whole sign-off
-run in both modes (recorded), passes 27 checks, slack, routing, lvs and
-drc among them; it fails on slew alone (29 pins behind one spine buffer, up
-to 341.4 ps against 320 ps), with ir open on its 'tool:' row. The own
-drop check, which stands in for that row, reads 5.23% on run F against the
-1.5% share, since the grid left rows at the RAM pairs' ends unfed; run H
-(flow of commit c1a9f27) keeps the stacks there and splits that buffer's
-loads, and is being routed.
+(`runs/top_fifth_pass.rst`) keeps the spine's power-grid via stacks out of
+a band beside each stack RAM's pin edge and adds a routed ECO for hold and
+slew. Its run H (grid of commit 317d447, routed ECO of commit c1a9f27)
+routes with no marker, and its whole sign-off run in both modes (its
+figures recorded in `runs/signoff.csv`) gives **SIGNOFF OPEN** (28 passed; open: ir): every check passes but ir, which
+stays open on its 'tool:' row (sign-off feeds each lane's whole current
+into one node). The project's own drop check, which stands in for that
+row, reads 1.82% on run H against the 1.5% share, in the band beside a RAM
+pair's pin edge whose stacks went, so the top is not signed off.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`).
 Lane figures come from build 5 and its recorded sign-off run. Top figures
-marked "run F" come from `runs/top_fifth_pass.rst` (flow of commit f5380cc,
-its sign-off run recorded in `runs/signoff.csv`), "run E" and "run D" from
+marked "run H" and "run F" come from `runs/top_fifth_pass.rst` (flows of
+commits c1a9f27 and f5380cc; `runs/signoff.csv` holds run H's sign-off
+figures, which replaced run F's), "run E" and "run D" from
 `runs/top_fourth_pass.rst` (flows of commits 11f3acc and 9e989d0), "run C"
 from `runs/top_third_pass.rst` (commit 7f7fc73).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Core clock, SS, 5% OCV, lane | 943 ps | met: setup +4.9 ps, hold +8.5 ps (sign-off, both modes) | `runs/lane_rebuild.rst`, build 5 |
-| Core clock, top | 943 ps | run F, sign-off: setup (+1.9 ps) and hold met at every corner in both modes; flat timing of both levels: setup +1.9 ps, hold +0.7 ps at SS, +4.9 ps at FF (run D: hold -1.6 ps at SS) | `runs/top_fifth_pass.rst` |
+| Core clock, top | 943 ps | run H, sign-off: setup and hold met at every corner in both modes (setup +2.4 ps, hold +3.3 ps); flat timing of both levels on run H: setup +2.4 ps, hold +5.0 ps at SS and +4.4 ps at FF (run F: hold +0.7 ps at SS; run D: -1.6 ps) | `runs/top_fifth_pass.rst` |
 | Context-coded bins per cycle | at least 3.5 | 3.647 (RTL bench), 3.669 (cycle model) | `test=workload` |
 | Pass-through latency | exactly 2 cycles | 2 in every bench run | bench |
 | Outline | 2:1 | die 439.02 x 219.51 um, lane 92.88 x 196.56 um (from the synthesized cells of commit c3630b8) | `runs/top_second_pass.rst` |
-| Channels between lanes | at most 12 um | 11.448 um (runs C to F) | `make check-floorplan-top` |
+| Channels between lanes | at most 12 um | 11.448 um (runs C to H) | `make check-floorplan-top` |
 | Lane utilization | 52% | 55.1% of the core outside the macros after routing (52% sets the outline) | `runs/lane_rebuild.rst` |
-| SLVT share | at most 25% | 0.10% of the routed lane's cells; 0.23% of the top's (run F) | `make check-vt-lane`, `make check-vt-top` |
+| SLVT share | at most 25% | 0.10% of the routed lane's cells; 0.18% of the top's (run H) | `make check-vt-lane`, `make check-vt-top` |
 | Lane instances | about 25,000 | 38,738 routed cells with 6,053 flops at `SLOTS` = 4, the smallest value allowed | `runs/lane_rebuild.rst` |
-| Static IR drop | 0.5% lane, 1.5% top | lane 0.31% (sign-off); top: sign-off puts each lane's current into one node and reads 9.26% and 9.90% there (a 'tool:' row, the same with signoff 1.6d and again on run F); the flow's analysis with each lane's current spread over its via stacks reads 1.33% on run E (pass) and 5.23% on run F (fail: rows at the RAM pairs' ends without via stacks) | `runs/lane_rebuild.rst`, `runs/top_fifth_pass.rst` |
-| Cross-lane skew | 100 ps | run F: 48.9 ps at SS, 41.9 TT, 38.1 FF (flat timing) | `runs/top_fifth_pass.rst` |
-| Port skew | 5% of the period (47.2 ps) | passes on runs D, E and F at every corner (run C: 52.2 ps) | `runs/top_fifth_pass.rst` |
-| Slew | 320 ps | run F: 29 pins up to 341.4 ps behind one spine buffer (its first routed ECO: 5 pins up to 415.4 ps); run E: no pin over | `runs/top_fifth_pass.rst` |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.31% (sign-off); top: sign-off puts each lane's current into one node and reads 9.26% and 9.90% there (a 'tool:' row, the same with signoff 1.6d and again on run F); the flow's analysis with each lane's current spread over its via stacks reads 1.33% on run E (pass), 5.23% on run F and 1.82% on run H (fail: rows beside the RAM pairs without via stacks) | `runs/lane_rebuild.rst`, `runs/top_fifth_pass.rst` |
+| Cross-lane skew | 100 ps | run H: 43.9 ps at SS, 37.4 TT, 33.9 FF (flat timing); run F: 48.9 ps at SS | `runs/top_fifth_pass.rst` |
+| Port skew | 5% of the period (47.2 ps) | passes on runs D, E, F and H at every corner (run C: 52.2 ps) | `runs/top_fifth_pass.rst` |
+| Slew | 320 ps | run H: no pin over (sign-off); run F: 29 pins up to 341.4 ps behind one spine buffer (its first routed ECO: 5 pins up to 415.4 ps) | `runs/top_fifth_pass.rst` |
 | Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, both modes, 27 checks, recorded | `runs/lane_rebuild.rst` |
-| Top sign-off | SIGNOFF PASS | not yet: run F, both modes, recorded: 27 checks pass (slack, routing with no marker, lvs, drc, macros, clocks among them); electrical fails (slew); ir open ('tool:') | `runs/top_fifth_pass.rst` |
-| Manufacturability rule check | no violation | lane build 5: 35 trunk segments off M4 and M5 beyond 1 um of a pin; top run F: 32 off M6 and M7, and 15 registers that the routed ECO's delay cells abut (padding); reserved tracks pass on both | `make check-rules-lane`, `make check-rules-top` |
+| Top sign-off | SIGNOFF PASS | not yet: run H, both modes, recorded: SIGNOFF OPEN, 28 checks pass, every one but ir (slack, electrical, routing with no marker, lvs, drc, macros, clocks among them); ir open ('tool:'), and the own drop check that stands in for it fails (1.82%); run F failed on slew | `runs/top_fifth_pass.rst` |
+| Manufacturability rule check | no violation | lane build 5: 35 trunk segments off M4 and M5 beyond 1 um of a pin; top run H: 30 off M6 and M7; padding and reserved tracks pass on both (run F: 15 registers abutted by the routed ECO's delay cells, since mended) | `make check-rules-lane`, `make check-rules-top` |
 
 ## RTL freeze
 
@@ -84,37 +84,33 @@ Closed:
 - The lane: its flow from synthesis to GDS, ECO and views (`flow/lane/`),
   and its whole sign-off run in both modes, SIGNOFF PASS (build 5).
 - The top's flow from synthesis to GDS, ECO and views (`flow/top/`), run to
-  the end seven times. Run F's whole sign-off run in both modes is
-  recorded: slack, routing (no marker), lvs, drc, macros, clocks (port
-  skew), placement, grid, power, parasitics, the Verilog-reading checks and
-  17 more pass.
-- Own checks on run F and lane build 5 (`make own-checks`, 13 of 16 pass):
+  the end seven times. Run H's whole sign-off run in both modes is
+  recorded: every check but ir passes, among them slack, electrical,
+  routing (no marker), lvs, drc, macros, clocks (port skew), placement,
+  grid, power and parasitics. Run F's whole run failed on slew alone.
+- Own checks on runs H and F and lane build 5 (`make own-checks`, 13 of 16
+  pass on each):
   four-state simulations, scan shift through all 20 chains, SLVT shares,
   pin edges, floorplans (with the stack RAM pairs' places and
   orientations), flat timing of both levels at every corner and mode
-  (setup +1.9 ps, hold +0.7 ps) and cross-lane skew. `make own-checks-bad`
+  (run H: setup +2.4 ps, hold +4.4 ps) and cross-lane skew. `make own-checks-bad`
   shows each check refusing a bad input.
 
 Open:
 
-- Slew at the top: run F's routed ECO made a spine buffer of 58 loads
-  twice as strong, and once routed again its 29 loads 14 to 22 um east of
-  it read up to 341.4 ps (the wire's delay). The stage now splits such a
-  buffer's loads (commit 5282d7f); run H is its first run.
 - The top's drop: sign-off feeds a lane's whole current into one node
-  (9.26% and 9.90% there, the same on runs C and F and with signoff 1.6d),
-  so its ir row is a 'tool:' row; the flow's analysis with the current
-  spread stands in (`make check-ir-top`) and fails on run F at 5.23%,
-  where run E passed at 1.33%: run F's grid took the via stacks away for
-  7 um all round the stack RAMs, and the rows at the pairs' ends, which
-  have no M5 strap over them, were fed from 16 um away. Run H keeps the
-  stacks there and reads 1.72% at placement, beside a RAM's pin edge.
-- The clock trunks: 35 segments of the lane's on M2 and M3 and 32 of the
-  top's (run F) below M6 lie farther than 1 um from a pin of their net; no
+  (9.26% and 9.90% there, the same on runs C, F and H and with signoff
+  1.6d), so its ir row is a 'tool:' row; the flow's analysis with the
+  current spread stands in (`make check-ir-top`) and fails on run H at
+  1.82% (1.60% on VDD) against the 1.5% share, at the snapshot read
+  registers beside the north pair's east pin edge, in the 7 um band whose
+  via stacks went (run E, with every stack, read 1.33% but left 7 router
+  markers there; run F, with the stacks gone all round the RAMs, 5.23%).
+  A narrower band, or no cells in it, is the next step.
+- The clock trunks: 35 segments of the lane's on M2 and M3 and 30 of the
+  top's (run H) below M6 lie farther than 1 um from a pin of their net; no
   script checks that routed trunks keep their double spacing (the global
   router dropped it on `clknet_0_clk_regs` in runs D and E, GRT-0273).
-- Padding at the top: run F's routed ECO placed delay cells against 15
-  registers; the stage now keeps the placement's padding (commit c1a9f27).
 - 133 north ports over the north RAM pair have no port buffer after
   repair, with up to 140 um of wire (found by the review of DR-17).
 - CI does not place the top, so the top's floorplan check (RAM pairs,
