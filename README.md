@@ -49,7 +49,7 @@ from `runs/top_third_pass.rst` (commit 7f7fc73).
 | Lane utilization | 52% | 55.1% of the core outside the macros after routing (52% sets the outline) | `runs/lane_rebuild.rst` |
 | SLVT share | at most 25% | 0.10% of the routed lane's cells; 0.18% of the top's (run H) | `make check-vt-lane`, `make check-vt-top` |
 | Lane instances | about 25,000 | 38,738 routed cells with 6,053 flops at `SLOTS` = 4, the smallest value allowed | `runs/lane_rebuild.rst` |
-| Static IR drop | 0.5% lane, 1.5% top | lane 0.31% (sign-off); top: sign-off puts each lane's current into one node and reads 9.26% and 9.90% there (a 'tool:' row, the same with signoff 1.6d and again on run F); the flow's analysis with each lane's current spread over its via stacks reads 1.33% on run E (pass), 5.23% on run F and 1.82% on run H (fail: rows beside the RAM pairs without via stacks) | `runs/lane_rebuild.rst`, `runs/top_fifth_pass.rst` |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.31% (sign-off); top: sign-off puts each lane's current into one node and reads 9.26% and 9.90% there (a 'tool:' row, the same with signoff 1.6d and again on runs F and H); the flow's analysis with each lane's current spread over its via stacks reads 1.33% on run E (pass), 5.23% on run F and 1.82% on run H (fail: rows beside the RAM pairs without via stacks) | `runs/lane_rebuild.rst`, `runs/top_fifth_pass.rst` |
 | Cross-lane skew | 100 ps | run H: 43.9 ps at SS, 37.4 TT, 33.9 FF (flat timing); run F: 48.9 ps at SS | `runs/top_fifth_pass.rst` |
 | Port skew | 5% of the period (47.2 ps) | passes on runs D, E, F and H at every corner (run C: 52.2 ps) | `runs/top_fifth_pass.rst` |
 | Slew | 320 ps | run H: no pin over (sign-off); run F: 29 pins up to 341.4 ps behind one spine buffer (its first routed ECO: 5 pins up to 415.4 ps) | `runs/top_fifth_pass.rst` |
@@ -111,6 +111,11 @@ Open:
   top's (run H) below M6 lie farther than 1 um from a pin of their net; no
   script checks that routed trunks keep their double spacing (the global
   router dropped it on `clknet_0_clk_regs` in runs D and E, GRT-0273).
+- The routed ECO's load split for slew (commit 5282d7f) has run only up to
+  its routing, on run F's database; run H had no pin to mend, so no run
+  has routed it. The stage leaves the lane master that its global route
+  used (`senna_lane_eco_grt`, no instance) in the final database;
+  sign-off's macros and lvs checks pass with it on run H.
 - 133 north ports over the north RAM pair have no port buffer after
   repair, with up to 140 um of wire (found by the review of DR-17).
 - CI does not place the top, so the top's floorplan check (RAM pairs,
