@@ -628,7 +628,8 @@ class Block:
             slot.hold = (desc >> 15) & 1
             slot.epoch = (desc >> 16) & 1
             slot.start_depth = self.loaded
-            slot.stale = False
+            # A start after a write into the loaded depth, before a SELECT reloads it
+            slot.stale = bool(self.changed)
             slot.info = info
             slot.subblocks = {info.last_subblock: data}
             slot.snapshot = self.snapshot
@@ -855,7 +856,12 @@ def test_block_edges():
     check(block.command(command_word(OP_RELEASE, lane=2, slot=0, tag=3)) is False, "double release refused")
     check(block.command(command_word(OP_COMMIT, lane=0, slot=0, tag=1, dst=1)), "older slot commits")
     check(block.changed, "commit into the loaded depth changes words")
-    check(block.refused == 2 and block.error == 1, "refusals counted")
+    check(block.coef(first_desc(info, 4, 0, hold=1, last=1), levels) == (0, 0), "slot placed after the write")
+    check(block.slot(0, 0).stale, "slot that starts after a write into the loaded depth is stale")
+    block.take_result()
+    check(block.command(command_word(OP_COMMIT, lane=0, slot=0, tag=4, dst=1)) is False, "its commit is refused")
+    check(block.command(command_word(OP_RELEASE, lane=0, slot=0, tag=4)), "its release is taken")
+    check(block.refused == 3 and block.error == 1, "refusals counted")
     block.configure(clear_error=True)
     check(block.error == 0, "error cleared")
 

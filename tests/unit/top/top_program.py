@@ -289,7 +289,7 @@ def scenario(program):
     fresh = p.candidate(*p.random_candidate(largest=3), hold=1)
     p.drain()
 
-    p.note("SELECT waits for running slots, COMMIT and RELEASE run ahead")
+    p.note("SELECT waits for running slots, a COMMIT into its depth waits, RELEASE runs ahead")
     running = [p.candidate(*p.random_candidate(largest=5, sent=0.9, density=0.8), hold=0) for _ in range(4)]
     p.command(command_word(OP_SELECT, depth=2))
     p.commit(fresh, 2)
@@ -329,18 +329,22 @@ def scenario(program):
     p.op("idle", 40)
     p.quiet()
 
-    p.note("slots that start during an INIT pass are not stale")
+    p.note("slots that start after an INIT into the loaded depth are stale")
     p.command(command_word(OP_INIT, qp=20))
     held = [p.candidate(*p.random_candidate(largest=2), hold=1) for _ in range(4)]
     p.drain()
     p.commit(held[0], 2)
     p.commit(held[1], block.loaded)
-    for tag in held[2:]:
+    for tag in held:
         p.release(tag)
     p.quiet()
     p.stack(2)
     p.stack(block.loaded)
     p.counters()
+
+    p.note("SELECT of the loaded depth after an INIT loads every word")
+    p.command(command_word(OP_SELECT, depth=block.loaded))
+    p.snapshot()
 
     p.note("a first beat of an old epoch waits for good")
     info, subblocks = p.random_candidate(largest=2)
