@@ -222,6 +222,57 @@ puts "floorplan: [check_macros] macros placed"
 # Pins
 source [file join [file dirname [info script]] pins.tcl]
 
+# Pin-edge bands
+# Beside each stack memory's pin edge the rows stop ram_pin_band short of the
+# memory, along its height, so the band holds no cell and, since the grid's
+# rails follow the rows, no M2-to-M5 via stack either. Run E, with cells and
+# stacks right up to the halo, left six of its seven router markers at the
+# stacks' M3 landings within 6.4 um of a memory; runs F to H removed the
+# stacks within 7 um but kept the cells, whose rails were then fed from one
+# end only, and run H dropped 1.82% there (the top's share is 1.5%).
+set band [dbu $ram_pin_band]
+set bands {}
+foreach name $rams {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  switch [$inst getOrient] {
+    R0 {lappend bands [list [expr {[$box xMin] - $band}] [$box yMin] [$box xMin] [$box yMax]]}
+    MY {lappend bands [list [$box xMax] [$box yMin] [expr {[$box xMax] + $band}] [$box yMax]]}
+    default {error "floorplan: $name stands [$inst getOrient], not R0 or MY"}
+  }
+}
+set pieces 0
+foreach entry $bands {
+  lassign $entry x0 y0 x1 y1
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+    set site [$row getSite]
+    set step [$row getSpacing]
+    lassign [$row getOrigin] origin_x origin_y
+    set name [$row getName]
+    set orient [$row getOrient]
+    set sites [$row getSiteCount]
+    odb::dbRow_destroy $row
+    # Sites wholly west of the band, and wholly east of it
+    set west_sites [expr {($x0 - $origin_x) / $step}]
+    set east_first [expr {($x1 - $origin_x + $step - 1) / $step}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $origin_x $origin_y $orient HORIZONTAL $west_sites $step
+      incr pieces
+    }
+    if {$east_first < $sites} {
+      odb::dbRow_create $block ${name}_e $site [expr {$origin_x + $east_first * $step}] $origin_y $orient \
+        HORIZONTAL [expr {$sites - $east_first}] $step
+      incr pieces
+    }
+  }
+}
+if {!$pieces} {
+  error "floorplan: no row met a stack memory's pin-edge band"
+}
+puts [format "floorplan: rows cut %.2f um short of the stack memories' pin edges (%d pieces)" $ram_pin_band $pieces]
+
 # Taps
 # Tapcell cuts the rows under the lanes and memories with a halo that keeps
 # the lanes' pins reachable and the memories' edges clear.

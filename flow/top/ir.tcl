@@ -19,6 +19,16 @@ if {[file exists $spef]} {
 set block [ord::get_db_block]
 source [file join $build bumps.tcl]
 
+# Activity
+# Inputs toggle at 0.2, as in the lane's analysis. The case analysis holds
+# scan_en, yet the power report gave it the default activity on a net that
+# reaches every scan flop: 143 uW in its port buffer alone, which dropped
+# 1.42% against 1.1% beside it at run I's placement, and half the top's own
+# power in the scan flops' muxes. Sign-off's workload gives that net no
+# switching at all.
+set_power_activity -input -activity 0.2
+set_power_activity -input_ports [get_ports scan_en] -activity 0 -duty 0
+
 # The kit gives M8 and M9 no resistance; sign-off reads 0.4 ohm a square on
 # both, which is 0.01 kohm/um at their minimum width.
 set_layer_rc -layer M8 -resistance 0.01

@@ -27,6 +27,14 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $m
   -spacing [expr {$m5_pitch / 2 - $m5_width}] -starts_with POWER
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset \
   -spacing [expr {$m8_pitch / 2 - $m8_width}] -starts_with POWER
+# The rows under the south stack memories lie between the die's edge and the
+# first VSS strap on M8, which crosses the memories, and VSS reached them
+# only over the M5 straps: 1.67% at run I's placement, against 1.24% on VDD,
+# whose first strap crosses those rows. A narrow VSS strap runs along the
+# south edge. pdngen drops it without a word if it touches the core's edge or
+# comes within about 1.2 um of the first VDD strap.
+add_pdn_stripe -grid core -layer M8 -width $m8_edge_width -pitch $m8_pitch -offset $m8_edge_offset \
+  -nets VSS -number_of_straps 1
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset \
   -spacing [expr {$m9_pitch / 2 - $m9_width}] -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
@@ -47,99 +55,62 @@ define_pdn_grid -name lanes -macro -cells $lane_master -grid_over_pg_pins
 add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 
 # Stack memories: their M4 supply pins meet the M5 straps over them.
-define_pdn_grid -name rams -macro -cells $ram_master -halo [list $ram_halo $ram_halo $ram_halo $ram_halo]
+# The grid's halo ends 0.54 um short of the rows' cut at the memories' ends:
+# the rail on the cut, 1.08 um from a memory, otherwise loses its stacks, and
+# the last row under the south pair was then fed only from beyond the pair
+# (2.10% at run I's first placement).
+set ram_end_halo [expr {$ram_halo - 0.54}]
+define_pdn_grid -name rams -macro -cells $ram_master -halo [list $ram_halo $ram_end_halo $ram_halo $ram_end_halo]
 add_pdn_connect -grid rams -layers {M4 M5}
 
 pdngen
 
-# Stacks near the stack memories' pin edges
-# The M2-to-M5 stacks within ram_stack_keepout of a memory's pin edge,
-# along the memory's height, go: the router reaches the memories' M4 pins on
-# M3 and M4 there (run E left six of its seven markers at such stacks' M3
-# landings, within 6.4 um of a memory). The band reaches ram_stack_reach_in
-# inside the edge. The rows beyond the memories' ends keep their stacks:
-# over the memories and their halos the grid has no M5 strap, so the rows
-# at a pair's ends are fed only from stacks beside the pair, and with those
-# gone (runs F and G) they dropped 4.95% and 2.39% at the flow's analysis.
-set keepout [dbu $ram_stack_keepout]
-set reach_in [dbu $ram_stack_reach_in]
+# Pin-edge bands
+# The rows stop ram_pin_band short of each stack memory's pin edge
+# (floorplan.tcl), and the rails and their M2-to-M5 stacks with them; no
+# stack may stand in such a band.
+set band [dbu $ram_pin_band]
 set regions {}
 foreach name [instances_of $ram_master] {
   set inst [$block findInst $name]
   set box [$inst getBBox]
   switch [$inst getOrient] {
-    R0 {
-      set x0 [expr {[$box xMin] - $keepout}]
-      set x1 [expr {[$box xMin] + $reach_in}]
-    }
-    MY {
-      set x0 [expr {[$box xMax] - $reach_in}]
-      set x1 [expr {[$box xMax] + $keepout}]
-    }
-    default {
-      error "pdn: $name stands [$inst getOrient], not R0 or MY"
-    }
+    R0 {lappend regions [list [expr {[$box xMin] - $band}] [$box yMin] [$box xMin] [$box yMax]]}
+    MY {lappend regions [list [$box xMax] [$box yMin] [expr {[$box xMax] + $band}] [$box yMax]]}
+    default {error "pdn: $name stands [$inst getOrient], not R0 or MY"}
   }
-  lappend regions [list $x0 [$box yMin] $x1 [$box yMax]]
 }
-proc near_memory {x y regions} {
-  foreach region $regions {
-    lassign $region x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      return 1
-    }
-  }
-  return 0
-}
-set near_stacks 0
-set near_plates 0
+set in_band 0
+set beside 0
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
-    set groups {}
-    set starts {}
-    set plates {}
     foreach box [$swire getWires] {
-      if {![$box isVia]} {
-        if {[[$box getTechLayer] getName] in {M3 M4}} {
-          lappend plates $box
-        }
-        continue
-      }
+      if {![$box isVia]} continue
       set via [$box getBlockVia]
       if {$via eq "NULL"} {
         set via [$box getTechVia]
       }
-      set bottom [[$via getBottomLayer] getName]
-      if {$bottom ni {M2 M3 M4}} continue
-      set place [$box getViaXY]
-      if {![near_memory {*}$place $regions]} continue
-      dict lappend groups $place $box
-      if {$bottom eq "M2"} {
-        dict set starts $place 1
-      }
-    }
-    foreach box $plates {
-      foreach place [dict keys $starts] {
-        lassign $place px py
-        if {$px >= [$box xMin] && $px <= [$box xMax] && $py >= [$box yMin] && $py <= [$box yMax]} {
-          odb::dbSBox_destroy $box
-          incr near_plates
-          break
+      if {[[$via getBottomLayer] getName] ne "M2"} continue
+      lassign [$box getViaXY] x y
+      foreach region $regions {
+        lassign $region x0 y0 x1 y1
+        if {$y <= $y0 || $y >= $y1} continue
+        if {$x > $x0 && $x < $x1} {
+          incr in_band
+        } elseif {$x >= $x0 - $band && $x <= $x1 + $band} {
+          incr beside
         }
       }
     }
-    foreach place [dict keys $starts] {
-      foreach box [dict get $groups $place] {
-        odb::dbSBox_destroy $box
-      }
-      incr near_stacks
-    }
   }
 }
-if {!$near_stacks} {
-  error "pdn: no M2-to-M5 stack found near the stack memories"
+if {$in_band} {
+  error "pdn: $in_band M2-to-M5 stacks in the stack memories' pin-edge bands"
 }
-puts "pdn: $near_stacks M2-to-M5 stacks and $near_plates M3 and M4 plates removed near the stack memories' pin edges"
+if {!$beside} {
+  error "pdn: no M2-to-M5 stack found beside the stack memories' pin-edge bands"
+}
+puts "pdn: no M2-to-M5 stack in the pin-edge bands, $beside within [format %.2f $ram_pin_band] um beyond them"
 
 # Reserved tracks
 # A stack down to a lane strap that lies on a reserved track goes, its three

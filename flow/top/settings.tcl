@@ -20,12 +20,10 @@ set channel_limit 12.0
 set lane_shift_limit 0.6
 set lane_halo 2.16
 set ram_halo 1.08
-# Beside a stack memory's pin edge, the spine's M2-to-M5 via stacks stay
-# this far from it, and keep this far inside it clear too (flow/top/pdn.tcl):
-# run E's router left six of its seven markers at the M3 landing of such
-# stacks within 6.4 um of a memory, where the memories' M4 pins are reached.
-set ram_stack_keepout 7.0
-set ram_stack_reach_in 2.0
+# Beside a stack memory's pin edge the rows stop this far short of it, so
+# that the band holds neither cells nor the grid's via stacks (flow/top/
+# floorplan.tcl): the memories' pins are reached on M3 and M4 there.
+set ram_pin_band 4.32
 set spine_utilization 0.5
 set cell_growth 1.15
 
@@ -37,6 +35,9 @@ set m5_offset 0.144
 set m8_width 1.8
 set m8_pitch 10.8
 set m8_offset 2.7
+# with a narrow VSS strap along the south edge (flow/top/pdn.tcl)
+set m8_edge_width 0.5
+set m8_edge_offset 0.28
 set m9_width 1.8
 set m9_pitch 8.0
 # M9's offset centres the bump array: VDD bumps from 8.7 um and VSS bumps to
@@ -121,6 +122,10 @@ proc supply_straps {layer origin extent} {
       {set centre [expr {$centre + $pitch / 2}]} {
     set net [expr {[llength $straps] % 2 ? "VSS" : "VDD"}]
     lappend straps [list $net [expr {$centre - $width / 2}] [expr {$centre + $width / 2}]]
+  }
+  if {$layer eq "M8"} {
+    set centre [expr {$origin + $::m8_edge_offset}]
+    lappend straps [list VSS [expr {$centre - $::m8_edge_width / 2}] [expr {$centre + $::m8_edge_width / 2}]]
   }
   return $straps
 }
