@@ -649,16 +649,16 @@ no overflow and the route stage's global route an overflow of 1, where run
 D had 62 and 146, and six routing rounds left 7 markers, against run D's
 194.
 
-The power grid's M2-to-M5 via stacks in the spine stay out of a band
-beside each RAM's pin edge, along the RAM's height, from 7 um outside the
-edge to 2 um inside it, where the router reaches the RAMs' M4 pins on M3
-and M4: six of run E's seven markers lay at such stacks' M3 landings. The
-rows beyond a pair's ends keep their stacks, since over a RAM and its halo
-the grid has no M5 strap and those rows are fed only from beside the pair
-(run F, which took those stacks away too, dropped 5.23% there). With this
-grid (run H of the fifth pass) the router and the routed ECO leave no
-marker; the band's rows drop up to 1.82% at the flow's analysis, over the
-1.5% share.
+Beside each RAM's pin edge the rows stop 4.32 um short of the RAM, along
+its height, so that this band holds no cell and, since the rails follow the
+rows, none of the power grid's M2-to-M5 via stacks either. The router reaches
+the RAMs' M4 pins on M3 and M4 there: six of run E's seven markers lay at
+such stacks' M3 landings. Runs F to H took the stacks out of a 7 um band but
+kept its cells, whose rails were then fed from one end only and dropped up
+to 1.82%. The RAMs' own grid ends 0.54 um short of the rows' cut at the
+RAMs' ends, so that the last row under or over a pair keeps its stacks, and
+a 0.5 um VSS strap on M8 runs along the south edge, since the first VSS
+strap above the rows under the south pair crosses the RAMs.
 
 Outlines at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1054,6 +1054,12 @@ queue that overflows. The checks are these.
    * - Command order
      - A ``COMMIT`` that is not refused never leaves the queue while an
        earlier ``SELECT`` of its destination depth has not finished.
+   * - Refusal
+     - A ``COMMIT`` or ``RELEASE`` is refused when, as it leaves the queue,
+       its slot is not held with its tag, and a ``COMMIT`` also when the slot
+       is stale. A refused command changes no slot, no snapshot copy and no
+       changed word, and starts no ``COMMIT`` pass. Any other one is carried
+       out.
    * - Current epoch
      - A ``SELECT`` never loads past a first beat of the epoch it ends that
        was waiting when the mode decision sent it, while an enabled lane has
@@ -1119,9 +1125,12 @@ split as below.
      - 151 s
 
 The model leaves out resets, the capture of the configuration, the counters
-and the sticky error bit, so a refused command simply has no effect. Unknown
-opcodes and reserved bits are left out too. Cycle timing is not modeled. The
-lane partition's registers, the collector's rotation and the spacing of
+and the sticky error bit, so the refusal check stands in for the
+refused-command counter. Unknown opcodes and reserved bits are left out too.
+No command therefore passes the older entry of the queue for being refused,
+and a ``COMMIT`` or ``RELEASE`` that its slot refuses leaves the queue in its
+turn, as in the block. Cycle timing is not modeled. The lane partition's
+registers, the collector's rotation and the spacing of
 ``res_take`` are left out, and the model assumes the cycle without
 ``coef_valid`` that section *Dispatcher* asks for before a first beat of a new
 epoch. ``INIT``, ``COPY`` and the load of a ``SELECT`` are single steps, and a
@@ -1263,6 +1272,9 @@ Every planted error is found, as the table shows.
    * - messages
      - A ``SELECT`` skips a changed word
      - Candidate does not start from the depth its epoch loaded
+   * - messages
+     - A ``RELEASE`` frees a held slot whatever tag it names (two tags)
+     - Refused command changes a slot or the stack
    * - pipeline
      - No bypass
      - Read does not see the latest state of its context

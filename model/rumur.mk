@@ -21,6 +21,7 @@ model:
 model-faults:
 	$(RUMUR_CHECK) $(MESSAGES) planted_commit_stale "COMMIT from a changed start depth" $(RUMUR_OUT) $(THREADS) PLANT_COMMIT_STALE=true
 	$(RUMUR_CHECK) $(MESSAGES) planted_select_skips_changed "candidate does not start from the depth its epoch loaded" $(RUMUR_OUT) $(THREADS) PLANT_SELECT_SKIPS_CHANGED=true
+	$(RUMUR_CHECK) $(MESSAGES) planted_release_any_tag "refused command changes a slot or the stack" $(RUMUR_OUT) $(THREADS) TAGS=2 PLANT_RELEASE_ANY_TAG=true
 	$(RUMUR_CHECK) $(PIPELINE) planted_no_bypass "read does not see the latest state of its context" $(RUMUR_OUT) $(THREADS) PLANT_NO_BYPASS=true
 	$(RUMUR_CHECK) $(PIPELINE) planted_keep_dirty "new candidate sees the previous candidate's state" $(RUMUR_OUT) $(THREADS) PLANT_KEEP_DIRTY=true
 	$(RUMUR_CHECK) $(PIPELINE) planted_early_result "readout dirty bit wrong" $(RUMUR_OUT) $(THREADS) PLANT_EARLY_RESULT=true

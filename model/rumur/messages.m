@@ -29,6 +29,7 @@ const
   -- planted errors
   PLANT_COMMIT_STALE : false;
   PLANT_SELECT_SKIPS_CHANGED : false;
+  PLANT_RELEASE_ANY_TAG : false;
 
 type
   lane_t : 0..LANES-1;
@@ -297,6 +298,8 @@ end;
 
 -- command queue
 
+-- A COMMIT or RELEASE is refused as it leaves the queue, from its slot's
+-- state, tag and stale flag at that moment.
 function refused(c : command_t) : boolean;
 begin
   switch c.op
@@ -323,11 +326,10 @@ begin
   endswitch;
 end;
 
+-- Only a malformed command passes for being refused, and the model sends
+-- none, so a COMMIT or RELEASE that its slot refuses keeps its place.
 function may_pass(young : command_t; old : command_t) : boolean;
 begin
-  if refused(young) then
-    return true;
-  endif;
   switch young.op
   case RELEASE:
     return !(old.op = COMMIT & old.lane = young.lane & old.slot = young.slot);
@@ -688,14 +690,13 @@ ruleset l : lane_t do
   end;
 endruleset;
 
--- command execution: a refused command has no effect here, since the
--- counter and the error bit are left out
+-- command execution
 
 procedure execute(c : command_t);
 begin
   switch c.op
   case RELEASE:
-    if !refused(c) then
+    if !refused(c) | (PLANT_RELEASE_ANY_TAG & dispatch[c.lane][c.slot].state = HELD) then
       free_slot(c.lane, c.slot);
     endif;
 
@@ -738,6 +739,34 @@ begin
   endswitch;
 end;
 
+-- The counter and the error bit are left out. A command counts as refused
+-- where refused() holds as it leaves the queue, and must then leave every
+-- slot and the stack as they were. Any other COMMIT or RELEASE is carried out.
+procedure issue(c : command_t);
+var counted : boolean;
+var dispatch_before : array [lane_t] of array [slot_t] of dispatch_t;
+var lanes_before : array [lane_t] of lane_rec_t;
+var changed_before : array [word_t] of boolean;
+var commit_before : commit_t;
+begin
+  counted := refused(c);
+  dispatch_before := dispatch;
+  lanes_before := lanes;
+  changed_before := changed;
+  commit_before := commit;
+
+  execute(c);
+
+  if counted then
+    assert dispatch = dispatch_before & lanes = lanes_before & changed = changed_before
+           & commit = commit_before "refused command changes a slot or the stack";
+  elsif c.op = RELEASE then
+    assert dispatch[c.lane][c.slot].state = FREE "RELEASE neither refused nor carried out";
+  elsif c.op = COMMIT then
+    assert commit.busy & commit.lane = c.lane & commit.slot = c.slot "COMMIT neither refused nor started";
+  endif;
+end;
+
 rule "queue issues older command"
   queue_count > 0 & ready(queue[0])
 ==>
@@ -745,7 +774,7 @@ var c : command_t;
 begin
   c := queue[0];
   remove(0);
-  execute(c);
+  issue(c);
 end;
 
 rule "queue issues younger command"
@@ -757,7 +786,7 @@ begin
     "COMMIT overtakes a SELECT of its depth";
   c := queue[1];
   remove(1);
-  execute(c);
+  issue(c);
 end;
 
 rule "stack runs COMMIT word"
