@@ -207,6 +207,199 @@ foreach port $clock_ports {
 puts "check_rules: $pin_jogs segments below [lindex $trunk_layers 0] lie within 1 um of their nets' pins"
 verdict "trunks: $checked clock trunk nets of $clock_ports on [join $trunk_layers -]" $errors
 
+# For the check's own test, a signal net gets a wire beside the first trunk segment, one minimum spacing away.
+if {[info exists ::env(CHECK_TRUNK_NEIGHBOUR)]} {
+  set placed 0
+  foreach net [clock_trunk_nets [lindex $clock_ports 0]] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    foreach box [wire_boxes $wire] {
+      lassign $box layer kind x_min y_min x_max y_max
+      if {$kind ne "wire" || $layer ni $trunk_layers || [near_own_pin $net $x_min $y_min $x_max $y_max]} {
+        continue
+      }
+      set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+      set step [expr {[$tech_layer getWidth] + [$tech_layer getSpacing]}]
+      set encoder [odb::dbWireEncoder]
+      foreach victim [$block getNets] {
+        if {[$victim getSigType] eq "SIGNAL" && [$victim getWire] ne "NULL"} {
+          break
+        }
+      }
+      $encoder append [$victim getWire]
+      $encoder newPath $tech_layer ROUTED
+      if {$x_max - $x_min >= $y_max - $y_min} {
+        set y [expr {($y_min + $y_max) / 2 + $step}]
+        $encoder addPoint $x_min $y
+        $encoder addPoint $x_max $y
+      } else {
+        set x [expr {($x_min + $x_max) / 2 + $step}]
+        $encoder addPoint $x $y_min
+        $encoder addPoint $x $y_max
+      }
+      $encoder end
+      puts "check_rules: [$victim getName] given a wire on $layer one spacing beside [$net getName]"
+      set placed 1
+      break
+    }
+    if {$placed} {
+      break
+    }
+  }
+}
+
+# Trunk spacing
+# A trunk segment on the trunk layers keeps twice the layer's minimum spacing from every other net's shape on
+# that layer, as its non-default rule asks. Segments within 1 um of a pin of their own net, where the router
+# drops to the pin, are left out, as in the layer rule above. Trunk segments go into 2 um buckets.
+set bucket [ord::microns_to_dbu 2.0]
+set trunk_segments {}
+set buckets {}
+foreach port $clock_ports {
+  if {[$block findBTerm $port] eq "NULL"} {
+    continue
+  }
+  foreach net [clock_trunk_nets $port] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    foreach box [wire_boxes $wire] {
+      lassign $box layer kind x_min y_min x_max y_max
+      if {$kind ne "wire" || $layer ni $trunk_layers} {
+        continue
+      }
+      if {[near_own_pin $net $x_min $y_min $x_max $y_max]} {
+        continue
+      }
+      set index [llength $trunk_segments]
+      lappend trunk_segments [list $net $layer $x_min $y_min $x_max $y_max]
+      for {set bx [expr {$x_min / $bucket}]} {$bx <= $x_max / $bucket} {incr bx} {
+        for {set by [expr {$y_min / $bucket}]} {$by <= $y_max / $bucket} {incr by} {
+          dict lappend buckets "$layer $bx $by" $index
+        }
+      }
+    }
+  }
+}
+set required {}
+foreach layer $trunk_layers {
+  dict set required $layer [expr {2 * [[$tech findLayer $layer] getSpacing]}]
+}
+
+# Every other shape on the trunk layers: routed wires and vias, supply wires and vias, and macro pins and
+# obstructions
+set others {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach box [wire_boxes $wire] {
+      lassign $box layer kind x_min y_min x_max y_max
+      if {$layer in $trunk_layers} {
+        lappend others [list $net [$net getName] $layer $x_min $y_min $x_max $y_max]
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        lassign [$box getViaXY] x y
+        foreach via_box [$via getBoxes] {
+          if {[$via_box getTechLayer] ne "NULL" && [[$via_box getTechLayer] getName] in $trunk_layers} {
+            lappend others [list $net [$net getName] [[$via_box getTechLayer] getName] [expr {$x + [$via_box xMin]}] \
+              [expr {$y + [$via_box yMin]}] [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+          }
+        }
+      } elseif {[[$box getTechLayer] getName] in $trunk_layers} {
+        lappend others [list $net [$net getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set placed [$inst getBBox]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX MY R180}} {
+    error "check_rules: [$inst getName] stands $orient"
+  }
+  set shapes {}
+  foreach obstruction [$master getObstructions] {
+    lappend shapes [list NULL "[$inst getName] obstruction" $obstruction]
+  }
+  foreach iterm [$inst getITerms] {
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$iterm getNet] "[$inst getName]/[[$iterm getMTerm] getName]" $box]
+      }
+    }
+  }
+  foreach entry $shapes {
+    lassign $entry net what box
+    if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ni $trunk_layers} {
+      continue
+    }
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_min y_min x_max y_max
+    if {$orient in {MY R180}} {
+      lassign [list [expr {$width - $x_max}] [expr {$width - $x_min}]] x_min x_max
+    }
+    if {$orient in {MX R180}} {
+      lassign [list [expr {$height - $y_max}] [expr {$height - $y_min}]] y_min y_max
+    }
+    lappend others [list $net $what [[$box getTechLayer] getName] [expr {[$placed xMin] + $x_min}] \
+      [expr {[$placed yMin] + $y_min}] [expr {[$placed xMin] + $x_max}] [expr {[$placed yMin] + $y_max}]]
+  }
+}
+
+set errors {}
+set close_nets {}
+set compared 0
+foreach entry $others {
+  lassign $entry net what layer x_min y_min x_max y_max
+  set reach [dict get $required $layer]
+  set seen {}
+  for {set bx [expr {($x_min - $reach) / $bucket}]} {$bx <= ($x_max + $reach) / $bucket} {incr bx} {
+    for {set by [expr {($y_min - $reach) / $bucket}]} {$by <= ($y_max + $reach) / $bucket} {incr by} {
+      if {![dict exists $buckets "$layer $bx $by"]} {
+        continue
+      }
+      foreach index [dict get $buckets "$layer $bx $by"] {
+        if {[dict exists $seen $index]} {
+          continue
+        }
+        dict set seen $index 1
+        lassign [lindex $trunk_segments $index] trunk - tx_min ty_min tx_max ty_max
+        if {$trunk eq $net} {
+          continue
+        }
+        incr compared
+        set dx [expr {max($tx_min - $x_max, $x_min - $tx_max, 0)}]
+        set dy [expr {max($ty_min - $y_max, $y_min - $ty_max, 0)}]
+        set gap [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
+        if {$gap < $reach} {
+          dict set close_nets [$trunk getName] 1
+          lappend errors [format "%s on %s at (%.3f, %.3f) lies %.3f um from %s (needs %.3f)" [$trunk getName] $layer \
+            [um $tx_min] [um $ty_min] [expr {$gap / [$tech getDbUnitsPerMicron]}] $what [um $reach]]
+        }
+      }
+    }
+  }
+}
+puts "check_rules: [llength $trunk_segments] trunk segments compared $compared times with [llength $others] other shapes"
+verdict "trunk spacing: [llength $trunk_segments] segments at twice the minimum spacing on [join $trunk_layers -],\
+  [dict size $close_nets] nets closer" $errors
+
 # Padding
 # Every cell with five or more signal pins keeps one empty site on each side. Filler counts as empty, and a row's
 # end needs no site.

@@ -184,6 +184,8 @@ own-checks-bad:
 	@$(call own_refuses,rules_lane_trunk_on_m3,CHECK_LEVEL=lane CHECK_DB=$(OWN_LANE_DB) CHECK_TRUNK_DETOUR=1 $(OWN_OPENROAD) scripts/check_rules.tcl,um segment on M3)
 	@$(call own_refuses,rules_top_trunk_on_m3,CHECK_LEVEL=top CHECK_DB=$(OWN_TOP_DB) CHECK_TRUNK_DETOUR=1 $(OWN_OPENROAD) scripts/check_rules.tcl,um segment on M3)
 	@$(call own_refuses,rules_top_abut,CHECK_LEVEL=top CHECK_DB=$(OWN_TOP_DB) CHECK_ABUT=1 $(OWN_OPENROAD) scripts/check_rules.tcl,FAIL padding)
+	@$(call own_refuses,rules_lane_trunk_neighbour,CHECK_LEVEL=lane CHECK_DB=$(OWN_LANE_DB) CHECK_TRUNK_NEIGHBOUR=1 $(OWN_OPENROAD) scripts/check_rules.tcl,FAIL trunk spacing)
+	@$(call own_refuses,rules_top_trunk_neighbour,CHECK_LEVEL=top CHECK_DB=$(OWN_TOP_DB) CHECK_TRUNK_NEIGHBOUR=1 $(OWN_OPENROAD) scripts/check_rules.tcl,FAIL trunk spacing)
 	@$(call own_refuses,rules_top_reserved_track,CHECK_LEVEL=top CHECK_DB=$(OWN_TOP_DB) CHECK_TRACK_SHAPE=1 $(OWN_OPENROAD) scripts/check_rules.tcl,FAIL reserved tracks)
 	@$(call own_refuses,ir_top_lanes_fourfold,$(TOP_ENV) IR_STAGE=6_final $(TOP_OPENROAD) flow/top/ir_taps.tcl && \
 	  $(TOP_ENV) IR_STAGE=6_final IR_TAG=_bad LANE_POWER_MW=300 IR_STRICT=1 $(TOP_OPENROAD) flow/top/ir.tcl,over the top.s share of 1.5%)
