@@ -60,6 +60,7 @@ puts "eco_route: [llength $pins] pins under $hold_margin ps of hold, [llength $c
 # 341 ps once rerouted, the wire's own delay.
 set slew_limit 320.0
 set split_gap 4.0
+set split_loads 16
 set buffer_drives {2 3 4f 5 6f 8 10 12f 16f 24}
 set upsized {}
 set splits {}
@@ -96,7 +97,7 @@ foreach line [split $report "\n"] {
   }
 
   # The loads' groups along x
-  set driver_x [lindex [[sta::sta_to_db_inst $inst] getLocation] 0]
+  lassign [[sta::sta_to_db_inst $inst] getLocation] driver_x driver_y
   set entries {}
   set blocks 0
   foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
@@ -118,8 +119,23 @@ foreach line [split $report "\n"] {
       set best_index $index
     }
   }
+  # Without such a gap, a net of many loads splits at its median along the
+  # longer side of its loads' box: run I's scan enable net behind a BUFx24
+  # had 81 flops in 11 um by 12 um, and its wire alone took the far ones to
+  # 416 ps.
+  set groups {}
   if {!$blocks && $best_index > 0 && [um $best_gap] >= $split_gap} {
     set groups [list [lrange $entries 0 [expr {$best_index - 1}]] [lrange $entries $best_index end]]
+  } elseif {!$blocks && [llength $entries] >= $split_loads} {
+    set xs [lmap entry $entries {lindex $entry 0}]
+    set ys [lmap entry $entries {lindex $entry 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set entries [lsort -integer -index $axis $entries]
+    set half [expr {[llength $entries] / 2}]
+    set groups [list [lrange $entries 0 [expr {$half - 1}]] [lrange $entries $half end]]
+  }
+  if {[llength $groups]} {
     set far {}
     set far_distance -1
     foreach group $groups {
@@ -130,7 +146,7 @@ foreach line [split $report "\n"] {
         set sum_y [expr {$sum_y + [lindex $entry 1]}]
       }
       set centre [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-      set distance [expr {abs([lindex $centre 0] - $driver_x)}]
+      set distance [expr {abs([lindex $centre 0] - $driver_x) + abs([lindex $centre 1] - $driver_y)}]
       if {$distance > $far_distance} {
         set far_distance $distance
         set far [list $centre [lmap entry $group {lindex $entry 2}]]
