@@ -172,8 +172,93 @@ foreach line [split $report "\n"] {
   }
   dict set upsized $inst_name [list $cell $target]
 }
+# Clock gates over the clock slew limit
+# Sign-off holds clock pins to 60 ps at the typical corner, which this stage
+# does not load. On run I a pass-through input gate (ICGx4) drove its 32
+# registers in two groups 27 um apart, which read 71.0 ps there and 90.2 ps
+# at the slow corner, while no other gate's registers read over 63.8 ps at
+# the slow corner. A gate whose registers read more than 72 ps at the slow
+# corner (57 ps at the typical corner by that net's ratio) takes the gate of
+# at least twice its drive in its flavour: ICGx8DC took that net to 51.2 ps
+# at the typical corner, and its enable's setup slack from 40.5 to 24.3 ps.
+set clock_slew_floor 72.0
+set gate_drives {1 2 3 4 5 6p67DC 8DC}
+set gates 0
+foreach inst [$block getInsts] {
+  set cell [[$inst getMaster] getName]
+  if {![regexp {^ICGx([0-9]+)(p([0-9]+))?(DC)?_ASAP7_75t_(SL|L|R)$} $cell -> whole - fraction - flavour]} continue
+  set drive [expr {$whole + ($fraction eq "" ? 0 : "0.$fraction")}]
+  set output [$inst findITerm GCLK]
+  if {[$output getNet] eq "NULL"} continue
+  set worst 0.0
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst <= $clock_slew_floor} continue
+  set target {}
+  foreach step $gate_drives {
+    regexp {^([0-9]+)(p([0-9]+))?} $step -> step_whole - step_fraction
+    if {$step_whole + ($step_fraction eq "" ? 0 : "0.$step_fraction") >= 2 * $drive &&
+        [llength [get_lib_cells -quiet */ICGx${step}_ASAP7_75t_$flavour]]} {
+      set target ICGx${step}_ASAP7_75t_$flavour
+      break
+    }
+  }
+  if {$target eq ""} {
+    puts [format "eco_route: %s, a %s, reads %.1f ps at its registers and has no stronger gate, left" [$inst getName] $cell $worst]
+    continue
+  }
+  puts [format "eco_route: %s reads %.1f ps at its registers at the slow corner, %s to %s" [$inst getName] $worst $cell $target]
+  dict set upsized [$inst getName] [list $cell $target]
+  incr gates
+}
+puts "eco_route: $gates clock gates take twice their drive for clock slew"
+
+# Delay cells on nearly failing setup paths
+# Flat timing of both levels reads input port paths up to 4.5 ps worse than
+# this stage, whose lane views stand in for the lanes' own registers. On run
+# I it missed by 2.2 ps from rst_n through an HB4xp67 of 198 ps, put in by
+# the global-route stage's hold repair, into a register with 67 ps of hold
+# slack. A delay cell on a path within 10 ps of missing setup takes the next
+# smaller delay cell where it has 40 ps of hold slack or more.
+set setup_floor_delay 10.0
+set hold_keep 40.0
+set delay_steps {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+set smaller 0
+# A hold query renews the timing and frees the paths found, so the paths'
+# delay cells are gathered first.
+set candidates {}
+foreach path [find_timing_paths -path_delay max -slack_max $setup_floor_delay -group_path_count 200 -endpoint_path_count 1] {
+  set slack [get_property $path slack]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^HB[1-4]xp67_ASAP7_75t_} [get_property $cell ref_name]] && ![dict exists $candidates [get_full_name $pin]]} {
+      dict set candidates [get_full_name $pin] $slack
+    }
+  }
+}
+dict for {pin_name slack} $candidates {
+  set pin [get_pins $pin_name]
+  set cell [get_cells -of_objects $pin]
+  set inst_name [get_full_name $cell]
+  regexp {^(HB[1-4]xp67)_ASAP7_75t_(SL|L|R)$} [get_property $cell ref_name] -> step flavour
+  set index [lsearch $delay_steps $step]
+  set hold [get_property $pin slack_min]
+  if {$index == 0 || $hold < $hold_keep || [dict exists $upsized $inst_name]} continue
+  set target [lindex $delay_steps [expr {$index - 1}]]_ASAP7_75t_$flavour
+  puts [format "eco_route: %s (%s) on a path at %.1f ps of setup, hold %.1f ps, to %s" $inst_name \
+    [get_property $cell ref_name] $slack $hold $target]
+  dict set upsized $inst_name [list [get_property $cell ref_name] $target]
+  incr smaller
+}
+puts "eco_route: $smaller delay cells one size smaller for setup"
+
 dict for {inst_name change} $upsized {
-  puts "eco_route: $inst_name [lindex $change 0] to [lindex $change 1] for slew"
+  puts "eco_route: $inst_name [lindex $change 0] to [lindex $change 1]"
 }
 puts "eco_route: [dict size $splits] buffers split their loads and [dict size $upsized] take twice their drive for slew"
 if {![llength $chosen] && ![dict size $upsized] && ![dict size $splits]} {
