@@ -180,8 +180,13 @@ foreach line [split $report "\n"] {
 # the slow corner. A gate whose registers read more than 72 ps at the slow
 # corner (57 ps at the typical corner by that net's ratio) takes the gate of
 # at least twice its drive in its flavour: ICGx8DC took that net to 51.2 ps
-# at the typical corner, and its enable's setup slack from 40.5 to 24.3 ps.
+# at the typical corner in one session, with its enable's setup slack from
+# 40.5 to 24.3 ps, but read 60.24 ps once rerouted (I2). Where the
+# registers also fall in two groups 4 um or more apart along the longer side
+# of their box, the gate moves to the larger group's centre and a copy of
+# its old cell at the other group's centre drives that group.
 set clock_slew_floor 72.0
+set clones {}
 set gate_drives {1 2 3 4 5 6p67DC 8DC}
 set gates 0
 foreach inst [$block getInsts] {
@@ -191,12 +196,49 @@ foreach inst [$block getInsts] {
   set output [$inst findITerm GCLK]
   if {[$output getNet] eq "NULL"} continue
   set worst 0.0
+  set entries {}
   foreach iterm [[$output getNet] getITerms] {
     if {![$iterm isInputSignal]} continue
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     set worst [expr {max($worst, [get_property $pin slew_max])}]
+    lassign [[$iterm getInst] getLocation] x y
+    lappend entries [list $x $y [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
   }
   if {$worst <= $clock_slew_floor} continue
+  set xs [lmap entry $entries {lindex $entry 0}]
+  set ys [lmap entry $entries {lindex $entry 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set entries [lsort -integer -index $axis $entries]
+  set best_gap 0
+  set best_index -1
+  for {set index 1} {$index < [llength $entries]} {incr index} {
+    set gap [expr {[lindex $entries $index $axis] - [lindex $entries [expr {$index - 1}] $axis]}]
+    if {$gap > $best_gap} {
+      set best_gap $gap
+      set best_index $index
+    }
+  }
+  if {$best_index > 0 && [um $best_gap] >= $split_gap} {
+    set groups [list [lrange $entries 0 [expr {$best_index - 1}]] [lrange $entries $best_index end]]
+    if {[llength [lindex $groups 0]] < [llength [lindex $groups 1]]} {
+      set groups [lreverse $groups]
+    }
+    set centres {}
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach entry $group {
+        set sum_x [expr {$sum_x + [lindex $entry 0]}]
+        set sum_y [expr {$sum_y + [lindex $entry 1]}]
+      }
+      lappend centres [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    }
+    dict set clones [$inst getName] [list $cell {*}$centres [lmap entry [lindex $groups 1] {lrange $entry 2 3}]]
+    puts [format "eco_route: %s moves to its %d registers at %.2f %.2f, and a copy at %.2f %.2f drives the other %d" \
+      [$inst getName] [llength [lindex $groups 0]] [um [lindex $centres 0 0]] [um [lindex $centres 0 1]] \
+      [um [lindex $centres 1 0]] [um [lindex $centres 1 1]] [llength [lindex $groups 1]]]
+  }
   set target {}
   foreach step $gate_drives {
     regexp {^([0-9]+)(p([0-9]+))?} $step -> step_whole - step_fraction
@@ -261,7 +303,7 @@ dict for {inst_name change} $upsized {
   puts "eco_route: $inst_name [lindex $change 0] to [lindex $change 1]"
 }
 puts "eco_route: [dict size $splits] buffers split their loads and [dict size $upsized] take twice their drive for slew"
-if {![llength $chosen] && ![dict size $upsized] && ![dict size $splits]} {
+if {![llength $chosen] && ![dict size $upsized] && ![dict size $splits] && ![dict size $clones]} {
   puts "eco_route: nothing to mend, the final database stays as it is"
   exit
 }
@@ -279,7 +321,8 @@ pad_dense_cells
 set statuses {}
 foreach inst [$block getInsts] {
   dict set statuses [$inst getName] [$inst getPlacementStatus]
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $upsized [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $upsized [$inst getName]] &&
+      ![dict exists $clones [$inst getName]]} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -383,6 +426,32 @@ dict for {inst_name change} $upsized {
       lappend touched [[$iterm getNet] getName]
     }
   }
+}
+set clone_index 0
+dict for {inst_name clone} $clones {
+  lassign $clone cell keep_centre copy_centre copy_pins
+  set gate [$block findInst $inst_name]
+  $gate setLocation {*}$keep_centre
+  incr clone_index
+  set copy [odb::dbInst_create $block [[ord::get_db] findMaster $cell] gate_copy_$clone_index]
+  foreach term {CLK ENA SE} {
+    set net [[$gate findITerm $term] getNet]
+    [$copy findITerm $term] connect $net
+    lappend touched [$net getName]
+  }
+  set old_net [[$gate findITerm GCLK] getNet]
+  set net [odb::dbNet_create $block gate_copy_net_$clone_index]
+  $net setSigType [$old_net getSigType]
+  [$copy findITerm GCLK] connect $net
+  foreach entry $copy_pins {
+    lassign $entry register term
+    set iterm [[$block findInst $register] findITerm $term]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $copy setLocation {*}$copy_centre
+  $copy setPlacementStatus PLACED
+  lappend touched [$old_net getName] [$net getName]
 }
 set split_index 0
 dict for {inst_name split} $splits {
