@@ -302,7 +302,7 @@ puts "eco_route: $smaller delay cells one size smaller for setup"
 dict for {inst_name change} $upsized {
   puts "eco_route: $inst_name [lindex $change 0] to [lindex $change 1]"
 }
-puts "eco_route: [dict size $splits] buffers split their loads and [dict size $upsized] take twice their drive for slew"
+puts "eco_route: [dict size $splits] buffers split their loads and [dict size $upsized] cells change size"
 if {![llength $chosen] && ![dict size $upsized] && ![dict size $splits] && ![dict size $clones]} {
   puts "eco_route: nothing to mend, the final database stays as it is"
   exit
@@ -517,6 +517,39 @@ puts "eco_route: the lanes take their own master back for detailed routing"
 detailed_route -output_drc [file join $build 6_eco_route_drc.rpt] -drc_report_iter_step 1 \
   -droute_end_iter 5 -verbose 1
 puts "eco_route: [detailed_route_num_drvs] violations after detailed route"
+
+# Markers left
+# The signal nets at markers that the rounds left lose their wires and are
+# routed once more from their guides (I3 left a short and a cut spacing
+# beside the load split's buffer after its fifth round).
+for {set retry 1} {$retry <= 2 && [detailed_route_num_drvs] > 0} {incr retry} {
+  set handle [open [file join $build 6_eco_route_drc.rpt]]
+  set report [read $handle]
+  close $handle
+  set marked {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco_route: marker net $name not found"
+    }
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $marked $name]} continue
+    dict set marked $name 1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  if {![dict size $marked]} {
+    error "eco_route: [detailed_route_num_drvs] markers name no signal net"
+  }
+  puts "eco_route: [dict size $marked] nets at the markers routed again ([join [dict keys $marked] {, }])"
+  detailed_route -output_drc [file join $build 6_eco_route_drc.rpt] -drc_report_iter_step 1 \
+    -droute_end_iter 5 -verbose 1
+  puts "eco_route: [detailed_route_num_drvs] violations after detailed route"
+}
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
