@@ -137,7 +137,10 @@ directed step of the bench.
        over its via stacks, ``make check-ir-top``). On run C's routed top
        (``runs/top_third_pass.rst``, commit 7f7fc73) the whole sign-off
        run's grid check passes, and ``make check-ir-top`` reads 1.44%
-       against 1.5% (pass).
+       against 1.5% (pass). Run I (``runs/top_sixth_pass.rst``) adds a VSS
+       strap along the south edge and keeps the rows' last rails on their
+       stacks at the RAMs' ends; its grid check passes and ``make
+       check-ir-top`` reads 1.32%.
    * - DR-9
      - The plan gave the context loop about 3.6 ns, but each stage holds
        another slot's bin, so every stage has one cycle. The stage after a
@@ -248,4 +251,7 @@ directed step of the bench.
        check 5.23%). Run H keeps the stacks out only beside the pin
        edges: no marker after the routed ECO, sign-off's routing, lvs and
        drc pass, and the band's rows drop 1.82% at the flow's analysis
-       (open, over the 1.5% share).
+       (over the 1.5% share). Run I of ``runs/top_sixth_pass.rst`` keeps
+       both cells and stacks out of a 4.32 um band beside each pin edge:
+       no marker after the routed ECO, sign-off's routing, lvs and drc
+       pass, and the flow's analysis reads 1.32% (cells 1.00%).

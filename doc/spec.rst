@@ -664,7 +664,7 @@ Outlines at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~
 
 RTL freeze is declared at commit c3630b8, whose RTL lane build 5 and the
-top's runs C to H are built from. With 52% lane utilization and the 2:1
+top's runs C to I are built from. With 52% lane utilization and the 2:1
 outline as derived above, the outlines at freeze are:
 
 .. list-table::

@@ -362,3 +362,47 @@ the macros. The commit is the one that holds the run's scripts and RTL.
      - 1 router marker after routing, 0 after the routed ECO; lvs, routing, drc and electrical pass; own drop check 1.82%
      - 3,300 um2 of top cells (sign-off)
      - top_fifth_pass.rst
+   * - make signoff on a clean clone of commit aa885ec (lane build 5 and top run H again)
+     - aa885ec
+     - lane and top
+     - both levels from synthesis to GDS, both sign-off runs, own checks (2 h 38 min)
+     - +2.4 (top sign-off, record check 19 of 19 against run H)
+     - 0
+     - not recorded separately (record check passes)
+     - as run H
+     - lane SIGNOFF PASS; top SIGNOFF OPEN (29 passed, open: ir); own checks 13 of 16 (rules on both levels, drop 1.82%)
+     - as run H
+     - top_sixth_pass.rst
+   * - top run I1, rows cut beside the RAMs' pin edges, every stack back, south VSS strap, load split in the routed ECO
+     - a6f266d, d742dbf
+     - top
+     - GDS, views, whole sign-off in both modes (SIGNOFF FAIL on clocks, 27 passed; recorded, then replaced by I2's), own checks
+     - +1.5 (sign-off); -1.1 at the route stage's global route; -2.2 in flat timing
+     - 0 (sign-off)
+     - +1.5 (sign-off)
+     - 0 at the global-route stage and at the route stage
+     - 3 router markers after routing, 0 after the routed ECO; clock slew 71.0 ps at TT on 27 pins; own drop check 1.32% (pass)
+     - 3,283 um2 of top cells (sign-off)
+     - top_sixth_pass.rst
+   * - top run I2, clock gate twice as strong and a delay cell one size down in the routed ECO
+     - 8816ce9
+     - top
+     - GDS, whole sign-off in both modes, recorded (SIGNOFF FAIL on clocks, 27 passed), own checks
+     - +1.9 (sign-off); +1.9 in flat timing
+     - 0 (sign-off)
+     - +1.5 (sign-off); +5.8 in flat timing at FF
+     - as run I1
+     - 0 after the routed ECO; lvs, routing, drc and electrical pass; clock slew 60.24 ps at TT on 6 pins; own drop check 1.32% (pass)
+     - 3,284 um2 of top cells (sign-off)
+     - top_sixth_pass.rst
+   * - top run I3, the stage 8 clock gate split in two in the routed ECO
+     - c7da68d, 1055074
+     - top
+     - routed ECO, stopped before its swap ECO
+     - not reached
+     - not reached
+     - not reached
+     - as run I1
+     - 3 router markers after three routing passes over the nets at them
+     - not recorded
+     - top_sixth_pass.rst
