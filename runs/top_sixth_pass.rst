@@ -163,11 +163,12 @@ timing reaches 4.5 ps later. The trunk layer rules failed on both levels
 as before; the new trunk spacing rule passed on both.
 
 The routed ECO now also takes a clock gate whose registers read more than
-72 ps at the slow corner (90.2 ps on stage 8, 63.8 ps at most elsewhere,
-which is 57 ps at the typical corner by stage 8's ratio) to the gate of at
-least twice its drive, and takes a delay cell on a path within 10 ps of
-missing setup, where it has 40 ps of hold slack or more, one size down
-(``hold6759`` had 110.8 ps).
+72 ps at the slow corner to the gate of at least twice its drive. That
+floor is 57 ps at the typical corner by stage 8's ratio of the two
+corners; stage 8 read 90.2 ps at the slow corner and no other gate's
+registers more than 63.8 ps. It also takes a delay cell on a path within
+10 ps of missing setup, where it has 40 ps of hold slack or more, one size
+down (``hold6759`` had 110.8 ps).
 
 I2. Run I's final stages again with that routed ECO (commit 8816ce9). It
 took the stage 8 gate to ICGx8DC and ``hold6759`` to HB3xp67 beside the
