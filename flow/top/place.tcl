@@ -304,6 +304,56 @@ global_placement -density 0.5 -timing_driven -routability_driven
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
 
+# Pass-through input stages together
+# Each input stage's clock gate drives its 32 registers with no buffer under
+# it (see the clock tree stage), so the registers must stand in one group.
+# Each register's data come from a channel repeater on the west side and go
+# to an inverter on the east side of the spine, so the placer may put it
+# anywhere on that line: on run I, stage 8's words 27 to 31 stood at x 231.5
+# um and the other 27 at x 200 to 204 um, and the gate read 71.0 ps of clock
+# slew at the typical corner (ICGx4) and 60.24 ps (ICGx8DC) against
+# sign-off's 60 ps. A register more than 8 um across or 10 um along the
+# spine from its stage's median moves onto the median in that direction, on
+# the same line as before, so its data wires keep their length; the
+# legalizer then gives it a free site beside the others.
+proc gather_input_stages {} {
+  set block [ord::get_db_block]
+  array set members {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_passthrough\.g_stage\\\[(\d+)\\\]\.words} [$inst getName] -> stage]} {
+      lappend members($stage) $inst
+    }
+  }
+  set moved 0
+  for {set stage 0} {$stage < 16} {incr stage} {
+    if {![info exists members($stage)] || [llength $members($stage)] != 32} {
+      error "place: pass-through stage $stage has no 32 registers"
+    }
+    set xs {}
+    set ys {}
+    foreach inst $members($stage) {
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set median_x [lindex [lsort -integer $xs] 16]
+    set median_y [lindex [lsort -integer $ys] 16]
+    foreach inst $members($stage) {
+      lassign [$inst getLocation] x y
+      set new_x [expr {abs($x - $median_x) > [dbu 8.0] ? $median_x : $x}]
+      set new_y [expr {abs($y - $median_y) > [dbu 10.0] ? $median_y : $y}]
+      if {$new_x != $x || $new_y != $y} {
+        puts [format "place: %s moves from (%.2f, %.2f) to (%.2f, %.2f) um" [$inst getName] \
+          [um $x] [um $y] [um $new_x] [um $new_y]]
+        $inst setLocation $new_x $new_y
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
+puts "place: [gather_input_stages] pass-through input registers moved to their stage's group"
+
 # Scan chains
 # Chains 16 to 18 take the core clock's flops and chain 19 the APB clock's,
 # so that no chain crosses between clocks; the lanes' chains 0 to 15 run
