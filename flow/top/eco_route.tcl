@@ -521,7 +521,57 @@ puts "eco_route: [detailed_route_num_drvs] violations after detailed route"
 # Markers left
 # The signal nets at markers that the rounds left lose their wires and are
 # routed once more from their guides (I3 left a short and a cut spacing
-# beside the load split's buffer after its fifth round).
+# beside the load split's buffer after its fifth round). On run J that gave
+# the same two markers again (an M3 spacing to a VSS stack and a V3 cut
+# spacing in the packed rows at the spine's south end) within the router's
+# first five iterations, and taking also the wires of the 155 other signal
+# nets within 1 um of them left 65 markers after five. The router's later
+# iterations rip up and reroute around markers at rising costs, so these
+# rounds run 30 iterations. A second round also takes the wires of every
+# other signal net with a shape within 1 um of a marker. Clock nets keep
+# their wires: their trunk rule and balance were set before.
+set marker_reach [dbu 1.0]
+proc marker_boxes {report} {
+  set boxes {}
+  foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $report] {
+    lappend boxes [list [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+  }
+  return $boxes
+}
+proc nets_near_markers {boxes reach} {
+  set near {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL RESET SCAN TIEOFF ANALOG}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    # The terminals' box, widened by 10 um for detours, keeps the shape walk to nets nearby.
+    set bbox [$net getTermBBox]
+    set slack [expr {$reach + [dbu 10.0]}]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$bbox xMax] < $x0 - $slack || [$bbox xMin] > $x1 + $slack || \
+          [$bbox yMax] < $y0 - $slack || [$bbox yMin] > $y1 + $slack} continue
+      set paths [odb::dbWirePathItr]
+      $paths begin $wire
+      set path [odb::dbWirePath]
+      set item [odb::dbWirePathShape]
+      set found 0
+      while {!$found && [$paths getNextPath $path]} {
+        while {[$paths getNextShape $item]} {
+          set shape [$item cget -shape]
+          if {[$shape xMax] >= $x0 - $reach && [$shape xMin] <= $x1 + $reach && \
+              [$shape yMax] >= $y0 - $reach && [$shape yMin] <= $y1 + $reach} {
+            lappend near [$net getName]
+            set found 1
+            break
+          }
+        }
+      }
+      if {[lindex $near end] eq [$net getName]} break
+    }
+  }
+  return $near
+}
 for {set retry 1} {$retry <= 2 && [detailed_route_num_drvs] > 0} {incr retry} {
   set handle [open [file join $build 6_eco_route_drc.rpt]]
   set report [read $handle]
@@ -535,19 +585,35 @@ for {set retry 1} {$retry <= 2 && [detailed_route_num_drvs] > 0} {incr retry} {
     if {$net eq "NULL"} {
       error "eco_route: marker net $name not found"
     }
-    if {[$net getSigType] in {POWER GROUND} || [dict exists $marked $name]} continue
-    dict set marked $name 1
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $marked [$net getName]]} continue
+    dict set marked [$net getName] 1
   }
   if {![dict size $marked]} {
     error "eco_route: [detailed_route_num_drvs] markers name no signal net"
   }
-  puts "eco_route: [dict size $marked] nets at the markers routed again ([join [dict keys $marked] {, }])"
+  set neighbours 0
+  if {$retry > 1} {
+    set boxes [marker_boxes $report]
+    if {![llength $boxes]} {
+      error "eco_route: no marker box read from the report"
+    }
+    foreach name [nets_near_markers $boxes $marker_reach] {
+      if {![dict exists $marked $name]} {
+        dict set marked $name 1
+        incr neighbours
+      }
+    }
+  }
+  foreach name [dict keys $marked] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco_route: round $retry, [dict size $marked] nets at the markers routed again, $neighbours of them\
+    neighbours within [um $marker_reach] um ([join [lrange [dict keys $marked] 0 19] {, }])"
   detailed_route -output_drc [file join $build 6_eco_route_drc.rpt] -drc_report_iter_step 1 \
-    -droute_end_iter 5 -verbose 1
+    -droute_end_iter 30 -verbose 1
   puts "eco_route: [detailed_route_num_drvs] violations after detailed route"
 }
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
