@@ -140,7 +140,8 @@ directed step of the bench.
        against 1.5% (pass). Run I (``runs/top_sixth_pass.rst``) adds a VSS
        strap along the south edge and keeps the rows' last rails on their
        stacks at the RAMs' ends; its grid check passes and ``make
-       check-ir-top`` reads 1.32%.
+       check-ir-top`` reads 1.32%, as it does on run J3
+       (``runs/top_seventh_pass.rst``), whose grid check passes too.
    * - DR-9
      - The plan gave the context loop about 3.6 ns, but each stage holds
        another slot's bin, so every stage has one cycle. The stage after a

@@ -406,3 +406,36 @@ the macros. The commit is the one that holds the run's scripts and RTL.
      - 3 router markers after three routing passes over the nets at them
      - not recorded
      - top_sixth_pass.rst
+   * - top run J1, each pass-through input stage's registers kept together at placement
+     - dbb6927
+     - top
+     - routed ECO; sign-off of clocks, slack and electrical
+     - +0.6 (sign-off); -21.1 at the route stage's global route
+     - 0 (sign-off)
+     - +1.7 (sign-off)
+     - 0 at the global-route stage and at the route stage
+     - 22 router markers after routing, 2 after the routed ECO; clock slew 49.47 ps at TT (pass)
+     - not recorded
+     - top_seventh_pass.rst
+   * - top run J2, neighbouring nets of the markers routed again
+     - working tree after dbb6927
+     - top
+     - routed ECO, stopped in its rounds
+     - not reached
+     - not reached
+     - not reached
+     - as run J1
+     - 65 router markers after rerouting 158 nets in five iterations
+     - not recorded
+     - top_seventh_pass.rst
+   * - top run J3, rounds at markers with 30 router iterations
+     - 8714f8e
+     - top
+     - GDS, whole sign-off in both modes, recorded (SIGNOFF FAIL on a stale pending row of clocks, 27 passed), own checks
+     - +0.6 (sign-off); +1.0 in flat timing
+     - 0 (sign-off)
+     - +1.7 (sign-off); +2.1 in flat timing
+     - as run J1
+     - 2 router markers (not reported by sign-off's routing or drc); clocks pass once the row is removed; own drop check 1.32% (pass)
+     - 3,293 um2 of top cells (sign-off)
+     - top_seventh_pass.rst

@@ -17,17 +17,17 @@ senna_lane,wire_length_um,329400
 senna_re,bench_ctx_bins_per_cycle,3.647
 senna_re,bench_cycles,23567
 senna_re,bench_passthrough_cycles,2
-senna_re,cell_area_um2,3283.74
+senna_re,cell_area_um2,3293.27
 senna_re,core_area_um2,96132.2
 senna_re,die_area_um2,96369.3
 senna_re,die_aspect,2
 senna_re,excepted_endpoints,208
 senna_re,exceptions,5
-senna_re,hold_slack_ns,0.001461
+senna_re,hold_slack_ns,0.001688
 senna_re,max_delays_ns,0.943
 senna_re,period_ns,0.943
-senna_re,power_mw,325.607
-senna_re,setup_slack_ns,0.001898
+senna_re,power_mw,325.563
+senna_re,setup_slack_ns,0.000615
 senna_re,synth_cells,16341
 senna_re,timed_endpoints,21996
-senna_re,wire_length_um,622192
+senna_re,wire_length_um,622516

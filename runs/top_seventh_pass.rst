@@ -1,0 +1,167 @@
+Top: seventh pass (run J)
+=========================
+
+Run I2 of the sixth pass failed sign-off on one item besides the 'tool:'
+row for the drop: clock slew at the typical corner, 60.24 ps against 60 ps
+at 6 registers of the pass-through's input stage 8. Its clock gate drives
+its 32 registers without a buffer, and the placer had put 27 of them at x
+200 to 204 um and 5 at x 231.5 um. Timing is at the slow corner with 5%
+derates and 28 ps of setup uncertainty unless a corner is named.
+
+Why stage 8 split
+-----------------
+
+On run I2's database each of stage 8's registers takes its data from a
+channel repeater at x 98 um (the west channel) and drives an inverter at
+x 233 to 236 um, east of the spine's middle; scan then chains it to its
+neighbours. The placer may therefore put such a register anywhere on that
+line at no cost in wire, and it put words 27 to 31 at the east end. The
+other fifteen stages stood within 12 um across (stage 12 9.4 um, stage 15
+11.7 um).
+
+Run J (commit dbb6927) moves, right after global placement and before
+scan stitching, any input register more than 8 um across or 10 um along
+the spine from its stage's median onto the median in that direction; the
+legalizer then gives it a free site beside the others. Only stage 8's
+words 27 to 31 moved (from x 231.4 to 231.8 um to x 202.2 um).
+
+Run J's stages
+--------------
+
+Run J was placed, clocked and globally routed at 4 threads and routed at
+10.
+
+.. list-table:: Run J against run I2, slow corner, flow estimates
+   :header-rows: 1
+
+   * - Stage
+     - Run I2
+     - Run J (commit dbb6927)
+   * - clock tree: stage 8's registers against the registers' mean
+     - +22.4 ps
+     - +13.2 ps
+   * - global-route stage, after repair
+     - +0.3 ps, hold +5.3 ps
+     - +0.3 ps, hold +5.0 ps
+   * - route stage's global route
+     - -1.1 ps, hold +5.2 ps
+     - -21.1 ps, hold +8.4 ps
+   * - markers after each routing round
+     - 8,281, 1,893, 1,569, 211, 63, 3
+     - 8,413, 2,000, 1,847, 274, 55, 22
+   * - swap ECO (extracted)
+     - +2.0 ps (119 cells to SLVT)
+     - +2.7 ps (220 cells to SLVT, 26 one flavour slower for hold)
+   * - routed ECO
+     - stage 8's gate to ICGx8DC, 0 markers
+     - no gate over the slow-corner floor, 57 delay cells, 2 markers
+
+The routed ECO found no clock gate over its slow-corner floor of 72 ps, so
+stage 8 keeps its ICGx4. Its rounds left two markers, both in the APB read
+logic packed into the spine's south end between the via stacks of its
+grid::
+
+    Metal Spacing         M3 (227.610, 2.953)  net _11408_ and VSS
+    Lef58CutSpacingTable  V3 (228.006, 3.048)  nets _01543_ and _11473_
+
+J1. The routed ECO of commit dbb6927 routed the nets at the markers again
+twice, five router iterations each, and left the same two markers. A
+sign-off run of part of the checks on J1's database (``--only
+clocks,slack,electrical``, 2 cores)::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    figures: period_ns=0.943 setup_slack_ns=0.000614 hold_slack_ns=0.001688
+
+    pass slew/func/TT: 49.467 ps (at most 60),
+      u_passthrough.g_stage[8].words[5]$_DFF_P_/CLK; 0 of 4346 pins over
+
+Stage 8's clock slew fell from 60.24 ps (I2, ICGx8DC) and 70.98 ps (I1,
+ICGx4) to 49.47 ps with its ICGx4, and no clock pin of the top is over
+60 ps. Setup (+0.6 ps) and hold (+1.7 ps) pass at every corner in both
+modes.
+
+The two markers
+---------------
+
+Three attempts at the two markers, each from J's routed database:
+
+* J2 (working tree after commit dbb6927): a second round also took the
+  wires of the 155 other signal nets with a shape within 1 um of a marker
+  and routed the 158 nets again in five iterations: 65 markers were left.
+  Stopped.
+* J3 (commit 8714f8e): the rounds run 30 router iterations. The nets at
+  the markers alone: 2 markers after 30 iterations; with the 155
+  neighbours as well: 2 again. J3 is ``build/senna_re`` and its sign-off
+  run is below.
+* Moving cells, on a copy of J1's database outside the flow (not in any
+  commit): the combinational cells within 1 um of a marker take two empty
+  sites on each side, every other cell held, and their nets are routed
+  again in 30 iterations. With all 52 such cells (47 moved, 128 nets), the
+  router's count fell from 1,329 to 98 in the first iterations; with only
+  the 3 cells on the marker nets (10 nets), 51 after the first iteration,
+  16 and 10 after the next two; that copy was stopped. With all 52 cells
+  the router ended with no marker. The commit that adds this record makes that the routed
+  ECO's first round at left-over markers (rerouting the nets at them in 30
+  iterations stays as the second): run J4 below.
+
+Sign-off of J3
+--------------
+
+The whole sign-off run of J3 (``build/signoff/top_J3``, 7 cores, both
+modes, with ``--record``; its figures replace I2's in
+``runs/signoff.csv``)::
+
+    SIGNOFF FAIL senna_re (not signed off): 27 passed; failed: clocks;
+    open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+    FAIL  clocks       16 of 17 items passed
+      fail pending/slew/*: nothing fails under the pending row
+        senna_re:clocks:slew/*: remove the row
+
+clocks failed only on the pending row for I2's clock slew, which nothing
+fails under any more; the row is gone from the pending list. A run of that
+check alone after its removal (``--only clocks``, 2 cores) gives ``PASS
+clocks 16 of 16 items passed``. Setup +0.6 ps and hold
++1.7 ps at every corner in both modes; slack, electrical, routing, lvs,
+drc (1,646 s), mutants, macros, grid, power (325.6 mW), gatesim and the
+rest pass; ir stays open on its 'tool:' row (9.26% and 9.90%, as on every
+run since C).
+
+The router's own check still reports J3's two markers (an M3 spacing of
+a 9 nm by 34 nm box to VSS and a V3 cut spacing), and neither sign-off's
+routing check nor its drc check reports them. This record lists them as
+open on J3, whatever sign-off reads.
+
+The own checks on J3 (``make own-checks``, 2 threads) passed 14 of 16:
+flat timing at every corner and mode (setup +1.0 ps at the slow corner,
+hold +2.1 ps at the slow and +6.7 ps at the fast), cross-lane skew 48.6 ps
+(slow), 41.6 ps (typical) and 37.7 ps (fast), the drop check 1.32%, the
+SLVT share 0.25%, scan shift through all 20 chains, four-state
+simulations, pins, floorplans, and trunk spacing. The trunk layer rule
+fails on 35 lane segments (lane build 5, as before) and 30 top segments
+(run I2: 40).
+
+``make own-checks-bad`` ran whole on run I2's databases (2 threads): each
+of its 31 entries was refused as expected, the trunk spacing entries
+among them.
+
+Sign-off's ir row was tried again on run I2 (signoff 1.6d, ``--only ir``):
+9.2583% (VDD, at lane 3) and 9.9027% (VSS, at lane 0), as before.
+
+J4
+--
+
+J4 is run J's routed database taken through the finish stages again with
+the head's routed ECO, whose first round at left-over markers moves the
+cells beside them. It was still routing when this record was written; it
+is not signed off.
+
+After J3's sign-off run, a ``make`` of J3's picture found the routed ECO's
+inputs changed and started the final stages again; it was stopped, and
+make deleted J3's final database in the build folder. Sign-off's export of
+it (``build/signoff/top_J3/layout``: final.odb, final.def) remains, and
+the picture ``runs/senna_re_route.png`` is drawn from that DEF with the
+flow's picture script.
+

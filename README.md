@@ -10,7 +10,7 @@ partition, hardened once and placed four times, and a top with the dispatcher,
 the snapshot stack, the APB registers and a 512-bit reconstruction
 pass-through.
 
-![The routed top (run I2 of the sixth pass, routed ECO of commit 8816ce9, M2 to M5 drawn): four lanes in a row, the channels, and the spine with its two pairs of stack RAMs at the ends](runs/senna_re_route.png)
+![The routed top (run J3 of the seventh pass, routed ECO of commit 8714f8e, M2 to M5 drawn from sign-off's export of its database): four lanes in a row, the channels, and the spine with its two pairs of stack RAMs at the ends](runs/senna_re_route.png)
 
 **Status: the lane is signed off; the top is not yet.** The lane built from
 the RTL of commit c3630b8 and the flow of commit d78bf17 (build 5 of
@@ -18,22 +18,26 @@ the RTL of commit c3630b8 and the flow of commit d78bf17 (build 5 of
 `runs/signoff.csv`. RTL freeze is declared at commit c3630b8 (below).
 `make signoff` has run end to end on a clean clone of commit aa885ec
 (`runs/top_sixth_pass.rst`): it rebuilt the lane (SIGNOFF PASS) and the
-top's run H (SIGNOFF OPEN, 29 passed, open: ir, its record check equal to
-run H's) in 2 hours 38 minutes. The top's sixth pass (run I,
-`runs/top_sixth_pass.rst`) keeps cells and the grid's via stacks out of a
-band beside each stack RAM's pin edge, and the project's own drop check,
-which stands in for sign-off's 'tool:' ir row, now passes at 1.32%. Its
-best database, I2 (routed ECO of commit 8816ce9), routes with no marker
-and passes flat timing, but sign-off's clocks check fails on 6 pass-through
-registers whose clock slew reads 60.24 ps at the typical corner against
-60 ps, so the top is not signed off. I3 (commit 1055074) split that clock
-gate in two and left 3 router markers.
+top's run H (SIGNOFF OPEN, 29 passed, open: ir) in 2 hours 38 minutes.
+The top's seventh pass (run J, `runs/top_seventh_pass.rst`) keeps each
+pass-through input stage's 32 registers together at placement, and the
+clock slew that failed run I2 (60.24 ps against 60 ps) now reads 49.47 ps:
+sign-off's clocks check passes. Its database J3 (commit 8714f8e) gives
+SIGNOFF FAIL in its whole recorded run, 27 passed, with slack (setup
++0.6 ps, hold +1.7 ps), routing, lvs, drc and mutants among them; clocks
+failed only on the pending row for I2's clock slew, under which nothing
+failed any more (the row is removed), and ir stays open on its 'tool:'
+row. The router's own check still reports two markers on J3 that neither
+sign-off's routing nor its drc check reports; the routed ECO's new first
+round, which moves the cells beside such markers, left none on a copy of
+J's database and is being rebuilt into run J4.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`).
 Lane figures come from build 5 and its recorded sign-off run. Top figures
-marked "run I1" and "run I2" come from `runs/top_sixth_pass.rst` (grid of
+marked "run J1" and "run J3" come from `runs/top_seventh_pass.rst` (commits
+dbb6927 and 8714f8e), "run I1" and "run I2" from `runs/top_sixth_pass.rst` (grid of
 commit a6f266d, routed ECOs of commits d742dbf and 8816ce9), "run H" and
 "run F" from `runs/top_fifth_pass.rst` (flows of commits c1a9f27 and
 f5380cc), "run E" and "run D" from `runs/top_fourth_pass.rst`, "run C" from
@@ -42,22 +46,22 @@ f5380cc), "run E" and "run D" from `runs/top_fourth_pass.rst`, "run C" from
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Core clock, SS, 5% OCV, lane | 943 ps | met: setup +4.9 ps, hold +8.5 ps (sign-off, both modes) | `runs/lane_rebuild.rst`, build 5 |
-| Core clock, top | 943 ps | run I2: sign-off met at every corner in both modes (setup +1.9 ps, hold +1.5 ps), flat timing of both levels met at every corner and mode (setup +1.9 ps at SS, hold +5.8 ps at FF); run I1, sign-off: setup +1.5 ps, hold +1.5 ps (its flat timing missed by 2.2 ps from `rst_n`, mended in I2); run H, sign-off: +2.4 ps, hold +3.3 ps | `runs/top_sixth_pass.rst` |
+| Core clock, top | 943 ps | run J3: sign-off met at every corner in both modes (setup +0.6 ps, hold +1.7 ps), flat timing met at every corner and mode (setup +1.0 ps at SS, hold +2.1 ps at SS, +6.7 ps at FF); run I2: sign-off met at every corner in both modes (setup +1.9 ps, hold +1.5 ps), flat timing of both levels met at every corner and mode (setup +1.9 ps at SS, hold +5.8 ps at FF); run I1, sign-off: setup +1.5 ps, hold +1.5 ps (its flat timing missed by 2.2 ps from `rst_n`, mended in I2); run H, sign-off: +2.4 ps, hold +3.3 ps | `runs/top_sixth_pass.rst` |
 | Context-coded bins per cycle | at least 3.5 | 3.647 (RTL bench), 3.669 (cycle model) | `test=workload` |
 | Pass-through latency | exactly 2 cycles | 2 in every bench run | bench |
 | Outline | 2:1 | die 439.02 x 219.51 um, lane 92.88 x 196.56 um (from the synthesized cells of commit c3630b8) | `runs/top_second_pass.rst` |
-| Channels between lanes | at most 12 um | 11.448 um (runs C to I) | `make check-floorplan-top` |
+| Channels between lanes | at most 12 um | 11.448 um (runs C to J) | `make check-floorplan-top` |
 | Lane utilization | 52% | 55.1% of the core outside the macros after routing (52% sets the outline) | `runs/lane_rebuild.rst` |
-| SLVT share | at most 25% | 0.10% of the routed lane's cells; 0.21% of the top's (run I2) | `make check-vt-lane`, `make check-vt-top` |
+| SLVT share | at most 25% | 0.10% of the routed lane's cells; 0.25% of the top's (run J3; run I2 0.21%) | `make check-vt-lane`, `make check-vt-top` |
 | Lane instances | about 25,000 | 38,738 routed cells with 6,053 flops at `SLOTS` = 4, the smallest value allowed | `runs/lane_rebuild.rst` |
-| Static IR drop | 0.5% lane, 1.5% top | lane 0.31% (sign-off); top: sign-off puts each lane's current into one node and reads 9.26% and 9.90% there (a 'tool:' row, the same with signoff 1.6d on runs C, F, H and I); the flow's analysis with each lane's current spread over its via stacks reads 1.32% on runs I1 and I2 (pass; cells 1.00%, the rest at a lane tap), against 1.82% on run H | `runs/lane_rebuild.rst`, `runs/top_sixth_pass.rst` |
-| Cross-lane skew | 100 ps | run I2: 49.2 ps at SS, 42.1 TT, 38.3 FF (flat timing); run H: 43.9 ps at SS | `runs/top_sixth_pass.rst` |
-| Port skew | 5% of the period (47.2 ps) | passes on runs D to I at every corner (run C: 52.2 ps) | `runs/top_sixth_pass.rst` |
-| Slew | 320 ps | runs I1 and I2: no pin over (the scan enable's 43 pins at up to 416 ps before the routed ECO split their buffer's loads) | `runs/top_sixth_pass.rst` |
-| Clock slew | 60 ps at TT | run I2: 60.24 ps at 6 registers of pass-through stage 8 (fails); run I1: 70.98 ps at 27; run H passes | `runs/top_sixth_pass.rst` |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.31% (sign-off); top: sign-off puts each lane's current into one node and reads 9.26% and 9.90% there (a 'tool:' row, the same with signoff 1.6d on runs C, F, H, I and J3); the flow's analysis with each lane's current spread over its via stacks reads 1.32% on runs I1, I2 and J3 (pass; cells 1.00%, the rest at a lane tap), against 1.82% on run H | `runs/lane_rebuild.rst`, `runs/top_sixth_pass.rst` |
+| Cross-lane skew | 100 ps | run J3: 48.6 ps at SS, 41.6 TT, 37.7 FF (flat timing); run I2: 49.2 ps at SS, 42.1 TT, 38.3 FF (flat timing); run H: 43.9 ps at SS | `runs/top_seventh_pass.rst`, `runs/top_sixth_pass.rst` |
+| Port skew | 5% of the period (47.2 ps) | passes on runs D to J at every corner (run C: 52.2 ps) | `runs/top_sixth_pass.rst` |
+| Slew | 320 ps | runs I1, I2 and J3: no pin over (the scan enable's 43 pins at up to 416 ps before the routed ECO split their buffer's loads) | `runs/top_sixth_pass.rst` |
+| Clock slew | 60 ps at TT | runs J1 and J3: 49.47 ps, worst at pass-through stage 8 (pass); run I2: 60.24 ps at 6 registers of stage 8 (fails); run I1: 70.98 ps at 27 | `runs/top_seventh_pass.rst`, `runs/top_sixth_pass.rst` |
 | Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, both modes, 27 checks, recorded; again from a clean clone by `make signoff` (28 checks) | `runs/lane_rebuild.rst`, `runs/top_sixth_pass.rst` |
-| Top sign-off | SIGNOFF PASS | not yet: run I2, both modes, recorded: SIGNOFF FAIL, 27 passed (slack with setup +1.9 ps and hold +1.5 ps, electrical, routing, lvs, drc, mutants among them), failed: clocks (clock slew, above), open: ir ('tool:'); run I1: the same with clock slew at 70.98 ps; run H: SIGNOFF OPEN, open: ir, with its own drop check failing at 1.82% | `runs/top_sixth_pass.rst` |
-| Manufacturability rule check | no violation | trunk spacing (twice the minimum on the trunk layers) passes on both levels; lane build 5: 35 trunk segments off M4 and M5 beyond 1 um of a pin; top run I2: 40 off M6 and M7; padding and reserved tracks pass on both | `make check-rules-lane`, `make check-rules-top` |
+| Top sign-off | SIGNOFF PASS | not yet: run J3, both modes, recorded: SIGNOFF FAIL, 27 passed (slack with setup +0.6 ps and hold +1.7 ps, clocks' slew and skew, electrical, routing, lvs, drc, mutants among them), failed: clocks on a pending row that nothing failed under any more (removed), open: ir ('tool:'); run I2, both modes, recorded: SIGNOFF FAIL, 27 passed (slack with setup +1.9 ps and hold +1.5 ps, electrical, routing, lvs, drc, mutants among them), failed: clocks (clock slew, above), open: ir ('tool:'); run I1: the same with clock slew at 70.98 ps; run H: SIGNOFF OPEN, open: ir, with its own drop check failing at 1.82% | `runs/top_seventh_pass.rst`, `runs/top_sixth_pass.rst` |
+| Manufacturability rule check | no violation | trunk spacing (twice the minimum on the trunk layers) passes on both levels; lane build 5: 35 trunk segments off M4 and M5 beyond 1 um of a pin; top run J3: 30 off M6 and M7 (run I2: 40); padding and reserved tracks pass on both | `make check-rules-lane`, `make check-rules-top` |
 
 ## RTL freeze
 
@@ -93,34 +97,44 @@ Closed:
   top SIGNOFF OPEN (run H rebuilt, record check 19 of 19), own checks 13
   of 16, in 2 hours 38 minutes.
 - The top's flow from synthesis to GDS, ECO and views (`flow/top/`), run to
-  the end ten times. The own drop check passes on run I (1.32%). Run I2's
-  whole sign-off run in both modes is recorded: 27 checks pass, among them
-  slack, electrical, routing (no marker), lvs, drc, mutants, macros and
-  grid, and clocks fails on clock slew.
-- Own checks on run I2 and lane build 5 (`make own-checks`, 14 of 16
+  the end on each of runs C to J. The own drop check passes on runs I and J
+  (1.32%). The top's clock slew: placement keeps each pass-through input
+  stage's registers together, and run J reads 49.47 ps against 60 ps (run
+  I2: 60.24 ps). Run J3's whole sign-off run in both modes is recorded: 27
+  checks pass, among them slack, clocks' slew and skew, electrical,
+  routing, lvs, drc, mutants, macros and grid; clocks failed only on the
+  stale pending row, now removed.
+- Own checks on run J3 and lane build 5 (`make own-checks`, 14 of 16
   pass): four-state simulations, scan shift through all 20 chains, SLVT
   shares, pin edges, floorplans (with the stack RAM pairs' places and
   orientations), the top's drop, flat timing of both levels at every
-  corner and mode (setup +1.9 ps, hold +5.8 ps), cross-lane skew, and the
-  new trunk spacing rule on both levels. `make own-checks-bad` shows each
-  check refusing a bad input (the trunk spacing entries were run by hand
-  on lane build 5 and run H; the whole target was last run on run F).
+  corner and mode (setup +1.0 ps, hold +2.1 ps), cross-lane skew, and the
+  trunk spacing rule on both levels. `make own-checks-bad` ran whole on
+  run I2's databases: each of its 31 entries refused its bad input.
 
 Open:
 
-- The top's clock slew: 6 registers of pass-through stage 8 read 60.24 ps
-  at the typical corner on run I2 against sign-off's 60 ps. The stage's
-  clock gate drives its 32 registers unbuffered, and the placer split them
-  27 um apart. Three attempts: I1 (ICGx4, 71.0 ps), I2 (ICGx8DC, 60.24 ps)
-  and I3 (gate moved to the larger group with a copy for the other, whose
-  routing left 3 markers after three routing passes over the nets at them).
-  Keeping each stage's registers together at placement is the next step.
+- The top is not signed off. Run J3 (the design of record) reads SIGNOFF
+  FAIL only for the stale clocks row, now removed, and ir ('tool:'); its
+  sign-off has not been run again whole since. The router's own check
+  reports two markers on J3 in the APB read logic at the spine's south end
+  (an M3 spacing to a VSS via stack, a V3 cut spacing) that sign-off's
+  routing and drc checks do not report. Routing their nets again (with 5
+  and 30 router iterations, alone and with 155 neighbouring nets) left
+  them; moving the 52 combinational cells beside them, on a copy of the
+  database, left none. The head's routed ECO does that as its first round
+  at left-over markers; run J4, its rebuild, is the next design of record
+  once it is signed off.
+- The head's routed ECO differs from the one that built J3 (commit
+  8714f8e) in its rounds at left-over markers; J3's final database in the
+  build folder was lost to an interrupted make, and sign-off's export of it
+  stands in (`runs/top_seventh_pass.rst`).
 - The top's drop on sign-off's own row: sign-off feeds a lane's whole
-  current into one node (9.26% and 9.90% there, the same on runs C, F, H
-  and I with signoff 1.6d), a 'tool:' row; the flow's analysis with the
+  current into one node (9.26% and 9.90% there, the same on runs C, F, H,
+  I and J3 with signoff 1.6d, tried again on I2 this pass), a 'tool:' row; the flow's analysis with the
   current spread stands in (`make check-ir-top`) and passes on run I.
-- The clock trunks' layers: 35 segments of the lane's on M2 and M3 and 40
-  of the top's (run I2) below M6 lie farther than 1 um from a pin of their
+- The clock trunks' layers: 35 segments of the lane's on M2 and M3 and 30
+  of the top's (run J3; 40 on run I2) below M6 lie farther than 1 um from a pin of their
   net.
 - The routed ECO's rules for clock gates (a slow-corner floor of 72 ps
   taken from one net's ratio to the typical corner) and for setup-critical
@@ -136,8 +150,11 @@ Open:
   only a malformed one pass. The RTL is frozen, so the comment stands.
 - The lane has about 38,700 cells against the estimate of 25,000. `SLOTS` is
   at 4, the smallest value that requirement 5 allows, so the count stands.
-- `make signoff` has run end to end on commit aa885ec only; runs I1 to I3
-  were built with the stages' own targets.
+- `make signoff` has run end to end on commit aa885ec only; runs I and J
+  were built with the stages' own targets. A clean clone of commit dbb6927
+  rebuilt the lane and run J's top to its routed ECO with the same figures
+  (22 markers after routing, +2.7 ps after the swap ECO) before it was
+  stopped, since that commit's routed ECO leaves J's two markers.
 
 ## Using the repository
 
