@@ -439,3 +439,14 @@ the macros. The commit is the one that holds the run's scripts and RTL.
      - 2 router markers (not reported by sign-off's routing or drc); clocks pass once the row is removed; own drop check 1.32% (pass)
      - 3,293 um2 of top cells (sign-off)
      - top_seventh_pass.rst
+   * - top run J4, combinational cells beside the markers moved in the routed ECO
+     - 1788a84
+     - top
+     - routed ECO, stopped before its last swap ECO
+     - not reached
+     - not reached
+     - not reached
+     - as run J1
+     - 2 router markers, the same as J3's, after 30 iterations in each of two rounds
+     - not recorded
+     - top_seventh_pass.rst

@@ -85,7 +85,8 @@ modes.
 The two markers
 ---------------
 
-Three attempts at the two markers, each from J's routed database:
+Attempts at the two markers, each from J's routed database (J4, the
+fourth, is below):
 
 * J2 (working tree after commit dbb6927): a second round also took the
   wires of the 155 other signal nets with a shape within 1 um of a marker
@@ -93,8 +94,8 @@ Three attempts at the two markers, each from J's routed database:
   Stopped.
 * J3 (commit 8714f8e): the rounds run 30 router iterations. The nets at
   the markers alone: 2 markers after 30 iterations; with the 155
-  neighbours as well: 2 again. J3 is ``build/senna_re`` and its sign-off
-  run is below.
+  neighbours as well: 2 again. J3 is the top's database of record, and its
+  sign-off run is below.
 * Moving cells, on a copy of J1's database outside the flow (not in any
   commit): the combinational cells within 1 um of a marker take two empty
   sites on each side, every other cell held, and their nets are routed
@@ -102,9 +103,8 @@ Three attempts at the two markers, each from J's routed database:
   router's count fell from 1,329 to 98 in the first iterations; with only
   the 3 cells on the marker nets (10 nets), 51 after the first iteration,
   16 and 10 after the next two; that copy was stopped. With all 52 cells
-  the router ended with no marker. The commit that adds this record makes that the routed
-  ECO's first round at left-over markers (rerouting the nets at them in 30
-  iterations stays as the second): run J4 below.
+  the router ended with no marker. Run J4 below took that into the
+  flow.
 
 Sign-off of J3
 --------------
@@ -153,10 +153,25 @@ Sign-off's ir row was tried again on run I2 (signoff 1.6d, ``--only ir``):
 J4
 --
 
-J4 is run J's routed database taken through the finish stages again with
-the head's routed ECO, whose first round at left-over markers moves the
-cells beside them. It was still routing when this record was written; it
-is not signed off.
+J4 (commit 1788a84) took run J's routed database through the final stages
+again with the routed ECO's first round at left-over markers moving the
+combinational cells within 1 um of them: 47 of 52 cells moved, among them
+the three on the marker nets (``_22882_`` 0.9 um east, ``rebuffer7182``
+1.3 um east, ``_22980_`` one row down), and 128 nets were routed again in
+30 iterations (2,970 markers after the first, 2 from the eighteenth on).
+The second round routed the three marker nets again in 30 iterations: 2.
+Both markers stayed at the same coordinates with the same nets. That
+suggests (inferred from the coordinates, not traced) that they follow the
+wires' tracks past the VSS via stack at x 227.6 um on M3 and V3 rather
+than the cells' places; the copy above had ended with none by another
+route of the same nets. J4 was stopped before its last swap ECO, and the
+routed ECO went back to commit 8714f8e's, so that the head rebuilds J3.
+
+That is the fourth attempt at the two markers (J1's reroute of their nets,
+J2's and J3's with their neighbours and 30 iterations, J4's cell moves).
+They stay open on J3: a next step is to keep the router's M3 and V3 off
+the tracks beside the spine's via stacks in those rows, or to take that
+one stack out of the grid at the marker, with the drop check run again.
 
 After J3's sign-off run, a ``make`` of J3's picture found the routed ECO's
 inputs changed and started the final stages again; it was stopped, and

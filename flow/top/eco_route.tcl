@@ -519,20 +519,63 @@ detailed_route -output_drc [file join $build 6_eco_route_drc.rpt] -drc_report_it
 puts "eco_route: [detailed_route_num_drvs] violations after detailed route"
 
 # Markers left
-# Run J's routed ECO left two markers (an M3 spacing to a VSS stack and a V3
-# cut spacing) in the APB read logic, packed between the via stacks of the
-# spine's grid at its south end. Routing the nets at them again, alone or
-# with the 155 other signal nets within 1 um, left the same two after 30
-# router iterations. So the first round makes room: the combinational cells
-# within 1 um of a marker take two empty sites on each side and move to the
-# nearest places that have them, with every other cell held, and their nets
-# are routed again in 30 iterations (on a copy of run J's database: 47 of 52
-# cells moved, 128 nets, no marker left). A second round, where markers
-# still remain, routes the nets at them again from their guides in 30
-# iterations (I3 left a short and a cut spacing beside the load split's
-# buffer after its fifth round).
-proc marker_nets {report} {
-  set block [ord::get_db_block]
+# The signal nets at markers that the rounds left lose their wires and are
+# routed once more from their guides (I3 left a short and a cut spacing
+# beside the load split's buffer after its fifth round). On run J that gave
+# the same two markers again (an M3 spacing to a VSS stack and a V3 cut
+# spacing in the packed rows at the spine's south end) within the router's
+# first five iterations, and taking also the wires of the 155 other signal
+# nets within 1 um of them left 65 markers after five. The router's later
+# iterations rip up and reroute around markers at rising costs, so these
+# rounds run 30 iterations. A second round also takes the wires of every
+# other signal net with a shape within 1 um of a marker. Clock nets keep
+# their wires: their trunk rule and balance were set before.
+set marker_reach [dbu 1.0]
+proc marker_boxes {report} {
+  set boxes {}
+  foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $report] {
+    lappend boxes [list [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+  }
+  return $boxes
+}
+proc nets_near_markers {boxes reach} {
+  set near {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL RESET SCAN TIEOFF ANALOG}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    # The terminals' box, widened by 10 um for detours, keeps the shape walk to nets nearby.
+    set bbox [$net getTermBBox]
+    set slack [expr {$reach + [dbu 10.0]}]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$bbox xMax] < $x0 - $slack || [$bbox xMin] > $x1 + $slack || \
+          [$bbox yMax] < $y0 - $slack || [$bbox yMin] > $y1 + $slack} continue
+      set paths [odb::dbWirePathItr]
+      $paths begin $wire
+      set path [odb::dbWirePath]
+      set item [odb::dbWirePathShape]
+      set found 0
+      while {!$found && [$paths getNextPath $path]} {
+        while {[$paths getNextShape $item]} {
+          set shape [$item cget -shape]
+          if {[$shape xMax] >= $x0 - $reach && [$shape xMin] <= $x1 + $reach && \
+              [$shape yMax] >= $y0 - $reach && [$shape yMin] <= $y1 + $reach} {
+            lappend near [$net getName]
+            set found 1
+            break
+          }
+        }
+      }
+      if {[lindex $near end] eq [$net getName]} break
+    }
+  }
+  return $near
+}
+for {set retry 1} {$retry <= 2 && [detailed_route_num_drvs] > 0} {incr retry} {
+  set handle [open [file join $build 6_eco_route_drc.rpt]]
+  set report [read $handle]
+  close $handle
   set marked {}
   foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
     set net [$block findNet $name]
@@ -542,122 +585,33 @@ proc marker_nets {report} {
     if {$net eq "NULL"} {
       error "eco_route: marker net $name not found"
     }
-    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $marked [$net getName]]} continue
     dict set marked [$net getName] 1
   }
-  return [dict keys $marked]
-}
-proc marker_boxes {report} {
-  set boxes {}
-  foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $report] {
-    lappend boxes [list [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
-  }
-  return $boxes
-}
-if {[detailed_route_num_drvs] > 0} {
-  set handle [open [file join $build 6_eco_route_drc.rpt]]
-  set report [read $handle]
-  close $handle
-  set boxes [marker_boxes $report]
-  if {![llength $boxes]} {
-    error "eco_route: no marker box read from the report"
-  }
-  set reach [dbu 1.0]
-  set movers {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} continue
-    # Registers, clock gates and clock buffers stay: their clock nets keep their wires.
-    set clocked 0
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK GCLK} ||
-          ([$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK")} {
-        set clocked 1
-      }
-    }
-    if {$clocked} continue
-    set cell_box [$inst getBBox]
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      if {[$cell_box xMax] >= $x0 - $reach && [$cell_box xMin] <= $x1 + $reach &&
-          [$cell_box yMax] >= $y0 - $reach && [$cell_box yMin] <= $y1 + $reach} {
-        lappend movers $inst
-        break
-      }
-    }
-  }
-  if {![llength $movers]} {
-    error "eco_route: no combinational cell within 1 um of the markers"
-  }
-  set statuses {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $movers} {
-      dict set statuses [$inst getName] PLACED
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  set before {}
-  foreach inst $movers {
-    dict set before [$inst getName] [$inst getLocation]
-  }
-  set_placement_padding -instances [get_cells [lmap inst $movers {$inst getName}]] -left 2 -right 2
-  foreach name $lanes {
-    if {![[$block findInst $name] swapMaster $grt_lane]} {
-      error "eco_route: $name did not take the master $grt_name"
-    }
-  }
-  global_route -start_incremental
-  detailed_placement
-  dict for {name status} $statuses {
-    [$block findInst $name] setPlacementStatus $status
-  }
-  check_placement -verbose
-  set moved 0
-  set touched {}
-  foreach inst $movers {
-    if {[$inst getLocation] ne [dict get $before [$inst getName]]} {
-      incr moved
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
-        lappend touched [[$iterm getNet] getName]
-      }
-    }
-  }
-  set touched [lsort -unique [concat $touched [marker_nets $report]]]
-  foreach name $touched {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  foreach name $lanes {
-    if {![[$block findInst $name] swapMaster $lane]} {
-      error "eco_route: $name did not take its own master back"
-    }
-  }
-  puts "eco_route: round 1, $moved of [llength $movers] combinational cells within 1 um of the markers moved\
-    to room of two sites each side ([join [lmap inst $movers {$inst getName}] {, }]), [llength $touched] nets routed again"
-  detailed_route -output_drc [file join $build 6_eco_route_drc.rpt] -drc_report_iter_step 1 \
-    -droute_end_iter 30 -verbose 1
-  puts "eco_route: [detailed_route_num_drvs] violations after detailed route"
-}
-if {[detailed_route_num_drvs] > 0} {
-  set handle [open [file join $build 6_eco_route_drc.rpt]]
-  set report [read $handle]
-  close $handle
-  set names [marker_nets $report]
-  if {![llength $names]} {
+  if {![dict size $marked]} {
     error "eco_route: [detailed_route_num_drvs] markers name no signal net"
   }
-  foreach name $names {
+  set neighbours 0
+  if {$retry > 1} {
+    set boxes [marker_boxes $report]
+    if {![llength $boxes]} {
+      error "eco_route: no marker box read from the report"
+    }
+    foreach name [nets_near_markers $boxes $marker_reach] {
+      if {![dict exists $marked $name]} {
+        dict set marked $name 1
+        incr neighbours
+      }
+    }
+  }
+  foreach name [dict keys $marked] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco_route: round 2, [llength $names] nets at the markers routed again ([join $names {, }])"
+  puts "eco_route: round $retry, [dict size $marked] nets at the markers routed again, $neighbours of them\
+    neighbours within [um $marker_reach] um ([join [lrange [dict keys $marked] 0 19] {, }])"
   detailed_route -output_drc [file join $build 6_eco_route_drc.rpt] -drc_report_iter_step 1 \
     -droute_end_iter 30 -verbose 1
   puts "eco_route: [detailed_route_num_drvs] violations after detailed route"

@@ -28,9 +28,8 @@ SIGNOFF FAIL in its whole recorded run, 27 passed, with slack (setup
 failed only on the pending row for I2's clock slew, under which nothing
 failed any more (the row is removed), and ir stays open on its 'tool:'
 row. The router's own check still reports two markers on J3 that neither
-sign-off's routing nor its drc check reports; the routed ECO's new first
-round, which moves the cells beside such markers, left none on a copy of
-J's database and is being rebuilt into run J4.
+sign-off's routing nor its drc check reports; four attempts (J1 to J4)
+left them.
 
 ## Targets and results
 
@@ -121,14 +120,13 @@ Open:
   (an M3 spacing to a VSS via stack, a V3 cut spacing) that sign-off's
   routing and drc checks do not report. Routing their nets again (with 5
   and 30 router iterations, alone and with 155 neighbouring nets) left
-  them; moving the 52 combinational cells beside them, on a copy of the
-  database, left none. The head's routed ECO does that as its first round
-  at left-over markers; run J4, its rebuild, is the next design of record
-  once it is signed off.
-- The head's routed ECO differs from the one that built J3 (commit
-  8714f8e) in its rounds at left-over markers; J3's final database in the
-  build folder was lost to an interrupted make, and sign-off's export of it
-  stands in (`runs/top_seventh_pass.rst`).
+  them; moving the 52 combinational cells beside them left none on a copy
+  of the database, but left both in the flow (run J4, commit 1788a84), at
+  the same coordinates, beside a VSS via stack at x 227.6 um. The
+  routed ECO is back to J3's, so the head rebuilds J3.
+- J3's final database in the build folder was lost to an interrupted make
+  of its picture; sign-off's export of it stands in, and the head's
+  `make top-final` rebuilds it (`runs/top_seventh_pass.rst`).
 - The top's drop on sign-off's own row: sign-off feeds a lane's whole
   current into one node (9.26% and 9.90% there, the same on runs C, F, H,
   I and J3 with signoff 1.6d, tried again on I2 this pass), a 'tool:' row; the flow's analysis with the
