@@ -125,8 +125,10 @@ Open:
   the same coordinates, beside a VSS via stack at x 227.6 um. The
   routed ECO is back to J3's, so the head rebuilds J3.
 - J3's final database in the build folder was lost to an interrupted make
-  of its picture; sign-off's export of it stands in, and the head's
-  `make top-final` rebuilds it (`runs/top_seventh_pass.rst`).
+  of its picture; sign-off's export of it stands in. The head's
+  `make top-final` should rebuild it, since the stages repeat exactly at
+  their fixed thread counts; that rebuild has not yet been compared with
+  J3 (`runs/top_seventh_pass.rst`).
 - The top's drop on sign-off's own row: sign-off feeds a lane's whole
   current into one node (9.26% and 9.90% there, the same on runs C, F, H,
   I and J3 with signoff 1.6d, tried again on I2 this pass), a 'tool:' row; the flow's analysis with the
