@@ -39,9 +39,12 @@ flow_group() {
   step lane-floorplan-check make check-floorplan THREADS=6
   step lane-early signoff_step "$logs/lane-early" signoff/senna_lane.toml \
     --early build/senna_lane/3_place.odb --out build/signoff/ci_lane_early -j 6
-  step top-synth make top-synth THREADS=6
+  # The top is placed around an abstract of the placed lane (its stages run at their fixed 4 threads), and
+  # its floorplan (lanes, channels, stack memory pairs) and pin edges are held to their targets.
+  step top-flow make top-place THREADS=6
+  step top-floorplan-check make check-floorplan-top check-pins-top OWN_TOP_DB=build/senna_re/3_place.odb
   step top-early signoff_step "$logs/top-early" signoff/senna_re.toml \
-    --early build/synth/senna_re.v --out build/signoff/ci_top_early -j 6
+    --early build/senna_re/3_place.odb --out build/signoff/ci_top_early -j 6
 }
 
 step model-selftest python3 model/senna_model.py --selftest
@@ -66,7 +69,7 @@ for verdict in "$logs"/*.verdict; do
     tail -n 25 "$logs/$name.log" | sed 's/^/    /'
   fi
 done
-expected=10
+expected=11
 if [ $((passed + failed)) -ne $expected ]; then
   echo "only $((passed + failed)) of $expected steps reported"
   failed=$((failed + expected - passed - failed))

@@ -143,8 +143,10 @@ Open:
   the final database; sign-off's macros and lvs checks pass with it.
 - 133 north ports over the north RAM pair have no port buffer after
   repair, with up to 140 um of wire (found by the review of DR-17).
-- CI does not place the top, so the top's floorplan check (RAM pairs,
-  channels) runs only in `make own-checks`.
+- CI places the top around an abstract of the placed lane, not of the
+  routed one (whose views need the lane's route), so its floorplan, pin
+  edge and early sign-off checks in CI see that placement, not the
+  design of record's.
 - The header comment of `rtl/senna_command.sv` says a refused command may
   pass the queue entry ahead of it; the code, like the specification, lets
   only a malformed one pass. The RTL is frozen, so the comment stands.
