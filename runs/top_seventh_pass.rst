@@ -180,3 +180,77 @@ it (``build/signoff/top_J3/layout``: final.odb, final.def) remains, and
 the picture ``runs/senna_re_route.png`` is drawn from that DEF with the
 flow's picture script.
 
+
+make signoff from a clean clone of commit bd2d48c
+-------------------------------------------------
+
+``make signoff`` ran on a clean clone of commit bd2d48c with an empty
+build folder (8 threads for sign-off, the stages at their fixed counts,
+beside a CI run and the probes below), from 06:23 to 09:29 UTC on
+2026-12-22; ``runs/make_signoff_bd2d48c.txt`` holds the excerpt.
+
+- Lane build 5 again, GDS and views in 2,484 s: sign-off SIGNOFF PASS,
+  28 passed (setup +4.9 ps, hold +8.5 ps, drop 0.31%).
+- Top, in 5,260 s: the route stage's rounds left 8,413, 2,000, 1,847, 274, 55 and 22 markers,
+  as run J; the swap ECO +2.7 ps; the routed ECO 57 delay cells and the
+  same two markers in its end report. Sign-off: **SIGNOFF OPEN**, 29
+  passed, open: ir (9.26% and 9.90% on its 'tool:' row, signoff 1.6d).
+  Setup +0.615 ps, hold +1.688 ps, clock slew 49.467 ps, power
+  325.56 mW, top cell area 3,293.27 um2 and ``router_violations`` 0: each
+  equal to J3's, and the record check passes 19 of 19 against
+  ``runs/signoff.csv``. So the head's flow rebuilds J3, and this run's
+  database stands for the J3 database that make had deleted.
+- Own checks 14 of 16 in 818 s: flat timing setup +1.0 ps and hold
+  +2.1 ps (slow), cross-lane skew 48.6, 41.6 and 37.7 ps, the drop check
+  1.32%, SLVT 0.25%; the trunk layer rule fails on both levels as before.
+
+The flow files of commit 6a19e92 and later are those of bd2d48c; 6a19e92
+changes CI alone.
+
+The two markers and sign-off's routing check
+--------------------------------------------
+
+Sign-off's routing check runs the router's checker afresh on the final
+database with the technology LEF's rules and leaves out the false markers
+that a bare ``drt::check_drc`` reports at its tiles' edges (``signoff help
+layout``, section "routing"); it read ``router_violations`` 0 on J3. A
+bare ``drt::check_drc`` over the whole of J3's final database (sign-off's
+export, 4 threads) listed 168 markers (105 LEF58 end-of-line keep-out, 22
+metal spacing, 20 LEF58 end-of-line spacing, 14 corner spacing, 6 minimum
+width and one 7 nm overlap of ``net5039`` into a stack RAM's M4
+obstruction), in the spine and the two inner channels. On J1's final
+database it listed the same 168, and on the route stage's database
+(``5_route.odb`` of the head's rebuild) 190, where the router's own end
+report had listed 22. Neither of the two markers that the routed ECO's
+last ``detailed_route`` listed in its end report is among the 168. So the
+two are a figure of that router session, not of the final database, and
+sign-off's check, which is the project's, reads none; the run table keeps
+them as the routed ECO's report gave them. Whether every one of the 168
+lies on a tile edge was not traced.
+
+The rows under the south stack RAMs
+-----------------------------------
+
+All but one of the route stage's 22 markers lay between x 215 and 228 um
+and y 0.8 and 3.3 um: the 6.48 um of rows between the die's south edge
+and the south RAM pair (x 210.06 to 229.00 um), where the APB pins stand
+(x 217.4 to 224.3 um) and the APB read logic and registers gather. In
+5 um by 2.16 um tiles the cells fill 79 to 95% of those rows between x 210
+and 230 um (3_place.odb and every later stage), while the spine's rows
+beside them are 0 to 30% full. A probe on a copy of the placed database
+gave every cell in those rows one or two sites of padding and legalized
+again: the fullest tile fell only from 95% to 92% and 88%, since the
+rows' area is mostly the APB's scan flops, which a site or two does not
+spread. This was not taken into the flow.
+
+The trunk layer rule: a probe
+-----------------------------
+
+A probe on a copy of lane build 5's final database (4 threads) took the
+31 trunk nets that have a segment below M4 farther than 1 um from their
+pins (48 segments; the rule check reports the longest a net and layer,
+35), put an obstruction on each such segment's own footprint, and routed
+the nets again (incremental global route, 10 router iterations): 0
+markers, but 23 nets then had 61 segments off M4 and M5. The router moves
+the jogs to the next free track rather than onto M5, so this was stopped
+after its second round and not taken into the flow.

@@ -12,31 +12,31 @@ pass-through.
 
 ![The routed top (run J3 of the seventh pass, routed ECO of commit 8714f8e, M2 to M5 drawn from sign-off's export of its database): four lanes in a row, the channels, and the spine with its two pairs of stack RAMs at the ends](runs/senna_re_route.png)
 
-**Status: the lane is signed off; the top is not yet.** The lane built from
-the RTL of commit c3630b8 and the flow of commit d78bf17 (build 5 of
-`runs/lane_rebuild.rst`) gives **SIGNOFF PASS** in both modes, recorded in
-`runs/signoff.csv`. RTL freeze is declared at commit c3630b8 (below).
-`make signoff` has run end to end on a clean clone of commit aa885ec
-(`runs/top_sixth_pass.rst`): it rebuilt the lane (SIGNOFF PASS) and the
-top's run H (SIGNOFF OPEN, 29 passed, open: ir) in 2 hours 38 minutes.
-The top's seventh pass (run J, `runs/top_seventh_pass.rst`) keeps each
-pass-through input stage's 32 registers together at placement, and the
-clock slew that failed run I2 (60.24 ps against 60 ps) now reads 49.47 ps:
-sign-off's clocks check passes. Its database J3 (commit 8714f8e) gives
-SIGNOFF FAIL in its whole recorded run, 27 passed, with slack (setup
-+0.6 ps, hold +1.7 ps), routing, lvs, drc and mutants among them; clocks
-failed only on the pending row for I2's clock slew, under which nothing
-failed any more (the row is removed), and ir stays open on its 'tool:'
-row. The router's own check still reports two markers on J3 that neither
-sign-off's routing nor its drc check reports; four attempts (J1 to J4)
-left them.
+**Status: the lane is signed off; the top reads SIGNOFF OPEN, with only
+sign-off's drop check open on a 'tool:' row.** Figures below come from
+commit bd2d48c unless a run says otherwise; the head (6a19e92 and the
+documentation commits after it) changes CI and the records only. `make
+signoff` on a clean clone of commit bd2d48c (`runs/top_seventh_pass.rst`,
+excerpt in `runs/make_signoff_bd2d48c.txt`) rebuilt both levels to GDS in
+about 3 hours: the lane (build 5, RTL of commit c3630b8, flow of commit
+d78bf17) gives **SIGNOFF PASS**, 28 passed, and the top (run J3 rebuilt)
+**SIGNOFF OPEN**, 29 passed, with setup +0.6 ps, hold +1.7 ps, clocks,
+electrical, routing (0 router markers in sign-off's own run of the router's
+checker), lvs, drc, gatesim and mutants among them; open: ir, where
+sign-off feeds each lane's whole current into one node of the grid (9.26%
+and 9.90%) and the project's own drop check, which spreads it over the
+lane's via stacks, passes at 1.32%. Its figures equal run J3's, recorded in
+`runs/signoff.csv`. The own checks pass 14 of 16: the clock trunk layer
+rule fails on both levels (35 lane and 30 top segments below the trunk
+layers). RTL freeze is declared at commit c3630b8 (below).
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`).
 Lane figures come from build 5 and its recorded sign-off run. Top figures
 marked "run J1" and "run J3" come from `runs/top_seventh_pass.rst` (commits
-dbb6927 and 8714f8e), "run I1" and "run I2" from `runs/top_sixth_pass.rst` (grid of
+dbb6927 and 8714f8e; `make signoff` on commit bd2d48c rebuilt J3 with the
+same figures), "run I1" and "run I2" from `runs/top_sixth_pass.rst` (grid of
 commit a6f266d, routed ECOs of commits d742dbf and 8816ce9), "run H" and
 "run F" from `runs/top_fifth_pass.rst` (flows of commits c1a9f27 and
 f5380cc), "run E" and "run D" from `runs/top_fourth_pass.rst`, "run C" from
@@ -53,13 +53,13 @@ f5380cc), "run E" and "run D" from `runs/top_fourth_pass.rst`, "run C" from
 | Lane utilization | 52% | 55.1% of the core outside the macros after routing (52% sets the outline) | `runs/lane_rebuild.rst` |
 | SLVT share | at most 25% | 0.10% of the routed lane's cells; 0.25% of the top's (run J3; run I2 0.21%) | `make check-vt-lane`, `make check-vt-top` |
 | Lane instances | about 25,000 | 38,738 routed cells with 6,053 flops at `SLOTS` = 4, the smallest value allowed | `runs/lane_rebuild.rst` |
-| Static IR drop | 0.5% lane, 1.5% top | lane 0.31% (sign-off); top: sign-off puts each lane's current into one node and reads 9.26% and 9.90% there (a 'tool:' row, the same with signoff 1.6d on runs C, F, H, I and J3); the flow's analysis with each lane's current spread over its via stacks reads 1.32% on runs I1, I2 and J3 (pass; cells 1.00%, the rest at a lane tap), against 1.82% on run H | `runs/lane_rebuild.rst`, `runs/top_sixth_pass.rst` |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.31% (sign-off); top: sign-off puts each lane's current into one node and reads 9.26% and 9.90% there (a 'tool:' row, the same with signoff 1.6d on runs C, F, H, I and J3, and on J3's rebuild by `make signoff` on commit bd2d48c); the flow's analysis with each lane's current spread over its via stacks reads 1.32% on runs I1, I2 and J3 (pass; cells 1.00%, the rest at a lane tap), against 1.82% on run H | `runs/lane_rebuild.rst`, `runs/top_sixth_pass.rst` |
 | Cross-lane skew | 100 ps | run J3: 48.6 ps at SS, 41.6 TT, 37.7 FF (flat timing); run I2: 49.2 ps at SS, 42.1 TT, 38.3 FF (flat timing); run H: 43.9 ps at SS | `runs/top_seventh_pass.rst`, `runs/top_sixth_pass.rst` |
 | Port skew | 5% of the period (47.2 ps) | passes on runs D to J at every corner (run C: 52.2 ps) | `runs/top_sixth_pass.rst` |
 | Slew | 320 ps | runs I1, I2 and J3: no pin over (the scan enable's 43 pins at up to 416 ps before the routed ECO split their buffer's loads) | `runs/top_sixth_pass.rst` |
 | Clock slew | 60 ps at TT | runs J1 and J3: 49.47 ps, worst at pass-through stage 8 (pass); run I2: 60.24 ps at 6 registers of stage 8 (fails); run I1: 70.98 ps at 27 | `runs/top_seventh_pass.rst`, `runs/top_sixth_pass.rst` |
 | Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, both modes, 27 checks, recorded; again from a clean clone by `make signoff` (28 checks) | `runs/lane_rebuild.rst`, `runs/top_sixth_pass.rst` |
-| Top sign-off | SIGNOFF PASS | not yet: run J3, both modes, recorded: SIGNOFF FAIL, 27 passed (slack with setup +0.6 ps and hold +1.7 ps, clocks' slew and skew, electrical, routing, lvs, drc, mutants among them), failed: clocks on a pending row that nothing failed under any more (removed), open: ir ('tool:'); run I2, both modes, recorded: SIGNOFF FAIL, 27 passed (slack with setup +1.9 ps and hold +1.5 ps, electrical, routing, lvs, drc, mutants among them), failed: clocks (clock slew, above), open: ir ('tool:'); run I1: the same with clock slew at 70.98 ps; run H: SIGNOFF OPEN, open: ir, with its own drop check failing at 1.82% | `runs/top_seventh_pass.rst`, `runs/top_sixth_pass.rst` |
+| Top sign-off | SIGNOFF PASS | not yet: run J3 rebuilt by `make signoff` on commit bd2d48c, both modes: **SIGNOFF OPEN**, 29 passed, open: ir ('tool:'); run J3, both modes, recorded: SIGNOFF FAIL, 27 passed (slack with setup +0.6 ps and hold +1.7 ps, clocks' slew and skew, electrical, routing, lvs, drc, mutants among them), failed: clocks on a pending row that nothing failed under any more (removed), open: ir ('tool:'); run I2, both modes, recorded: SIGNOFF FAIL, 27 passed (slack with setup +1.9 ps and hold +1.5 ps, electrical, routing, lvs, drc, mutants among them), failed: clocks (clock slew, above), open: ir ('tool:'); run I1: the same with clock slew at 70.98 ps; run H: SIGNOFF OPEN, open: ir, with its own drop check failing at 1.82% | `runs/top_seventh_pass.rst`, `runs/top_sixth_pass.rst` |
 | Manufacturability rule check | no violation | trunk spacing (twice the minimum on the trunk layers) passes on both levels; lane build 5: 35 trunk segments off M4 and M5 beyond 1 um of a pin; top run J3: 30 off M6 and M7 (run I2: 40); padding and reserved tracks pass on both | `make check-rules-lane`, `make check-rules-top` |
 
 ## RTL freeze
@@ -92,9 +92,14 @@ Closed:
 - Constraints for the functional and scan shift modes (`constraints/`).
 - The lane: its flow from synthesis to GDS, ECO and views (`flow/lane/`),
   and its whole sign-off run in both modes, SIGNOFF PASS (build 5).
-- `make signoff` from a clean clone of commit aa885ec: lane SIGNOFF PASS,
-  top SIGNOFF OPEN (run H rebuilt, record check 19 of 19), own checks 13
-  of 16, in 2 hours 38 minutes.
+- `make signoff` from a clean clone of commit bd2d48c: lane SIGNOFF PASS,
+  top SIGNOFF OPEN (run J3 rebuilt, record check 19 of 19, only ir open
+  on its 'tool:' row), own checks 14 of 16, in 3 hours 6 minutes beside
+  other runs. Earlier, from a clean clone of commit aa885ec: lane SIGNOFF
+  PASS, top SIGNOFF OPEN (run H), own checks 13 of 16.
+- Routing at the top: sign-off's routing check, which runs the router's
+  checker afresh on the final database, reads 0 markers on J3 and its
+  rebuild; lvs and drc pass.
 - The top's flow from synthesis to GDS, ECO and views (`flow/top/`), run to
   the end on each of runs C to J. The own drop check passes on runs I and J
   (1.32%). The top's clock slew: placement keeps each pass-through input
@@ -104,7 +109,7 @@ Closed:
   routing, lvs, drc, mutants, macros and grid; clocks failed only on the
   stale pending row, now removed.
 - Own checks on run J3 and lane build 5 (`make own-checks`, 14 of 16
-  pass): four-state simulations, scan shift through all 20 chains, SLVT
+  pass, the same again in `make signoff` on commit bd2d48c): four-state simulations, scan shift through all 20 chains, SLVT
   shares, pin edges, floorplans (with the stack RAM pairs' places and
   orientations), the top's drop, flat timing of both levels at every
   corner and mode (setup +1.0 ps, hold +2.1 ps), cross-lane skew, and the
@@ -113,29 +118,28 @@ Closed:
 
 Open:
 
-- The top is not signed off. Run J3 (the design of record) reads SIGNOFF
-  FAIL only for the stale clocks row, now removed, and ir ('tool:'); its
-  sign-off has not been run again whole since. The router's own check
-  reports two markers on J3 in the APB read logic at the spine's south end
-  (an M3 spacing to a VSS via stack, a V3 cut spacing) that sign-off's
-  routing and drc checks do not report. Routing their nets again (with 5
-  and 30 router iterations, alone and with 155 neighbouring nets) left
-  them; moving the 52 combinational cells beside them left none on a copy
-  of the database, but left both in the flow (run J4, commit 1788a84), at
-  the same coordinates, beside a VSS via stack at x 227.6 um. The
-  routed ECO is back to J3's, so the head rebuilds J3.
-- J3's final database in the build folder was lost to an interrupted make
-  of its picture; sign-off's export of it stands in. The head's
-  `make top-final` should rebuild it, since the stages repeat exactly at
-  their fixed thread counts; that rebuild has not yet been compared with
-  J3 (`runs/top_seventh_pass.rst`).
+- The top is not signed off: SIGNOFF OPEN, with ir on its 'tool:' row
+  (below). The routed ECO's last `detailed_route` still lists two markers
+  in its own end report (an M3 spacing to a VSS via stack and a V3 cut
+  spacing in the APB read logic at the spine's south end); sign-off's
+  fresh run of the router's checker on the final database does not find
+  them, nor does its drc check. A bare `drt::check_drc` of the final
+  database lists 168 other markers, none of them those two; sign-off's
+  help says such a bare check reports false markers at its tiles' edges,
+  and whether all 168 are such was not traced (`runs/top_seventh_pass.rst`).
+  The rows under the south stack RAM pair, where the route stage's
+  markers gather, are 79 to 95% full in 5 um tiles; one or two sites of
+  padding there did not spread them (a probe, not in the flow).
 - The top's drop on sign-off's own row: sign-off feeds a lane's whole
   current into one node (9.26% and 9.90% there, the same on runs C, F, H,
-  I and J3 with signoff 1.6d, tried again on I2 this pass), a 'tool:' row; the flow's analysis with the
-  current spread stands in (`make check-ir-top`) and passes on run I.
+  I and J3 with signoff 1.6d, tried again on I2 and on J3's rebuild this
+  pass), a 'tool:' row; the flow's analysis with the current spread stands
+  in (`make check-ir-top`) and passes at 1.32% on runs I and J3.
 - The clock trunks' layers: 35 segments of the lane's on M2 and M3 and 30
-  of the top's (run J3; 40 on run I2) below M6 lie farther than 1 um from a pin of their
-  net.
+  of the top's (run J3 and its rebuild; 40 on run I2) below M6 lie
+  farther than 1 um from a pin of their net. A probe that obstructed the lane's off-layer spots
+  and routed those nets again moved the jogs to other tracks (23 nets, 61
+  segments after one round); not taken into the flow.
 - The routed ECO's rules for clock gates (a slow-corner floor of 72 ps
   taken from one net's ratio to the typical corner) and for setup-critical
   delay cells were each tried on run I alone. The stage leaves the lane
@@ -152,11 +156,8 @@ Open:
   only a malformed one pass. The RTL is frozen, so the comment stands.
 - The lane has about 38,700 cells against the estimate of 25,000. `SLOTS` is
   at 4, the smallest value that requirement 5 allows, so the count stands.
-- `make signoff` has run end to end on commit aa885ec only; runs I and J
-  were built with the stages' own targets. A clean clone of commit dbb6927
-  rebuilt the lane and run J's top to its routed ECO with the same figures
-  (22 markers after routing, +2.7 ps after the swap ECO) before it was
-  stopped, since that commit's routed ECO leaves J's two markers.
+- `make signoff` ran beside a CI run and two probes and took 3 hours 6
+  minutes; alone it took 2 hours 38 minutes on commit aa885ec.
 
 ## Using the repository
 
