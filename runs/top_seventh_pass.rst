@@ -207,6 +207,26 @@ beside a CI run and the probes below), from 06:23 to 09:29 UTC on
 The flow files of commit 6a19e92 and later are those of bd2d48c; 6a19e92
 changes CI alone.
 
+make signoff from a clean clone of commit 26181dc
+-------------------------------------------------
+
+The build cache was empty at the start of this pass, so nothing of the earlier
+builds was left. ``make signoff`` ran on a clean clone of commit 26181dc
+with an empty build folder (8 threads for sign-off, beside a CI run of the
+same commit and a routing probe), from 12:07 to 14:32 UTC on 2026-12-22;
+``runs/make_signoff_26181dc.txt`` holds the excerpt.
+
+- Lane build 5 again in 1,961 s: SIGNOFF PASS, 28 passed.
+- Top in 4,102 s: SIGNOFF OPEN, 29 passed, open: ir. The drop check,
+  tried again with signoff 1.6d as its 'tool:' row asks, read 9.2583%
+  (VDD, at u_lane3) and 9.9026% (VSS, at u_lane0), as before. The record
+  check passes 19 of 19, and the figures line equals that of the run on
+  bd2d48c (setup +0.615 ps, hold +1.688 ps, power 325.56 mW, cell area
+  3,293.3 um2).
+- Own checks 14 of 16 in 682 s, with the same flat timing, skew, drop and
+  SLVT figures; the trunk layer rule fails on both levels as before (35
+  lane and 30 top segments).
+
 The two markers and sign-off's routing check
 --------------------------------------------
 
@@ -254,3 +274,27 @@ the nets again (incremental global route, 10 router iterations): 0
 markers, but 23 nets then had 61 segments off M4 and M5. The router moves
 the jogs to the next free track rather than onto M5, so this was stopped
 after its second round and not taken into the flow.
+
+A second probe (2026-12-22, on a copy of lane build 5's global-routed
+database from the make signoff on commit 26181dc, 8 and 4 threads, not in
+the flow) asked whether the jogs come from the other nets:
+
+- The 136 trunk nets were routed first and alone (every other net held
+  back as special, its guides set aside): 0 markers after 10 iterations,
+  but the rule check on that database still reports 29 segments below M4
+  farther than 1 um from a pin (the longest of a net on a layer; 35 on
+  the build), most of them jogs of 0.1
+  to 0.35 um on M3 between two M4 tracks (up to 3.5 um on one leaf
+  net). So the router takes M3 for such jogs even with no other signal
+  routed; the other nets' congestion is not their cause.
+- The same first routing with the layers set to M4 and M5 alone failed:
+  the router found no path to the buffers' M1 pins (DRT-0255).
+- Routing the other nets afterwards, with the trunks held as special nets
+  and the guides put back, failed in the same session: the router
+  reported the restored guides as not connected to the design (DRT-0218).
+  A rerun from a saved database was not tried.
+
+The rule therefore still needs a way to keep the router off M3 between
+trunk-layer tracks (a routing blockage of M2 and M3 along the trunks'
+paths, or a non-default rule the router honours by layer); neither was
+tried in this pass.
