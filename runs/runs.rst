@@ -472,3 +472,14 @@ the macros. The commit is the one that holds the run's scripts and RTL.
      - sign-off's routing check: 0 router markers on both levels
      - 3,293 um2 of top cells (sign-off), equal to J3's
      - top_seventh_pass.rst, make_signoff_26181dc.txt
+   * - make signoff from a clean clone on a new machine (lane build 5 and top run J3 rebuilt)
+     - 508aece
+     - lane and top
+     - GDS and views of both levels, whole sign-off of each in both modes (lane SIGNOFF PASS, 28 passed; top SIGNOFF OPEN, 29 passed, open: ir on its 'tool:' row, tried again with signoff 1.6d: 9.26% and 9.90%), own checks 14 of 16, 2 hours 40 minutes beside two probes
+     - lane +4.9, top +0.6 (sign-off); +1.0 in flat timing
+     - 0 (sign-off)
+     - lane +8.5, top +1.7 (sign-off); +2.1 in flat timing
+     - as run J1
+     - sign-off's routing check: 0 router markers on both levels
+     - 3,293 um2 of top cells (sign-off), equal to J3's
+     - trunk_layers.rst, make_signoff_508aece.txt

@@ -14,12 +14,13 @@ pass-through.
 
 **Status: the lane is signed off; the top reads SIGNOFF OPEN, with only
 sign-off's drop check open on a 'tool:' row.** Figures below come from
-commit 26181dc unless a run says otherwise; its flow and RTL are those of
-commit bd2d48c, and the commits after 26181dc change the records only.
-`make signoff` on a clean clone of commit 26181dc with an empty build
-cache (`runs/top_seventh_pass.rst`, excerpt in
-`runs/make_signoff_26181dc.txt`) rebuilt both levels to GDS and signed
-them in 2 hours 25 minutes, with the same figures as on bd2d48c: the lane (build 5, RTL of commit c3630b8, flow of commit
+commit 508aece unless a run says otherwise; its flow and RTL are those of
+commit bd2d48c, and the commits after 508aece change the records, tests
+and documents only. `make signoff` on a clean clone of commit 508aece, on
+a new machine with an empty build cache (`runs/trunk_layers.rst`, excerpt
+in `runs/make_signoff_508aece.txt`), rebuilt both levels to GDS and signed
+them in 2 hours 40 minutes, with the same figures as on bd2d48c and
+26181dc: the lane (build 5, RTL of commit c3630b8, flow of commit
 d78bf17) gives **SIGNOFF PASS**, 28 passed, and the top (run J3 rebuilt)
 **SIGNOFF OPEN**, 29 passed, with setup +0.6 ps, hold +1.7 ps, clocks,
 electrical, routing (0 router markers in sign-off's own run of the router's
@@ -36,7 +37,7 @@ layers). RTL freeze is declared at commit c3630b8 (below).
 Figures come from the runs named in the last column (records in `runs/`).
 Lane figures come from build 5 and its recorded sign-off run. Top figures
 marked "run J1" and "run J3" come from `runs/top_seventh_pass.rst` (commits
-dbb6927 and 8714f8e; `make signoff` on commits bd2d48c and 26181dc rebuilt J3 with the
+dbb6927 and 8714f8e; `make signoff` on commits bd2d48c, 26181dc and 508aece rebuilt J3 with the
 same figures), "run I1" and "run I2" from `runs/top_sixth_pass.rst` (grid of
 commit a6f266d, routed ECOs of commits d742dbf and 8816ce9), "run H" and
 "run F" from `runs/top_fifth_pass.rst` (flows of commits c1a9f27 and
@@ -54,13 +55,13 @@ f5380cc), "run E" and "run D" from `runs/top_fourth_pass.rst`, "run C" from
 | Lane utilization | 52% | 55.1% of the core outside the macros after routing (52% sets the outline) | `runs/lane_rebuild.rst` |
 | SLVT share | at most 25% | 0.10% of the routed lane's cells; 0.25% of the top's (run J3; run I2 0.21%) | `make check-vt-lane`, `make check-vt-top` |
 | Lane instances | about 25,000 | 38,738 routed cells with 6,053 flops at `SLOTS` = 4, the smallest value allowed | `runs/lane_rebuild.rst` |
-| Static IR drop | 0.5% lane, 1.5% top | lane 0.31% (sign-off); top: sign-off puts each lane's current into one node and reads 9.26% and 9.90% there (a 'tool:' row, the same with signoff 1.6d on runs C, F, H, I and J3, and on J3's rebuilds by `make signoff` on commits bd2d48c and 26181dc); the flow's analysis with each lane's current spread over its via stacks reads 1.32% on runs I1, I2 and J3 (pass; cells 1.00%, the rest at a lane tap), against 1.82% on run H | `runs/lane_rebuild.rst`, `runs/top_sixth_pass.rst` |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.31% (sign-off); top: sign-off puts each lane's current into one node and reads 9.26% and 9.90% there (a 'tool:' row, the same with signoff 1.6d on runs C, F, H, I and J3, and on J3's rebuilds by `make signoff` on commits bd2d48c, 26181dc and 508aece); the flow's analysis with each lane's current spread over its via stacks reads 1.32% on runs I1, I2 and J3 (pass; cells 1.00%, the rest at a lane tap), against 1.82% on run H | `runs/lane_rebuild.rst`, `runs/top_sixth_pass.rst` |
 | Cross-lane skew | 100 ps | run J3: 48.6 ps at SS, 41.6 TT, 37.7 FF (flat timing); run I2: 49.2 ps at SS, 42.1 TT, 38.3 FF (flat timing); run H: 43.9 ps at SS | `runs/top_seventh_pass.rst`, `runs/top_sixth_pass.rst` |
 | Port skew | 5% of the period (47.2 ps) | passes on runs D to J at every corner (run C: 52.2 ps) | `runs/top_sixth_pass.rst` |
 | Slew | 320 ps | runs I1, I2 and J3: no pin over (the scan enable's 43 pins at up to 416 ps before the routed ECO split their buffer's loads) | `runs/top_sixth_pass.rst` |
 | Clock slew | 60 ps at TT | runs J1 and J3: 49.47 ps, worst at pass-through stage 8 (pass); run I2: 60.24 ps at 6 registers of stage 8 (fails); run I1: 70.98 ps at 27 | `runs/top_seventh_pass.rst`, `runs/top_sixth_pass.rst` |
 | Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, both modes, 27 checks, recorded; again from a clean clone by `make signoff` (28 checks) | `runs/lane_rebuild.rst`, `runs/top_sixth_pass.rst` |
-| Top sign-off | SIGNOFF PASS | not yet: run J3 rebuilt by `make signoff` on commits bd2d48c and 26181dc, both modes: **SIGNOFF OPEN**, 29 passed, open: ir ('tool:'); run J3, both modes, recorded: SIGNOFF FAIL, 27 passed (slack with setup +0.6 ps and hold +1.7 ps, clocks' slew and skew, electrical, routing, lvs, drc, mutants among them), failed: clocks on a pending row that nothing failed under any more (removed), open: ir ('tool:'); run I2, both modes, recorded: SIGNOFF FAIL, 27 passed (slack with setup +1.9 ps and hold +1.5 ps, electrical, routing, lvs, drc, mutants among them), failed: clocks (clock slew, above), open: ir ('tool:'); run I1: the same with clock slew at 70.98 ps; run H: SIGNOFF OPEN, open: ir, with its own drop check failing at 1.82% | `runs/top_seventh_pass.rst`, `runs/top_sixth_pass.rst` |
+| Top sign-off | SIGNOFF PASS | not yet: run J3 rebuilt by `make signoff` on commits bd2d48c, 26181dc and 508aece, both modes: **SIGNOFF OPEN**, 29 passed, open: ir ('tool:'); run J3, both modes, recorded: SIGNOFF FAIL, 27 passed (slack with setup +0.6 ps and hold +1.7 ps, clocks' slew and skew, electrical, routing, lvs, drc, mutants among them), failed: clocks on a pending row that nothing failed under any more (removed), open: ir ('tool:'); run I2, both modes, recorded: SIGNOFF FAIL, 27 passed (slack with setup +1.9 ps and hold +1.5 ps, electrical, routing, lvs, drc, mutants among them), failed: clocks (clock slew, above), open: ir ('tool:'); run I1: the same with clock slew at 70.98 ps; run H: SIGNOFF OPEN, open: ir, with its own drop check failing at 1.82% | `runs/top_seventh_pass.rst`, `runs/top_sixth_pass.rst` |
 | Manufacturability rule check | no violation | trunk spacing (twice the minimum on the trunk layers) passes on both levels; lane build 5: 35 trunk segments off M4 and M5 beyond 1 um of a pin; top run J3: 30 off M6 and M7 (run I2: 40); padding and reserved tracks pass on both | `make check-rules-lane`, `make check-rules-top` |
 
 ## RTL freeze
@@ -93,6 +94,10 @@ Closed:
 - Constraints for the functional and scan shift modes (`constraints/`).
 - The lane: its flow from synthesis to GDS, ECO and views (`flow/lane/`),
   and its whole sign-off run in both modes, SIGNOFF PASS (build 5).
+- `make signoff` from a clean clone of commit 508aece on a new machine
+  with an empty build cache: lane SIGNOFF PASS, top SIGNOFF OPEN (run J3
+  rebuilt, record check 19 of 19, only ir open on its 'tool:' row, tried
+  again with signoff 1.6d), own checks 14 of 16, in 2 hours 40 minutes.
 - `make signoff` from a clean clone of commit 26181dc on an empty build
   cache: lane SIGNOFF PASS, top SIGNOFF OPEN (run J3 rebuilt, record
   check 19 of 19, only ir open on its 'tool:' row, tried again with
@@ -114,7 +119,7 @@ Closed:
   routing, lvs, drc, mutants, macros and grid; clocks failed only on the
   stale pending row, now removed.
 - Own checks on run J3 and lane build 5 (`make own-checks`, 14 of 16
-  pass, the same again in `make signoff` on commits bd2d48c and 26181dc): four-state simulations, scan shift through all 20 chains, SLVT
+  pass, the same again in `make signoff` on commits bd2d48c, 26181dc and 508aece): four-state simulations, scan shift through all 20 chains, SLVT
   shares, pin edges, floorplans (with the stack RAM pairs' places and
   orientations), the top's drop, flat timing of both levels at every
   corner and mode (setup +1.0 ps, hold +2.1 ps), cross-lane skew, and the
