@@ -39,3 +39,67 @@ again as its 'tool:' row asks, reads 9.2583% (VDD, at u_lane3) and 9.9026%
 cross-lane skew (48.6, 41.6 and 37.7 ps) and the SLVT shares (0.10% and
 0.25%) are unchanged. The trunk layer rule reports 35 lane and 30 top
 segments, the same nets as before.
+
+The trunk layer rule: a fourth attempt
+--------------------------------------
+
+The rule check counts the longest segment of a net on each layer. The
+segments themselves, as ``scripts/probes/trunk_windows.tcl`` lists them, are
+48 on the lane (31 nets, 41 on M3 and 7 on M2) and 40 at the top (22 nets,
+23 on M5, 8 on M3, 5 on M4 and 4 on M2). Most lane segments are M3 jogs of
+0.1 to 0.4 um between two M4 tracks; a few are M3 runs of 1 to 3.4 um.
+
+The earlier probes had obstructed each segment's own footprint (the router
+moved the jog to the next M3 track), routed the trunks first and alone (29
+segments left), and held the layers to M4 and M5 (no path to the M1 pins).
+This probe (``scripts/probes/trunk_windows.tcl``, not in the flow) puts an
+obstruction on the layer just below the trunk layers (M3 in the lane, M5 at
+the top) over a window 0.5 um round each segment, cut back to keep 0.5 um
+clear of the net's pins. The trunk nets and every other signal net with a
+shape in a window are routed again, and the windows are removed afterwards.
+Both levels ran on copies of this section's databases at 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, variant
+     - Nets routed again
+     - Router markers
+     - Segments off the trunk layers
+   * - lane, M2 and M3 windows 1.5 um, trunks only
+     - 31
+     - 10,780 after the first iteration (stopped in the second)
+     - not read
+   * - lane, M3 windows 1 um, trunks only
+     - 31
+     - 5,864 after one iteration, all but 147 shorts of other nets' wires
+       with the windows
+     - 31 (15 nets)
+   * - lane, M3 windows 0.5 um, other nets too
+     - 31 and 1,061
+     - 6,571, then 1,015, 195, 131, 87 and 64 after 22 iterations (stopped
+       after 2 hours 10 minutes)
+     - not read
+   * - top, M5 windows 0.5 um, other nets too
+     - 22 and 382
+     - 0 after 6 iterations
+     - 41 (23 nets)
+
+The windows do keep a jog from coming back at its place, but the router
+then puts it on the next free track outside the window, or on a lower layer
+(at the top, 12 segments on M4 and 10 on M3 after the round, against 5 and
+8 before). In the lane the router also could not settle the nets that the
+windows pushed aside. Many of the top's segments belong to short nets
+between the clock gates' delay buffers in the spine (``delaynet_*``,
+``passthrough_delay_*``), whose whole length is a few um and where a
+route up to M6 and back is longer than the net. Nothing of this probe went
+into the flow.
+
+That makes four attempts with different means (footprint obstructions,
+trunks first, layer limits, windows with their neighbours routed again),
+and the rule stays open: 35 lane and 30 top segments by the rule check.
+The router offers no way to keep one net off a layer outside its pins'
+reach. What is left to try is to draw the trunks' wires outside the router
+(each trunk a fixed wire from buffer to buffer on the two layers, with the
+router only reaching the pins), which is a larger change to both clock
+tree stages.

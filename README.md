@@ -146,13 +146,17 @@ Open:
   pass), a 'tool:' row; the flow's analysis with the current spread stands
   in (`make check-ir-top`) and passes at 1.32% on runs I and J3.
 - The clock trunks' layers: 35 segments of the lane's on M2 and M3 and 30
-  of the top's (run J3 and its rebuild; 40 on run I2) below M6 lie
-  farther than 1 um from a pin of their net. A probe that obstructed the lane's off-layer spots
-  and routed those nets again moved the jogs to other tracks (23 nets, 61
-  segments after one round); not taken into the flow. A second probe
-  routed the lane's trunk nets first and alone and still left 29
-  segments, most of them short jogs on M3; with the layers held to M4 and M5 the router could not
-  reach the buffers' pins (`runs/top_seventh_pass.rst`).
+  of the top's (run J3 and its rebuilds; 40 on run I2) below the trunk
+  layers lie farther than 1 um from a pin of their net. Four attempts,
+  each a probe outside the flow, missed: obstructions on the segments'
+  footprints (the jogs moved to the next track), the lane's trunks routed
+  first and alone (29 segments left), the layers held to M4 and M5 (no
+  path to the pins), and obstruction windows round the segments with the
+  nets in them routed again (top: no marker, but 41 segments moved
+  elsewhere; lane: 64 markers after 22 router iterations, stopped). The
+  router cannot keep one net off a layer; drawing the trunks outside the
+  router is what is left (`runs/trunk_layers.rst`,
+  `runs/top_seventh_pass.rst`).
 - The routed ECO's rules for clock gates (a slow-corner floor of 72 ps
   taken from one net's ratio to the typical corner) and for setup-critical
   delay cells were each tried on run I alone. The stage leaves the lane
