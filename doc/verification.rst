@@ -124,6 +124,9 @@ Mutants and coverage
 ``signoff run --only mutants`` and ``--only coverage`` were run at both
 levels on the RTL of this commit's parent series. Both pass their bars. The
 mutants that survive are listed here with the reason no port can show them.
+``--only mutants`` was run again at both levels on the current RTL, before
+and after the directed case ``every_walker`` was added, and the lists below
+are from the run after it.
 
 .. list-table::
    :header-rows: 1
@@ -143,9 +146,10 @@ mutants that survive are listed here with the reason no port can show them.
      - The gate is only closed when the lane is idle, and every reset still
        sees a clock edge through the other terms, so no port differs.
    * - lane
-     - The walker's staging-valid flag not cleared on reset or start
-     - No neighbour read is in flight at a start, and the template edges are
-       cleared before they are used after a reset.
+     - Walker 0's coded-subblock flag set to 1 at a start instead of held
+     - The flag is only read while the positions of a subblock enter the
+       pipeline, and the first subblock decision after a start writes it
+       before that.
 
 At the top the survivors were these.
 
@@ -175,8 +179,29 @@ At the top the survivors were these.
 A fifth top survivor, the walker's register of whether a fetched neighbour's
 position 0 was inferred, held at its first value, showed that no case sent an
 all-zero subblock next to levels whose template reaches it. The directed case
-``zero_subblock`` does so, and a copy of the RTL with that register held fails
-``test=directed`` on five candidates.
+``zero_subblock`` does so. A copy of the RTL with that register held in
+every walker fails ``test=directed`` on five of its candidates from a start
+of zeros, but passes from a start of ones, which is the start the mutant run
+uses. The current mutant run draws the mutant in walker 3 of lane 0 alone,
+where it survived, since the six candidates of ``zero_subblock`` take only
+slots 0 and 1.
+
+The case ``every_walker`` closes that gap. It starts with every slot free,
+and its first 16 candidates take one walker each. Each has an origin whose
+only level is at position 0, two sent subblocks of zeros beside it, and a
+last subblock of zeros whose last position is past position 0. Its other 16
+candidates are the same in chroma, with a level at the last position. A
+register held at 1 takes that last subblock for an inferred one, and one held
+at 0 misses the two beside the origin. With the case, the mutant run catches
+that survivor in ``test=directed``, and the mutant run's own build of it
+fails ``test=directed`` from a start of zeros as well as of ones. So does the
+copy with the register held in every walker. The case adds about 700 cycles
+to ``test=directed``.
+
+The lane survivor is not the flag left unwritten after reset. That fault,
+tried in walker 0 of each lane in a copy of the RTL, fails
+``test=directed`` from a start of zeros and from a start of ones, both
+before ``every_walker`` was added and after.
 
 One walker branch is excluded from coverage: ``start`` is decoded from the
 same load as ``beat_valid``, so ``beat_valid`` is always high with ``start``

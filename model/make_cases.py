@@ -193,6 +193,26 @@ def case_zero_subblock(rng):
     return candidates
 
 
+def case_every_walker(rng):
+    """Zero subblocks beside an origin whose only level is at position 0, in every walker of every lane."""
+    # With all slots free, candidates 1 to 16 take slot 0 of lanes 0 to 3, then slot 1 and so on, so each walker
+    # gets one of them. Their last subblock is all zero with its last position past position 0, so that a read of it
+    # wrongly taken as inferable changes the rate too.
+    candidates = []
+    sizes = ((3, 3), (4, 4), (5, 3), (3, 5))
+    for number in range(32):
+        log2_width, log2_height = sizes[(number + number // 4) % 4]
+        chroma = number // 16
+        last_x, last_y = SCAN4[1 + rng.randrange(15)]
+        last = [0] * 16
+        if chroma:
+            last[4 * last_y + last_x] = rng.choice((-2, -1, 1, 3))
+        info = BlockInfo(log2_width, log2_height, chroma, 4 + last_x, 4 + last_y)
+        candidates.append((info, {(1, 1): last, (1, 0): [0] * 16, (0, 1): [0] * 16,
+                                  (0, 0): [rng.choice((-3, -1, 1, 2, 5))] + [0] * 15}))
+    return candidates
+
+
 CASES = [
     ("dr5_lower_right", case_dr5_lower_right),
     ("dr5_unsent", case_dr5_unsent),
@@ -200,6 +220,7 @@ CASES = [
     ("budget", case_budget),
     ("last_edge", case_last_edge),
     ("zero_subblock", case_zero_subblock),
+    ("every_walker", case_every_walker),
 ]
 
 

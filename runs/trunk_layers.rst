@@ -103,3 +103,36 @@ reach. What is left to try is to draw the trunks' wires outside the router
 (each trunk a fixed wire from buffer to buffer on the two layers, with the
 router only reaching the pins), which is a larger change to both clock
 tree stages.
+
+Mutation survivors
+------------------
+
+Sign-off's mutants check passes on both levels, and its notes list the
+survivors: lane mutants 0, 4, 7 and 18, top mutants 8, 14, 23, 90 and 95.
+Top mutant 95 holds ``fetch_inferable`` in ``u_lane0.walkers[3]`` alone.
+The directed case ``zero_subblock`` was written for that register held in
+every walker, but its six candidates take slots 0 and 1 only, and it
+catches the register held at 0 only, while the mutant run starts from ones.
+The new directed case ``every_walker`` (32 candidates, one walker each for
+the first 16) is caught by both starts. ``signoff run --only mutants`` on a
+scratch clone with the case gives these survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Before ``every_walker``
+     - After
+   * - lane
+     - 0, 4, 7, 18
+     - 0, 4, 7, 18
+   * - top
+     - 8, 14, 23, 90, 95
+     - 8, 14, 23, 90
+
+Lane mutant 18 sets walker 0's ``sub_flag_coded`` to 1 at a start instead of
+holding it. The first subblock decision after a start writes the flag
+before anything reads it, so no port can show it. The verification notes
+had listed another lane survivor in its place and now give this one. The
+top's gate-level simulation was not run again with the new case; CI runs
+the bench, coverage and mutants at both levels.

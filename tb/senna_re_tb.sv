@@ -1721,7 +1721,7 @@ module senna_re_tb;
   task automatic test_directed();
     string names [$];
     string list;
-    list = "budget,dr5_lower_right,dr5_unsent,last_edge,sizes,zero_subblock";
+    list = "budget,dr5_lower_right,dr5_unsent,every_walker,last_edge,sizes,zero_subblock";
     void'($value$plusargs("cases=%s", list));
     begin
       string current;
