@@ -88,7 +88,9 @@ Closed:
 - RTL of both levels (`rtl/`), frozen at commit c3630b8, and the
   self-checking top testbench (`tb/`). `signoff run --only
   lock,design,bench,mutants,coverage` passes at both levels, with 100% of
-  lines and branches, and runs in CI. `make prove` (in CI) proves the
+  lines and branches, and runs in CI. The directed case `every_walker`
+  reaches every walker of every lane, so the top's mutant run no longer
+  has a survivor that a test could catch (`runs/trunk_layers.rst`). `make prove` (in CI) proves the
   dispatcher's widened load enable. `make top-unit` passes on its three
   seeds now that its program follows the specification's stale rule.
 - Constraints for the functional and scan shift modes (`constraints/`).
@@ -164,6 +166,9 @@ Open:
   the final database; sign-off's macros and lvs checks pass with it.
 - 133 north ports over the north RAM pair have no port buffer after
   repair, with up to 140 um of wire (found by the review of DR-17).
+- The top's gate-level simulation and whole sign-off run were not run
+  again with the directed case `every_walker` (added after the last
+  `make signoff`); CI runs the bench, coverage and mutants with it.
 - CI places the top around an abstract of the placed lane, not of the
   routed one (whose views need the lane's route), so its floorplan, pin
   edge and early sign-off checks in CI see that placement, not the
