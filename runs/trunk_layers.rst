@@ -134,5 +134,9 @@ Lane mutant 18 sets walker 0's ``sub_flag_coded`` to 1 at a start instead of
 holding it. The first subblock decision after a start writes the flag
 before anything reads it, so no port can show it. The verification notes
 had listed another lane survivor in its place and now give this one. The
-top's gate-level simulation was not run again with the new case; CI runs
-the bench, coverage and mutants at both levels.
+whole sign-off runs were not repeated with the new case. Sign-off's gatesim
+check alone (``--only gatesim``, on a scratch clone with the case and the
+databases of the ``make signoff`` above) passed 22 of 22 at each level, and
+the top's directed run reads "case every_walker: 32 candidates, 0 differ
+from the case file" on the final netlist. CI runs the bench, coverage and
+mutants at both levels.

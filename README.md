@@ -166,9 +166,11 @@ Open:
   the final database; sign-off's macros and lvs checks pass with it.
 - 133 north ports over the north RAM pair have no port buffer after
   repair, with up to 140 um of wire (found by the review of DR-17).
-- The top's gate-level simulation and whole sign-off run were not run
-  again with the directed case `every_walker` (added after the last
-  `make signoff`); CI runs the bench, coverage and mutants with it.
+- The whole sign-off runs were not repeated with the directed case
+  `every_walker` (added after the last `make signoff`). Sign-off's
+  gatesim check alone (`--only gatesim`) passed 22 of 22 at each level with
+  it on the databases of that `make signoff`, and CI runs the bench,
+  coverage and mutants with it.
 - CI places the top around an abstract of the placed lane, not of the
   routed one (whose views need the lane's route), so its floorplan, pin
   edge and early sign-off checks in CI see that placement, not the
