@@ -106,7 +106,11 @@ directed step of the bench.
        and on the routed top (``runs/top_first_pass.rst``: ``clk`` on M7,
        66 trunk segments off M6 and M7, open; run C of
        ``runs/top_third_pass.rst``, commit 7f7fc73: ``clk`` on M7, 58
-       segments, open).
+       segments, open; run J3 and its rebuilds: 30, open). A probe outside
+       the flow that routes the trunks first, in groups
+       (``runs/trunk_rounds.rst``), passes the lane's rule on its routed
+       database and leaves one top segment, at the ``apb_pclk`` port's M5
+       pin; not in the flow yet.
    * - DR-7
      - The plan's own state needs at least 4,551 flops, and the macros' 50 ps
        of hold adds about 2,000 buffers, so the cells come to about

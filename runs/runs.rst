@@ -483,3 +483,25 @@ the macros. The commit is the one that holds the run's scripts and RTL.
      - sign-off's routing check: 0 router markers on both levels
      - 3,293 um2 of top cells (sign-off), equal to J3's
      - trunk_layers.rst, make_signoff_508aece.txt
+   * - make signoff from a clean clone on an empty build cache, with the directed case every_walker (lane build 5 and top run J3 rebuilt)
+     - 28ef92f
+     - lane and top
+     - GDS and views of both levels, whole sign-off of each in both modes (lane SIGNOFF PASS, 28 passed; top SIGNOFF OPEN, 29 passed, open: ir on its 'tool:' row, tried again with signoff 1.6d: 9.26% and 9.90%; gatesim 22 of 22 and mutants at both levels, top survivors 8, 14, 23 and 90), own checks 14 of 16, 3 hours 4 minutes beside probes
+     - lane +4.9, top +0.6 (sign-off); +1.0 in flat timing
+     - 0 (sign-off)
+     - lane +8.5, top +1.7 (sign-off); +2.1 in flat timing
+     - as run J1
+     - sign-off's routing check: 0 router markers on both levels
+     - 3,293 um2 of top cells (sign-off), equal to J3's
+     - trunk_rounds.rst, make_signoff_28ef92f.txt
+   * - trunks routed first in groups (probe, not in the flow), from build 5's and run J3's global routes
+     - scripts of the commit after 28ef92f (scripts/probes/trunk_rounds.py)
+     - lane and top
+     - detailed routing of every net; the lane then through finish, ECO, GDS, views and sign-off in a scratch build (SIGNOFF FAIL, 26 passed; failed: slack, routing with 3 M2 markers)
+     - lane -2.2 (sign-off of the scratch build, 2 endpoints); top not timed
+     - not read
+     - lane +7.6 (sign-off); top not timed
+     - as the routes they start from
+     - the rest step's router: 0 markers on both levels; trunk rule: lane passes, top 1 segment (apb_pclk at its M5 port pin)
+     - as build 5 and run J3
+     - trunk_rounds.rst

@@ -134,7 +134,8 @@ Lane mutant 18 sets walker 0's ``sub_flag_coded`` to 1 at a start instead of
 holding it. The first subblock decision after a start writes the flag
 before anything reads it, so no port can show it. The verification notes
 had listed another lane survivor in its place and now give this one. The
-whole sign-off runs were not repeated with the new case. Sign-off's gatesim
+whole sign-off runs were not repeated with the new case in this pass (they
+were, in ``make signoff`` on commit 28ef92f: ``runs/trunk_rounds.rst``). Sign-off's gatesim
 check alone (``--only gatesim``, on a scratch clone with the case and the
 databases of the ``make signoff`` above) passed 22 of 22 at each level, and
 the top's directed run reads "case every_walker: 32 candidates, 0 differ
