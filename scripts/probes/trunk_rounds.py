@@ -48,37 +48,7 @@ design = Design(tech)
 design.readDb(IN)
 design.evalTclString(f"foreach f {{views.tcl checks.tcl lef_rules.tcl clock.tcl}} {{source {flow}/common/$f}}")
 design.evalTclString(f"source {here}/trunk_windows.tcl")
-# Shapes of a routed wire as {layer kind x_min y_min x_max y_max}, as in scripts/check_rules.tcl
-design.evalTclString("""
-proc probe_wire_boxes {wire} {
-  set boxes {}
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set path [odb::dbWirePath]
-  set item [odb::dbWirePathShape]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $item]} {
-      set shape [$item cget -shape]
-      if {![$shape isVia]} {
-        lappend boxes [list [[$shape getTechLayer] getName] wire [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        continue
-      }
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      lassign [$shape getViaXY] x y
-      foreach box [$via getBoxes] {
-        if {[$box getTechLayer] ne "NULL"} {
-          lappend boxes [list [[$box getTechLayer] getName] via [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \\
-            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-        }
-      }
-    }
-  }
-  return $boxes
-}
-""")
+design.evalTclString(f"source {here}/../wire_boxes.tcl")
 design.evalTclString(f"set_thread_count {THREADS}")
 block = design.getBlock()
 T = block.getTech()
@@ -194,7 +164,7 @@ obstructions, wires = [], {}
 for n in done:
     net = block.findNet(n)
     boxes = design.evalTclString(
-        f"join [lmap b [probe_wire_boxes [[odb::dbNet_getNet [ord::get_db_block] {net.getId()}] getWire]] "
+        f"join [lmap b [wire_boxes [[odb::dbNet_getNet [ord::get_db_block] {net.getId()}] getWire]] "
         "{join $b ,}] \" \"").split()
     for box in boxes:
         layer_name, kind, x0, y0, x1, y1 = box.split(",")
