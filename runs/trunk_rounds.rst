@@ -177,8 +177,11 @@ with the scratch build) read **SIGNOFF FAIL**, 26 passed, against build 5's
   global-route repair planned for can cost a few ps.
 - routing: three end-of-line keep-out markers on M2 at (54.765, 181.93) um
   between net ``_06246_`` and the leaf clock net
-  ``clknet_6_46__leaf_accum.clk``, neither of them a trunk. The rest
-  step's router reported 0 markers. Where these came from was not traced.
+  ``clknet_6_46__leaf_accum.clk``, neither of them a trunk. They are
+  already in the rest step's database: ``drt::check_drc`` over a 10 um box
+  round them finds the same three there and on the final database. The
+  rest step's router had counted 0 at its end; why it missed them was not
+  traced.
 - Every other check passed, among them lvs, drc, equiv, gatesim, mutants,
   clocks, electrical and power (74.75 mW, build 5 74.75 mW). Wire length
   329,830 um (build 5: 329,400 um).
