@@ -136,15 +136,31 @@ $(LANE_DIR)/5_1_grt.stamp: $(LANE_DIR)/4_cts.odb FORCE
 $(LANE_DIR)/5_1_grt.odb: $(LANE_DIR)/5_1_grt.stamp | $(KIT_UNPACKED)
 	$(call LANE_OPENROAD,grt,5_1_grt)
 
-$(LANE_DIR)/5_route.stamp: $(LANE_DIR)/5_1_grt.odb FORCE
-	$(call content_stamp,flow/lane/route.tcl $(LANE_COMMON) $(LANE_DIR)/5_1_grt.odb,$(LANE_THREADS))
+# Detailed routing, the clock trunks first (flow/common/trunk_route.sh), then filler (flow/lane/route.tcl)
+TRUNK_ROUTE := $(addprefix flow/common/,trunk_route.sh trunk_route.py trunk_segments.tcl wire_boxes.tcl clock.tcl \
+  lef_rules.tcl)
+
+$(LANE_DIR)/5_2_trunks.stamp: $(LANE_DIR)/5_1_grt.odb FORCE
+	$(call content_stamp,$(TRUNK_ROUTE) $(LANE_DIR)/5_1_grt.odb,$(LANE_THREADS))
+
+$(LANE_DIR)/5_2_trunks.odb: $(LANE_DIR)/5_2_trunks.stamp
+	bash flow/common/trunk_route.sh lane $(LANE_DIR)/5_1_grt.odb $(LANE_DIR)/trunks $@ $(LANE_THREADS) $(LANE_THREADS) \
+	  > $(LANE_DIR)/logs/5_2_trunks.log 2>&1 || { tail -20 $(LANE_DIR)/logs/5_2_trunks.log; exit 1; }
+
+# The last router pass runs again, with the nets of the pins named unrouted, while it stops on pins with no
+# access point (flow/common/route_retry.sh).
+ROUTE_RETRY := flow/common/route_retry.sh flow/common/unwire_pins.py
+
+$(LANE_DIR)/5_route.stamp: $(LANE_DIR)/5_2_trunks.odb FORCE
+	$(call content_stamp,flow/lane/route.tcl $(ROUTE_RETRY) $(LANE_COMMON) $(LANE_DIR)/5_2_trunks.odb,$(LANE_THREADS))
 
 $(LANE_DIR)/5_route.odb: $(LANE_DIR)/5_route.stamp
-	$(call LANE_OPENROAD,route,5_route)
+	$(LANE_ENV) bash flow/common/route_retry.sh 8 $(LANE_DIR)/logs/5_route.log ROUTE_DB $(LANE_DIR)/5_2_trunks.odb \
+	  $(LANE_DIR)/5_route_retry.odb -- openroad -no_init -exit flow/lane/route.tcl
 
 # The final database, then the ECO on it (flow/lane/eco.tcl), which rewrites the database, DEF and netlist.
 $(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.spef $(LANE_DIR)/6_final.v &: $(LANE_DIR)/5_route.odb \
-  flow/lane/finish.tcl flow/lane/eco.tcl
+  flow/lane/finish.tcl flow/lane/eco.tcl flow/common/swaps.tcl
 	$(call LANE_OPENROAD,finish,6_finish)
 	$(call LANE_OPENROAD,eco,6_eco)
 

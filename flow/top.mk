@@ -97,18 +97,38 @@ $(TOP)/5_1_grt.stamp: $(TOP)/4_cts.odb top-stamps
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.stamp
 	$(call top_run,grt,,5_1_grt)
 
-# Routing
-$(TOP)/5_route.stamp: $(TOP)/5_1_grt.odb top-stamps
+# Routing: global routing again (flow/top/route.tcl), detailed routing with the clock trunks first
+# (flow/common/trunk_route.sh), then the antenna check and filler (flow/top/route_finish.tcl)
+$(TOP)/5_2_groute.stamp: $(TOP)/5_1_grt.odb top-stamps
 	$(call top_stamp,$< $(TOP_LANE_VIEWS) flow/top/route.tcl $(TOP_COMMON),$(TOP_ROUTE_THREADS))
 
+$(TOP)/5_2_groute.odb: $(TOP)/5_2_groute.stamp
+	$(call top_run,route,THREADS=$(TOP_ROUTE_THREADS),5_2_groute)
+
+$(TOP)/5_3_trunks.stamp: $(TOP)/5_2_groute.odb top-stamps
+	$(call top_stamp,$< flow/common/trunk_route.sh flow/common/trunk_route.py $(TOP_COMMON),$(TOP_ROUTE_THREADS))
+
+$(TOP)/5_3_trunks.odb: $(TOP)/5_3_trunks.stamp
+	bash flow/common/trunk_route.sh top $(TOP)/5_2_groute.odb $(TOP)/trunks $@ $(TOP_ROUTE_THREADS) $(TOP_ROUTE_THREADS) \
+	  > $(TOP)/logs/5_3_trunks.log 2>&1 || { tail -n 20 $(TOP)/logs/5_3_trunks.log; exit 1; }
+
+# The last router pass, like the routed ECO below, runs again with the nets of the pins named unrouted while its
+# router stops on pins with no access point (flow/common/route_retry.sh).
+TOP_ROUTE_RETRY := flow/common/route_retry.sh flow/common/unwire_pins.py
+top_retry = $(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) bash flow/common/route_retry.sh 8 $(TOP)/logs/$(2).log ROUTE_DB $(3) $(4) \
+  -- $(TOP_OPENROAD) flow/top/$(1).tcl
+
+$(TOP)/5_route.stamp: $(TOP)/5_3_trunks.odb top-stamps
+	$(call top_stamp,$< flow/top/route_finish.tcl $(TOP_ROUTE_RETRY) $(TOP_COMMON),$(TOP_ROUTE_THREADS))
+
 $(TOP)/5_route.odb: $(TOP)/5_route.stamp
-	$(call top_run,route,THREADS=$(TOP_ROUTE_THREADS),5_route)
+	$(call top_retry,route_finish,5_route,$(TOP)/5_3_trunks.odb,$(TOP)/5_route_retry.odb)
 
 # Final database, DEF, netlist and parasitics
 # The final database, then the ECO on it (flow/top/eco.tcl: flavour swaps only), which rewrites the database,
 # DEF and netlist; the parasitics hold, since no cell moves and no wire changes.
 $(TOP)/6_final.stamp: $(TOP)/5_route.odb top-stamps
-	$(call top_stamp,$< flow/top/finish.tcl flow/top/eco.tcl flow/top/eco_route.tcl $(TOP_COMMON),$(TOP_THREADS) \
+	$(call top_stamp,$< flow/top/finish.tcl flow/top/eco.tcl flow/top/eco_route.tcl $(TOP_ROUTE_RETRY) $(TOP_COMMON),$(TOP_THREADS) \
 	  $(TOP_ROUTE_THREADS))
 
 # Registers that still miss hold then take a delay cell, routed on the final database (flow/top/eco_route.tcl,
@@ -116,7 +136,7 @@ $(TOP)/6_final.stamp: $(TOP)/5_route.odb top-stamps
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/6_final.stamp
 	$(call top_run,finish,,6_finish)
 	$(call top_run,eco,,6_eco)
-	$(call top_run,eco_route,THREADS=$(TOP_ROUTE_THREADS),6_eco_route)
+	$(call top_retry,eco_route,6_eco_route,$(TOP)/6_final.odb,$(TOP)/6_final.odb)
 	$(call top_run,eco,,6_eco_2)
 
 # GDS: the kit's cells and the routed lane as instances. The stack memories have no layout and stay black boxes.

@@ -49,7 +49,7 @@ proc row_occupancy {} {
   return $rows
 }
 
-source [file join [file dirname [info script]] wire_boxes.tcl]
+source [file join [file dirname [info script]] .. flow common wire_boxes.tcl]
 
 # For the check's own test, one padded cell moves onto the one-site filler on its right and abuts the next cell.
 if {[info exists ::env(CHECK_ABUT)]} {

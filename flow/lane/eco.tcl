@@ -1,6 +1,19 @@
-# Lane ECO on the final database: the driver of each pin within 5% of the
-# slew limit at either corner moves to the SLVT flavour of its cell.
+# Lane ECO on the final database: threshold-voltage swaps only
+#   1. setup: each cell on a path with less than 5 ps of setup slack moves to
+#      its SLVT flavour (flow/common/swaps.tcl); the swaps go back if hold
+#      then fails where it passed;
+#   2. slew: the driver of each pin within 5% of the slew limit at either
+#      corner moves to the SLVT flavour of its cell.
 #
+# Setup: the route stage routes the clock trunks first and every other net
+# around them (flow/common/trunk_route.py), which the global-route stage's
+# repair did not plan for. On a probe of that route the lane's sign-off
+# missed setup by 2.2 ps on two endpoints (load_slot[1] to
+# walkers[2].walker.start_pipe, the run record on the trunk layer rule),
+# where build 5 had met it by 4.9 ps. The 5 ps margin covers the difference
+# between this stage's timer and sign-off's.
+#
+# Slew:
 # Build 5 met setup and hold at sign-off but had one pin, _42095_/B2, at
 # 324.4 ps against the Liberty limit of 320 ps. The flavours of a cell share
 # their layout, so the swap leaves every wire as it is and the extracted
@@ -9,7 +22,7 @@
 # SLVT, or a pin that no swap can reach, is listed and stops the stage.
 
 set common [file join [file dirname [info script]] .. common]
-foreach file {views.tcl checks.tcl} {
+foreach file {views.tcl checks.tcl swaps.tcl} {
   source [file join $common $file]
 }
 set_thread_count $::env(THREADS)
@@ -24,6 +37,34 @@ foreach corner {slow fast} {
   read_spef -corner $corner [file join $build 6_final.spef]
 }
 read_constraints constraints/senna_lane.sdc
+
+proc timing_line {label} {
+  puts [format "eco: %s setup %.1f ps (TNS %.1f), hold %.1f ps" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+# 1. Setup
+timing_line before
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set cells_before {}
+foreach inst [get_cells *] {
+  dict set cells_before [get_full_name $inst] [get_property $inst ref_name]
+}
+set setup_swaps [setup_swaps 5.0 4 eco]
+puts "eco: $setup_swaps cells moved to SLVT for setup"
+if {$setup_swaps && [sta::time_sta_ui [sta::worst_slack_cmd min]] < min(0.0, $hold_before)} {
+  foreach inst [get_cells *] {
+    set name [get_full_name $inst]
+    if {[get_property $inst ref_name] ne [dict get $cells_before $name]} {
+      replace_cell $inst [dict get $cells_before $name]
+    }
+  }
+  puts "eco: the setup swaps go back, since hold would fail"
+}
+timing_line "after the setup swaps"
+
+# 2. Slew
 
 # Pins within 5% of the limit, from the slew report of both corners
 set limit 320.0

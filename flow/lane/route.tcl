@@ -1,4 +1,4 @@
-# Lane detailed routing on M2 to M5 and filler in every row
+# The routed lane (flow/common/trunk_route.sh, on M2 to M5): a last router pass, and filler in every row
 
 set common [file join [file dirname [info script]] .. common]
 foreach file {views.tcl checks.tcl lef_rules.tcl} {
@@ -8,15 +8,24 @@ set_thread_count $::env(THREADS)
 suppress_message STA 1212
 set build $::env(LANE_BUILD)
 
-read_db [file join $build 5_1_grt.odb]
+# Detailed route
+# The router ran here on every net at once (build 5: 30 rounds at most, its markers falling from 13,687 after the
+# first), and the clock trunks then left M4 and M5 near other nets' pins. flow/common/trunk_route.sh now routes
+# the trunks first, in groups, and every other net around them; this stage takes its database on.
+# The database is 5_2_trunks.odb, or its copy with the nets of pins where a try of this stage stopped unrouted
+# (ROUTE_DB, set by flow/common/route_retry.sh).
+read_db $::env(ROUTE_DB)
 set_routing_layers -signal M2-M5 -clock M4-M5
 
-# Detailed route
-# The router's markers stalled near 2,300 from its fifth round on in one run, so we bound the rounds and keep
-# a marker report every fifth round.
-detailed_route -output_drc [file join $build 5_route_drc.rpt] -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1
-set violations [detailed_route_num_drvs]
-puts "route: $violations violations after detailed route"
+# Last router pass
+# The trunk route's last step routed every other net with the trunks held as obstructions, and its router
+# counted no markers at its end, yet the probe lane's sign-off found three M2 end-of-line markers there, and a
+# new router session on the probe top's routed database counted 92 in its first round. Here the router reads
+# the whole routed lane once more, every net an ordinary net, and repairs what it finds, on the pin access that
+# the trunk route found (-no_pin_access).
+detailed_route -output_drc [file join $build 5_route_drc.rpt] -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1 \
+  -no_pin_access
+puts "route: [detailed_route_num_drvs] violations after the last router pass"
 
 # Markers left by the router stay in the database for the sign-off's routing check and for the ECO stage.
 write_db [file join $build 5_route.odb]

@@ -33,26 +33,7 @@ proc timing_line {label} {
 }
 timing_line before
 
-proc faster_flavour {cell} {
-  if {[regexp {^(.+_ASAP7_75t_)(L|R)$} $cell -> stem]} {
-    return ${stem}SL
-  }
-  return ""
-}
-proc leaf_driver {pin} {
-  if {[get_property $pin direction] ne "output"} {
-    return ""
-  }
-  set inst [get_cells -quiet -of_objects $pin]
-  if {![llength $inst] || [get_property $inst is_hierarchical]} {
-    return ""
-  }
-  set cell [get_property $inst ref_name]
-  if {[regexp {^(SDF|DFF|ICG|senna_lane|fakeram)} $cell]} {
-    return ""
-  }
-  return $inst
-}
+source [file join $common swaps.tcl]
 # 1. Hold
 # The cell that drives a register's data pin on a path that misses hold
 # moves one flavour slower (SL to L, L to R), where the setup slack at its
@@ -111,30 +92,8 @@ timing_line "after the hold swaps"
 
 # 2. Setup
 # Each cell that drives a pin on a path that misses setup moves to SLVT, path
-# by path from the worst, while the path still misses. (repair_timing with
-# the swap as its only move stopped the program in the global router's
-# callback on the routed database.)
-set setup_swaps 0
-for {set round 1} {$round <= 4} {incr round} {
-  # The cells of this round's failing paths are gathered first, since the
-  # swaps change the paths.
-  set cells {}
-  foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
-    foreach point [get_property $end points] {
-      set inst [leaf_driver [get_property $point pin]]
-      if {$inst eq ""} continue
-      set faster [faster_flavour [get_property $inst ref_name]]
-      if {$faster ne ""} {
-        dict set cells [get_full_name $inst] $faster
-      }
-    }
-  }
-  if {![dict size $cells]} break
-  dict for {name faster} $cells {
-    replace_cell [get_cells $name] $faster
-  }
-  incr setup_swaps [dict size $cells]
-}
+# by path from the worst, while the path still misses (flow/common/swaps.tcl).
+set setup_swaps [setup_swaps 0 4 eco]
 puts "eco: $setup_swaps cells moved to SLVT for setup"
 timing_line "after the setup swaps"
 

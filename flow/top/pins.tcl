@@ -129,8 +129,8 @@ foreach name $lanes index {0 1 2 3} {
 
 set north_ports [ports_matching {coef_valid coef_ready coef_desc* coef_data* cmd_valid cmd_ready cmd_data*}]
 set south_ports {}
-foreach port [ports_matching {rate_valid rate_ready rate_data* rst_n apb_pclk apb_presetn apb_p* scan_en scan_in* scan_out*}] {
-  if {$port ni $placed_scan} {
+foreach port [ports_matching {rate_valid rate_ready rate_data* rst_n apb_presetn apb_p* scan_en scan_in* scan_out*}] {
+  if {$port ni $placed_scan && $port ne "apb_pclk"} {
     lappend south_ports $port
   }
 }
@@ -144,6 +144,13 @@ place_edge $south_ports south M5 $m5_free $stride
 set middle [expr {($spine_west + $spine_east) / 2}]
 set m7_free [free_tracks M7 [expr {$middle - 2.0}] [expr {$middle + 2.0}] {}]
 place_edge [ports_matching clk] south M7 [list [lindex $m7_free [expr {[llength $m7_free] / 2}]]] 1
+# The APB clock enters on M7 too, 2.5 to 3 um west of it, so that both clock
+# trunks start on their own layers: with apb_pclk on an M5 pin among the APB
+# ports, the trunk's wire from the pin to its first via up was the one
+# segment off the trunk layers that the trunk route left at the top (the run
+# record on the trunk layer rule).
+set m7_apb [free_tracks M7 [expr {$middle - 3.0}] [expr {$middle - 2.5}] {}]
+place_edge [ports_matching apb_pclk] south M7 [list [lindex $m7_apb [expr {[llength $m7_apb] / 2}]]] 1
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

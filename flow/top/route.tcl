@@ -1,4 +1,6 @@
-# Routing of the top on M2 to M7, with filler in the spine and channels
+# Global routing of the top on M2 to M7 again, and the lane's M5 obstruction, for the detailed routing of
+# flow/common/trunk_route.sh (clock trunks first, then every other net around them); flow/top/route_finish.tcl
+# then takes the routed database on to filler.
 source [file join [file dirname [info script]] settings.tcl]
 source [file join $common clock.tcl]
 
@@ -79,42 +81,4 @@ if {!$restored} {
 }
 puts "route: $restored M5 obstruction shapes of the lane's view restored on its master"
 
-# Detailed route
-# On the first full pass the first round took 27 minutes and left 24,960
-# markers, and the second took 35 and left 15,036. With the flow of commit
-# 9049efc, at 10 threads, rounds one to five left 15,173, 6,048, 5,180,
-# 3,345 and 3,148 markers in 19, 23, 11, 13 and 12 minutes: the count had
-# levelled off, and twenty rounds would not end within a working session.
-# Run C's four rounds left 9,283, 2,440, 1,612 and 322 markers (19, 23, 9
-# and 10 minutes), still falling by four fifths in the last round, so the
-# router now runs six rounds, and writes its markers after each; what it
-# leaves stays in the database for sign-off's routing check.
-detailed_route -output_drc [file join $build 5_route_drc.rpt] -drc_report_iter_step 1 \
-  -droute_end_iter 5 -verbose 1
-set violations [detailed_route_num_drvs]
-puts "route: $violations violations after detailed route"
-
-# Antennas
-# The kit's technology LEF states no antenna rules, so the check on the
-# routed wires finds nothing to repair. It runs so that a rule added to the
-# LEF would stop the stage here.
-set antennas [check_antennas]
-if {$antennas} {
-  error "route: $antennas nets break the antenna rules"
-}
-
-# The routed database is written before the filler, so that a failure there
-# does not lose the route.
-write_db [file join $build 5_route.odb]
-
-# Filler in every gap of the spine's and channels' rows, the taps kept
-# The placer wants a filler of each threshold voltage that the rows hold
-# (DPL-0050 with the RVT filler alone).
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
-  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
-check_supplies {VDD VSS}
-
-# Markers left by the router stay in the database for sign-off's routing check.
-write_db [file join $build 5_route.odb]
+write_db [file join $build 5_2_groute.odb]

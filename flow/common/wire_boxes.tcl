@@ -1,4 +1,5 @@
-# Shared by scripts/check_rules.tcl and the routing probes in scripts/probes
+# Shared by the trunk routing stage (flow/common/trunk_route.py), scripts/check_rules.tcl and the routing probes
+# in scripts/probes
 
 # Shapes of a routed wire as {layer kind x_min y_min x_max y_max}, kind being wire or via, with each via given
 # as its boxes on their layers. The path iterator reuses its shape, so each is copied out at once.

@@ -1,6 +1,6 @@
-# Probe, not in the flow: clock trunks routed ahead of every other net, so that no trunk segment lies below the
-# trunk layers farther than 1 um from a pin of its own net. Run with openroad -python -no_init; the driver
-# trunk_rounds_run.sh calls it once for each step, each in a session of its own.
+# Clock trunks routed ahead of every other net, so that no trunk segment lies below the trunk layers farther
+# than 1 um from a pin of its own net: the detailed routing of both levels. Run with openroad -python -no_init;
+# the driver flow/common/trunk_route.sh calls it once for each step, each in a session of its own.
 #
 # The detailed router, given a trunk net alone, still changes M4 tracks over M3 wherever it likes (the run
 # record on the trunk layer rule). Here every layer below the trunk layers is blocked over the whole block except
@@ -15,15 +15,20 @@
 # again with smaller holes. The rest step then brings back every other net with its guides and routes it around
 # the trunks, held as obstructions; at the end every net is an ordinary routed net again.
 #
+# STEP=access  pin access of IN (the global-routed database), written to OUT
 # STEP=plan    colour the trunk nets of ORIG (the global-routed database) into groups, written to TRUNK_GROUPS
-# STEP=<k>     route group k from IN (ORIG for k=1) to OUT
+# STEP=<k>     route group k from IN (the access step's database for k=1) to OUT
 # STEP=fix     route the nets in FIX_NETS (comma-separated) again, with holes of REACH um
 # STEP=rest    route every other net from IN to OUT
-# Also: PROBE_LEVEL (lane or top), THREADS, REACH (um round each pin, default 0.85), ITERS (router rounds).
+# Also: TRUNK_LEVEL (lane or top), THREADS, REACH (um round each pin, default 0.85), ITERS (router rounds).
 #
-# The router's stored pin access is cleared on every pin first: with nets held back as special, the router
-# crashed in reading or writing it (signal 11 in drt::io::Parser::setAccessPoints and in
-# drt::io::Writer::updateDbAccessPoints) in rounds where it was kept.
+# Pin access is found once, on the global-routed database with no obstruction in place (STEP=access), and every
+# router step runs on it with -no_pin_access. Steps that found their own pin access with the trunks held as
+# obstructions chose other access points for some pins (an M2 access from the east end of a scan flop's SE pin
+# on the probe lane), and a later router session, finding access anew, stopped on those pins (DRT-1231, "does
+# not have access point"), so no routed database could take an ECO route. The probe had also cleared the stored
+# access on every pin in each step, since the router crashed (signal 11 in drt::io::Parser::setAccessPoints and
+# drt::io::Writer::updateDbAccessPoints) when some pins had stored access and the held nets' pins had none.
 import json
 import os
 import sys
@@ -32,8 +37,7 @@ import odb
 from openroad import Design, Tech
 
 here = os.path.dirname(os.path.abspath(__file__))
-flow = os.path.join(here, "..", "..", "flow")
-LEVEL = os.environ.get("PROBE_LEVEL", "lane")
+LEVEL = os.environ["TRUNK_LEVEL"]
 STEP = os.environ["STEP"]
 ORIG = os.environ["ORIG"]
 GROUPS = os.environ["TRUNK_GROUPS"]
@@ -46,13 +50,13 @@ ITERS = os.environ.get("ITERS", "30")
 tech = Tech()
 design = Design(tech)
 design.readDb(IN)
-design.evalTclString(f"foreach f {{views.tcl checks.tcl lef_rules.tcl clock.tcl}} {{source {flow}/common/$f}}")
-design.evalTclString(f"source {here}/trunk_windows.tcl")
-design.evalTclString(f"source {here}/../wire_boxes.tcl")
+design.evalTclString(f"foreach f {{lef_rules.tcl clock.tcl trunk_segments.tcl wire_boxes.tcl}} {{source {here}/$f}}")
 design.evalTclString(f"set_thread_count {THREADS}")
 block = design.getBlock()
 T = block.getTech()
 dbu = block.getDbUnitsPerMicron()
+if LEVEL not in ("lane", "top"):
+    raise SystemExit(f"trunk_route: no level {LEVEL}")
 if LEVEL == "lane":
     ports, low, trunk_layers = ["clk"], ["M2", "M3"], ["M4", "M5"]
     route_cmd = "set_routing_layers -signal M2-M5 -clock M4-M5"
@@ -78,6 +82,14 @@ def holes(net):
 def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
+
+if STEP == "access":
+    # Pin access of every pin, found once on the global-routed database with no obstruction in place
+    design.evalTclString(route_cmd)
+    design.evalTclString("pin_access")
+    design.evalTclString(f"write_db {OUT}")
+    print("access: pin access written", flush=True)
+    os._exit(0)
 
 if STEP == "plan":
     guides = {}
@@ -157,8 +169,6 @@ for n in current:
     block.findNet(n).clearSpecial()
     restore_guides(block.findNet(n))
 
-for iterm in block.getITerms():
-    iterm.clearPrefAccessPoints()
 
 obstructions, wires = [], {}
 for n in done:
@@ -199,7 +209,8 @@ routed_now = "every other net" if STEP == "rest" else f"{len(current)} nets"
 print(f"step {STEP}: {routed_now} routed, {len(done)} trunk nets held as obstructions, "
       f"{len(obstructions)} obstructions", flush=True)
 design.evalTclString(route_cmd)
-design.evalTclString(f"detailed_route -output_drc {OUT}.drc.rpt -drc_report_iter_step 5 -droute_end_iter {ITERS} -verbose 1")
+design.evalTclString(f"detailed_route -output_drc {OUT}.drc.rpt -drc_report_iter_step 5 -droute_end_iter {ITERS} "
+                     "-verbose 1 -no_pin_access")
 print(f"step {STEP}: markers", design.evalTclString("detailed_route_num_drvs"), flush=True)
 
 for obstruction in obstructions:
