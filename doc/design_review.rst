@@ -106,11 +106,13 @@ directed step of the bench.
        and on the routed top (``runs/top_first_pass.rst``: ``clk`` on M7,
        66 trunk segments off M6 and M7, open; run C of
        ``runs/top_third_pass.rst``, commit 7f7fc73: ``clk`` on M7, 58
-       segments, open; run J3 and its rebuilds: 30, open). A probe outside
-       the flow that routes the trunks first, in groups
-       (``runs/trunk_rounds.rst``), passes the lane's rule on its routed
-       database and leaves one top segment, at the ``apb_pclk`` port's M5
-       pin; not in the flow yet.
+       segments, open; run J3 and its rebuilds: 30, open). Since commit
+       c724195 the flow routes the trunks first, in groups
+       (``runs/trunk_route.rst``): on its rebuild the lane's rule check
+       passes (no segment off M4 and M5 beyond 1 um of a pin, 136 nets,
+       trunk spacing passing) with the lane SIGNOFF PASS, and the top's
+       rule check finds 3 segments, all of ``apb_pclk`` within 0.6 um of
+       its M7 port (127 of 128 trunk nets pass), open.
    * - DR-7
      - The plan's own state needs at least 4,551 flops, and the macros' 50 ps
        of hold adds about 2,000 buffers, so the cells come to about

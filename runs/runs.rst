@@ -505,3 +505,14 @@ the macros. The commit is the one that holds the run's scripts and RTL.
      - the rest step's router: 0 markers on both levels; trunk rule: lane passes, top 1 segment (apb_pclk at its M5 port pin)
      - as build 5 and run J3
      - trunk_rounds.rst
+   * - rebuild of both levels from synthesis on a new machine, trunks routed first at both levels (stages' own make targets, not one make signoff)
+     - c724195
+     - lane and top
+     - GDS and views of both levels, whole sign-off of each in both modes (lane SIGNOFF PASS, 28 passed; top SIGNOFF OPEN, 29 passed, open: ir on its 'tool:' row, tried again with signoff 1.6d: 9.26% and 9.90%), own checks 15 of 16 (the top's trunk rule fails on 3 segments of apb_pclk at its port)
+     - lane +11.1 (sign-off), top +1.1 (sign-off); +1.1 in flat timing
+     - 0 (flat timing, both levels)
+     - lane +7.4 (sign-off), top +2.7 (sign-off); +1.9 in flat timing
+     - not read
+     - the last router pass: 0 markers at both levels, the top's routed ECO 0; trunk rule: lane passes, top 3 segments
+     - lane 5,726 um2, top 3,283 um2 (sign-off)
+     - trunk_route.rst, rebuild_c724195.txt

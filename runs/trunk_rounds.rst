@@ -76,7 +76,9 @@ The method
 ----------
 
 ``scripts/probes/trunk_rounds.py``, with ``scripts/probes/trunk_rounds_run.sh``
-as its driver, is a probe and not in the flow. It starts from a level's
+as its driver, was a probe and not in the flow; commit c724195 moved both
+into the flow as ``flow/common/trunk_route.py`` and
+``flow/common/trunk_route.sh`` (``runs/trunk_route.rst``). It starts from a level's
 global-routed database (``5_1_grt.odb``):
 
 1. plan: the trunk nets are coloured into groups. Two nets share a group
