@@ -14,9 +14,8 @@ pass-through.
 
 **Status: commit c724195 routes the clock trunks first at both levels.
 Rebuilt from synthesis on a new machine, the lane reads SIGNOFF PASS and
-meets the clock trunk layer rule; the top reads SIGNOFF OPEN, with only sign-off's drop check open on
-its 'tool:' row.** Figures
-below come from that rebuild (`runs/trunk_route.rst`, excerpt in
+meets the clock trunk layer rule; the top reads SIGNOFF OPEN, with only sign-off's drop check
+open on its 'tool:' row.** Figures below come from that rebuild (`runs/trunk_route.rst`, excerpt in
 `runs/rebuild_c724195.txt`), run with the stages' own make targets and not
 as one `make signoff`, unless a row names an earlier run. The lane (RTL of
 commit c3630b8, flow of commit c724195) gives **SIGNOFF PASS**, 28 passed,
@@ -55,9 +54,9 @@ from `runs/top_fifth_pass.rst`. Earlier runs are in `runs/runs.rst`.
 | Lane instances | about 25,000 | 38,738 routed cells with 6,053 flops at `SLOTS` = 4, the smallest value allowed | `runs/lane_rebuild.rst` |
 | Static IR drop | 0.5% lane, 1.5% top | rebuild of c724195: lane 0.31% (sign-off); top: sign-off puts each lane's current into one node and reads 9.26% and 9.90% there (a 'tool:' row, tried again on this rebuild with signoff 1.6d, as on runs C, F, H, I and J3); the flow's analysis with each lane's current spread over its via stacks reads 1.32% (pass; 1.32% on runs I1, I2 and J3) | `runs/trunk_route.rst`, `runs/top_sixth_pass.rst` |
 | Cross-lane skew | 100 ps | rebuild of c724195: 39.4 ps at SS, 32.9 TT, 29.9 FF (flat timing); run J3: 48.6 ps at SS | `runs/trunk_route.rst`, `runs/top_seventh_pass.rst` |
-| Port skew | 5% of the period (47.2 ps) | passes on runs D to J at every corner (run C: 52.2 ps) | `runs/top_sixth_pass.rst` |
-| Slew | 320 ps | runs I1, I2 and J3: no pin over (the scan enable's 43 pins at up to 416 ps before the routed ECO split their buffer's loads) | `runs/top_sixth_pass.rst` |
-| Clock slew | 60 ps at TT | runs J1 and J3: 49.47 ps, worst at pass-through stage 8 (pass); run I2: 60.24 ps at 6 registers of stage 8 (fails); run I1: 70.98 ps at 27 | `runs/top_seventh_pass.rst`, `runs/top_sixth_pass.rst` |
+| Port skew | 5% of the period (47.2 ps) | rebuild of c724195: 32.2 ps (sign-off, pass); passes on runs D to J at every corner (run C: 52.2 ps) | `runs/trunk_route.rst`, `runs/top_sixth_pass.rst` |
+| Slew | 320 ps | rebuild of c724195: no pin over after the routed ECO enlarged one channel repeater (sign-off's electrical check passes); runs I1, I2 and J3: no pin over | `runs/trunk_route.rst`, `runs/top_sixth_pass.rst` |
+| Clock slew | 60 ps at TT | rebuild of c724195: 44.33 ps (sign-off, pass); runs J1 and J3: 49.47 ps, worst at pass-through stage 8; run I2: 60.24 ps (fails) | `runs/trunk_route.rst`, `runs/top_seventh_pass.rst` |
 | Lane sign-off | SIGNOFF PASS | rebuild of c724195: **SIGNOFF PASS**, both modes, 28 passed; build 5 and its rebuilds by `make signoff`: SIGNOFF PASS | `runs/trunk_route.rst`, `runs/lane_rebuild.rst` |
 | Top sign-off | SIGNOFF PASS | not yet: rebuild of c724195, both modes: **SIGNOFF OPEN**, 29 passed (slack, clocks with clock slew 44.3 ps, electrical, routing with 0 router markers, lvs, drc, gatesim, mutants among them), open: ir ('tool:'); run J3 and its rebuilds by `make signoff` on commits bd2d48c to 28ef92f: SIGNOFF OPEN, 29 passed, open: ir | `runs/trunk_route.rst`, `runs/top_seventh_pass.rst` |
 | Manufacturability rule check | no violation | rebuild of c724195 (trunks routed first, in groups): lane passes (no trunk segment off M4 and M5 beyond 1 um of a pin, 136 nets; trunk spacing, padding); top fails on 3 segments, all of `apb_pclk` within 0.6 um of its M7 port (127 of 128 trunk nets pass; trunk spacing, padding and reserved M7 tracks pass); before: 35 lane segments (build 5) and 30 top (run J3) | `make check-rules-lane`, `make check-rules-top`, `runs/trunk_route.rst` |
