@@ -62,7 +62,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=config_in_reset",
-      "+test=apb"
+      "+test=apb",
+      "+test=counter_reset"
     ]
   },
   "spec": "doc/spec.rst",

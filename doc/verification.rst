@@ -32,23 +32,89 @@ Testbench runs
      - Hold, commit into the start depth and another, release, stale slots,
        every refusal, ``SELECT`` with all 16 slots running, DR-2 and DR-3's
        cases, the protocol models' counterexamples and the protocol cases
-       below.
+       below. It ends with the cases of two ``SELECT`` commands in a row and
+       of the command order (below).
    * - ``test=core_reset``, ``test=apb_reset``
      - Each reset alone in mid-traffic, with a candidate and an APB access in
-       the first cycle after the reset ends.
+       the first cycle after the reset ends. ``test=apb_reset`` ends with the
+       case of an APB reset under a waiting first beat (below).
    * - ``test=config_in_reset``
      - A ``LANE_ENABLE`` write while ``rst_n`` is low (DR-4).
    * - ``test=apb``
      - Every register, every ``apb_pslverr`` case, lane enables steering
        candidates, the counters, and a disabled lane taking snapshot writes
        and readouts.
+   * - ``test=counter_reset``
+     - Counter reads across core resets (below).
 
-All eleven runs take 16 to 20 s together. ``make bench-faults`` plants 21
+All twelve runs take 12 to 16 s together. Sign-off allows a bench twelve
+runs, so new cases join an existing run where they fit. Each of the cases
+below can also be run alone with ``make bench-one``, under the name given. ``make bench-faults`` plants 21
 faults in the bench's view of the design (a wrong rate bit, a one-cycle
 pass-through, a transfer during reset and so on) and each one fails its run.
 
 The lane, the walker and the top each have a unit bench of their own in
 ``tests/unit``, which replays vectors from the reference model.
+
+Epochs, command order and counters
+----------------------------------
+
+These cases check the rules of the specification's sections *Dispatcher*,
+*Snapshot stack and commands* and *APB registers and crossings* where two
+requests meet. Each starts from a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it shows
+   * - ``two_selects``
+     - Six slots run with ``rate_ready`` low, so ``SELECT 1`` waits, and the
+       command port takes ``SELECT 2`` behind it. A first beat X with the
+       epoch bit of ``SELECT 2`` then waits until ``SELECT 2`` has finished
+       and is rated from depth 2, although its bit is also that of the
+       epoch before ``SELECT 1``. In a second variant a first beat Z with
+       the other bit comes first. It belongs to the epoch of ``SELECT 1`` and
+       is rated from depth 1. In a third, all 16 slots run and a first beat
+       W of the current epoch is already waiting when ``SELECT 2`` is taken.
+       W is taken in the current epoch from depth 0, and X still waits for
+       ``SELECT 2``. Depths 0, 1 and 2 give X and Z different rates.
+   * - ``command_order``
+     - ``SELECT 1`` waits for eight running slots, and a ``COPY`` or an
+       ``INIT`` waits behind it in the queue. A ``COMMIT`` of a held
+       candidate H sent next stays behind that command. After a ``COPY`` of
+       depth 3 into depth 2 and a ``COMMIT`` into depth 2, depth 2 holds H's
+       final state. After a ``COPY`` of depth 2 into depth 3 and the same
+       ``COMMIT``, depth 3 holds the old depth 2. After an ``INIT`` the
+       ``COMMIT`` is refused, since the ``INIT`` made H stale, and
+       ``REFUSED`` counts it.
+   * - ``apb_reset_hold``
+     - Every slot is busy and a first beat X of the current epoch waits when
+       a ``SELECT`` is sent, and then ``apb_presetn`` is low for a few
+       cycles. A ``SELECT`` with nothing to load stays in the queue through
+       the reset, as ``STATUS`` shows. A ``SELECT`` that loads does not start
+       its load, although its last running slot frees while the ports are
+       closed. In both, X is taken in its own epoch once the ports reopen,
+       and the ``SELECT`` finishes after it.
+   * - ``counter_reset``
+     - In each of 150 steps the bench makes counts, takes a snapshot and
+       reads one counter, with ``rst_n`` falling 200 ps later than in the
+       step before. The falls cover four ``apb_pclk`` periods before the
+       read's setup and the whole read. The bench moves ``rst_n`` at once
+       for this, instead of a quarter period after a ``clk`` edge. Each read
+       returns the snapshot or 0. Every counter reads 0 after the reset and
+       again after new counts, until the next snapshot. Finally an APB reset
+       alone keeps the snapshot.
+
+Where a read returns 0 and where it returns the snapshot depends on when the
+APB side sees the core's reset, so the bench only requires both outcomes in
+the sweep. A torn value cannot appear in a simulation without delays. So a
+separate checker, which ``make bench`` binds into the testbench, watches the
+core's held counters. They must not change in the setup or access phase of a
+counter read. A read that waits for a snapshot in flight is the one
+exception, and they may then change in its setup or wait cycles but not in
+its last cycle. The checker reaches inside the design, which the sign-off
+bench must not do, so sign-off runs ``test=counter_reset`` without it.
 
 Protocol cases
 --------------

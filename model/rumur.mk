@@ -16,8 +16,9 @@ model:
 
 # Each run must fail with the named error: the planted errors, a first beat
 # that closes the open candidate only when it is accepted, the specification
-# without the decisions of section Protocol models, and the top without the
-# two rules of a pending SELECT.
+# without the decisions of section Protocol models, the top without the two
+# rules of a pending SELECT, a COMMIT that passes an INIT or COPY, and a
+# dispatcher that judges a first beat by its epoch bit alone.
 model-faults:
 	$(RUMUR_CHECK) $(MESSAGES) planted_commit_stale "COMMIT from a changed start depth" $(RUMUR_OUT) $(THREADS) PLANT_COMMIT_STALE=true
 	$(RUMUR_CHECK) $(MESSAGES) planted_select_skips_changed "candidate does not start from the depth its epoch loaded" $(RUMUR_OUT) $(THREADS) PLANT_SELECT_SKIPS_CHANGED=true
@@ -31,3 +32,5 @@ model-faults:
 	$(RUMUR_CHECK) $(MESSAGES) written_lane_clock_stopped "candidate does not start from the depth its epoch loaded" $(RUMUR_OUT) $(THREADS) LANES=2 SLOTS=1 LANE_TOGGLE=true LANE_CLOCK_ON_REQUEST=false
 	$(RUMUR_CHECK) $(MESSAGES) written_current_epoch_select "first beat that waited for its SELECT is left behind" $(RUMUR_OUT) $(THREADS) CURRENT_EPOCH_PLACED=false
 	$(RUMUR_CHECK) $(MESSAGES) written_commit_behind_select "COMMIT overtakes a SELECT of its depth" $(RUMUR_OUT) $(THREADS) COMMIT_WAITS_FOR_SELECT=false
+	$(RUMUR_CHECK) $(MESSAGES) written_commit_passes_copy "COMMIT overtakes an INIT or COPY" $(RUMUR_OUT) $(THREADS) COMMIT_KEEPS_ORDER=false
+	$(RUMUR_CHECK) $(MESSAGES) written_epoch_bit_only "first beat placed before its epoch" $(RUMUR_OUT) $(THREADS) EPOCH_COUNTS_SELECTS=false

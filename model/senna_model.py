@@ -424,6 +424,7 @@ class Block:
         self.slot_count = slots
         self.stack = [ContextSet() for _ in range(DEPTHS)]
         self.enable = (1 << lanes) - 1
+        self.held = (0, 0, 0, 0)
         self.reset()
 
     def reset(self):
@@ -436,6 +437,7 @@ class Block:
         self.select_pending = None
         self.deferred = []
         self.waiting = None
+        self.waiting_ahead = 0
         self.results = []
         self.open = None
         self.error = 0
@@ -443,10 +445,12 @@ class Block:
         self.context_bins = 0
         self.bypass_bits = 0
         self.refused = 0
+        self.counters_cleared = True
 
     def apb_reset(self):
         self.enable = (1 << self.lane_count) - 1
         self.configured = False
+        self.advance()
 
     def configure(self, enable=None, clear_error=False):
         if enable is not None:
@@ -454,6 +458,22 @@ class Block:
         if clear_error:
             self.error = 0
         self.configured = True
+        self.advance()
+
+    # counter registers
+
+    def take_snapshot(self):
+        """A write of 1 to SNAPSHOT: the held registers take the counters."""
+        self.held = (self.candidates, self.context_bins, self.bypass_bits, self.refused)
+        self.counters_cleared = False
+
+    def counter_reads(self):
+        """What CANDIDATES, CONTEXT_BINS, BYPASS_BITS and REFUSED read now."""
+        # The held registers keep their values through rst_n, but the APB side reads 0 from
+        # them once it has seen the core's reset, until the next snapshot.
+        if self.counters_cleared:
+            return (0, 0, 0, 0)
+        return self.held
 
     def slot(self, lane, index):
         if lane < self.lane_count and index < self.slot_count:
@@ -488,10 +508,13 @@ class Block:
         if opcode == OP_SELECT:
             return self.select_pending is not None or bool(waiting) or self.first_waits()
         if opcode == OP_COMMIT:
+            # A COMMIT goes ahead only of SELECTs that wait for the pending one and load another
+            # depth. A SELECT that a first beat keeps queued while none is pending holds it.
             destination = (word >> 18) & 3
-            return (self.select_pending == destination
-                    or any(kind == OP_SELECT and other & 3 == destination for kind, other in waiting)
-                    or any(kind == OP_COMMIT for kind, _ in waiting))
+            if self.select_pending == destination:
+                return True
+            return any(kind != OP_SELECT or self.select_pending is None or other & 3 == destination
+                       for kind, other in waiting)
         if opcode == OP_RELEASE:
             return any(kind == OP_COMMIT and other & 0x1F == word & 0x1F for kind, other in waiting)
         return False
@@ -557,23 +580,28 @@ class Block:
     def select(self, depth):
         self.epoch ^= 1
         if depth == self.loaded and not self.changed:
+            self.select_finished()
             return True
         self.select_pending = depth
         self.finish_select()
         return True
 
     def finish_select(self):
-        # A first beat of the ending epoch that waits for a free slot goes before the load.
-        if self.select_pending is None or self.running():
-            return
-        if self.waiting is not None and self.can_start(self.waiting):
+        # A first beat of the ending epoch that waits for a free slot goes before the load,
+        # even while an APB reset keeps the ports closed.
+        if self.select_pending is None or self.running() or self.first_waits():
             return
         depth = self.select_pending
         self.snapshot = self.stack[depth].copy()
         self.loaded = depth
         self.changed = set()
         self.select_pending = None
+        self.select_finished()
         self.advance()
+
+    def select_finished(self):
+        if self.waiting is not None and self.waiting_ahead:
+            self.waiting_ahead -= 1
 
     def select_words(self, depth):
         """Words a SELECT of this depth writes into each lane now (0 when it finishes at once)."""
@@ -587,18 +615,37 @@ class Block:
         """The epoch of the first beats placed now; a pending SELECT has toggled the epoch already."""
         return self.epoch ^ (self.select_pending is not None)
 
+    def outstanding_selects(self):
+        """SELECTs taken by the command port that have not finished: the pending one and the queued ones."""
+        queued = sum(1 for word in self.deferred[:2] if (word >> 29) & 7 == OP_SELECT)
+        return (self.select_pending is not None) + queued
+
+    def epochs_ahead(self, desc):
+        """SELECTs that must finish before the epoch of a first beat presented now."""
+        # The bit tells only two epochs apart, so we take the latest epoch with the beat's bit
+        # among the current one and those of the outstanding SELECTs.
+        outstanding = self.outstanding_selects()
+        if (desc >> 16) & 1 == (self.current_epoch() ^ outstanding) & 1:
+            return outstanding
+        return max(outstanding - 1, 0)
+
+    def beat_current(self, desc):
+        """Whether a first beat belongs to the current epoch."""
+        ahead = self.waiting_ahead if desc == self.waiting else self.epochs_ahead(desc)
+        return ahead == 0 and (desc >> 16) & 1 == self.current_epoch()
+
     def can_start(self, desc):
         if not self.configured or self.loaded is None:
             return False
-        if (desc >> 16) & 1 != self.current_epoch():
+        if not self.beat_current(desc):
             return False
         return self.choose() is not None
 
     def first_waits(self):
         """A waiting first beat of the current epoch will get a slot without a command."""
-        if self.waiting is None or not self.configured or self.loaded is None:
+        if self.waiting is None or self.loaded is None:
             return False
-        if (self.waiting >> 16) & 1 != self.current_epoch():
+        if not self.beat_current(self.waiting):
             return False
         return any((self.enable >> slot.lane) & 1 and slot.state in ("free", "running")
                    for lane in self.slots for slot in lane)
@@ -618,9 +665,12 @@ class Block:
         if (desc >> 31) & 1:
             self.close()
             if not self.can_start(desc):
-                self.waiting = desc
+                if desc != self.waiting:
+                    self.waiting_ahead = self.epochs_ahead(desc)
+                    self.waiting = desc
                 return False
             self.waiting = None
+            self.waiting_ahead = 0
             slot = self.choose()
             info = BlockInfo.from_desc(desc)
             slot.state = "running"
@@ -680,6 +730,7 @@ class Block:
         else:
             self.free(slot)
         self.finish_select()
+        self.advance()
         return word
 
     def free(self, slot):
@@ -949,10 +1000,191 @@ def test_select_order():
     check(block.changed, "COMMIT into the loaded depth changes words")
 
 
+def test_two_selects():
+    info = BlockInfo(2, 2, 0, 1, 0)
+    levels = pack_levels([3, -1] + [0] * 14)
+    bins = candidate_bins(info, {(0, 0): levels})
+    start = ContextSet().init(32)
+
+    # depth 0 loaded, depth 2 holds a committed candidate
+    block = Block()
+    block.configure()
+    block.command(command_word(OP_INIT, qp=32))
+    block.command(command_word(OP_SELECT, depth=0))
+    held = block.coef(first_desc(info, 1, 1, hold=1, last=1), levels)
+    block.take_result(*held)
+    block.command(command_word(OP_COMMIT, lane=held[0], slot=held[1], tag=1, dst=2))
+    check(block.stack[2] != block.stack[0], "depth 2 differs from depth 0")
+    running = [block.coef(first_desc(info, tag, 1, last=1), levels) for tag in range(2, 8)]
+
+    # a beat with the current bit behind two SELECTs belongs to the second one
+    block.command(command_word(OP_SELECT, depth=1))
+    block.command(command_word(OP_SELECT, depth=2))
+    check(block.select_pending == 1 and len(block.deferred) == 1, "SELECT 1 pending and SELECT 2 queued")
+    late = first_desc(info, 8, 1, last=1)
+    check(block.coef(late, levels) is False, "first beat behind two SELECTs waits")
+    expected = block.stack[2].copy().rate(*bins)
+    for place in running:
+        block.take_result(*place)
+    check(block.select_pending is None and block.loaded == 2 and not block.deferred, "both SELECTs finish")
+    place = block.coef(late, levels)
+    check(place not in (False, None), "first beat placed after SELECT 2")
+    check(block.take_result(*place) & MASK32 == expected, "first beat rated from depth 2")
+
+    # with the other bit it belongs to the first SELECT's epoch and keeps the second queued
+    running = [block.coef(first_desc(info, tag, 1, last=1), levels) for tag in range(9, 15)]
+    block.command(command_word(OP_SELECT, depth=1))
+    block.command(command_word(OP_SELECT, depth=0))
+    early = first_desc(info, 15, 0, last=1)
+    check(block.coef(early, levels) is False, "first beat of the next epoch waits")
+    for place in running:
+        block.take_result(*place)
+    check(block.loaded == 1 and block.select_pending is None and len(block.deferred) == 1,
+          "second SELECT held for the beat of the first one's epoch")
+    place = block.coef(early, levels)
+    check(place not in (False, None) and block.select_pending == 0, "beat placed, then the second SELECT")
+    check(block.take_result(*place) & MASK32 == start.copy().rate(*bins), "first beat rated from depth 1")
+    check(block.loaded == 0, "second SELECT loads after the beat")
+
+    # a beat waiting when the second SELECT is taken is judged without it
+    block = Block(lanes=1, slots=2)
+    block.configure()
+    block.command(command_word(OP_INIT, qp=32))
+    block.command(command_word(OP_SELECT, depth=0))
+    running = [block.coef(first_desc(info, tag, 1, last=1), levels) for tag in (1, 2)]
+    block.command(command_word(OP_SELECT, depth=1))
+    waiting = first_desc(info, 3, 1, last=1)
+    check(block.coef(waiting, levels) is False, "late beat of the current epoch waits for a slot")
+    block.command(command_word(OP_SELECT, depth=2))
+    block.take_result(*running[0])
+    check(block.coef(waiting, levels) == running[0], "late beat placed in the current epoch")
+
+
+def test_commit_order():
+    info = BlockInfo(2, 2, 0, 1, 0)
+    levels = pack_levels([3, -1] + [0] * 14)
+    start = ContextSet().init(32)
+    winner = start.copy()
+    winner.rate(*candidate_bins(info, {(0, 0): levels}))
+
+    def loaded_block(lanes=LANES, slots=SLOTS):
+        block = Block(lanes, slots)
+        block.configure()
+        block.command(command_word(OP_INIT, qp=32))
+        block.command(command_word(OP_SELECT, depth=0))
+        held = block.coef(first_desc(info, 1, 1, hold=1, last=1), levels)
+        block.take_result(*held)
+        return block, held
+
+    # a COMMIT waits behind a COPY that a pending SELECT holds back
+    block, held = loaded_block()
+    running = [block.coef(first_desc(info, tag, 1, last=1), levels) for tag in range(2, 10)]
+    block.command(command_word(OP_SELECT, depth=1))
+    block.command(command_word(OP_COPY, src=3, dst=2))
+    block.command(command_word(OP_COMMIT, lane=held[0], slot=held[1], tag=1, dst=2))
+    check(block.slot(*held).state == "held" and block.stack[2] == start, "COMMIT waits behind the COPY")
+    for place in running:
+        block.take_result(*place)
+    check(block.loaded == 1 and not block.deferred, "queue empties after the load")
+    check(block.stack[2] == winner and block.slot(*held).state == "free", "COMMIT lands after the COPY")
+
+    # behind an INIT the same COMMIT is refused, since the INIT makes its slot stale
+    block, held = loaded_block()
+    running = [block.coef(first_desc(info, tag, 1, last=1), levels) for tag in range(2, 10)]
+    block.command(command_word(OP_SELECT, depth=1))
+    block.command(command_word(OP_INIT, qp=20))
+    block.command(command_word(OP_COMMIT, lane=held[0], slot=held[1], tag=1, dst=3))
+    check(block.refused == 0 and block.slot(*held).state == "held", "COMMIT waits behind the INIT")
+    for place in running:
+        block.take_result(*place)
+    check(block.refused == 1 and block.slot(*held).state == "held", "COMMIT refused after the INIT")
+    check(block.stack[3] == ContextSet().init(20), "INIT not overwritten")
+
+    # a SELECT that a waiting first beat keeps queued is passed by a RELEASE only
+    block, held = loaded_block(lanes=1, slots=3)
+    other = block.coef(first_desc(info, 2, 1, hold=1, last=1), levels)
+    block.take_result(*other)
+    running = block.coef(first_desc(info, 3, 1, last=1), levels)
+    waiting = first_desc(info, 4, 1, last=1)
+    check(block.coef(waiting, levels) is False, "no free slot")
+    block.command(command_word(OP_SELECT, depth=0))
+    block.command(command_word(OP_COMMIT, lane=held[0], slot=held[1], tag=1, dst=2))
+    block.command(command_word(OP_RELEASE, lane=other[0], slot=other[1], tag=2))
+    check(len(block.deferred) == 2 and block.slot(*other).state == "free", "RELEASE passes, COMMIT waits")
+    check(block.coef(waiting, levels) == other, "beat takes the released slot")
+    check(not block.deferred and block.stack[2] == winner, "SELECT finishes, then the COMMIT")
+    block.take_result(*running)
+
+
+def test_apb_reset_hold():
+    info = BlockInfo(2, 2, 0, 1, 0)
+    levels = pack_levels([3, -1] + [0] * 14)
+
+    def busy_block():
+        block = Block(lanes=1, slots=2)
+        block.configure()
+        block.command(command_word(OP_INIT, qp=32))
+        block.command(command_word(OP_SELECT, depth=0))
+        running = [block.coef(first_desc(info, tag, 1, last=1), levels) for tag in (1, 2)]
+        return block, running, first_desc(info, 3, 1, last=1)
+
+    # a SELECT with nothing to load stays queued through an APB reset
+    block, running, waiting = busy_block()
+    check(block.coef(waiting, levels) is False, "no free slot")
+    block.command(command_word(OP_SELECT, depth=0))
+    check(block.deferred and block.epoch == 1, "SELECT queued behind the waiting beat")
+    block.apb_reset()
+    block.take_result(*running[0])
+    check(block.deferred and block.epoch == 1, "SELECT stays queued while the ports are closed")
+    check(block.coef(waiting, levels) is False, "ports closed")
+    block.configure()
+    check(block.coef(waiting, levels) == running[0], "beat placed in its epoch when the ports reopen")
+    check(not block.deferred and block.epoch == 0, "SELECT finishes after the beat")
+
+    # a SELECT that loads does not start its load under the beat
+    block, running, waiting = busy_block()
+    block.command(command_word(OP_SELECT, depth=1))
+    check(block.select_pending == 1, "SELECT waits for the running slots")
+    check(block.coef(waiting, levels) is False, "late beat waits for a slot")
+    block.apb_reset()
+    for place in running:
+        block.take_result(*place)
+    check(block.select_pending == 1 and block.loaded == 0, "load held while the ports are closed")
+    block.configure()
+    place = block.coef(waiting, levels)
+    check(place not in (False, None) and block.slot(*place).snapshot is block.snapshot, "beat placed in its epoch")
+    block.take_result(*place)
+    check(block.select_pending is None and block.loaded == 1, "SELECT loads after the beat")
+
+
+def test_counter_reads():
+    info = BlockInfo(2, 2, 0, 1, 0)
+    levels = pack_levels([3, -1] + [0] * 14)
+    bins, bypass = candidate_bins(info, {(0, 0): levels})
+    block = Block()
+    check(block.counter_reads() == (0, 0, 0, 0), "counters read 0 after power-up")
+    block.configure()
+    block.command(command_word(OP_INIT, qp=32))
+    block.command(command_word(OP_SELECT, depth=0))
+    block.take_result(*block.coef(first_desc(info, 1, 1, last=1), levels))
+    block.command(5 << 29)
+    check(block.counter_reads() == (0, 0, 0, 0), "no snapshot yet")
+    block.take_snapshot()
+    counts = (1, len(bins), bypass, 1)
+    check(block.counter_reads() == counts, "snapshot read")
+    block.apb_reset()
+    check(block.counter_reads() == counts, "APB reset keeps the snapshot")
+    block.reset()
+    check(block.counter_reads() == (0, 0, 0, 0), "core reset reads 0 until the next snapshot")
+    check(block.held == counts, "held registers kept through the core reset")
+    block.take_snapshot()
+    check(block.counter_reads() == (0, 0, 0, 0), "counts since the core reset")
+
+
 def selftest():
     tests = [test_tables, test_tables_match_package, test_context_update, test_hand_worked_4x4,
              test_last_only, test_last_prefix_contexts, test_budget, test_block, test_block_edges,
-             test_select_order]
+             test_select_order, test_two_selects, test_commit_order, test_apb_reset_hold, test_counter_reads]
     failures = 0
     for test in tests:
         try:

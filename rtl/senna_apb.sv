@@ -20,9 +20,11 @@ module senna_apb (
   output logic [4:0]  cfg_value,
   output logic        apb_active,
   output logic        snapshot_request,
+  output logic        notice_ack,
   input  logic        cfg_ack,
   input  logic        cfg_request,
   input  logic        snapshot_ack,
+  input  logic        reset_notice,
   input  logic [31:0] held_candidates,
   input  logic [31:0] held_context_bins,
   input  logic [31:0] held_bypass_bits,
@@ -43,12 +45,13 @@ module senna_apb (
   logic       snapshot_ack_sync;
   logic [7:0] status_sync;
   logic       error_sync;
+  logic       notice_sync;
 
-  senna_sync #(.WIDTH(12)) u_sync (
+  senna_sync #(.WIDTH(13)) u_sync (
     .clk      (apb_pclk),
     .reset    (1'b0),
-    .data_in  ({cfg_ack, cfg_request, snapshot_ack, core_status, core_error}),
-    .data_out ({ack_sync, request_sync, snapshot_ack_sync, status_sync, error_sync})
+    .data_in  ({cfg_ack, cfg_request, snapshot_ack, core_status, core_error, reset_notice}),
+    .data_out ({ack_sync, request_sync, snapshot_ack_sync, status_sync, error_sync, notice_sync})
   );
 
   logic cfg_busy;
@@ -90,6 +93,7 @@ module senna_apb (
   // Read data
   logic [3:0]  lane_enable;
   logic [31:0] read_value;
+  logic        counters_cleared;
 
   always_comb begin
     read_value = '0;
@@ -113,6 +117,9 @@ module senna_apb (
         3'd3: read_value = held_stall_cycles;
         default: read_value = held_refused;
       endcase
+      if (counters_cleared) begin
+        read_value = '0;
+      end
     end
   end
 
@@ -171,6 +178,28 @@ module senna_apb (
     end else if (request_sync && !cfg_busy) begin
       cfg_toggle <= !cfg_toggle;
       cfg_value <= {1'b0, lane_enable};
+    end
+  end
+
+  // Core reset notice
+  // After a core reset the counters read 0 until the next snapshot is requested. The flag
+  // has no APB reset, because an APB reset alone keeps the last snapshot, and the notice
+  // sets it during power-on, when both resets are asserted and the acknowledge is held low.
+  always_ff @(posedge apb_pclk) begin
+    if (reset) begin
+      notice_ack <= 1'b0;
+    end else begin
+      notice_ack <= notice_sync;
+    end
+  end
+
+  // A snapshot requested in the cycle the notice arrives is copied after the core's reset,
+  // so the request wins.
+  always_ff @(posedge apb_pclk) begin
+    if (write_snapshot) begin
+      counters_cleared <= 1'b0;
+    end else if (notice_sync && !notice_ack) begin
+      counters_cleared <= 1'b1;
     end
   end
 

@@ -1,9 +1,9 @@
 // Command queue and issue.
-// Commands wait in a two-entry queue and issue one per cycle, normally in order. The
+// Commands wait in a two-entry queue and issue one per cycle in the order received. The
 // second entry may go first when it is a refused command, a RELEASE that is not for the
-// slot of a COMMIT in the first entry, or a COMMIT behind an INIT, COPY or SELECT that
-// waits for a pending SELECT. A COMMIT never goes ahead of an earlier SELECT of its own
-// destination depth, so what a SELECT loads follows the command order alone.
+// slot of a COMMIT in the first entry, or a COMMIT behind a SELECT that waits for a
+// pending SELECT and loads another depth. A COMMIT never passes an INIT or COPY, so what
+// a SELECT loads and what a COMMIT is judged against follow the command order alone.
 module senna_command (
   input  logic              clk,
   input  logic              reset,
@@ -37,6 +37,7 @@ module senna_command (
   output logic [1:0]        select_depth,
   output logic              refused_event,
   output logic              queue_select,
+  output logic [1:0]        queue_selects,
   output logic              queue_stack
 );
 
@@ -116,7 +117,7 @@ module senna_command (
 
   assign same_slot = entry_index[0] == entry_index[1] && entry_data[0][4] == entry_data[1][4];
   assign same_depth = entry_kind[0].select && entry_data[0][1:0] == entry_data[1][19:18];
-  assign deferred = (entry_kind[0].init || entry_kind[0].copy || entry_kind[0].select) && select_waiting;
+  assign deferred = entry_kind[0].select && select_waiting;
   assign overtake = entry_kind[1].bad
                  || (entry_kind[1].release_slot && !(entry_kind[0].commit && same_slot))
                  || (entry_kind[1].commit && deferred && !same_depth);
@@ -201,6 +202,7 @@ module senna_command (
 
   // Queue contents for the dispatcher and the status
   assign queue_select = (entry_valid[0] && entry_kind[0].select) || (entry_valid[1] && entry_kind[1].select);
+  assign queue_selects = 2'(entry_valid[0] && entry_kind[0].select) + 2'(entry_valid[1] && entry_kind[1].select);
   assign queue_stack = (entry_valid[0] && !entry_kind[0].bad && !entry_kind[0].release_slot)
                     || (entry_valid[1] && !entry_kind[1].bad && !entry_kind[1].release_slot);
 

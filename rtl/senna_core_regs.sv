@@ -2,7 +2,9 @@
 // The configuration arrives as a held value with a toggle, and we capture it when the
 // synchronized toggle differs from our acknowledge, which always follows the toggle.
 // Counter snapshots work the same way in the other direction, where a request toggle
-// copies the counters into held registers that the APB side reads directly.
+// copies the counters into held registers that the APB side reads directly. Only that
+// copy changes them, and a reset of ours reaches the APB side as a notice instead, so a
+// counter read never samples them while they change.
 module senna_core_regs (
   input  logic            clk,
   input  logic            reset,
@@ -11,9 +13,11 @@ module senna_core_regs (
   input  logic [4:0]      cfg_value,
   input  logic            apb_active,
   input  logic            snapshot_request,
+  input  logic            notice_ack,
   output logic            cfg_ack,
   output logic            cfg_request,
   output logic            snapshot_ack,
+  output logic            reset_notice,
   output logic [31:0]     held_candidates,
   output logic [31:0]     held_context_bins,
   output logic [31:0]     held_bypass_bits,
@@ -42,12 +46,13 @@ module senna_core_regs (
   logic toggle_sync;
   logic active_sync;
   logic request_sync;
+  logic notice_ack_sync;
 
-  senna_sync #(.WIDTH(3)) u_sync (
+  senna_sync #(.WIDTH(4)) u_sync (
     .clk      (clk),
     .reset    (1'b0),
-    .data_in  ({cfg_toggle, apb_active, snapshot_request}),
-    .data_out ({toggle_sync, active_sync, request_sync})
+    .data_in  ({cfg_toggle, apb_active, snapshot_request, notice_ack}),
+    .data_out ({toggle_sync, active_sync, request_sync, notice_ack_sync})
   );
 
   // Configuration capture
@@ -151,19 +156,27 @@ module senna_core_regs (
     snapshot_ack <= request_sync;
   end
 
+  // The held registers keep their values through our reset, since the APB side may be
+  // reading them. They are unknown until the first snapshot, which the APB side covers by
+  // reading 0 after the notice of our reset.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      held_candidates <= '0;
-      held_context_bins <= '0;
-      held_bypass_bits <= '0;
-      held_stall_cycles <= '0;
-      held_refused <= '0;
-    end else if (request_sync != snapshot_ack) begin
+    if (request_sync != snapshot_ack) begin
       held_candidates <= candidates;
       held_context_bins <= context_bins;
       held_bypass_bits <= bypass_bits;
       held_stall_cycles <= stall_cycles;
       held_refused <= refused;
+    end
+  end
+
+  // Reset notice
+  // The notice stays up from our reset until the APB side has acknowledged it, so a short
+  // reset is never missed by the slower side.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_notice <= 1'b1;
+    end else if (notice_ack_sync) begin
+      reset_notice <= 1'b0;
     end
   end
 

@@ -4,7 +4,8 @@
 // beats follow the open candidate. coef_ready comes from a flop, so we decide it a cycle
 // ahead from the beat that the sender holds on the port. Until a pending SELECT starts its
 // load, first beats of the epoch it ends are still placed, and we hold the SELECT back
-// while such a beat waits for a slot.
+// while such a beat waits for a slot. The epoch bit tells only two epochs apart, so a first
+// beat presented behind two or more SELECTs belongs to the latest epoch whose bit it carries.
 module senna_dispatch (
   input  logic             clk,
   input  logic             reset,
@@ -23,6 +24,7 @@ module senna_dispatch (
   input  logic             loaded_valid,
   input  logic [1:0]       loaded_depth,
   input  logic             select_waiting,
+  input  logic [1:0]       queue_selects,
   input  logic             select_block,
   input  logic [3:0]       stale_mark,
   input  logic             loaded_written,
@@ -154,21 +156,65 @@ module senna_dispatch (
     end
   end
 
-  // Ready for the next cycle
+  // Epoch of the first beat on the port
   // The epoch toggles when a SELECT leaves the command queue, so while it waits or loads
-  // the current epoch is the one before it.
-  logic current_epoch;
+  // the current epoch is the one before it. A new first beat counts the SELECTs taken in
+  // earlier cycles that have not finished, and waits for as many of them as lie between the
+  // current epoch and the latest epoch with its bit. Each change of the current epoch is one
+  // SELECT finished.
+  logic       current_epoch;
+  logic       current_epoch_q;
+  logic       epoch_moved;
+  logic [1:0] outstanding;
+  logic       beat_new;
+  logic [1:0] ahead_new;
+  logic [1:0] ahead_kept;
+  logic [1:0] ahead;
+  logic [1:0] ahead_q;
+  logic       beat_current;
+  logic       waiting_first;
+  logic       waiting_epoch;
+
+  assign current_epoch = epoch ^ select_waiting;
+  assign epoch_moved = current_epoch != current_epoch_q;
+  assign outstanding = queue_selects + 2'(select_waiting);
+  assign beat_new = coef_valid && beat_first && !waiting_first;
+
+  always_comb begin
+    if (coef_desc[16] == (current_epoch ^ outstanding[0])) begin
+      ahead_new = outstanding;
+    end else if (outstanding != 2'd0) begin
+      ahead_new = outstanding - 2'd1;
+    end else begin
+      ahead_new = 2'd0;
+    end
+  end
+
+  assign ahead_kept = ahead_q - 2'(ahead_q != 2'd0 && epoch_moved);
+  assign ahead = beat_new ? ahead_new : ahead_kept;
+  assign beat_current = ahead == 2'd0 && coef_desc[16] == current_epoch;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      current_epoch_q <= 1'b0;
+      ahead_q <= 2'd0;
+    end else begin
+      current_epoch_q <= current_epoch;
+      ahead_q <= ahead;
+    end
+  end
+
+  // Ready for the next cycle
   logic first_ok;
   logic same_beat;
   logic ready_next;
 
-  assign current_epoch = epoch ^ select_waiting;
   assign first_ok = ports_open && loaded_valid && !select_block && have_free_next;
   assign same_beat = coef_valid && !transfer;
 
   always_comb begin
     if (same_beat) begin
-      ready_next = !beat_first || (first_ok && !open_next && coef_desc[16] == current_epoch);
+      ready_next = !beat_first || (first_ok && !open_next && beat_current);
     end else if (transfer) begin
       ready_next = first_ok && !(fire && open);
     end else begin
@@ -187,9 +233,6 @@ module senna_dispatch (
   end
 
   // First beat waiting on the port, registered
-  logic waiting_first;
-  logic waiting_epoch;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       waiting_first <= 1'b0;
@@ -276,15 +319,16 @@ module senna_dispatch (
 
   // A waiting first beat of the current epoch will get a slot without any command when an
   // enabled lane has a free or running slot. Held slots need a COMMIT or RELEASE, which may
-  // wait for the SELECT, so they do not count.
+  // wait for the SELECT, so they do not count. The hold stays while the ports are closed by
+  // an APB reset, since the beat is still taken in its epoch once they reopen.
   logic [15:0] will_free;
 
   for (genvar index = 0; index < 16; index++) begin : g_will_free
     assign will_free[index] = lane_enable[index / 4] && (free[index] || running[index]);
   end
 
-  assign first_waiting = waiting_first && waiting_epoch == current_epoch && ports_open && loaded_valid
-                      && |will_free;
+  assign first_waiting = waiting_first && ahead_kept == 2'd0 && waiting_epoch == current_epoch
+                      && loaded_valid && |will_free;
   assign select_hold = coef_ready || first_waiting;
 
   for (genvar index = 0; index < 16; index++) begin : g_table

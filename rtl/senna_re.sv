@@ -102,6 +102,7 @@ module senna_re (
   logic [1:0] select_depth;
   logic       refused_event;
   logic       queue_select;
+  logic [1:0] queue_selects;
   logic       queue_stack;
 
   // Stack state
@@ -133,6 +134,8 @@ module senna_re (
   logic        cfg_ack;
   logic        cfg_request;
   logic        snapshot_ack;
+  logic        reset_notice;
+  logic        notice_ack;
   logic [31:0] held_candidates;
   logic [31:0] held_context_bins;
   logic [31:0] held_bypass_bits;
@@ -157,6 +160,7 @@ module senna_re (
     .loaded_valid      (loaded_valid),
     .loaded_depth      (loaded_depth),
     .select_waiting    (select_waiting),
+    .queue_selects     (queue_selects),
     .select_block      (select_loading),
     .stale_mark        (stale_mark),
     .loaded_written    (loaded_written),
@@ -215,6 +219,7 @@ module senna_re (
     .select_depth       (select_depth),
     .refused_event      (refused_event),
     .queue_select       (queue_select),
+    .queue_selects      (queue_selects),
     .queue_stack        (queue_stack)
   );
 
@@ -282,9 +287,11 @@ module senna_re (
     .cfg_value         (cfg_value),
     .apb_active        (apb_active),
     .snapshot_request  (snapshot_request),
+    .notice_ack        (notice_ack),
     .cfg_ack           (cfg_ack),
     .cfg_request       (cfg_request),
     .snapshot_ack      (snapshot_ack),
+    .reset_notice      (reset_notice),
     .held_candidates   (held_candidates),
     .held_context_bins (held_context_bins),
     .held_bypass_bits  (held_bypass_bits),
@@ -323,9 +330,11 @@ module senna_re (
     .cfg_value         (cfg_value),
     .apb_active        (apb_active),
     .snapshot_request  (snapshot_request),
+    .notice_ack        (notice_ack),
     .cfg_ack           (cfg_ack),
     .cfg_request       (cfg_request),
     .snapshot_ack      (snapshot_ack),
+    .reset_notice      (reset_notice),
     .held_candidates   (held_candidates),
     .held_context_bins (held_context_bins),
     .held_bypass_bits  (held_bypass_bits),

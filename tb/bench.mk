@@ -2,7 +2,9 @@
 
 BENCH_DIR := $(BUILD)/bench
 BENCH_RTL ?= rtl/senna_tables_pkg.sv $(wildcard rtl/models/*.sv) $(filter-out rtl/senna_tables_pkg.sv,$(wildcard rtl/*.sv))
-BENCH_SOURCES := tb/senna_bench_pkg.sv tb/senna_re_tb.sv
+# The held-counter check reaches inside the design, which the sign-off bench
+# must not do, so only this build binds it.
+BENCH_SOURCES := tb/senna_bench_pkg.sv tb/senna_re_tb.sv tb/senna_held_check.sv
 BENCH_BINARY := $(BENCH_DIR)/obj/senna_re_tb
 BENCH_PERIOD := +period_ns=0.943
 
@@ -17,7 +19,8 @@ BENCH_RUNS := +test=workload \
   +test=core_reset \
   +test=apb_reset \
   +test=config_in_reset \
-  +test=apb
+  +test=apb \
+  +test=counter_reset
 
 $(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_RTL) tb/bench.mk
 	mkdir -p $(BENCH_DIR)
@@ -67,7 +70,7 @@ BENCH_FAULTS := 1:directed 2:directed 3:apb 4:apb 5:apb 6:core_reset 7:apb 8:dir
 bench-faults: $(BENCH_BINARY)
 	@status=0; for entry in $(BENCH_FAULTS); do \
 	  fault=$${entry%%:*}; test=$${entry#*:}; \
-	  $(BENCH_BINARY) +test=$$test +fault=$$fault +cycle_limit=60000 $(BENCH_PERIOD) > $(BENCH_DIR)/fault_$$fault.log 2>&1; \
+	  $(BENCH_BINARY) +test=$$test +fault=$$fault +cycle_limit=120000 $(BENCH_PERIOD) > $(BENCH_DIR)/fault_$$fault.log 2>&1; \
 	  first=$$(grep -m1 'BENCH ERROR\|BENCH FAIL' $(BENCH_DIR)/fault_$$fault.log); \
 	  if grep -v '^- ' $(BENCH_DIR)/fault_$$fault.log | tail -1 | grep -q '^BENCH PASS$$'; then \
 	    echo "fault $$fault on $$test: not detected"; status=1; \

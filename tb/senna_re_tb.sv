@@ -257,6 +257,15 @@ module senna_re_tb;
   int unsigned count_refused;
   bit error_expected;
 
+  // What a counter read returns: the last snapshot, or 0 from a core reset
+  // until the next snapshot is requested.
+  logic [31:0] snapshot_counts [5];
+  bit snapshot_valid;
+
+  function logic [31:0] expected_counter(int index);
+    return snapshot_valid ? snapshot_counts[index] : 32'd0;
+  endfunction
+
   // dispatcher events and configuration history
   Event events [$];
   EnableChange enable_changes [$];
@@ -338,6 +347,7 @@ module senna_re_tb;
     count_stall = 0;
     count_refused = 0;
     error_expected = 1'b0;
+    snapshot_valid = 1'b0;
     running_count = 0;
     log_event(EV_RESET, null);
   endfunction
@@ -1213,26 +1223,6 @@ module senna_re_tb;
     return refused;
   endfunction
 
-  // COMMIT that runs ahead of a SELECT waiting for running slots. The SELECT
-  // then loads the committed state, so the epoch starts clean, unless an
-  // earlier write into that depth waits behind the SELECT, which we do not model.
-  function void send_commit_ahead(Candidate candidate, int depth);
-    if (candidate.life != HELD || candidate.stale)
-      fail("bench: COMMIT ahead of a SELECT needs a held slot that is not stale");
-    if (select_depth[epoch_serial] == depth && loaded_changed)
-      fail("bench: COMMIT ahead of a SELECT after another write into its depth");
-    apply_commit(candidate, depth);
-    mark_written(depth, candidate);
-    if (select_depth[epoch_serial] == depth) begin
-      snapshot_of[epoch_serial] = stack[depth].copy();
-      loaded_changed = 1'b0;
-      epoch_starts_stale[epoch_serial] = 1'b0;
-    end
-    candidate.life = FREED;
-    forget(candidate);
-    void'(push_command(slot_word(OP_COMMIT, candidate.lane, candidate.slot, candidate.tag, depth), 1'b0, candidate));
-  endfunction
-
   function bit send_release(Candidate candidate);
     bit refused;
     refused = candidate.life != HELD;
@@ -1331,6 +1321,8 @@ module senna_re_tb;
   task automatic check_counters(string where);
     logic [31:0] value;
     apb_write(REG_COUNTER_SNAPSHOT, 32'h1);
+    snapshot_counts = '{count_results, count_bins, count_bypass, count_stall, count_refused};
+    snapshot_valid = 1'b1;
     apb_read(REG_CANDIDATES, value);
     if (value != count_results)
       fail($sformatf("%s: CANDIDATES %0d, expected %0d", where, value, count_results));
@@ -1411,6 +1403,18 @@ module senna_re_tb;
     candidate.last_x = candidate.width() - 1;
     candidate.last_y = candidate.height() - 1;
     candidate.choose_beats(rng, 100);
+    return candidate;
+  endfunction
+
+  // every subblock sent, with levels from -6 to 6 in a pattern of the seed,
+  // so that its bins reach most significance and level contexts
+  function Candidate patterned_block(int log2_size, int seed, bit hold);
+    Candidate candidate;
+    candidate = full_block(log2_size, 1, hold);
+    for (int x = 0; x < candidate.width(); x++)
+      for (int y = 0; y < candidate.height(); y++)
+        candidate.set_level(x, y, (x * 7 + y * 3 + x * y * seed + seed * 5) % 13 - 6);
+    candidate.set_level(candidate.last_x, candidate.last_y, 1 + seed % 4);
     return candidate;
   endfunction
 
@@ -1510,9 +1514,7 @@ module senna_re_tb;
       @(posedge clk);
   endtask
 
-  // Frees held candidates with COMMIT or RELEASE after a while. A COMMIT may
-  // pass a COPY that waits behind a pending SELECT, so no COMMIT is sent
-  // until a COPY has finished.
+  // Frees held candidates with COMMIT or RELEASE after a while
   bit freeing_stop;
   bit copy_in_flight;
 
@@ -1526,9 +1528,9 @@ module senna_re_tb;
         candidate = held[pick];
         if (candidate.life != HELD)
           continue;
-        if (candidate.stale && !copy_in_flight && rng.chance(50)) begin
+        if (candidate.stale && rng.chance(50)) begin
           void'(send_commit(candidate, rng.range(0, DEPTHS - 1)));
-        end else if (!candidate.stale && !copy_in_flight && rng.chance(50)) begin
+        end else if (!candidate.stale && rng.chance(50)) begin
           int depth;
           depth = rng.range(0, DEPTHS - 1);
 
@@ -2552,8 +2554,8 @@ module senna_re_tb;
     ready_mode = READY_ALWAYS;
     wait_idle(20000);
 
-    // A COMMIT passes a COPY that a pending SELECT holds back in the queue.
-    // The COPY reads the committed depth, so the model applies it after the COMMIT.
+    // A COPY that a pending SELECT holds back in the queue keeps a later
+    // COMMIT into its source behind it, so the COPY reads the depth as it was.
     hold_and_wait(h);
     ready_mode = READY_BLOCKED;
     group.delete();
@@ -2565,16 +2567,16 @@ module senna_re_tb;
     end
     wait_until_sent(2000);
     send_select(1);
-    void'(push_command({OP_COPY, 25'd0, 2'(3), 2'(2)}, 1'b0, null));
-    send_commit_ahead(h, 2);
-    stack[3] = stack[2].copy();
-    mark_written(3, null);
+    send_copy(2, 3);
+    void'(send_commit(h, 2));
     wait_until_sent(200);
     wait_cycles(STATUS_LAG);
     ready_mode = READY_ALWAYS;
-    probe(3, "depth 1 behind a COMMIT that passed a held-back COPY");
+    probe(3, "depth 1 ahead of a held-back COPY and COMMIT");
     send_select(3);
-    probe(2, "depth 3 from a COPY that a COMMIT into its source passed");
+    probe(2, "depth 3 from a COPY ahead of a COMMIT into its source");
+    send_select(2);
+    probe(2, "depth 2 from a COMMIT behind a COPY of it");
     wait_stack_idle();
 
     // a first beat closes an open candidate; a lone later beat is dropped
@@ -2619,6 +2621,10 @@ module senna_re_tb;
     case_running_during_write();
     case_current_epoch_select();
     case_commit_behind_select();
+
+    // two SELECTs in a row and the order of queued stack commands, each from a core reset
+    test_two_selects();
+    test_command_order();
   endtask
 
   // resets
@@ -2771,6 +2777,9 @@ module senna_re_tb;
     stop_traffic();
     finish_traffic();
     check_counters("after the APB reset");
+
+    // an APB reset while a first beat holds a SELECT back, from a core reset
+    test_apb_reset_hold();
   endtask
 
   task automatic test_config_in_reset();
@@ -3121,11 +3130,512 @@ module senna_re_tb;
     check_counters("apb");
   endtask
 
+  // two SELECTs in a row, COMMIT order, APB reset under a waiting beat
+
+  task automatic wait_on_port(Candidate candidate, int limit);
+    int start;
+    start = cycle;
+    while (candidate.offer_cycle < 0) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("first beat of tag %0d never reached the port", candidate.tag));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(Command command, int limit);
+    int start;
+    start = cycle;
+    while (command.accept_cycle < 0) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("command %h not taken in %0d cycles", command.word, limit));
+        return;
+      end
+    end
+  endtask
+
+  function int last_result_cycle(Candidate group [$]);
+    int last;
+    last = -1;
+    foreach (group[i])
+      last = max_int(last, group[i].result_cycle);
+    return last;
+  endfunction
+
+  // rate of a candidate against the depth it should have started from
+  function void check_start(Candidate candidate, ContextSet expected, int depth, ContextSet other, string other_name, string what);
+    if (candidate.got_rate != rate_from(candidate, expected))
+      fail($sformatf("%s: tag %0d has rate %0d, depth %0d gives %0d, %s gives %0d", what, candidate.tag,
+                     candidate.got_rate, depth, rate_from(candidate, expected), other_name, rate_from(candidate, other)));
+  endfunction
+
+  // Six or sixteen slots run with rate_ready low, so SELECT 1 waits, and the
+  // command port takes SELECT 2 behind it. X carries the epoch bit of SELECT 2,
+  // which is also the bit of the epoch before SELECT 1. Variant 0 sends X
+  // alone, variant 1 sends Z of SELECT 1's epoch first, and in variant 2 a
+  // late beat W of the current epoch is already on the port when SELECT 2 is
+  // taken.
+  task automatic test_two_selects();
+    Candidate g;
+    Candidate h;
+    Candidate group [$];
+    Candidate x;
+    Candidate z;
+    Candidate w;
+    Command first_select;
+    Command second_select;
+    ContextSet depth_contexts [3];
+    string what;
+    start_core(32);
+    send_select(0);
+    ready_mode = READY_ALWAYS;
+    recon_percent = 10;
+    wait_stack_idle();
+
+    // depths 1 and 2 hold the final states of G and H
+    g = patterned_block(2, 1, 1'b1);
+    h = patterned_block(2, 2, 1'b1);
+    queue_candidate(g, 1'b0, 0);
+    queue_candidate(h, 1'b0, 0);
+    wait_result(g, 20000);
+    wait_result(h, 20000);
+    void'(send_commit(g, 1));
+    void'(send_commit(h, 2));
+    wait_stack_idle();
+    depth_contexts[0] = init_contexts(32);
+    depth_contexts[1] = final_contexts(g);
+    depth_contexts[2] = final_contexts(h);
+
+    for (int variant = 0; variant < 3; variant++) begin
+      what = $sformatf("two SELECTs, variant %0d", variant);
+      if (variant > 0) begin
+        send_select(0);
+        wait_stack_idle();
+      end
+
+      // running slots that hold SELECT 1 back
+      ready_mode = READY_BLOCKED;
+      group.delete();
+      for (int i = 0; i < (variant == 2 ? LANES * SLOTS : 6); i++) begin
+        group.push_back(variant == 2 ? one_beat(i) : full_block(1, 1 + i % 3, 1'b0));
+        queue_candidate(group[i], 1'b0, 0);
+      end
+      wait_until_sent(2000);
+
+      send_select(1);
+      first_select = last_select;
+      if (variant == 2) begin
+        wait_accepted(first_select, 200);
+        wait_cycles(4);
+        w = one_beat(7);
+        queue_candidate(w, 1'b0, -1);
+        wait_on_port(w, 200);
+        wait_cycles(2);
+      end
+      send_select(2);
+      second_select = last_select;
+      wait_accepted(second_select, 200);
+      note($sformatf("%s: SELECT 1 taken at cycle %0d, SELECT 2 at cycle %0d", what, first_select.accept_cycle, second_select.accept_cycle));
+      if (variant == 2 && w.offer_cycle >= second_select.accept_cycle)
+        fail("bench: W reached the port only after SELECT 2 was taken");
+
+      if (variant == 1) begin
+        z = patterned_block(2, 4, 1'b0);
+        queue_candidate(z, 1'b0, -1);
+        if (rate_from(z, depth_contexts[1]) == rate_from(z, depth_contexts[0]) || rate_from(z, depth_contexts[1]) == rate_from(z, depth_contexts[2]))
+          fail("bench: Z has the same rate from two depths");
+      end
+      x = patterned_block(3, 3, 1'b0);
+      queue_candidate(x, 1'b0, 0);
+      if (rate_from(x, depth_contexts[2]) == rate_from(x, depth_contexts[0]) || rate_from(x, depth_contexts[2]) == rate_from(x, depth_contexts[1]))
+        fail("bench: X has the same rate from two depths");
+
+      // nothing behind the two SELECTs goes in while the slots run
+      case (variant)
+        0: expect_waiting(x, 200, {what, ": first beat of SELECT 2's epoch while SELECT 1 waits"});
+        1: expect_waiting(z, 200, {what, ": first beat of SELECT 1's epoch while SELECT 1 waits"});
+        default: expect_waiting(w, 200, {what, ": late first beat with every slot running"});
+      endcase
+      if (x.offer_cycle >= 0 && x.offer_cycle <= second_select.accept_cycle)
+        fail("bench: X reached the port before SELECT 2 was taken");
+      ready_mode = READY_ALWAYS;
+      foreach (group[i])
+        wait_result(group[i], 5000);
+
+      // W from depth 0, Z from depth 1, and X from depth 2 after both SELECTs
+      if (variant == 1) begin
+        wait_result(z, 5000);
+        check_start(z, depth_contexts[1], 1, depth_contexts[0], "depth 0", what);
+        if (z.start_cycle >= 0 && z.start_cycle <= last_result_cycle(group))
+          fail($sformatf("%s: Z taken at cycle %0d, before SELECT 1 could load (last running slot's result at cycle %0d)",
+                         what, z.start_cycle, last_result_cycle(group)));
+      end
+      if (variant == 2) begin
+        wait_result(w, 5000);
+        check_start(w, depth_contexts[0], 0, depth_contexts[2], "depth 2", what);
+      end
+      wait_result(x, 30000);
+      check_start(x, depth_contexts[2], 2, depth_contexts[0], "depth 0", what);
+      if (x.start_cycle >= 0 && x.start_cycle <= last_result_cycle(group))
+        fail($sformatf("%s: X taken at cycle %0d, while slots of the epoch before SELECT 1 still ran (last result at cycle %0d)",
+                       what, x.start_cycle, last_result_cycle(group)));
+      if (variant == 1 && x.start_cycle >= 0 && x.start_cycle <= z.result_cycle)
+        fail($sformatf("%s: X taken at cycle %0d, before Z's result at cycle %0d", what, x.start_cycle, z.result_cycle));
+      if (variant == 2 && x.start_cycle >= 0 && x.start_cycle <= w.result_cycle)
+        fail($sformatf("%s: X taken at cycle %0d, before W's result at cycle %0d", what, x.start_cycle, w.result_cycle));
+      wait_idle(20000);
+      wait_stack_idle();
+      check_counters(what);
+    end
+  endtask
+
+  // probe of a depth, with the rate it would have if the COMMIT had gone first
+  task automatic probe_order(int depth, ContextSet expected, ContextSet passed, string what);
+    Candidate block;
+    send_select(depth);
+    block = patterned_block(2, 5, 1'b0);
+    queue_candidate(block, 1'b0, 0);
+    wait_result(block, 20000);
+    if (rate_from(block, expected) == rate_from(block, passed))
+      fail($sformatf("bench: %s: the probe of depth %0d cannot tell the orders apart", what, depth));
+    if (block.got_rate != rate_from(block, expected))
+      fail($sformatf("%s: probe of depth %0d has rate %0d, %0d in the order received, %0d with the COMMIT first",
+                     what, depth, block.got_rate, rate_from(block, expected), rate_from(block, passed)));
+  endtask
+
+  // SELECT 1 waits for eight running slots, and a COPY or INIT waits behind
+  // it in the queue. A COMMIT of H sent next must stay behind that command.
+  task automatic test_command_order();
+    Candidate g;
+    Candidate h;
+    Candidate group [$];
+    ContextSet before_two;
+    string what;
+    for (int order = 0; order < 3; order++) begin
+      case (order)
+        0: what = "command order, COPY 3 to 2 ahead of COMMIT into 2";
+        1: what = "command order, COPY 2 to 3 ahead of COMMIT into 2";
+        default: what = "command order, INIT ahead of COMMIT into 3";
+      endcase
+      start_core(32);
+      send_select(0);
+      ready_mode = READY_ALWAYS;
+      recon_percent = 10;
+      wait_stack_idle();
+
+      // depth 3 holds G's final state, and H is held from depth 0
+      g = patterned_block(2, 1, 1'b1);
+      queue_candidate(g, 1'b0, 0);
+      wait_result(g, 20000);
+      void'(send_commit(g, 3));
+      wait_stack_idle();
+      h = patterned_block(2, 2, 1'b1);
+      queue_candidate(h, 1'b0, 0);
+      wait_result(h, 20000);
+      before_two = stack[2].copy();
+
+      ready_mode = READY_BLOCKED;
+      group.delete();
+      for (int i = 0; i < 8; i++) begin
+        group.push_back(one_beat(i + 2));
+        queue_candidate(group[i], 1'b0, 0);
+      end
+      wait_until_sent(2000);
+
+      // SELECT 1, the COPY or INIT, then the COMMIT, back to back
+      send_select(1);
+      case (order)
+        0: send_copy(3, 2);
+        1: send_copy(2, 3);
+        default: send_init(40);
+      endcase
+      if (send_commit(h, order == 2 ? 3 : 2) != (order == 2))
+        fail("bench: the COMMIT of H is not judged as this order expects");
+      wait_until_sent(200);
+      wait_cycles(4 * STATUS_LAG);
+      ready_mode = READY_ALWAYS;
+      wait_idle(20000);
+      wait_stack_idle();
+      check_counters(what);
+      if (order == 2)
+        void'(send_release(h));
+
+      // the depth that the order decides, or the INIT state and the counters
+      case (order)
+        0: probe_order(2, final_contexts(h), final_contexts(g), what);
+        1: probe_order(3, before_two, final_contexts(h), what);
+        default: begin
+          send_select(3);
+          probe(2, "depth 3 after the INIT");
+          wait_stack_idle();
+          check_counters(what);
+        end
+      endcase
+    end
+  endtask
+
+  // Every slot is busy, so a first beat X of the current epoch waits, and a
+  // SELECT sent then must not end the epoch under it. An APB reset comes
+  // while X waits. In variant 0 the SELECT has nothing to load and stays in
+  // the queue. In variant 1 it loads, has left the queue before X came, and
+  // the last running slot frees while the ports are closed.
+  task automatic test_apb_reset_hold();
+    Candidate group [$];
+    Candidate x;
+    Candidate y;
+    Command select_command;
+    logic [31:0] status;
+    string what;
+    for (int variant = 0; variant < 2; variant++) begin
+      what = $sformatf("APB reset under a waiting first beat, variant %0d", variant);
+      start_core(32);
+      send_select(0);
+      ready_mode = READY_ALWAYS;
+      recon_percent = 10;
+      wait_stack_idle();
+
+      // sixteen running, or fifteen held and one running
+      group.delete();
+      if (variant == 1) begin
+        for (int i = 0; i < LANES * SLOTS - 1; i++) begin
+          group.push_back(one_beat(i));
+          group[i].hold = 1'b1;
+          queue_candidate(group[i], 1'b0, 0);
+        end
+        foreach (group[i])
+          wait_result(group[i], 5000);
+      end
+      ready_mode = READY_BLOCKED;
+      for (int i = group.size(); i < LANES * SLOTS; i++) begin
+        group.push_back(variant == 1 ? unit_block(1'b0, 1'b0) : one_beat(i));
+        queue_candidate(group[i], 1'b0, 0);
+      end
+      wait_until_sent(2000);
+
+      // X on the port and the SELECT, in the order of the variant
+      x = one_beat(3);
+      if (variant == 0) begin
+        queue_candidate(x, 1'b0, 0);
+        wait_on_port(x, 200);
+        wait_cycles(2);
+        send_select(0);
+        select_command = last_select;
+        wait_accepted(select_command, 200);
+        if (x.offer_cycle >= select_command.accept_cycle)
+          fail("bench: X reached the port only after the SELECT was taken");
+        wait_cycles(10);
+      end else begin
+        send_select(1);
+        select_command = last_select;
+        wait_accepted(select_command, 200);
+        wait_cycles(4);
+        queue_candidate(x, 1'b0, -1);
+        wait_on_port(x, 200);
+        wait_cycles(4);
+      end
+      if (x.life != QUEUED)
+        fail("bench: X was taken with every slot busy");
+      if (variant == 1)
+        while (!(rate_valid === 1'b1 && int'(rate_data[44:32]) == group[LANES * SLOTS - 1].tag))
+          @(posedge clk);
+
+      // The APB reset. In variant 1 the running slot's result leaves once
+      // the core has closed its ports, and before they open again.
+      apb_lock();
+      apb_presetn_next = 1'b0;
+      repeat (2) @(posedge apb_pclk);
+      if (variant == 1) begin
+        wait_cycles(6);
+        ready_mode = READY_ALWAYS;
+        repeat (2) @(posedge apb_pclk);
+      end
+      apb_presetn_next = 1'b1;
+      repeat (3) @(posedge apb_pclk);
+      apb_busy = 1'b0;
+      closed_from.push_back(apb_low_cycle + 4);
+      closed_until.push_back(apb_high_cycle + 2);
+      note($sformatf("%s: APB reset from cycle %0d to %0d", what, apb_low_cycle, apb_high_cycle));
+
+      // Variant 0: X still waits, and STATUS shows the SELECT in the queue
+      // with the epoch unchanged.
+      if (variant == 0) begin
+        wait_cycles(60);
+        if (x.life != QUEUED)
+          fail("bench: X was taken with every slot running");
+        apb_read(REG_STATUS, status);
+        if (status[2] != x.epoch || !status[0])
+          fail($sformatf("%s: STATUS %h while X of epoch bit %0d waits, the SELECT has left the queue", what, status, x.epoch));
+        ready_mode = READY_ALWAYS;
+      end
+
+      // X goes in its own epoch, then the SELECT finishes and Y follows
+      wait_started(x, 1000);
+      if (x.life == QUEUED) begin
+        note($sformatf("%s: X left on the port, the next case resets the core", what));
+        continue;
+      end
+      if (variant == 1)
+        note($sformatf("%s: the last running slot's result at cycle %0d, X taken at cycle %0d",
+                       what, group[LANES * SLOTS - 1].result_cycle, x.start_cycle));
+      y = one_beat(5);
+      queue_candidate(y, 1'b0, 0);
+      wait_result(x, 5000);
+      wait_result(y, 5000);
+      if (y.start_cycle >= 0 && y.start_cycle <= x.start_cycle)
+        fail($sformatf("%s: Y of the next epoch taken at cycle %0d, before X at cycle %0d", what, y.start_cycle, x.start_cycle));
+      if (variant == 1 && y.start_cycle >= 0 && y.start_cycle <= x.result_cycle)
+        fail($sformatf("%s: Y taken at cycle %0d, so the SELECT loaded before X's result at cycle %0d", what, y.start_cycle, x.result_cycle));
+      wait_idle(20000);
+      release_all_held();
+      wait_idle(20000);
+      wait_stack_idle();
+      check_counters(what);
+    end
+  endtask
+
+  // counter reads across core resets
+
+  localparam logic [11:0] COUNTER_REGISTERS [5] = '{REG_CANDIDATES, REG_CONTEXT_BINS, REG_BYPASS_BITS, REG_STALL_CYCLES, REG_REFUSED};
+
+  // the rst_n fall of a sweep step, against the edge that ends the read's setup
+  longint reset_edge_ps;
+  int sweep_kept;
+  int sweep_cleared;
+  longint sweep_earliest = 1 << 30;
+  longint sweep_latest = -(1 << 30);
+
+  always @(posedge clk)
+    if (!rst_n && rst_n_previous)
+      reset_edge_ps = $time;
+
+  task automatic read_counter(int index, logic [31:0] expected, string what);
+    logic [31:0] value;
+    apb_read(COUNTER_REGISTERS[index], value);
+    if (value !== expected)
+      fail($sformatf("%s: counter %h reads %h, expected %h", what, COUNTER_REGISTERS[index], value, expected));
+  endtask
+
+  // counts since the core reset, first read as 0, then a snapshot of them
+  task automatic counts_and_snapshot(int step);
+    Candidate candidate;
+    send_init(32);
+    send_select(0);
+    candidate = full_block(step % 2, 1 + step % 5, 1'b0);
+    queue_candidate(candidate, 1'b0, 0);
+    send_refused({3'd5, 29'(step)});
+    wait_idle(5000);
+    wait_stack_idle();
+    read_counter(step % 5, 32'd0, $sformatf("counter sweep step %0d, before the snapshot", step));
+    check_counters($sformatf("counter sweep step %0d", step));
+  endtask
+
+  // A read of one counter whose setup starts at the fourth APB edge after an
+  // anchor edge, with rst_n falling offset_ps after the anchor. The bench
+  // moves rst_n at once here instead of on its quarter-period drive, so that
+  // the step can be finer than a clk cycle. A fall on a clk edge is moved by
+  // 1 ps to keep the edge free of a race.
+  task automatic read_across_core_reset(int offset_ps, int index, string what);
+    logic [31:0] value;
+    logic [31:0] last_snapshot;
+    bit slverr;
+    int delay_ps;
+    longint anchor_ps;
+    longint setup_end_ps;
+    longint period_ps;
+    last_snapshot = expected_counter(index);
+    apb_lock();
+    @(posedge apb_pclk);
+    anchor_ps = $time;
+    setup_end_ps = anchor_ps + 25000;
+    delay_ps = offset_ps;
+    period_ps = longint'(clk_low_ps) + longint'(clk_high_ps);
+    if ((anchor_ps + longint'(delay_ps) - longint'(clk_low_ps)) % period_ps == 0)
+      delay_ps++;
+
+    // the sweep starts at a nonzero offset
+    /* verilator lint_off ZERODLY */
+    fork
+      begin
+        #(delay_ps * 1ps);
+        rst_n_next = 1'b0;
+        rst_n_drive = 1'b0;
+        rst_n = 1'b0;
+        repeat (6) @(posedge clk);
+        rst_n_next = 1'b1;
+      end
+      begin
+        int id;
+        #15001ps;
+        id = apb_issue(1'b0, COUNTER_REGISTERS[index], '0, 4'hF, 3'b001);
+        apb_collect(id, value, slverr);
+        apb_busy = 1'b0;
+      end
+    join
+    /* verilator lint_on ZERODLY */
+    sweep_earliest = reset_edge_ps - setup_end_ps < sweep_earliest ? reset_edge_ps - setup_end_ps : sweep_earliest;
+    sweep_latest = reset_edge_ps - setup_end_ps > sweep_latest ? reset_edge_ps - setup_end_ps : sweep_latest;
+    if (slverr)
+      fail($sformatf("%s: read of %h refused", what, COUNTER_REGISTERS[index]));
+    else if (value === last_snapshot)
+      sweep_kept++;
+    else if (value === 32'd0)
+      sweep_cleared++;
+    else
+      fail($sformatf("%s: read of %h across rst_n returned %h, neither the snapshot %h nor 0",
+                     what, COUNTER_REGISTERS[index], value, last_snapshot));
+
+    // once the APB side has seen the reset every counter reads 0
+    repeat (12) @(posedge apb_pclk);
+    for (int i = 0; i < 5; i++)
+      read_counter(i, 32'd0, {what, ", after rst_n"});
+  endtask
+
+  task automatic test_counter_reset();
+    int step;
+    int first_ps;
+    int last_ps;
+    int step_ps;
+    first_ps = 50;
+    last_ps = 30000;
+    step_ps = 200;
+    void'($value$plusargs("sweep_step_ps=%d", step_ps));
+    start_core(-1);
+    ready_mode = READY_ALWAYS;
+    recon_percent = 10;
+
+    // rst_n swept across a counter read, from four periods before its setup
+    // to past its end
+    step = 0;
+    for (int offset = first_ps; offset <= last_ps; offset += step_ps) begin
+      counts_and_snapshot(step);
+      read_across_core_reset(offset, step % 5, $sformatf("counter sweep step %0d, rst_n %0d ps after the anchor", step, offset));
+      step++;
+    end
+    note($sformatf("counter sweep: %0d reads kept the snapshot, %0d read 0; rst_n first seen from %0d ps to %0d ps around the edge that ends the setup",
+                   sweep_kept, sweep_cleared, sweep_earliest, sweep_latest));
+    if (sweep_kept == 0 || sweep_cleared == 0)
+      fail("bench: the sweep never saw both outcomes of a read across rst_n");
+
+    // apb_presetn alone keeps the last snapshot
+    counts_and_snapshot(step);
+    apb_lock();
+    apb_presetn_next = 1'b0;
+    repeat (4) @(posedge apb_pclk);
+    apb_presetn_next = 1'b1;
+    repeat (20) @(posedge apb_pclk);
+    apb_busy = 1'b0;
+    for (int i = 0; i < 5; i++)
+      read_counter(i, expected_counter(i), "after apb_presetn alone");
+    check_counters("after apb_presetn alone");
+  endtask
+
   // run
 
   task automatic run_test();
     note($sformatf("test %s seed %0d clock %0d ps", test_name, seed, clk_high_ps + clk_low_ps));
-    cycle_limit = test_name == "commands" ? 250000 : 150000;
+    cycle_limit = test_name == "commands" ? 250000 : test_name == "counter_reset" ? 400000 : 150000;
     void'($value$plusargs("cycle_limit=%d", cycle_limit));
     case (test_name)
       "workload": test_workload();
@@ -3136,6 +3646,10 @@ module senna_re_tb;
       "apb_reset": test_apb_reset();
       "config_in_reset": test_config_in_reset();
       "apb": test_apb();
+      "two_selects": test_two_selects();
+      "command_order": test_command_order();
+      "apb_reset_hold": test_apb_reset_hold();
+      "counter_reset": test_counter_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

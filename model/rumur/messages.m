@@ -25,6 +25,8 @@ const
   LANE_CLOCK_ON_REQUEST : true;
   CURRENT_EPOCH_PLACED : true;
   COMMIT_WAITS_FOR_SELECT : true;
+  COMMIT_KEEPS_ORDER : true;
+  EPOCH_COUNTS_SELECTS : true;
 
   -- planted errors
   PLANT_COMMIT_STALE : false;
@@ -39,6 +41,7 @@ type
   tag_t : 0..TAGS-1;
   epoch_t : 0..1;
   count_t : 0..SLOTS;
+  selects_t : 0..3;
   mask_t : 0..DIRTY_CHOICES-1;
 
   slot_state_t : enum { FREE, RUNNING, HELD, COMMITTING };
@@ -88,6 +91,9 @@ type
 
   -- early: a first beat of the mode decision's current epoch that already
   -- waited when the mode decision sent a SELECT
+  -- ahead: SELECTs still to finish before the beat's epoch, as the
+  -- dispatcher judges it from the bit; lead: the same as the mode decision
+  -- meant it
   beat_t : record
     valid : boolean;
     tag : tag_t;
@@ -95,6 +101,8 @@ type
     hold : boolean;
     last : boolean;
     early : boolean;
+    ahead : selects_t;
+    lead : selects_t;
   end;
 
   commit_t : record
@@ -252,11 +260,39 @@ begin
   return false;
 end;
 
+function queued_selects() : selects_t;
+var n : selects_t;
+begin
+  n := 0;
+  for i : queue_index_t do
+    if i < queue_count then
+      if queue[i].op = SELECT then
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- SELECTs taken by the command port that have not finished
+function outstanding() : selects_t;
+begin
+  return (select_pending ? 1 : 0) + queued_selects();
+end;
+
+-- The bit tells only two epochs apart, so the dispatcher takes the latest
+-- epoch with the beat's bit among the current one and those of the
+-- outstanding SELECTs, and counts down as they finish.
+function beat_current() : boolean;
+begin
+  return port.epoch = epoch & (!EPOCH_COUNTS_SELECTS | port.ahead = 0);
+end;
+
 -- A first beat of the current epoch waits on the port and an enabled lane
 -- has a free slot for it, or with soon also a running slot that will free.
 function first_waits(soon : boolean) : boolean;
 begin
-  return port.valid & loaded_valid & port.epoch = epoch
+  return port.valid & loaded_valid & beat_current()
          & exists l : lane_t do
              lanes[l].enable & (free_count(l) > 0 | (soon & lane_has_running(l)))
            endexists;
@@ -327,14 +363,16 @@ begin
 end;
 
 -- Only a malformed command passes for being refused, and the model sends
--- none, so a COMMIT or RELEASE that its slot refuses keeps its place.
+-- none, so a COMMIT or RELEASE that its slot refuses keeps its place. A
+-- COMMIT passes only a SELECT that waits for the pending one, so a SELECT
+-- that a first beat keeps queued is passed by RELEASE alone.
 function may_pass(young : command_t; old : command_t) : boolean;
 begin
   switch young.op
   case RELEASE:
     return !(old.op = COMMIT & old.lane = young.lane & old.slot = young.slot);
   case COMMIT:
-    return (old.op = INIT | old.op = COPY | old.op = SELECT) & select_pending
+    return (old.op = SELECT | !COMMIT_KEEPS_ORDER & (old.op = INIT | old.op = COPY)) & select_pending
            & !(COMMIT_WAITS_FOR_SELECT & old.op = SELECT & old.dst = young.dst);
   else
     return false;
@@ -371,6 +409,14 @@ end;
 procedure finish_select(d : depth_t);
 begin
   epoch := 1 - epoch;
+  if port.valid then
+    if port.ahead > 0 then
+      port.ahead := port.ahead - 1;
+    endif;
+    if port.lead > 0 then
+      port.lead := port.lead - 1;
+    endif;
+  endif;
   for l : lane_t do
     for w : word_t do
       if isundefined(lanes[l].source[w]) then
@@ -430,18 +476,39 @@ end;
 -- mode decision: coefficient port
 
 -- The first SELECT after reset toggles the epoch to 1, so a first beat of
--- epoch 0 sent before it would wait for good.
+-- epoch 0 sent before it would wait for good. A beat with the other bit is
+-- of the next epoch while every SELECT sent has finished, and otherwise a
+-- late one of the epoch before the last SELECT sent. The mode decision
+-- never sends a beat of an epoch that two SELECTs have passed.
 ruleset tag : tag_t; next_epoch : boolean; hold : boolean; last : boolean do
   rule "md presents first beat"
     !port.valid & (next_epoch | md_selected)
   ==>
+  var k : selects_t;
   begin
+    k := outstanding();
     port.valid := true;
     port.tag := tag;
     port.epoch := next_epoch ? 1 - md_epoch : md_epoch;
     port.hold := hold;
     port.last := last;
     port.early := false;
+    if !next_epoch then
+      port.lead := k;
+    elsif k = 0 then
+      port.lead := 1;
+    else
+      port.lead := k - 1;
+    endif;
+
+    -- dispatcher's count
+    if port.epoch = (epoch + k) % 2 then
+      port.ahead := k;
+    elsif k = 0 then
+      port.ahead := 1;
+    else
+      port.ahead := k - 1;
+    endif;
   end;
 endruleset;
 
@@ -576,7 +643,7 @@ begin
 end;
 
 rule "dispatcher accepts first beat"
-  port.valid & loaded_valid & port.epoch = epoch
+  port.valid & loaded_valid & beat_current()
   & (CURRENT_EPOCH_PLACED | !select_pending & !select_queued())
   & exists l : lane_t do lanes[l].enable & free_count(l) > 0 endexists
 ==>
@@ -611,6 +678,7 @@ begin
 
   -- order
   assert forall w : word_t do lanes[best].current[w] endforall "candidate does not start from the depth its epoch loaded";
+  assert port.lead = 0 "first beat placed before its epoch";
 
   if open_valid then
     close_open();
@@ -784,6 +852,7 @@ var c : command_t;
 begin
   assert !(queue[1].op = COMMIT & !refused(queue[1]) & queue[0].op = SELECT & queue[0].dst = queue[1].dst)
     "COMMIT overtakes a SELECT of its depth";
+  assert !(queue[1].op = COMMIT & (queue[0].op = INIT | queue[0].op = COPY)) "COMMIT overtakes an INIT or COPY";
   c := queue[1];
   remove(1);
   issue(c);

@@ -82,6 +82,25 @@ class Program:
         self.expect_closed(placed)
         return tag
 
+    def waiting_candidate(self, info, subblocks, epoch, hold=0):
+        # The model must find the first beat waiting, as the bench will.
+        beats = candidate_beats(info, subblocks, self.next_tag(), epoch, hold)
+        for desc, data in beats:
+            self.op("beat", desc, data)
+        if self.block.coef(*beats[0]) is not False:
+            raise RuntimeError("a first beat that must wait starts in the model")
+        return beats
+
+    def place(self, beats, placed=False):
+        for desc, data in beats:
+            if self.block.coef(desc, data) is False:
+                raise RuntimeError("a waiting first beat cannot start in the model")
+        self.expect_closed(placed)
+
+    def take_all(self):
+        while self.block.results:
+            self.block.take_result()
+
     def drain(self, cycles=20000):
         while self.block.results:
             self.block.take_result()
@@ -123,8 +142,11 @@ class Program:
         self.op("apbw", address, value, strobe, prot, error, exact)
 
     def counters(self):
-        block = self.block
-        self.op("counters", block.candidates, block.context_bins, block.bypass_bits, block.refused)
+        self.block.take_snapshot()
+        self.op("counters", *self.block.counter_reads())
+
+    def held(self):
+        self.op("held", int(self.block.counters_cleared), *self.block.counter_reads())
 
     # candidates
 
@@ -170,6 +192,7 @@ def scenario(program):
     p.apb_read(REG_STATUS, 0x008, 0x1FF)
     p.apb_read(REG_ERROR, 0)
     p.apb_read(REG_SNAPSHOT, 0)
+    p.held()
     p.apb_read(REG_ID, 0, 0, prot=0b000, error=1)
     p.apb_read(REG_ID, 0, 0, prot=0b101, error=1)
     p.apb_read(REG_ID, 0x53524501, prot=0b011)
@@ -274,6 +297,7 @@ def scenario(program):
     p.command(command_word(OP_SELECT, depth=1))
     p.quiet()
     p.apb_read(REG_STATUS, 0x004, 0x007)
+    p.held()
 
     p.note("commit into the loaded depth, partial reload")
     held = [p.candidate(*p.random_candidate(largest=4), hold=1) for _ in range(5)]
@@ -354,6 +378,128 @@ def scenario(program):
     p.op("cancel")
     p.counters()
 
+    p.note("a first beat behind two SELECTs waits for the second")
+    p.command(command_word(OP_INIT, qp=40))
+    p.command(command_word(OP_SELECT, depth=0))
+    winner = p.candidate(*p.random_candidate(largest=4), hold=1)
+    p.drain()
+    p.commit(winner, 2)
+    p.quiet()
+    p.op("rate_ready", 0)
+    for _ in range(6):
+        p.candidate(*p.random_candidate(largest=3), hold=0, placed=False)
+    p.command(command_word(OP_SELECT, depth=1))
+    p.command(command_word(OP_SELECT, depth=2), after_beats=False)
+    p.op("taken")
+    beats = p.waiting_candidate(*p.random_candidate(largest=5, sent=0.9, density=0.8), block.current_epoch())
+    p.op("stuck", 200)
+    p.op("rate_ready", 100)
+    p.take_all()
+    p.place(beats)
+    p.drain()
+    p.quiet()
+    p.snapshot()
+
+    p.note("a first beat with the other bit behind two SELECTs belongs to the first")
+    p.op("rate_ready", 0)
+    for _ in range(6):
+        p.candidate(*p.random_candidate(largest=3), hold=0, placed=False)
+    p.command(command_word(OP_SELECT, depth=1))
+    p.command(command_word(OP_SELECT, depth=0), after_beats=False)
+    p.op("taken")
+    beats = p.waiting_candidate(*p.random_candidate(largest=5, sent=0.9, density=0.8), block.current_epoch() ^ 1)
+    p.op("stuck", 200)
+    p.op("rate_ready", 100)
+    p.take_all()
+    p.place(beats)
+    p.drain()
+    p.quiet()
+    p.snapshot()
+
+    p.note("a COMMIT waits behind a COPY that a pending SELECT holds back")
+    winner = p.candidate(*p.random_candidate(largest=4), hold=1)
+    p.drain()
+    p.op("rate_ready", 0)
+    for _ in range(8):
+        p.candidate(*p.random_candidate(largest=5, sent=0.9, density=0.8), hold=0, placed=False)
+    p.command(command_word(OP_SELECT, depth=1))
+    p.command(command_word(OP_COPY, src=3, dst=2), after_beats=False)
+    p.commit(winner, 2)
+    p.op("taken")
+    p.op("idle", 100)
+    p.op("rate_ready", 100)
+    p.drain()
+    p.quiet()
+    p.stack(2)
+    p.stack(3)
+
+    p.note("a COMMIT behind an INIT is refused")
+    winner = p.candidate(*p.random_candidate(largest=4), hold=1)
+    p.drain()
+    p.op("rate_ready", 0)
+    for _ in range(8):
+        p.candidate(*p.random_candidate(largest=5, sent=0.9, density=0.8), hold=0, placed=False)
+    p.command(command_word(OP_SELECT, depth=2))
+    p.command(command_word(OP_INIT, qp=45), after_beats=False)
+    p.commit(winner, 3)
+    p.op("taken")
+    p.op("idle", 100)
+    p.op("rate_ready", 100)
+    p.drain()
+    p.quiet()
+    p.stack(3)
+    p.counters()
+    p.apb_write(REG_ERROR, 1)
+    block.configure(clear_error=True)
+    p.release(winner)
+    p.command(command_word(OP_SELECT, depth=block.loaded))
+    p.quiet()
+
+    p.note("a SELECT kept queued by a waiting first beat stays through an APB reset")
+    p.op("rate_ready", 0)
+    for _ in range(16):
+        p.candidate(*p.random_candidate(largest=3), hold=0, placed=False)
+    p.op("sync")
+    beats = p.waiting_candidate(*p.random_candidate(largest=4), block.current_epoch())
+    p.op("stuck", 100)
+    p.command(command_word(OP_SELECT, depth=block.loaded), after_beats=False)
+    p.op("taken")
+    p.op("idle", 12)
+    p.op("apb_reset", 2)
+    block.apb_reset()
+    p.op("open", 400)
+    block.configure()
+    p.op("rate_ready", 100)
+    block.take_result()
+    p.place(beats)
+    p.drain()
+    p.quiet()
+
+    p.note("a SELECT load waits for a late first beat through an APB reset")
+    winner = p.candidate(*p.random_candidate(largest=4), hold=1)
+    p.drain()
+    other = (block.loaded + 1) % 4
+    p.commit(winner, other)
+    p.quiet()
+    p.op("rate_ready", 0)
+    for _ in range(16):
+        p.candidate(*p.random_candidate(largest=3), hold=0, placed=False)
+    p.command(command_word(OP_SELECT, depth=other))
+    p.op("taken")
+    beats = p.waiting_candidate(*p.random_candidate(largest=4), block.current_epoch())
+    p.op("stuck", 100)
+    p.op("apb_reset", 2)
+    block.apb_reset()
+    p.op("open", 400)
+    block.configure()
+    p.op("rate_ready", 100)
+    block.take_result()
+    p.place(beats)
+    p.drain()
+    p.quiet()
+    p.snapshot()
+    p.counters()
+
     p.note("APB reset alone during traffic")
     held = [p.candidate(*p.random_candidate(largest=4), hold=1) for _ in range(3)]
     p.op("apb_reset", 6)
@@ -372,16 +518,22 @@ def scenario(program):
 
     p.note("snapshot abandoned by an APB reset")
     p.apb_write(REG_SNAPSHOT, 1)
+    block.take_snapshot()
     p.op("apb_reset", 3)
+    block.apb_reset()
+    p.held()
+    p.op("open", 400)
+    block.configure()
     p.counters()
 
     p.note("snapshot cut by a core reset")
     p.apb_write(REG_SNAPSHOT, 1)
+    block.take_snapshot()
     p.op("reset", 6)
     block.reset()
     p.op("open", 400)
     block.configure()
-    p.apb_read(REG_CANDIDATES, 0, 0, exact=0)
+    p.held()
     p.counters()
 
     p.note("core reset alone during traffic")
@@ -394,6 +546,7 @@ def scenario(program):
     block.reset()
     p.op("open", 400)
     block.configure()
+    p.held()
     p.counters()
     p.command(command_word(OP_INIT, qp=7))
     p.command(command_word(OP_SELECT, depth=3))

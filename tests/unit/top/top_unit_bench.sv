@@ -325,6 +325,8 @@ module top_unit_bench;
     end
   endtask
 
+  logic [31:0] snapshot_stalls = '0;
+
   task automatic check_counters(input logic [31:0] candidates, input logic [31:0] bin_count, input logic [31:0] bypass,
                                 input logic [31:0] refused);
     logic [31:0] value;
@@ -337,6 +339,7 @@ module top_unit_bench;
     apb_read(12'h02C, value);
     check(value >= stalls_before && value <= stalls, $sformatf("STALL_CYCLES %0d, expected %0d to %0d", value,
                                                                  stalls_before, stalls));
+    snapshot_stalls = value;
     apb_read(12'h020, value);
     check(value == candidates, $sformatf("CANDIDATES %0d, expected %0d", value, candidates));
     apb_read(12'h024, value);
@@ -345,6 +348,23 @@ module top_unit_bench;
     check(value == bypass, $sformatf("BYPASS_BITS %0d, expected %0d", value, bypass));
     apb_read(12'h030, value);
     check(value == refused, $sformatf("REFUSED %0d, expected %0d", value, refused));
+  endtask
+
+  // Counter reads without a new snapshot: the last one, or 0 after a core reset
+  task automatic check_held(input bit cleared, input logic [31:0] candidates, input logic [31:0] bin_count,
+                            input logic [31:0] bypass, input logic [31:0] refused);
+    logic [31:0] value;
+    apb_read(12'h02C, value);
+    check(value == (cleared ? 32'd0 : snapshot_stalls), $sformatf("held STALL_CYCLES %0d, expected %0d", value,
+                                                                   cleared ? 32'd0 : snapshot_stalls));
+    apb_read(12'h020, value);
+    check(value == candidates, $sformatf("held CANDIDATES %0d, expected %0d", value, candidates));
+    apb_read(12'h024, value);
+    check(value == bin_count, $sformatf("held CONTEXT_BINS %0d, expected %0d", value, bin_count));
+    apb_read(12'h028, value);
+    check(value == bypass, $sformatf("held BYPASS_BITS %0d, expected %0d", value, bypass));
+    apb_read(12'h030, value);
+    check(value == refused, $sformatf("held REFUSED %0d, expected %0d", value, refused));
   endtask
 
   // Program interpreter
@@ -416,6 +436,12 @@ module top_unit_bench;
           void'($fscanf(handle, "%h", value[0]));
           command_queue.push_back(value[0][31:0]);
         end
+        "taken": begin
+          while (command_queue.size() > 0 || cmd_valid) begin
+            @(negedge clk);
+          end
+          repeat (2) @(negedge clk);
+        end
         "beat": begin
           void'($fscanf(handle, "%h %h", value[0], value[1]));
           beat_desc.push_back(value[0][31:0]);
@@ -474,6 +500,10 @@ module top_unit_bench;
         "counters": begin
           void'($fscanf(handle, "%h %h %h %h", value[0], value[1], value[2], value[3]));
           check_counters(value[0][31:0], value[1][31:0], value[2][31:0], value[3][31:0]);
+        end
+        "held": begin
+          void'($fscanf(handle, "%h %h %h %h %h", value[0], value[1], value[2], value[3], value[4]));
+          check_held(value[0][0], value[1][31:0], value[2][31:0], value[3][31:0], value[4][31:0]);
         end
         "done": begin
           finished = 1'b1;

@@ -1,0 +1,59 @@
+// Held counters of the core against APB counter reads, bound into the bench by tb/bench.mk
+module senna_held_check (
+  input logic         apb_pclk,
+  input logic         apb_presetn,
+  input logic         apb_psel,
+  input logic         apb_penable,
+  input logic         apb_pwrite,
+  input logic [11:0]  apb_paddr,
+  input logic         apb_pready,
+  input logic [159:0] held_counters
+);
+  logic [159:0] held_at_edge;
+  bit changed_in_setup;
+  bit waited;
+  int errors;
+
+  function void report(string message);
+    errors++;
+    $display("BENCH ERROR held counters at %0t ps: %s", $time, message);
+  endfunction
+
+  // A counter read must see the held counters steady in its setup and access
+  // phases. A read that waits for a snapshot in flight is the exception: the
+  // snapshot may change them in its setup or wait cycles, but never in the
+  // cycle in which the read ends. Each check covers the cycle that the edge
+  // ends, as seen on the pins.
+  always @(posedge apb_pclk) begin
+    bit changed;
+    changed = held_counters !== held_at_edge;
+    held_at_edge = held_counters;
+    if (!(apb_presetn && apb_psel === 1'b1 && apb_pwrite === 1'b0 && apb_paddr >= 12'h020 && apb_paddr <= 12'h030)) begin
+      changed_in_setup = 1'b0;
+      waited = 1'b0;
+    end else if (apb_penable !== 1'b1) begin
+      changed_in_setup = changed;
+      waited = 1'b0;
+    end else if (apb_pready !== 1'b1) begin
+      waited = 1'b1;
+    end else if (changed) begin
+      report($sformatf("changed in the last cycle of a read of %h", apb_paddr));
+    end else if (changed_in_setup && !waited) begin
+      report($sformatf("changed in the setup phase of a read of %h that did not wait", apb_paddr));
+    end
+  end
+
+  // after the bench's own verdict, so that the run fails
+  final
+    if (errors > 0)
+      $display("BENCH FAIL held counters: %0d errors", errors);
+
+endmodule
+
+// The check reaches inside the design, so the sign-off bench leaves it out.
+bind senna_re_tb senna_held_check held_check (
+  .apb_pclk, .apb_presetn, .apb_psel, .apb_penable, .apb_pwrite, .apb_paddr, .apb_pready,
+  .held_counters({dut.u_core_regs.held_candidates, dut.u_core_regs.held_context_bins,
+                  dut.u_core_regs.held_bypass_bits, dut.u_core_regs.held_stall_cycles,
+                  dut.u_core_regs.held_refused})
+);
