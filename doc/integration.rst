@@ -40,8 +40,9 @@ Clocks and resets
 ``clk`` runs at 943 ps and ``apb_pclk`` at 5 ns; the two are asynchronous, and
 in scan shift both run at 10 ns. The ``clk`` pin is an M7 pin, and the block
 balances its own tree, so the chip delivers a plain clock to it. Both resets
-are synchronous and active low, and each may be asserted alone. The port
-budgets count from the mean clock arrival at the block's registers.
+are synchronous and active low, and each may be asserted alone. ``rst_n`` must
+stay low for at least four cycles of ``clk``. The port budgets count from the
+mean clock arrival at the block's registers.
 
 .. list-table::
    :header-rows: 1
@@ -84,8 +85,10 @@ A candidate is one beat per sent subblock, starting with the subblock that
 holds the last significant level and going backwards in scan order. A set of
 candidates for one decision starts with a ``SELECT`` of the depth it is
 evaluated from. Leave one cycle without ``coef_valid`` before the first beat
-of a new epoch. Results come back in any order, tagged with the candidate's
-tag, lane and slot.
+of a new epoch. Present no first beat of a set once the command port has taken
+the ``SELECT`` of the set after next, because the one-bit epoch would then
+name that later set. Results come back in any order, tagged with the
+candidate's tag, lane and slot.
 
 To keep a winner's contexts, send the winner again with the hold flag, and
 when its result comes back send ``COMMIT`` with the lane, slot and tag from

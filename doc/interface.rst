@@ -145,7 +145,7 @@ A candidate is one or more beats. Each beat carries one subblock in
      - returned with the result and named by slot commands
    * - 16
      - ``epoch``
-     - must equal the current epoch
+     - the candidate's epoch bit (table *Where requests meet*)
    * - 15
      - ``hold``
      - keep the slot's contexts after the result
@@ -194,8 +194,9 @@ taken from the low ``log2 W`` bits of ``last_x`` and the low ``log2 H`` bits of
 Beats after the first come in reverse scan order, and each names a subblock
 inside the block and before the previous beat's. A beat with bit 31 clear and
 no candidate open is dropped. A first beat waits with ``coef_ready`` low while
-it can't be placed (specification, *Dispatcher*); other beats are accepted
-one per cycle. The first beat of a new epoch comes after at least one cycle
+it can't be placed (specification, *Dispatcher*). Other beats are accepted one
+per cycle while a first beat could also be placed, and every second cycle
+otherwise. The first beat of a new epoch comes after at least one cycle
 without ``coef_valid``, and a beat after such a cycle waits one cycle before
 it is taken.
 
@@ -285,7 +286,10 @@ Where requests meet
        depth as the commands before it left it.
    * - ``COMMIT`` into another depth behind a ``SELECT`` that waits for
        running slots
-     - Runs ahead of it.
+     - Runs ahead of it, and ahead of a second ``SELECT`` of another depth
+       queued behind it, but not ahead of an ``INIT`` or ``COPY``. A
+       ``SELECT`` that a waiting first beat keeps in the command queue is
+       passed only by ``RELEASE`` and malformed commands.
    * - Two ``COMMIT`` of slots with the same start depth into that depth
      - The first writes; the second is refused, since the first made its slot
        stale.
@@ -297,7 +301,16 @@ Where requests meet
      - Accepted when a slot is free, until the ``SELECT`` starts its load,
        and the ``SELECT`` then waits for its slot too. While such a beat waits
        and an enabled lane has a free or running slot, the ``SELECT`` does
-       not start (specification, *Dispatcher*).
+       not start, also while an APB reset keeps the ports closed
+       (specification, *Dispatcher*).
+   * - First beat presented while two or more ``SELECT`` commands have
+       been taken and not finished
+     - Belongs to the latest epoch whose bit it carries, among the current
+       epoch and the epochs that those ``SELECT`` commands start, and waits
+       until that epoch is current. A ``SELECT`` taken in the cycle in which
+       the beat is first presented does not count. A sender must not present
+       a first beat of an epoch after the command port has taken the
+       ``SELECT`` that starts the epoch two later.
    * - APB write to ``LANE_ENABLE`` while a candidate is open
      - The open candidate finishes in its lane; later first beats use the new
        enables.
@@ -375,19 +388,22 @@ writes only.
      - 0
      - refused commands
 
-The counters are 32 bits, wrap, and are cleared by ``rst_n``. They are read
-from the last snapshot. An access to a counter while a snapshot is in flight,
-and a write to ``LANE_ENABLE`` or ``ERROR`` while the previous configuration
-is still crossing, waits with ``apb_pready`` low. So does a write to
-``COUNTER_SNAPSHOT`` while a snapshot is in flight. A refused access never
-waits. Bits outside a register's fields read as 0 and are ignored by
-writes, and a read of ``COUNTER_SNAPSHOT`` is not refused and returns 0.
-``STATUS`` and ``ERROR`` bits are read through synchronizers, so they lag
-the core by up to three cycles of ``apb_pclk``. ``STATUS`` bit 2 toggles when
-a ``SELECT`` leaves the command queue, so it shows the next epoch while that
-``SELECT`` still waits for running slots. ``STATUS`` bit 0 is set while a stack command waits
-in the command queue or runs, or a ``SELECT`` is pending, and bits 7:4 follow
-the lanes' ``slot_running`` outputs.
+The counters are 32 bits, wrap, and are cleared by ``rst_n``. A read returns
+the last snapshot, whole. After ``rst_n`` the counters read 0 until the next
+snapshot, and ``apb_presetn`` keeps the last snapshot. A read that finishes
+within a few cycles of ``rst_n`` falling, before the core's reset has reached
+the APB side, still returns the last snapshot. An access to a counter while a
+snapshot is in flight, and a write to ``LANE_ENABLE`` or ``ERROR`` while the
+previous configuration is still crossing, waits with ``apb_pready`` low. So
+does a write to ``COUNTER_SNAPSHOT`` while a snapshot is in flight. A refused
+access never waits. Bits outside a register's fields read as 0 and are ignored
+by writes, and a read of ``COUNTER_SNAPSHOT`` is not refused and returns 0.
+``STATUS`` and ``ERROR`` bits are read through synchronizers, so they lag the
+core by up to three cycles of ``apb_pclk``. ``STATUS`` bit 2 toggles when a
+``SELECT`` leaves the command queue, so it shows the next epoch while that
+``SELECT`` still waits for running slots. ``STATUS`` bit 0 is set while a
+stack command waits in the command queue or runs, or a ``SELECT`` is pending,
+and bits 7:4 follow the lanes' ``slot_running`` outputs.
 
 Lane partition ports
 --------------------

@@ -400,7 +400,7 @@ these hold:
 - the configuration has been captured since the last reset of either domain,
 - a depth has been loaded by a ``SELECT`` since reset, and no ``SELECT`` is
   loading,
-- the beat's epoch bit equals the current epoch,
+- the beat is of the current epoch (as judged below),
 - an enabled lane has a free slot.
 
 It then takes the enabled lane with the most free slots (the lowest lane
@@ -444,14 +444,36 @@ enabled lane has a free or running slot, so that one with nothing to load
 cannot end the epoch under the beat. So a first beat of the current epoch
 that is on the port by the cycle in which the command port takes the
 ``SELECT`` is accepted in that epoch, unless every slot of the enabled lanes
-is held. A first beat of that epoch presented after the load has started
-waits until a later ``SELECT`` makes its epoch bit current again.
+is held. An APB reset that closes the ports meanwhile does not release the
+``SELECT``, so the beat is accepted in its epoch once the ports have reopened
+and a slot is free, and the ``SELECT`` finishes after it. A first beat of
+that epoch presented after the load has started waits until a later
+``SELECT`` makes its epoch bit current again.
 
 For example, with the epoch at 0 and slot B running, the command port takes
 ``SELECT 1`` while a first beat X with epoch 0 waits for a slot. X takes the
 next slot that becomes free, even if B has finished by then, and the
 ``SELECT`` loads depth 1 only once X's slot has finished too. A first beat
 with epoch 1 is accepted only after that.
+
+The epoch bit tells only two epochs apart, but up to three ``SELECT`` commands
+can be pending at once (one that has left the command queue and two in it).
+The dispatcher therefore judges the epoch of a first beat in the cycle in
+which the beat is first presented, from the ``SELECT`` commands pending in
+that cycle. A ``SELECT`` that the command port takes in that same cycle is not
+yet pending and does not count, and neither does a later one. Behind none or
+one pending ``SELECT`` the rules above apply. Behind two or more, the beat
+belongs to the latest epoch whose bit equals the beat's epoch bit, among the
+current epoch and the epochs that those ``SELECT`` commands start, and it
+waits until that epoch is current. For example, with ``SELECT 1`` pending and
+``SELECT 2`` taken after it, a first beat with the current epoch's bit belongs
+to the epoch of ``SELECT 2`` and waits until ``SELECT 2`` has finished, and a
+first beat with the other bit belongs to the epoch of ``SELECT 1``. A sender
+must not present a first beat of an epoch after the command port has taken the
+``SELECT`` that starts the epoch two later, because the beat would then be
+judged to be of that later epoch. Only a first beat of the current epoch holds
+a ``SELECT`` back as described above, and a first beat of a later epoch holds
+none.
 
 The result collector looks at one lane per cycle, in rotation, and passes its
 oldest result to the rate port with the tag, lane and slot. When the result
@@ -472,19 +494,23 @@ Commands are taken from the command port one at a time. ``INIT``, ``COPY``,
 ``COMMIT`` and ``SELECT`` use the stack and run one at a time in the order
 received, with one exception: a ``SELECT`` that is waiting for running slots
 lets later ``RELEASE`` commands, and later ``COMMIT`` commands into other
-depths, run ahead of it. A ``COMMIT`` into the depth of an earlier ``SELECT``
-waits until that ``SELECT`` has finished, so what a ``SELECT`` loads follows
-from the order of the commands alone and never from how long the running
-slots take. ``RELEASE`` never waits for the stack.
+depths, run ahead of it and of a second ``SELECT`` queued behind it. A
+``COMMIT`` into the depth of an earlier ``SELECT`` waits until that ``SELECT``
+has finished, so what a ``SELECT`` loads follows from the order of the
+commands alone and never from how long the running slots take. ``RELEASE``
+never waits for the stack.
 
 Commands wait in a two-entry queue and leave it one per cycle. The older
-entry goes first. The younger one may pass it when it is malformed (an
+entry goes first. The younger one may pass it only when it is malformed (an
 unknown opcode or a nonzero unused field), since it is refused whatever runs
-ahead of it, when it is a ``RELEASE`` that does not name the slot of a ``COMMIT`` ahead of it,
-or when it is a ``COMMIT`` behind an ``INIT``, ``COPY`` or ``SELECT`` that a
-pending ``SELECT`` holds back, unless that ``SELECT`` is of its destination
-depth. A ``SELECT`` counts as pending from the cycle after the port takes it
-until it has finished.
+ahead of it, when it is a ``RELEASE`` that does not name the slot of a
+``COMMIT`` ahead of it, or when it is a ``COMMIT`` behind a ``SELECT`` that
+waits for an earlier pending ``SELECT`` and selects a depth other than the
+``COMMIT``'s destination. So a ``COMMIT`` never passes an ``INIT`` or a
+``COPY``, and a ``SELECT`` that a waiting first beat keeps in the command
+queue is passed only by ``RELEASE`` and malformed commands. A ``SELECT``
+counts as pending from the cycle after the port takes it until it has
+finished.
 
 - ``INIT qp`` writes every context of all four depths.
 - ``COPY src dst`` copies depth ``src`` into depth ``dst``.
@@ -535,31 +561,47 @@ reset the core gets the current configuration, and it holds ``coef_ready``
 and ``cmd_ready`` low until then.
 
 The counters cross the other way. A write to ``COUNTER_SNAPSHOT`` toggles a
-request; the core copies its counters into held registers and toggles an
-acknowledge, and APB reads of the counters come from the held registers.
-Both toggles are compared against the other side's synchronized copy, so a
-reset of either side alone leaves at most one extra snapshot and never a
-hang. Status bits and the sticky error bit cross through two-flop
-synchronizers.
+request, and the core copies its counters into held registers and toggles an
+acknowledge. APB reads of the counters come from the held registers. Only
+this handshake changes the held registers, and a counter read waits while a
+snapshot is in flight, so a read does not see them change. Both toggles are
+compared against the other side's synchronized copy, so a reset of either
+side alone leaves at most one extra snapshot and never a hang.
+
+The core's reset does not clear the held registers. Instead the core raises a
+reset notice when its reset begins and holds it until the APB side has
+acknowledged it, in a four-phase handshake through the synchronizers, so that
+even a short reset is seen. Once the APB side sees the notice, it returns 0
+for every counter read until the next write of 1 to ``COUNTER_SNAPSHOT``. A
+read therefore returns the last snapshot or 0, whole. Status bits and the
+sticky error bit cross through two-flop synchronizers.
 
 Resets
 ------
 
 Both resets are synchronous and active low. The top registers ``rst_n`` once
 before it reaches the lanes, and each lane registers it again, so the lanes
-leave reset two cycles after the top's logic.
+leave reset two cycles after the top's logic. ``rst_n`` must stay low for at
+least four cycles of ``clk``. After a shorter reset the counters can count
+bins that the lanes retired for candidates that the reset dropped.
 
 - ``rst_n`` alone: every slot becomes free, the epoch is 0, no depth is
   loaded, the pass-through valid bits and ``rate_valid`` go low, pending
   commands and results are dropped, and the core's counters and error bit are
-  cleared. The stack RAMs keep their contents but are treated as unknown, so
-  an ``INIT`` is needed. ``coef_ready`` and ``cmd_ready`` stay low until the
-  configuration has been captured again.
-- ``apb_presetn`` alone: the APB registers take their reset values, a
-  counter snapshot in progress is abandoned, and the reset configuration
-  (all lanes enabled) is sent to the core. The core keeps running; candidates
-  and commands are not affected, but no new first beat is accepted until the
-  configuration has arrived.
+  cleared. Counter reads return 0 until the next snapshot, although a read
+  that finishes before the core's reset has reached the APB side (a few cycles
+  of ``apb_pclk``) still returns the last snapshot. The stack RAMs keep their
+  contents but are treated as unknown, so an ``INIT`` is needed.
+  ``coef_ready`` and ``cmd_ready`` stay low until the configuration has been
+  captured again.
+- ``apb_presetn`` alone: the APB registers take their reset values, a counter
+  snapshot in progress is abandoned, and the reset configuration (all lanes
+  enabled) is sent to the core. The core keeps running and finishes its
+  candidates and queued commands, but ``coef_ready`` and ``cmd_ready`` stay
+  low until the configuration has arrived. A ``SELECT`` that a waiting first
+  beat of the current epoch holds back stays held (section *Dispatcher*). The
+  sticky error bit is kept, so ``ERROR`` still reads it. The last counter
+  snapshot is kept.
 
 No port accepts a transfer while the logic behind it is in reset. The valid
 and ready flops of the core's ports also take ``rst_n`` before it is
