@@ -76,6 +76,13 @@ check-rules-lane:
 check-rules-top:
 	CHECK_LEVEL=top CHECK_DB=$(OWN_TOP_DB) $(OWN_OPENROAD) scripts/check_rules.tcl
 
+# Reserved M7 tracks in the top's hand-off abstract
+OWN_TOP_LEF ?= $(OWN_TOP_DIR)/views/senna_re.lef
+.PHONY: check-lef-top
+check-lef-top:
+	@$(TOP_ENV) CHECK_LEF=$(OWN_TOP_LEF) $(OWN_OPENROAD) scripts/check_lef_tracks.tcl 2>&1 \
+	  | grep -E '^(check_lef_tracks:|  |Error)'; exit $${PIPESTATUS[0]}
+
 # Static drop of the routed top with each lane's current spread over its via stacks (flow/top/ir_taps.tcl and
 # flow/top/ir.tcl), against the top's share of 1.5%. It stands in for sign-off's ir check at the top, whose
 # solver feeds each lane's whole current into one node.
@@ -123,6 +130,7 @@ OWN_CHECKS := fourstate:design.json \
   check-floorplan-top:$(OWN_TOP_DB) \
   check-rules-lane:$(OWN_LANE_DB) \
   check-rules-top:$(OWN_TOP_DB) \
+  check-lef-top:$(OWN_TOP_LEF) \
   check-ir-top:$(OWN_TOP_DB) \
   flat-timing:$(OWN_TOP_NETLIST):$(OWN_LANE_NETLIST):$(OWN_TOP_SPEF):$(OWN_LANE_SPEF) \
   cross-lane-skew:$(OWN_TOP_NETLIST):$(OWN_LANE_NETLIST):$(OWN_TOP_SPEF):$(OWN_LANE_SPEF)
@@ -187,6 +195,11 @@ own-checks-bad:
 	@$(call own_refuses,rules_lane_trunk_neighbour,CHECK_LEVEL=lane CHECK_DB=$(OWN_LANE_DB) CHECK_TRUNK_NEIGHBOUR=1 $(OWN_OPENROAD) scripts/check_rules.tcl,FAIL trunk spacing)
 	@$(call own_refuses,rules_top_trunk_neighbour,CHECK_LEVEL=top CHECK_DB=$(OWN_TOP_DB) CHECK_TRUNK_NEIGHBOUR=1 $(OWN_OPENROAD) scripts/check_rules.tcl,FAIL trunk spacing)
 	@$(call own_refuses,rules_top_reserved_track,CHECK_LEVEL=top CHECK_DB=$(OWN_TOP_DB) CHECK_TRACK_SHAPE=1 $(OWN_OPENROAD) scripts/check_rules.tcl,FAIL reserved tracks)
+	@printf 'read_db %s\nwrite_abstract_lef -bloat_occupied_layers %s\n' $(OWN_TOP_DB) $(OWN_BAD)/senna_re_bloated.lef \
+	  > $(OWN_BAD)/lef_top_bloated.tcl
+	@$(OWN_OPENROAD) $(OWN_BAD)/lef_top_bloated.tcl > $(OWN_BAD)/lef_top_bloated_write.log 2>&1
+	@$(call own_refuses,lef_top_bloated,$(TOP_ENV) CHECK_LEF=$(OWN_BAD)/senna_re_bloated.lef $(OWN_OPENROAD) scripts/check_lef_tracks.tcl,shapes on reserved M7 tracks)
+	@$(call own_refuses,lef_no_file,$(TOP_ENV) CHECK_LEF=$(OWN_BAD)/absent.lef $(OWN_OPENROAD) scripts/check_lef_tracks.tcl,missing or empty file $(OWN_BAD)/absent.lef)
 	@$(call own_refuses,ir_top_lanes_fourfold,$(TOP_ENV) IR_STAGE=6_final $(TOP_OPENROAD) flow/top/ir_taps.tcl && \
 	  $(TOP_ENV) IR_STAGE=6_final IR_TAG=_bad LANE_POWER_MW=300 IR_STRICT=1 $(TOP_OPENROAD) flow/top/ir.tcl,over the top.s share of 1.5%)
 	@$(call own_refuses,flat_timing_no_spef,$(FLAT_ENV) FLAT_LANE_SPEF=$(OWN_BAD)/absent.spef python3 scripts/flat_timing.py --out $(OWN_BAD)/flat_no_spef --threads $(THREADS),missing or empty file $(OWN_BAD)/absent.spef)
