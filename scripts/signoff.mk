@@ -23,8 +23,8 @@ signoff:
 	  || { echo "lane build: FAIL" | tee -a $(SIGNOFF_SUMMARY); exit 1; }; \
 	echo "lane build: done in $$((SECONDS - start)) s" | tee -a $(SIGNOFF_SUMMARY)
 
-# Top to GDS. A new make reads the lane's routed views, which the top takes only if they exist when make starts.
-	@start=$$SECONDS; $(MAKE) --no-print-directory top-final top-gds top-views LANE_DB=$(BUILD)/senna_lane/6_final.odb \
+# Top to GDS and its hand-off views. A new make reads the lane's routed views, which the top takes only if they exist when make starts.
+	@start=$$SECONDS; $(MAKE) --no-print-directory top-final top-gds top-views top-handoff LANE_DB=$(BUILD)/senna_lane/6_final.odb \
 	  || { echo "top build: FAIL" | tee -a $(SIGNOFF_SUMMARY); exit 1; }; \
 	echo "top build: done in $$((SECONDS - start)) s" | tee -a $(SIGNOFF_SUMMARY)
 
