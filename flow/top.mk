@@ -127,16 +127,21 @@ $(TOP)/5_route.odb: $(TOP)/5_route.stamp
 # Final database, DEF, netlist and parasitics
 # The final database, then the ECO on it (flow/top/eco.tcl: flavour swaps only), which rewrites the database,
 # DEF and netlist; the parasitics hold, since no cell moves and no wire changes.
-$(TOP)/6_final.stamp: $(TOP)/5_route.odb top-stamps
-	$(call top_stamp,$< flow/top/finish.tcl flow/top/eco.tcl flow/top/eco_route.tcl $(TOP_ROUTE_RETRY) $(TOP_COMMON),$(TOP_THREADS) \
-	  $(TOP_ROUTE_THREADS))
+TOP_FLAT_HOLD := flow/top/flat_hold.sh scripts/flat_timing.tcl $(LANE_DIR)/6_final.v $(LANE_DIR)/6_final.spef
 
-# Registers that still miss hold then take a delay cell, routed on the final database (flow/top/eco_route.tcl,
-# which extracts the parasitics again), and the swaps run once more on the new parasitics.
+$(TOP)/6_final.stamp: $(TOP)/5_route.odb top-stamps
+	$(call top_stamp,$< flow/top/finish.tcl flow/top/eco.tcl flow/top/eco_route.tcl $(TOP_ROUTE_RETRY) $(TOP_FLAT_HOLD) \
+	  $(TOP_COMMON),$(TOP_THREADS) $(TOP_ROUTE_THREADS))
+
+# Registers that still miss hold, in this level's timing or in the flat timing of both levels
+# (flow/top/flat_hold.sh), then take a delay cell, routed on the final database (flow/top/eco_route.tcl, which
+# extracts the parasitics again), and the swaps run once more on the new parasitics.
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/6_final.stamp
 	$(call top_run,finish,,6_finish)
 	$(call top_run,eco,,6_eco)
-	$(call top_retry,eco_route,6_eco_route,$(TOP)/6_final.odb,$(TOP)/6_final.odb)
+	FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) bash flow/top/flat_hold.sh $(TOP)/flat_hold.txt $(TOP) $(LANE_DIR) \
+	  > $(TOP)/logs/6_flat_hold.log 2>&1 || { tail -n 20 $(TOP)/logs/6_flat_hold.log; exit 1; }
+	ECO_HOLD_PINS=$(TOP)/flat_hold.txt $(call top_retry,eco_route,6_eco_route,$(TOP)/6_final.odb,$(TOP)/6_final.odb)
 	$(call top_run,eco,,6_eco_2)
 
 # GDS: the kit's cells and the routed lane as instances. The stack memories have no layout and stay black boxes.

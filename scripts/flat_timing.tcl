@@ -179,6 +179,17 @@ foreach {check side} {setup max hold min} {
   report_checks -path_delay $side -group_path_count 1 -digits 1 -format full_clock_expanded
 }
 
+# Hold endpoints under a margin, for the top's routed ECO
+set hold_list [setting FLAT_HOLD_LIST ""]
+if {$hold_list ne ""} {
+  set margin [setting FLAT_HOLD_MARGIN 3.0]
+  set handle [open $hold_list w]
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    puts $handle [format "%s %.1f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  close $handle
+}
+
 # Clock arrival at the lanes' flops
 # Each flop's latency is taken midway between its early and late arrival, which takes out the derates, and the
 # skew is the latest of all four lanes' flops less the earliest.

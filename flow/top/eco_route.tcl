@@ -30,6 +30,32 @@ set pins {}
 foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
   lappend pins [get_full_name [get_property $path endpoint]]
 }
+
+# The flat timing of both levels counts the port budgets from the mean arrival
+# over the lanes' flops as well, which the lanes' views hide here, and on the
+# rebuild of commit 5201317 that mean lay 50 to 80 ps before the clock at the
+# pass-through's later stages: 206 input registers missed hold there by up to
+# 16.0 ps at the slow corner while this analysis passed them. The pins that
+# flow/top/flat_hold.sh lists under the margin take a delay cell too.
+if {[info exists ::env(ECO_HOLD_PINS)] && $::env(ECO_HOLD_PINS) ne ""} {
+  set handle [open $::env(ECO_HOLD_PINS)]
+  set flat 0
+  foreach line [split [read $handle] \n] {
+    set name [lindex $line 0]
+    if {$name eq ""} continue
+    if {[llength [split $name /]] != 2} {
+      puts "eco_route: $name lies inside a lane, left"
+      continue
+    }
+    if {![llength [get_pins -quiet $name]]} {
+      error "eco_route: the flat timing's pin $name is not in the design"
+    }
+    lappend pins $name
+    incr flat
+  }
+  close $handle
+  puts "eco_route: $flat pins under $hold_margin ps of hold in the flat timing"
+}
 set pins [lsort -unique $pins]
 set chosen {}
 foreach name $pins {
