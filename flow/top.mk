@@ -135,7 +135,9 @@ $(TOP)/6_final.stamp: $(TOP)/5_route.odb top-stamps
 
 # Registers that still miss hold, in this level's timing or in the flat timing of both levels
 # (flow/top/flat_hold.sh), then take a delay cell, routed on the final database (flow/top/eco_route.tcl, which
-# extracts the parasitics again), and the swaps run once more on the new parasitics.
+# extracts the parasitics again), and the swaps run once more on the new parasitics. The router moves
+# neighbouring wires while it routes the new cells in, which can take hold from registers that had it, so a
+# second pass follows on the flat timing of the result.
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/6_final.stamp
 	$(call top_run,finish,,6_finish)
 	$(call top_run,eco,,6_eco)
@@ -143,6 +145,11 @@ $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(
 	  > $(TOP)/logs/6_flat_hold.log 2>&1 || { tail -n 20 $(TOP)/logs/6_flat_hold.log; exit 1; }
 	ECO_HOLD_PINS=$(TOP)/flat_hold.txt $(call top_retry,eco_route,6_eco_route,$(TOP)/6_final.odb,$(TOP)/6_final.odb)
 	$(call top_run,eco,,6_eco_2)
+	FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) bash flow/top/flat_hold.sh $(TOP)/flat_hold_2.txt $(TOP) $(LANE_DIR) \
+	  > $(TOP)/logs/6_flat_hold_2.log 2>&1 || { tail -n 20 $(TOP)/logs/6_flat_hold_2.log; exit 1; }
+	ECO_PASS=2 ECO_HOLD_PINS=$(TOP)/flat_hold_2.txt \
+	  $(call top_retry,eco_route,6_eco_route_2,$(TOP)/6_final.odb,$(TOP)/6_final.odb)
+	$(call top_run,eco,,6_eco_3)
 
 # GDS: the kit's cells and the routed lane as instances. The stack memories have no layout and stay black boxes.
 # KLayout finds a relative LEF path from the DEF's folder, so the lane's abstract is named by its full path.

@@ -25,6 +25,8 @@ timing_line before
 # goes ahead of each such data pin where the pin's setup slack allows it.
 set hold_margin 3.0
 set setup_floor 60.0
+# A later pass names its cells and the lanes' routing master apart from the first's.
+set tag [expr {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) ne "" ? "_$::env(ECO_PASS)" : ""}]
 set delay_master HB1xp67_ASAP7_75t_R
 set pins {}
 foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
@@ -391,7 +393,7 @@ foreach line [split $obstructions "\n"] {
 if {!$dropped} {
   error "eco_route: the lane's view has no M5 obstruction"
 }
-set grt_name ${lane_master}_eco_grt
+set grt_name ${lane_master}_eco_grt$tag
 set text [string map [list "\n  OBS\n$obstructions\n  END\n" "\n  OBS\n[join $kept \n]\n  END\n"] $text]
 set renamed 0
 foreach {pattern replacement} [list "\nMACRO $lane_master\n" "\nMACRO $grt_name\n" \
@@ -459,14 +461,14 @@ dict for {inst_name clone} $clones {
   set gate [$block findInst $inst_name]
   $gate setLocation {*}$keep_centre
   incr clone_index
-  set copy [odb::dbInst_create $block [[ord::get_db] findMaster $cell] gate_copy_$clone_index]
+  set copy [odb::dbInst_create $block [[ord::get_db] findMaster $cell] gate_copy${tag}_$clone_index]
   foreach term {CLK ENA SE} {
     set net [[$gate findITerm $term] getNet]
     [$copy findITerm $term] connect $net
     lappend touched [$net getName]
   }
   set old_net [[$gate findITerm GCLK] getNet]
-  set net [odb::dbNet_create $block gate_copy_net_$clone_index]
+  set net [odb::dbNet_create $block gate_copy_net${tag}_$clone_index]
   $net setSigType [$old_net getSigType]
   [$copy findITerm GCLK] connect $net
   foreach entry $copy_pins {
@@ -488,7 +490,7 @@ dict for {inst_name split} $splits {
   # insert_buffer appends a number to the names it is given.
   set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins $group_pins \
     -location [list [um [lindex $centre 0]] [um [lindex $centre 1]]] \
-    -buffer_name slew_split_$split_index -net_name slew_split_net_$split_index]]
+    -buffer_name slew_split${tag}_$split_index -net_name slew_split_net${tag}_$split_index]]
   foreach iterm [$buffer getITerms] {
     if {[$iterm isOutputSignal]} {
       lappend touched [[$iterm getNet] getName]
@@ -505,7 +507,7 @@ foreach name $chosen {
   incr index
   # insert_buffer appends a number to the net name it is given.
   set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $delay_master -load_pins $pin \
-    -location [list [um $x] [um $y]] -buffer_name hold_eco_$index -net_name hold_eco_net_$index]]
+    -location [list [um $x] [um $y]] -buffer_name hold_eco${tag}_$index -net_name hold_eco_net${tag}_$index]]
   foreach iterm [$buffer getITerms] {
     if {[$iterm isOutputSignal]} {
       lappend touched [[$iterm getNet] getName]
