@@ -3629,6 +3629,13 @@ module senna_re_tb;
     for (int i = 0; i < 5; i++)
       read_counter(i, expected_counter(i), "after apb_presetn alone");
     check_counters("after apb_presetn alone");
+
+    // counts after a snapshot reach the registers only with the next one
+    queue_candidate(full_block(1, 2, 1'b0), 1'b0, 0);
+    wait_idle(5000);
+    for (int i = 0; i < 5; i++)
+      read_counter(i, expected_counter(i), "after new counts, before the next snapshot");
+    check_counters("after new counts");
   endtask
 
   // run
