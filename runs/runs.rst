@@ -516,3 +516,36 @@ the macros. The commit is the one that holds the run's scripts and RTL.
      - the last router pass: 0 markers at both levels, the top's routed ECO 0; trunk rule: lane passes, top 3 segments
      - lane 5,726 um2, top 3,283 um2 (sign-off)
      - trunk_route.rst, rebuild_c724195.txt
+   * - run A: both levels rebuilt from synthesis after the RTL change for five defects (stages' own make targets)
+     - 5201317
+     - lane and top
+     - GDS and views of both levels, whole sign-off of each in both modes (lane SIGNOFF PASS, 28 passed; top SIGNOFF FAIL, 28 passed, failed: record with 216 excepted endpoints against 208 recorded, open: ir on its 'tool:' row), own checks 15 of 17 (the top's trunk rule on 2 segments of clknet_4_6__leaf_clk_regs, flat hold at 206 pass-through input registers)
+     - lane +11.1 (sign-off), top +3.5 (sign-off); -58.2 before the swap ECO; +3.5 in flat timing
+     - 0 (flat timing, both levels)
+     - lane +7.4 (sign-off), top +0.3 (sign-off); -16.0 in flat timing (TNS -805.4)
+     - 0 (the top's global route)
+     - the last router pass: 0 markers at both levels, the top's on its first try, the routed ECO 0; trunk rule: lane passes, top 2 segments
+     - lane 5,726 um2, top 3,316 um2 (sign-off)
+     - rtl_defects.rst
+   * - run B: the top's final stage again, registers that miss hold in the flat timing take a delay cell
+     - 105b2fb
+     - top
+     - final stage, GDS and views, whole sign-off in both modes (SIGNOFF OPEN, 29 passed, open: ir on its 'tool:' row), own checks 15 of 17 (the same two)
+     - +3.5 (sign-off and flat timing)
+     - 0 (flat timing)
+     - +1.2 (sign-off); -11.3 in flat timing (TNS -63.7)
+     - as run A
+     - the routed ECO: 1,059 markers in its first iteration, 0 at its end
+     - 3,329 um2 (sign-off)
+     - rtl_defects.rst
+   * - run C: the top's final stage again, a second routed ECO pass on the flat timing of the first
+     - 4be18fc
+     - top
+     - final stage, GDS and views, whole sign-off in both modes (SIGNOFF OPEN, 29 passed, open: ir on its 'tool:' row), own checks 16 of 17 (the top's trunk rule on 2 segments)
+     - +3.2 (sign-off and flat timing)
+     - 0 (flat timing)
+     - +3.6 (sign-off); +2.6 in flat timing
+     - as run A
+     - the second routed ECO pass: 295 markers in its first iteration, 0 at its end
+     - 3,330 um2 (sign-off)
+     - rtl_defects.rst, rebuild_4be18fc.txt

@@ -10,65 +10,69 @@ partition, hardened once and placed four times, and a top with the dispatcher,
 the snapshot stack, the APB registers and a 512-bit reconstruction
 pass-through.
 
-![The routed top (rebuild of commit c724195, drawn by flow/common/picture.py from its final DEF): four lanes in a row, the channels, and the spine with its two pairs of stack RAMs at the ends](runs/senna_re_route_c724195.png)
+![The routed top (rebuild of commit 4be18fc, drawn by flow/common/picture.py from its final DEF): four lanes in a row, the channels, and the spine with its two pairs of stack RAMs at the ends](runs/senna_re_route_4be18fc.png)
 
-**Status: commit c724195 routes the clock trunks first at both levels.
-Rebuilt from synthesis on a new machine, the lane reads SIGNOFF PASS and
-meets the clock trunk layer rule; the top reads SIGNOFF OPEN, with only sign-off's drop check
-open on its 'tool:' row.** Figures below come from that rebuild (`runs/trunk_route.rst`, excerpt in
-`runs/rebuild_c724195.txt`), run with the stages' own make targets and not
-as one `make signoff`, unless a row names an earlier run. The lane (RTL of
-commit c3630b8, flow of commit c724195) gives **SIGNOFF PASS**, 28 passed,
-setup +11.1 ps and hold +7.4 ps; the rule check finds no trunk segment off
-M4 and M5 beyond 1 um of a pin (136 nets), and trunk spacing and padding
-pass. The top gives **SIGNOFF OPEN**, 29 passed, with setup +1.1 ps,
-hold +2.7 ps, clock slew 44.3 ps, routing (0 router markers), lvs, drc,
-gatesim and mutants among them; open: ir, where sign-off feeds each lane's
-whole current into one node of the grid (9.26% and 9.90%) and the
+**Status: the RTL change for five defects (commit 31d63b1) and the hand-off
+LEF fix (commit 5201317) are laid out. Both levels were rebuilt from
+synthesis; the lane reads SIGNOFF PASS and the top SIGNOFF OPEN, with only
+sign-off's drop check open on its 'tool:' row.** Figures below come from
+that rebuild (`runs/rtl_defects.rst`, excerpt in `runs/rebuild_4be18fc.txt`),
+run with the stages' own make targets and not as one `make signoff`, unless
+a row names an earlier run: the lane as built on commit 5201317 (its layout
+matches the rebuild of c724195 line for line), and the top as built on
+commit 4be18fc, whose routed ECO also gives a delay cell to registers that
+miss hold in the flat timing of both levels. The lane gives **SIGNOFF
+PASS**, 28 passed, setup +11.1 ps and hold +7.4 ps, and meets the clock
+trunk layer rule. The top gives **SIGNOFF OPEN**, 29 passed, with setup
++3.2 ps, hold +3.6 ps, clock slew 50.9 ps, routing (0 router markers), lvs,
+drc, gatesim and mutants among them; open: ir, where sign-off feeds each
+lane's whole current into one node of the grid (9.26% and 9.90%) and the
 project's own drop check, which spreads it over the lane's via stacks,
-passes at 1.32%. The own checks pass 15 of 16: 127 of the top's 128 trunk
-nets meet the trunk layer rule, and `apb_pclk` keeps 3 short segments
-below M6 beside its port. RTL freeze is declared at commit c3630b8 (below).
+passes at 1.32%. The own checks pass 16 of 17: 16 of 17FAIL
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`).
-"rebuild of c724195" is the rebuild of both levels from synthesis on commit
-c724195 (`runs/trunk_route.rst`). Lane figures marked "build 5" come from
-`runs/lane_rebuild.rst`. Top figures marked "run J1" and "run J3" come from
-`runs/top_seventh_pass.rst` (commits dbb6927 and 8714f8e; `make signoff` on
-commits bd2d48c, 26181dc, 508aece and 28ef92f rebuilt J3 with the same
-figures), "run I1" and "run I2" from `runs/top_sixth_pass.rst`, "run H"
-from `runs/top_fifth_pass.rst`. Earlier runs are in `runs/runs.rst`.
+"rebuild of 4be18fc" is the rebuild after the RTL change for five defects
+(`runs/rtl_defects.rst`): both levels from synthesis on commit 5201317, then
+the top's final stage again on commit 4be18fc. "rebuild of c724195" is the
+rebuild of both levels on commit c724195 (`runs/trunk_route.rst`). Lane
+figures marked "build 5" come from `runs/lane_rebuild.rst`. Top figures
+marked "run J3" come from `runs/top_seventh_pass.rst`, "run I2" from
+`runs/top_sixth_pass.rst`. Earlier runs are in `runs/runs.rst`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, 5% OCV, lane | 943 ps | rebuild of c724195: met, setup +11.1 ps, hold +7.4 ps (sign-off, both modes; the ECO moved 42 cells on paths under 5 ps of slack to SLVT, from -3.1 ps); build 5: setup +4.9 ps, hold +8.5 ps | `runs/trunk_route.rst`, `runs/lane_rebuild.rst` |
-| Core clock, top | 943 ps | rebuild of c724195: sign-off met at every corner in both modes (setup +1.1 ps, hold +2.7 ps); flat timing of both levels met at every corner and mode (setup +1.1 ps and hold +1.9 ps at SS, hold +5.3 ps at FF); the ECO moved 112 cells to SLVT, from -23.1 ps; run J3: sign-off setup +0.6 ps, hold +1.7 ps | `runs/trunk_route.rst`, `runs/top_seventh_pass.rst` |
+| Core clock, SS, 5% OCV, lane | 943 ps | rebuild of 4be18fc: met, setup +11.1 ps, hold +7.4 ps (sign-off, both modes; the same layout as the rebuild of c724195); build 5: setup +4.9 ps, hold +8.5 ps | `runs/rtl_defects.rst`, `runs/lane_rebuild.rst` |
+| Core clock, top | 943 ps | rebuild of 4be18fc: sign-off met at every corner in both modes (setup +3.2 ps, hold +3.6 ps); flat timing of both levels met at every corner and mode (setup +3.2 ps and hold +2.6 ps at SS, hold +3.6 ps at FF) after two routed ECO passes on the flat timing (before them: hold -16.0 ps at SS in flat timing); the swap ECO moved 312 cells to SLVT, from -58.2 ps; rebuild of c724195: setup +1.1 ps, hold +2.7 ps | `runs/rtl_defects.rst`, `runs/trunk_route.rst` |
 | Context-coded bins per cycle | at least 3.5 | 3.647 (RTL bench), 3.669 (cycle model) | `test=workload` |
 | Pass-through latency | exactly 2 cycles | 2 in every bench run | bench |
 | Outline | 2:1 | die 439.02 x 219.51 um, lane 92.88 x 196.56 um (from the synthesized cells of commit c3630b8) | `runs/top_second_pass.rst` |
 | Channels between lanes | at most 12 um | 11.448 um (runs C to J) | `make check-floorplan-top` |
 | Lane utilization | 52% | 55.1% of the core outside the macros after routing (52% sets the outline) | `runs/lane_rebuild.rst` |
-| SLVT share | at most 25% | rebuild of c724195: 0.20% of the routed lane's cells, 0.29% of the top's; build 5 0.10%, run J3 0.25% | `make check-vt-lane`, `make check-vt-top` |
+| SLVT share | at most 25% | rebuild of 4be18fc: 0.20% of the routed lane's cells, 0.45% of the top's; rebuild of c724195 0.20% and 0.29% | `make check-vt-lane`, `make check-vt-top` |
 | Lane instances | about 25,000 | 38,738 routed cells with 6,053 flops at `SLOTS` = 4, the smallest value allowed | `runs/lane_rebuild.rst` |
-| Static IR drop | 0.5% lane, 1.5% top | rebuild of c724195: lane 0.31% (sign-off); top: sign-off puts each lane's current into one node and reads 9.26% and 9.90% there (a 'tool:' row, tried again on this rebuild with signoff 1.6d, as on runs C, F, H, I and J3); the flow's analysis with each lane's current spread over its via stacks reads 1.32% (pass; 1.32% on runs I1, I2 and J3) | `runs/trunk_route.rst`, `runs/top_sixth_pass.rst` |
-| Cross-lane skew | 100 ps | rebuild of c724195: 39.4 ps at SS, 32.9 TT, 29.9 FF (flat timing); run J3: 48.6 ps at SS | `runs/trunk_route.rst`, `runs/top_seventh_pass.rst` |
-| Port skew | 5% of the period (47.2 ps) | rebuild of c724195: 32.2 ps (sign-off, pass); passes on runs D to J at every corner (run C: 52.2 ps) | `runs/trunk_route.rst`, `runs/top_sixth_pass.rst` |
-| Slew | 320 ps | rebuild of c724195: no pin over after the routed ECO enlarged one channel repeater (sign-off's electrical check passes); runs I1, I2 and J3: no pin over | `runs/trunk_route.rst`, `runs/top_sixth_pass.rst` |
-| Clock slew | 60 ps at TT | rebuild of c724195: 44.33 ps (sign-off, pass); runs J1 and J3: 49.47 ps, worst at pass-through stage 8; run I2: 60.24 ps (fails) | `runs/trunk_route.rst`, `runs/top_seventh_pass.rst` |
-| Lane sign-off | SIGNOFF PASS | rebuild of c724195: **SIGNOFF PASS**, both modes, 28 passed; build 5 and its rebuilds by `make signoff`: SIGNOFF PASS | `runs/trunk_route.rst`, `runs/lane_rebuild.rst` |
-| Top sign-off | SIGNOFF PASS | not yet: rebuild of c724195, both modes: **SIGNOFF OPEN**, 29 passed (slack, clocks with clock slew 44.3 ps, electrical, routing with 0 router markers, lvs, drc, gatesim, mutants among them), open: ir ('tool:'); run J3 and its rebuilds by `make signoff` on commits bd2d48c to 28ef92f: SIGNOFF OPEN, 29 passed, open: ir | `runs/trunk_route.rst`, `runs/top_seventh_pass.rst` |
-| Manufacturability rule check | no violation | rebuild of c724195 (trunks routed first, in groups): lane passes (no trunk segment off M4 and M5 beyond 1 um of a pin, 136 nets; trunk spacing, padding); top fails on 3 segments, all of `apb_pclk` within 0.6 um of its M7 port (127 of 128 trunk nets pass; trunk spacing, padding and reserved M7 tracks pass); before: 35 lane segments (build 5) and 30 top (run J3) | `make check-rules-lane`, `make check-rules-top`, `runs/trunk_route.rst` |
+| Static IR drop | 0.5% lane, 1.5% top | rebuild of 4be18fc: lane 0.31% (sign-off); top: sign-off puts each lane's current into one node and reads 9.26% and 9.90% there (a 'tool:' row, tried again with signoff 1.6d, as on every run since C); the flow's analysis with each lane's current spread over its via stacks reads 1.32% (pass) | `runs/rtl_defects.rst`, `runs/top_sixth_pass.rst` |
+| Cross-lane skew | 100 ps | rebuild of 4be18fc: 41.9 ps at SS, 35.2 TT, 32.0 FF (flat timing); rebuild of c724195: 39.4 ps at SS | `runs/rtl_defects.rst` |
+| Port skew | 5% of the period (47.2 ps) | rebuild of 4be18fc: 31.2 ps (sign-off, pass); passes on runs D to J and both rebuilds (run C: 52.2 ps) | `runs/rtl_defects.rst`, `runs/top_sixth_pass.rst` |
+| Slew | 320 ps | rebuild of 4be18fc: no pin over (sign-off's electrical check passes) | `runs/rtl_defects.rst` |
+| Clock slew | 60 ps at TT | rebuild of 4be18fc: 50.93 ps at pass-through stage 3 (sign-off, pass); rebuild of c724195: 44.33 ps; run I2: 60.24 ps (fails) | `runs/rtl_defects.rst`, `runs/trunk_route.rst` |
+| Lane sign-off | SIGNOFF PASS | rebuild of 4be18fc: **SIGNOFF PASS**, both modes, 28 passed; rebuild of c724195, build 5 and its rebuilds by `make signoff`: SIGNOFF PASS | `runs/rtl_defects.rst`, `runs/lane_rebuild.rst` |
+| Top sign-off | SIGNOFF PASS | not yet: rebuild of 4be18fc, both modes: **SIGNOFF OPEN**, 29 passed (slack, clocks, electrical, routing with 0 router markers, lvs, drc, gatesim, mutants, record among them), open: ir ('tool:'); run A of that rebuild (5201317) read SIGNOFF FAIL on its record check until the excepted endpoints (216, from 208) were recorded again | `runs/rtl_defects.rst`, `runs/rebuild_4be18fc.txt` |
+| Manufacturability rule check | no violation | rebuild of 4be18fc: lane passes (136 trunk nets, trunk spacing, padding); top fails on 2 segments of `clknet_4_6__leaf_clk_regs` (1.032 um on M4, 2.001 um on M3), while `apb_pclk` and the other 127 trunk nets pass, as do trunk spacing, padding and the reserved M7 tracks; the hand-off LEF keeps every reserved M7 track free (`make check-lef-top`); rebuild of c724195: top 3 segments of `apb_pclk`; build 5 and run J3: 35 and 30 | `make check-rules-lane`, `make check-rules-top`, `runs/rtl_defects.rst` |
 
 ## RTL freeze
 
-RTL freeze is declared at commit c3630b8, whose RTL lane build 5 and the
-top's runs C to I are built from. No run since has called for an RTL
-change: what is open at the top is in its layout. The outlines at freeze
-are in the specification (section "Outlines at RTL freeze"): lane 92.88 um
-by 196.56 um, die 439.02 um by 219.51 um. A later RTL change needs a reason
-from a report, a review or a failing test.
+RTL freeze was declared at commit c3630b8. Commit 31d63b1 changes the top's
+RTL for five defects found against the requirements and the specification,
+each shown by a failing test: a first beat behind two SELECTs rated from the
+wrong snapshot, a COMMIT passing an INIT or COPY, a SELECT released by an APB
+reset, a counter read that could tear across a core reset, and (in the view
+script, commit 5201317) a hand-off LEF that closed the reserved M7 tracks
+(`runs/rtl_defects.rst`). The lane's RTL is unchanged. The outlines are those
+of the freeze (specification, section "Outlines at RTL freeze"): lane 92.88
+um by 196.56 um, die 439.02 um by 219.51 um. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 ## What is closed and what is open
 
@@ -82,22 +86,45 @@ Closed:
   slot stale when it starts after a write into the loaded depth, and the
   Rumur message model keeps a refused COMMIT or RELEASE in its queue place
   and checks that it changes nothing (this pass).
-- RTL of both levels (`rtl/`), frozen at commit c3630b8, and the
-  self-checking top testbench (`tb/`). `signoff run --only
+- RTL of both levels (`rtl/`), frozen at commit c3630b8 and changed at
+  commit 31d63b1 for four defects of the top, and the self-checking top
+  testbench (`tb/`). `signoff run --only
   lock,design,bench,mutants,coverage` passes at both levels, with 100% of
   lines and branches, and runs in CI. The directed case `every_walker`
   reaches every walker of every lane, so the top's mutant run no longer
   has a survivor that a test could catch (`runs/trunk_layers.rst`). `make prove` (in CI) proves the
   dispatcher's widened load enable. `make top-unit` passes on its three
   seeds now that its program follows the specification's stale rule.
+- The five defects found after the freeze, each with a test that fails
+  before the repair and passes after it (`runs/rtl_defects.rst`): a first
+  beat presented behind two SELECTs waits for the epoch its bit names
+  (`two_selects` in `test=commands`); a COMMIT no longer passes an INIT or
+  COPY (`command_order`); an APB reset no longer releases a SELECT held by a
+  waiting first beat (`apb_reset_hold` in `test=apb_reset`); the held
+  counters change only by the snapshot handshake, so a counter read across
+  `rst_n` returns the last snapshot or 0, whole (`test=counter_reset`, with
+  a bound checker in `make bench`); and the top's hand-off LEF keeps the
+  reserved M7 tracks and the M8 and M9 space between the straps open
+  (`make check-lef-top` passes on the rebuilt abstract and fails on a
+  bloated one of the same database). The reference model, the Rumur
+  message model (two new planted faults) and `make top-unit` follow the
+  same rules. The specification, interface description and integration
+  notes state the repaired rules and the six points they had left open
+  (least width of `rst_n`, the ports and ERROR during an APB reset,
+  following beats, counters after either reset, a COMMIT behind a queued
+  SELECT).
 - Constraints for the functional and scan shift modes (`constraints/`).
 - Detailed routing of both levels routes the clock trunks first, in
   groups, with the layers below the trunk layers blocked outside holes
   round the group's pins, and then every other net around them
-  (`flow/common/trunk_route.py`, commit c724195). On the rebuild of
-  c724195 the lane meets the clock trunk layer rule (136 nets, no segment
-  off M4 and M5 beyond 1 um of a pin) and reads SIGNOFF PASS, and 127 of
-  the top's 128 trunk nets meet it (`runs/trunk_route.rst`).
+  (`flow/common/trunk_route.py`, commit c724195). On the rebuilds of
+  c724195 and 4be18fc the lane meets the clock trunk layer rule (136 nets,
+  no segment off M4 and M5 beyond 1 um of a pin) and reads SIGNOFF PASS;
+  on the rebuild of 4be18fc 128 of the top's 129 trunk nets meet it.
+- The top's routed ECO gives a delay cell to every register that misses
+  hold in the flat timing of both levels, in two passes
+  (`flow/top/flat_hold.sh`, commits 105b2fb and 4be18fc): flat hold went
+  from -16.0 ps at SS (206 registers) to +2.6 ps.
 - The lane: its flow from synthesis to GDS, ECO and views (`flow/lane/`),
   and its whole sign-off run in both modes, SIGNOFF PASS (build 5).
 - `make signoff` from a clean clone of commit 28ef92f on an empty build
@@ -130,7 +157,10 @@ Closed:
   checks pass, among them slack, clocks' slew and skew, electrical,
   routing, lvs, drc, mutants, macros and grid; clocks failed only on the
   stale pending row, now removed.
-- Own checks on the rebuild of c724195 (`make own-checks`, 15 of 16
+- Own checks on the rebuild of 4be18fc (`make own-checks`, 16 of 17
+  pass; flat timing setup +3.2 ps and hold +2.6 ps at SS, cross-lane skew
+  41.9 ps, the top's drop 1.32%, the hand-off LEF's reserved tracks, the
+  top's trunk rule failing on 2 segments). On the rebuild of c724195 (15 of 16
   pass): four-state simulations, scan shift through all 20 chains, SLVT
   shares, pin edges, floorplans, the lane's manufacturability rules, the
   top's drop (1.32%), flat timing of both levels at every corner and mode
@@ -143,7 +173,7 @@ Closed:
 Open:
 
 - The top is not signed off: SIGNOFF OPEN, with ir on its 'tool:' row
-  (below). On the rebuild of c724195 the routed ECO's router ends with 0
+  (below). On the rebuilds of c724195 and 4be18fc the routed ECO's router ends with 0
   markers. On run J3 its last `detailed_route` listed two markers
   in its own end report (an M3 spacing to a VSS via stack and a V3 cut
   spacing in the APB read logic at the spine's south end); sign-off's
@@ -161,8 +191,11 @@ Open:
   the rebuild of c724195), a 'tool:' row; the flow's analysis with the
   current spread stands in (`make check-ir-top`) and passes at 1.32% on
   runs I and J3 and on the rebuild of c724195.
-- The clock trunk layer rule at the top: on the rebuild of c724195,
-  `apb_pclk` keeps 3 segments (0.402 um on M3, 0.153 um on M4, 0.124 um
+- The clock trunk layer rule at the top: on the rebuild of 4be18fc,
+  `clknet_4_6__leaf_clk_regs` keeps 2 segments below M6 (1.032 um on M4,
+  2.001 um on M3) and `apb_pclk` meets the rule; where the two segments lie
+  and why was not traced. On the rebuild of c724195,
+  `apb_pclk` kept 3 segments (0.402 um on M3, 0.153 um on M4, 0.124 um
   on M5) within 0.6 um of its M7 port, where the route drops from the
   port's track and comes back up on the next M7 track west; the rule
   check measures from cell pins only. Routed again alone with no hole
@@ -175,17 +208,30 @@ Open:
 - A new router session on a database routed by the trunk method stops
   with DRT-1231 at the SE pins of some scan flops; the flow unroutes the
   nets named and runs again (`flow/common/route_retry.sh`: the lane's
-  last pass needed three tries, the top's two, its routed ECO one). The
+  last pass needed three tries, the top's two on the rebuild of c724195 and one on that of 4be18fc, its routed ECO one). The
   cause inside the router was not found.
-- The rebuild of c724195 ran with the stages' own make targets, the lane's
-  sign-off beside the top's build; `make signoff` as one command has not
-  run on this flow (last on commit 28ef92f, before the trunk route).
-  `runs/signoff.csv` still holds build 5's and run J3's figures; the
-  rebuild's figures lie within its record check's tolerance.
+- The rebuilds of c724195 and 4be18fc ran with the stages' own make
+  targets; `make signoff` as one command has not run on this flow (last on
+  commit 28ef92f, before the trunk route; a run on commit e701ae0 was
+  stopped in the lane's trunk route to free the machine for the ECO
+  passes). `runs/signoff.csv` holds build 5's and run J3's figures with the
+  top's excepted endpoints recorded again (216, the new synchronizer bits);
+  the rebuild's other figures lie within its record check's tolerance.
+- The top's mutant run leaves survivors 7, 13, 17, 23 and 90 on the
+  rebuild of 4be18fc (it passes). Survivor 17 (the COPY case of the
+  command decode) and survivor 109 are new with the RTL change; 109 now
+  fails `test=counter_reset` on a copy of the RTL, and 17 was not
+  reproduced by hand, since Verilator refuses the overlapping case.
+- The top's swap ECO started from setup -58.2 ps on run A (-23.1 ps on the
+  rebuild of c724195) and moved 312 cells to SLVT; the cause of the larger
+  miss was not traced. The routed ECO's passes leave a second unused lane
+  master (`senna_lane_eco_grt_2`) in the final database.
 - Three shape walks over routed wires share the same path-iterator lines
   (`flow/common/wire_boxes.tcl`, `flow/common/trunk_segments.tcl`,
   `flow/top/check_tracks.tcl`), as `duplicates` reports; folding them into
-  one changes the trunk route's inputs and so both levels' routes.
+  one changes the trunk route's inputs and so both levels' routes. The new
+  testbench cases and the top unit program repeat some setup lines between
+  variants (also reported).
 - The routed ECO's rules for clock gates (a slow-corner floor of 72 ps
   taken from one net's ratio to the typical corner) and for setup-critical
   delay cells were each tried on run I alone. The stage leaves the lane
@@ -197,9 +243,6 @@ Open:
   routed one (whose views need the lane's route), so its floorplan, pin
   edge and early sign-off checks in CI see that placement, not the
   design of record's.
-- The header comment of `rtl/senna_command.sv` says a refused command may
-  pass the queue entry ahead of it; the code, like the specification, lets
-  only a malformed one pass. The RTL is frozen, so the comment stands.
 - The lane has about 38,700 cells against the estimate of 25,000. `SLOTS` is
   at 4, the smallest value that requirement 5 allows, so the count stands.
 - `make signoff` takes between 2 hours 25 minutes (commit 26181dc, beside
