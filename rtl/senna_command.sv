@@ -1,6 +1,6 @@
 // Command queue and issue.
 // Commands wait in a two-entry queue and issue one per cycle in the order received. The
-// second entry may go first when it is a refused command, a RELEASE that is not for the
+// second entry may go first when it is a malformed command, a RELEASE that is not for the
 // slot of a COMMIT in the first entry, or a COMMIT behind a SELECT that waits for a
 // pending SELECT and loads another depth. A COMMIT never passes an INIT or COPY, so what
 // a SELECT loads and what a COMMIT is judged against follow the command order alone.
