@@ -20,11 +20,10 @@ module senna_apb (
   output logic [4:0]  cfg_value,
   output logic        apb_active,
   output logic        snapshot_request,
-  output logic        notice_ack,
   input  logic        cfg_ack,
   input  logic        cfg_request,
   input  logic        snapshot_ack,
-  input  logic        reset_notice,
+  input  logic        counters_stale,
   input  logic [31:0] held_candidates,
   input  logic [31:0] held_context_bins,
   input  logic [31:0] held_bypass_bits,
@@ -45,19 +44,22 @@ module senna_apb (
   logic       snapshot_ack_sync;
   logic [7:0] status_sync;
   logic       error_sync;
-  logic       notice_sync;
+  logic       stale_sync;
 
   senna_sync #(.WIDTH(13)) u_sync (
     .clk      (apb_pclk),
     .reset    (1'b0),
-    .data_in  ({cfg_ack, cfg_request, snapshot_ack, core_status, core_error, reset_notice}),
-    .data_out ({ack_sync, request_sync, snapshot_ack_sync, status_sync, error_sync, notice_sync})
+    .data_in  ({cfg_ack, cfg_request, snapshot_ack, core_status, core_error, counters_stale}),
+    .data_out ({ack_sync, request_sync, snapshot_ack_sync, status_sync, error_sync, stale_sync})
   );
 
   logic cfg_busy;
   logic snapshot_busy;
+  logic cleared_busy;
+  logic counters_cleared;
   assign cfg_busy = cfg_toggle != ack_sync;
   assign snapshot_busy = snapshot_request != snapshot_ack_sync;
+  assign cleared_busy = counters_cleared != stale_sync;
 
   // Address decode
   logic hit_id;
@@ -85,7 +87,7 @@ module senna_apb (
   assign read_only = hit_id || hit_status || hit_counter;
   assign refuse = !apb_pprot[0] || apb_pprot[2] || !mapped
                || (apb_pwrite && (apb_pstrb != 4'hF || apb_pprot[1] || read_only));
-  assign wait_crossing = !refuse && ((hit_counter && snapshot_busy)
+  assign wait_crossing = !refuse && ((hit_counter && (snapshot_busy || cleared_busy))
                                      || (apb_pwrite && hit_snapshot && snapshot_busy)
                                      || (apb_pwrite && (hit_enable || hit_error) && cfg_busy));
   assign finish = apb_psel && !apb_pready && !wait_crossing;
@@ -93,7 +95,6 @@ module senna_apb (
   // Read data
   logic [3:0]  lane_enable;
   logic [31:0] read_value;
-  logic        counters_cleared;
 
   always_comb begin
     read_value = '0;
@@ -181,25 +182,16 @@ module senna_apb (
     end
   end
 
-  // Core reset notice
-  // After a core reset the counters read 0 until the next snapshot is requested. The flag
-  // has no APB reset, because an APB reset alone keeps the last snapshot, and the notice
-  // sets it during power-on, when both resets are asserted and the acknowledge is held low.
-  always_ff @(posedge apb_pclk) begin
-    if (reset) begin
-      notice_ack <= 1'b0;
-    end else begin
-      notice_ack <= notice_sync;
-    end
-  end
+  // Counters cleared by a core reset
+  // The flag follows the core's stale flag, but never in the setup or access phase of a
+  // counter read, so that what a read returns cannot change under it. A read waits for the
+  // flag to catch up. It has no APB reset, because an APB reset alone keeps the snapshot.
+  logic counter_read;
+  assign counter_read = apb_psel && hit_counter && !refuse;
 
-  // A snapshot requested in the cycle the notice arrives is copied after the core's reset,
-  // so the request wins.
   always_ff @(posedge apb_pclk) begin
-    if (write_snapshot) begin
-      counters_cleared <= 1'b0;
-    end else if (notice_sync && !notice_ack) begin
-      counters_cleared <= 1'b1;
+    if (!counter_read || (wait_crossing && !apb_pready)) begin
+      counters_cleared <= stale_sync;
     end
   end
 

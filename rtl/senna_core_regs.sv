@@ -3,8 +3,8 @@
 // synchronized toggle differs from our acknowledge, which always follows the toggle.
 // Counter snapshots work the same way in the other direction, where a request toggle
 // copies the counters into held registers that the APB side reads directly. Only that
-// copy changes them, and a reset of ours reaches the APB side as a notice instead, so a
-// counter read never samples them while they change.
+// copy changes them. A stale flag, set by our reset and cleared by a copy made out of
+// reset, tells the APB side to read 0 instead.
 module senna_core_regs (
   input  logic            clk,
   input  logic            reset,
@@ -13,11 +13,10 @@ module senna_core_regs (
   input  logic [4:0]      cfg_value,
   input  logic            apb_active,
   input  logic            snapshot_request,
-  input  logic            notice_ack,
   output logic            cfg_ack,
   output logic            cfg_request,
   output logic            snapshot_ack,
-  output logic            reset_notice,
+  output logic            counters_stale,
   output logic [31:0]     held_candidates,
   output logic [31:0]     held_context_bins,
   output logic [31:0]     held_bypass_bits,
@@ -46,13 +45,12 @@ module senna_core_regs (
   logic toggle_sync;
   logic active_sync;
   logic request_sync;
-  logic notice_ack_sync;
 
-  senna_sync #(.WIDTH(4)) u_sync (
+  senna_sync #(.WIDTH(3)) u_sync (
     .clk      (clk),
     .reset    (1'b0),
-    .data_in  ({cfg_toggle, apb_active, snapshot_request, notice_ack}),
-    .data_out ({toggle_sync, active_sync, request_sync, notice_ack_sync})
+    .data_in  ({cfg_toggle, apb_active, snapshot_request}),
+    .data_out ({toggle_sync, active_sync, request_sync})
   );
 
   // Configuration capture
@@ -152,15 +150,24 @@ module senna_core_regs (
   end
 
   // Counter snapshot
+  logic copy;
+  logic copied;
+  logic copy_settled;
+
+  assign copy = request_sync != copied;
+
+  // The acknowledge follows the copy by two cycles, so the APB side sees the new stale
+  // flag no later than the acknowledge, although each crosses through its own synchronizer.
   always_ff @(posedge clk) begin
-    snapshot_ack <= request_sync;
+    copied <= request_sync;
+    copy_settled <= copied;
+    snapshot_ack <= copy_settled;
   end
 
   // The held registers keep their values through our reset, since the APB side may be
-  // reading them. They are unknown until the first snapshot, which the APB side covers by
-  // reading 0 after the notice of our reset.
+  // reading them. They are unknown until the first snapshot, while the stale flag is set.
   always_ff @(posedge clk) begin
-    if (request_sync != snapshot_ack) begin
+    if (copy) begin
       held_candidates <= candidates;
       held_context_bins <= context_bins;
       held_bypass_bits <= bypass_bits;
@@ -169,14 +176,14 @@ module senna_core_regs (
     end
   end
 
-  // Reset notice
-  // The notice stays up from our reset until the APB side has acknowledged it, so a short
-  // reset is never missed by the slower side.
+  // Stale flag
+  // It stays set from our reset to the next copy, so even a short reset reaches the
+  // slower side, and a copy made after the reset clears it whenever it was requested.
   always_ff @(posedge clk) begin
     if (reset) begin
-      reset_notice <= 1'b1;
-    end else if (notice_ack_sync) begin
-      reset_notice <= 1'b0;
+      counters_stale <= 1'b1;
+    end else if (copy) begin
+      counters_stale <= 1'b0;
     end
   end
 

@@ -134,8 +134,7 @@ module senna_re (
   logic        cfg_ack;
   logic        cfg_request;
   logic        snapshot_ack;
-  logic        reset_notice;
-  logic        notice_ack;
+  logic        counters_stale;
   logic [31:0] held_candidates;
   logic [31:0] held_context_bins;
   logic [31:0] held_bypass_bits;
@@ -287,11 +286,10 @@ module senna_re (
     .cfg_value         (cfg_value),
     .apb_active        (apb_active),
     .snapshot_request  (snapshot_request),
-    .notice_ack        (notice_ack),
     .cfg_ack           (cfg_ack),
     .cfg_request       (cfg_request),
     .snapshot_ack      (snapshot_ack),
-    .reset_notice      (reset_notice),
+    .counters_stale    (counters_stale),
     .held_candidates   (held_candidates),
     .held_context_bins (held_context_bins),
     .held_bypass_bits  (held_bypass_bits),
@@ -330,11 +328,10 @@ module senna_re (
     .cfg_value         (cfg_value),
     .apb_active        (apb_active),
     .snapshot_request  (snapshot_request),
-    .notice_ack        (notice_ack),
     .cfg_ack           (cfg_ack),
     .cfg_request       (cfg_request),
     .snapshot_ack      (snapshot_ack),
-    .reset_notice      (reset_notice),
+    .counters_stale    (counters_stale),
     .held_candidates   (held_candidates),
     .held_context_bins (held_context_bins),
     .held_bypass_bits  (held_bypass_bits),

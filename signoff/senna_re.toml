@@ -59,13 +59,13 @@ reason = "the APB registers take write data bits 3:0 only (the lane enables, and
 # Crossings between clk and apb_pclk (see the specification, Clocks and modes)
 [[crossing]]
 scheme = "synchroniser"
-from = ["cfg_toggle", "apb_active", "snapshot_request", "notice_ack"]
-reason = "APB-side toggles, the APB side's out-of-reset flag and its acknowledge of the core's reset notice, each into a two-flop synchroniser of the core (u_core_regs.u_sync)"
+from = ["cfg_toggle", "apb_active", "snapshot_request"]
+reason = "APB-side toggles and the APB side's out-of-reset flag, each into a two-flop synchroniser of the core (u_core_regs.u_sync)"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["cfg_ack", "cfg_request", "snapshot_ack", "core_status", "core_error", "reset_notice"]
-reason = "core-side acknowledges, request, status, sticky error and reset notice, each into a two-flop synchroniser of the APB side (u_apb.u_sync)"
+from = ["cfg_ack", "cfg_request", "snapshot_ack", "core_status", "core_error", "counters_stale"]
+reason = "core-side acknowledges, request, status, sticky error and the counters' stale flag, each into a two-flop synchroniser of the APB side (u_apb.u_sync)"
 
 [[crossing]]
 scheme = "qualified"
@@ -77,7 +77,7 @@ reason = "the configuration word is held on the APB side while cfg_toggle is una
 scheme = "qualified"
 from = ["held_candidates", "held_context_bins", "held_bypass_bits", "held_stall_cycles", "held_refused"]
 to = ["apb_prdata"]
-reason = "the held counters change only when the core copies a snapshot that the APB side requested, and neither reset touches them; a counter read finishes only while no snapshot is pending, which follows from the synchronised snapshot_ack"
+reason = "the held counters change only when the core copies a snapshot that the APB side requested, and neither reset touches them; a counter read finishes only while no snapshot is pending, which follows from the synchronised snapshot_ack, and the APB side's cleared flag, which selects 0 instead, follows the synchronised counters_stale"
 
 [[coverage.exclude]]
 module = "senna_walker"

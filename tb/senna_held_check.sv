@@ -1,4 +1,4 @@
-// Held counters of the core against APB counter reads, bound into the bench by tb/bench.mk
+// Held counters and the cleared flag against APB counter reads, bound into the bench by tb/bench.mk
 module senna_held_check (
   input logic         apb_pclk,
   input logic         apb_presetn,
@@ -7,7 +7,8 @@ module senna_held_check (
   input logic         apb_pwrite,
   input logic [11:0]  apb_paddr,
   input logic         apb_pready,
-  input logic [159:0] held_counters
+  input logic [159:0] held_counters,
+  input logic         counters_cleared
 );
   logic [159:0] held_at_edge;
   bit changed_in_setup;
@@ -43,6 +44,18 @@ module senna_held_check (
     end
   end
 
+  // The cleared flag lives in the APB domain, so only a change on the edge that
+  // ends the setup phase can reach the read. It is sampled mid-cycle to stay
+  // clear of that edge.
+  logic cleared_before;
+
+  always @(negedge apb_pclk) begin
+    if (apb_presetn && apb_psel === 1'b1 && apb_pwrite === 1'b0 && apb_paddr >= 12'h020 && apb_paddr <= 12'h030
+        && apb_penable === 1'b1 && apb_pready === 1'b1 && counters_cleared !== cleared_before)
+      report($sformatf("cleared flag changed on the edge that ended the setup phase of a read of %h", apb_paddr));
+    cleared_before = counters_cleared;
+  end
+
   // after the bench's own verdict, so that the run fails
   final
     if (errors > 0)
@@ -55,5 +68,6 @@ bind senna_re_tb senna_held_check held_check (
   .apb_pclk, .apb_presetn, .apb_psel, .apb_penable, .apb_pwrite, .apb_paddr, .apb_pready,
   .held_counters({dut.u_core_regs.held_candidates, dut.u_core_regs.held_context_bins,
                   dut.u_core_regs.held_bypass_bits, dut.u_core_regs.held_stall_cycles,
-                  dut.u_core_regs.held_refused})
+                  dut.u_core_regs.held_refused}),
+  .counters_cleared(dut.u_apb.counters_cleared)
 );
