@@ -390,10 +390,12 @@ writes only.
 
 The counters are 32 bits, wrap, and are cleared by ``rst_n``. A read returns
 the last snapshot, whole. After ``rst_n`` the counters read 0 until the next
-snapshot, and ``apb_presetn`` keeps the last snapshot. A read that finishes
-within a few cycles of ``rst_n`` falling, before the core's reset has reached
-the APB side, still returns the last snapshot. An access to a counter while a
-snapshot is in flight, and a write to ``LANE_ENABLE`` or ``ERROR`` while the
+snapshot that the core copies after its reset, as it does for every write to
+``COUNTER_SNAPSHOT`` that ends after ``rst_n`` rises. ``apb_presetn`` keeps
+the last snapshot. A read that finishes within a few cycles of ``rst_n``
+falling, before the core's reset has reached the APB side, still returns the
+last snapshot. An access to a counter while a snapshot or the news of a core
+reset is in flight, and a write to ``LANE_ENABLE`` or ``ERROR`` while the
 previous configuration is still crossing, waits with ``apb_pready`` low. So
 does a write to ``COUNTER_SNAPSHOT`` while a snapshot is in flight. A refused
 access never waits. Bits outside a register's fields read as 0 and are ignored

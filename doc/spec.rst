@@ -568,13 +568,20 @@ snapshot is in flight, so a read does not see them change. Both toggles are
 compared against the other side's synchronized copy, so a reset of either
 side alone leaves at most one extra snapshot and never a hang.
 
-The core's reset does not clear the held registers. Instead the core raises a
-reset notice when its reset begins and holds it until the APB side has
-acknowledged it, in a four-phase handshake through the synchronizers, so that
-even a short reset is seen. Once the APB side sees the notice, it returns 0
-for every counter read until the next write of 1 to ``COUNTER_SNAPSHOT``. A
-read therefore returns the last snapshot or 0, whole. Status bits and the
-sticky error bit cross through two-flop synchronizers.
+The core's reset does not clear the held registers. Instead the core sets a
+stale flag when its reset begins and clears it when it next copies its
+counters out of reset. The flag crosses to the APB side through a two-flop
+synchronizer, and counter reads return 0 while it is set. So after ``rst_n``
+the counters read 0 until the next snapshot, however soon one reset follows
+another, and a snapshot that the core copies after its reset is returned, as
+it is for every write to ``COUNTER_SNAPSHOT`` that ends after ``rst_n`` rises.
+A read that finishes before the reset has crossed (a few cycles of
+``apb_pclk``) still returns the last snapshot. The core sends its acknowledge
+two cycles after the copy, so the APB side never sees the acknowledge before
+the flag. A counter read waits while the APB side's registered copy of the
+flag differs from the synchronizer's output, so the copy is steady when the
+read takes its data. A read therefore returns the last snapshot or 0, whole.
+Status bits and the sticky error bit cross through two-flop synchronizers.
 
 Resets
 ------
@@ -588,10 +595,9 @@ bins that the lanes retired for candidates that the reset dropped.
 - ``rst_n`` alone: every slot becomes free, the epoch is 0, no depth is
   loaded, the pass-through valid bits and ``rate_valid`` go low, pending
   commands and results are dropped, and the core's counters and error bit are
-  cleared. Counter reads return 0 until the next snapshot, although a read
-  that finishes before the core's reset has reached the APB side (a few cycles
-  of ``apb_pclk``) still returns the last snapshot. The stack RAMs keep their
-  contents but are treated as unknown, so an ``INIT`` is needed.
+  cleared (section *APB registers and crossings* gives what counter reads
+  return). The stack RAMs keep their contents but are treated as unknown, so
+  an ``INIT`` is needed.
   ``coef_ready`` and ``cmd_ready`` stay low until the configuration has been
   captured again.
 - ``apb_presetn`` alone: the APB registers take their reset values, a counter

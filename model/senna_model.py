@@ -469,8 +469,8 @@ class Block:
 
     def counter_reads(self):
         """What CANDIDATES, CONTEXT_BINS, BYPASS_BITS and REFUSED read now."""
-        # The held registers keep their values through rst_n, but the APB side reads 0 from
-        # them once it has seen the core's reset, until the next snapshot.
+        # The held registers keep their values through rst_n, but read 0 until the core
+        # copies them again after its reset.
         if self.counters_cleared:
             return (0, 0, 0, 0)
         return self.held
@@ -1179,6 +1179,11 @@ def test_counter_reads():
     check(block.held == counts, "held registers kept through the core reset")
     block.take_snapshot()
     check(block.counter_reads() == (0, 0, 0, 0), "counts since the core reset")
+    block.command(5 << 29)
+    block.take_snapshot()
+    check(block.counter_reads() == (0, 0, 0, 1), "a snapshot after the core reset is read")
+    block.reset()
+    check(block.counter_reads() == (0, 0, 0, 0), "a second core reset reads 0 again")
 
 
 def selftest():

@@ -183,16 +183,12 @@ module senna_apb (
   end
 
   // Counters cleared by a core reset
-  // The flag follows the core's stale flag, but never in the setup or access phase of a
-  // counter read, so that what a read returns cannot change under it. A read waits for the
-  // flag to catch up. It has no APB reset, because an APB reset alone keeps the snapshot.
-  logic counter_read;
-  assign counter_read = apb_psel && hit_counter && !refuse;
-
+  // The flag follows the core's stale flag a cycle late, and a counter read waits while
+  // the two differ, so the flag is steady on the edge that takes the read's data and
+  // through its access phase. It has no APB reset, because an APB reset alone keeps the
+  // snapshot.
   always_ff @(posedge apb_pclk) begin
-    if (!counter_read || (wait_crossing && !apb_pready)) begin
-      counters_cleared <= stale_sync;
-    end
+    counters_cleared <= stale_sync;
   end
 
   always_ff @(posedge apb_pclk) begin
