@@ -47,9 +47,10 @@ Testbench runs
    * - ``test=counter_reset``
      - Counter reads across core resets (below).
 
-All twelve runs take 12 to 16 s together. Sign-off allows a bench twelve
-runs, so new cases join an existing run where they fit. Each of the cases
-below can also be run alone with ``make bench-one``, under the name given. ``make bench-faults`` plants 21
+All twelve runs take 20 to 24 s together, about 10 s of it in
+``test=counter_reset``. Sign-off allows a bench twelve runs, so new cases join
+an existing run where they fit. Each of the cases below can also be run alone
+with ``make bench-one``, under the name given. ``make bench-faults`` plants 21
 faults in the bench's view of the design (a wrong rate bit, a one-cycle
 pass-through, a transfer during reset and so on) and each one fails its run.
 
@@ -103,18 +104,39 @@ requests meet. Each starts from a core reset.
        read's setup and the whole read. The bench moves ``rst_n`` at once
        for this, instead of a quarter period after a ``clk`` edge. Each read
        returns the snapshot or 0. Every counter reads 0 after the reset and
-       again after new counts, until the next snapshot. Finally an APB reset
-       alone keeps the snapshot.
+       again after new counts, until the next snapshot. An APB reset alone
+       then keeps the snapshot.
+
+       Two sweeps of a ``COUNTER_SNAPSHOT`` write across core resets follow,
+       with an ``INIT``, a ``SELECT`` and a first beat waiting on the closed
+       ports after each reset so that ``STALL_CYCLES`` counts. The write is
+       issued 0 to 27 cycles after ``rst_n`` falls. In 252 placements
+       ``rst_n`` is low for four cycles and again for four cycles from 6 to
+       41 cycles after the first fall. In 140 more a single reset lasts four
+       to eight cycles, and ``STALL_CYCLES`` and ``CANDIDATES`` are read
+       right after the write. All five counters are read once the
+       configuration is back. A write whose request toggles four or more
+       cycles before the last reset must read 0, and one whose request
+       toggles after ``rst_n`` has risen must return its copy, within the
+       model's counts around the copy. One in between may return either.
+       Each sweep prints its outcomes. It fails if it never places a copy
+       between two resets at most 25 cycles apart or a write's setup in the
+       first ``apb_pclk`` cycle after ``rst_n`` rises, or if the first fall
+       misses a tenth of the ``apb_pclk`` period.
 
 Where a read returns 0 and where it returns the snapshot depends on when the
 APB side sees the core's reset, so the bench only requires both outcomes in
 the sweep. A torn value cannot appear in a simulation without delays. So a
 separate checker, which ``make bench`` binds into the testbench, watches the
 core's held counters. They must not change in the setup or access phase of a
-counter read. A read that waits for a snapshot in flight is the one
-exception, and they may then change in its setup or wait cycles but not in
-its last cycle. The checker reaches inside the design, which the sign-off
-bench must not do, so sign-off runs ``test=counter_reset`` without it.
+counter read. A read that waits for a snapshot in flight is the one exception,
+and they may then change in its setup or wait cycles but not in its last
+cycle. The checker also watches the APB side's cleared flag, which selects 0
+in place of the held counters. It must not change on the edge that ends a
+read's setup phase. On a copy of the RTL whose counter reads do not wait for
+that flag, this check fails in the first step of ``test=counter_reset``. The
+checker reaches inside the design, which the sign-off bench must not do, so
+sign-off runs ``test=counter_reset`` without it.
 
 Protocol cases
 --------------

@@ -840,6 +840,11 @@ module senna_re_tb;
         fail("APB transfer completed while apb_presetn is low");
       apb_reset_seen = 1'b1;
     end
+
+    // counter reads may also wait while a core reset crosses
+    if (!rst_n)
+      snapshot_sent_cycle = apb_cycle;
+
     if (!apb_presetn && apb_presetn_previous)
       apb_low_cycle = cycle;
     if (apb_presetn && !apb_presetn_previous)
@@ -3592,15 +3597,357 @@ module senna_re_tb;
       read_counter(i, 32'd0, {what, ", after rst_n"});
   endtask
 
+  // snapshot writes against core resets
+
+  typedef enum int {READ_ZERO, READ_COPY, READ_EITHER} read_rule_t;
+  typedef logic [6:0][63:0] count_set_t;
+
+  localparam string COUNTER_NAMES [5] = '{"CANDIDATES", "CONTEXT_BINS", "BYPASS_BITS", "STALL_CYCLES", "REFUSED"};
+
+  // The model's counts after each clk edge of a placement. The last two
+  // entries are the bins and bypass bits of candidates still running, which
+  // the lanes may have retired before the result is taken.
+  bit history_on;
+  count_set_t count_history [int];
+  longint edge_history_ps [int];
+
+  always @(negedge clk)
+    if (history_on) begin
+      count_set_t counts;
+      int at;
+      at = cycle;
+      counts = '0;
+      counts[0] = 64'(count_results);
+      counts[1] = 64'(count_bins);
+      counts[2] = 64'(count_bypass);
+      counts[3] = 64'(count_stall);
+      counts[4] = 64'(count_refused);
+      foreach (live[i])
+        if (live[i].life == RUNNING) begin
+          counts[5] += 64'(live[i].bin_count);
+          counts[6] += 64'(live[i].bypass);
+        end
+      count_history[at] = counts;
+      edge_history_ps[at] = $time - longint'(clk_high_ps);
+    end
+
+  // The request toggles on the edge that raises apb_pready, one apb_pclk
+  // period before the bench sees the access end.
+  longint snapshot_toggle_ps;
+
+  always @(posedge apb_pclk)
+    if (apb_presetn && apb_psel && apb_penable && apb_pwrite && apb_paddr == REG_COUNTER_SNAPSHOT && apb_pready === 1'b1)
+      snapshot_toggle_ps = $time - 5000;
+
+  function int edge_at_or_before(longint time_ps);
+    int found;
+    found = -1;
+    foreach (edge_history_ps[c])
+      if (edge_history_ps[c] <= time_ps)
+        found = c;
+    return found;
+  endfunction
+
+  // Range of a counter that a copy on the given edge may hold. The copy takes
+  // the counters before the edge, and they follow the model by one or two
+  // edges since the events are registered.
+  function void copy_range(int copy_edge, int index, output longint unsigned low, output longint unsigned high);
+    low = 64'hFFFF_FFFF_FFFF_FFFF;
+    high = 0;
+    for (int c = copy_edge - 3; c < copy_edge; c++)
+      if (count_history.exists(c)) begin
+        longint unsigned ahead;
+        ahead = index == 1 ? count_history[c][5] : index == 2 ? count_history[c][6] : 0;
+        low = count_history[c][index] < low ? count_history[c][index] : low;
+        high = count_history[c][index] + ahead > high ? count_history[c][index] + ahead : high;
+      end
+  endfunction
+
+  // a value of every counter read, all from one copy within the edges given
+  function bit copy_fits(logic [31:0] values [5], bit read [5], int first_edge, int last_edge);
+    for (int c = first_edge; c <= last_edge; c++) begin
+      bit fits;
+      fits = 1'b1;
+      for (int i = 0; i < 5; i++) begin
+        longint unsigned low;
+        longint unsigned high;
+        copy_range(c, i, low, high);
+        if (read[i] && (longint'(values[i]) < low || longint'(values[i]) > high))
+          fits = 1'b0;
+      end
+      if (fits)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function string copy_bounds(int first_edge, int last_edge, int index);
+    longint unsigned low;
+    longint unsigned high;
+    longint unsigned low_all;
+    longint unsigned high_all;
+    low_all = 64'hFFFF_FFFF_FFFF_FFFF;
+    high_all = 0;
+    for (int c = first_edge; c <= last_edge; c++) begin
+      copy_range(c, index, low, high);
+      low_all = low < low_all ? low : low_all;
+      high_all = high > high_all ? high : high_all;
+    end
+    return $sformatf("%0d to %0d", low_all, high_all);
+  endfunction
+
+  // A write whose request toggles four or more edges before the reset is
+  // copied before it, and one that toggles once rst_n is high again is
+  // copied after it. The copy follows the toggle by two synchronizer flops,
+  // so a write in between may read either way.
+  function read_rule_t read_rule(int toggle_edge, int reset_edge, int low_cycles);
+    if (toggle_edge + 4 <= reset_edge)
+      return READ_ZERO;
+    if (toggle_edge >= reset_edge + low_cycles)
+      return READ_COPY;
+    return READ_EITHER;
+  endfunction
+
+  function string counter_values(logic [31:0] values [5], bit read [5]);
+    string text;
+    text = "";
+    for (int i = 0; i < 5; i++)
+      if (read[i])
+        text = {text, text == "" ? "" : ", ", $sformatf("%s %0d", COUNTER_NAMES[i], values[i])};
+    return text;
+  endfunction
+
+  int placement_count [read_rule_t];
+  int placement_copies;
+  int placement_zeros;
+  int placement_failures;
+  int placement_failed_rule [read_rule_t];
+  int placement_soon;
+  int placement_first_cycle;
+  int placement_first_failed;
+  bit placement_phase [10];
+  bit placement_failed;
+
+  // The first failures of a sweep are listed and the rest only counted, so
+  // that the sweep still ends with its counts.
+  localparam int PLACEMENT_ERRORS = 8;
+
+  function void placement_fail(string message);
+    if (!placement_failed)
+      placement_failures++;
+    placement_failed = 1'b1;
+    if (placement_failures <= PLACEMENT_ERRORS)
+      fail(message);
+  endfunction
+
+  // Checks the counters read against the rule and returns 1 for the copy,
+  // 0 for reads of 0.
+  function bit judge_reads(string what, read_rule_t rule, logic [31:0] values [5], bit read [5], int toggle_edge);
+    bit zero;
+    bit fits;
+    zero = 1'b1;
+    for (int i = 0; i < 5; i++)
+      if (read[i] && values[i] != 32'd0)
+        zero = 1'b0;
+    fits = copy_fits(values, read, toggle_edge + 2, toggle_edge + 4);
+    if (rule == READ_ZERO && !zero)
+      placement_fail($sformatf("%s: %s, expected 0 since the copy was made before the reset", what, counter_values(values, read)));
+    else if (rule == READ_COPY && !fits)
+      placement_fail($sformatf("%s: %s, expected the copy made after the reset (STALL_CYCLES %s)",
+                     what, counter_values(values, read), copy_bounds(toggle_edge + 2, toggle_edge + 4, 3)));
+    else if (rule == READ_EITHER && !zero && !fits)
+      placement_fail($sformatf("%s: %s, neither 0 nor a whole copy (STALL_CYCLES %s)",
+                     what, counter_values(values, read), copy_bounds(toggle_edge + 2, toggle_edge + 4, 3)));
+    return !zero;
+  endfunction
+
+  // One placement. rst_n is low on edges 0 to low_cycles - 1 after the anchor
+  // and, if second_start is positive, again on four edges from second_start.
+  // The ports get an INIT, a SELECT and a first beat on the first edge after
+  // each reset, and a snapshot write is issued after edge write_start. With
+  // read_at_once, STALL_CYCLES and CANDIDATES are read right after the write.
+  task automatic snapshot_placement(int write_start, int low_cycles, int second_start, bit read_at_once, int variant);
+    int first;
+    int last;
+    int toggle_edge;
+    int reset_edge;
+    int reset_cycles;
+    longint setup_ps;
+    longint rise_ps;
+    int phase;
+    read_rule_t rule;
+    logic [31:0] early [5];
+    logic [31:0] values [5];
+    bit early_read [5];
+    bit all_read [5];
+    string what;
+
+    wait_cycles(rng.range(0, 15));
+    history_on = 1'b1;
+    count_history.delete();
+    edge_history_ps.delete();
+    snapshot_toggle_ps = -1;
+    placement_failed = 1'b0;
+    @(negedge clk);
+    first = cycle + 2;
+    last = second_start > 0 ? second_start + 4 : low_cycles;
+    what = second_start > 0
+         ? $sformatf("write at cycle %0d, rst_n low from cycles 0 and %0d", write_start, second_start)
+         : $sformatf("write at cycle %0d, rst_n low for %0d cycles", write_start, low_cycles);
+
+    // a value set at a negedge is first seen two clk edges later
+    fork
+      begin
+        int id;
+        logic [31:0] unused;
+        bit slverr;
+        while (cycle < first + write_start)
+          @(negedge clk);
+        apb_lock();
+        id = apb_issue(1'b1, REG_COUNTER_SNAPSHOT, 32'h1, 4'hF, 3'b001);
+        apb_collect(id, unused, slverr);
+        apb_busy = 1'b0;
+        if (slverr)
+          fail($sformatf("%s: snapshot write refused", what));
+        if (read_at_once) begin
+          apb_read(REG_STALL_CYCLES, early[3]);
+          apb_read(REG_CANDIDATES, early[0]);
+        end
+      end
+      for (int rel = 0; rel <= last; rel++) begin
+        rst_n_next = !(rel < low_cycles || (second_start > 0 && rel >= second_start && rel < second_start + 4));
+        if (rel == low_cycles || (second_start > 0 && rel == second_start + 4)) begin
+          send_init(32);
+          send_select(0);
+          queue_candidate(one_beat(variant), 1'b0, 0);
+        end
+        @(negedge clk);
+      end
+    join
+
+    wait_captured();
+    for (int i = 0; i < 5; i++) begin
+      apb_read(COUNTER_REGISTERS[i], values[i]);
+      all_read[i] = 1'b1;
+      early_read[i] = read_at_once && (i == 0 || i == 3);
+    end
+    history_on = 1'b0;
+
+    // judge against the last reset before the write's copy
+    toggle_edge = edge_at_or_before(snapshot_toggle_ps);
+    reset_edge = second_start > 0 ? first + second_start : first;
+    reset_cycles = second_start > 0 ? 4 : low_cycles;
+    rule = read_rule(toggle_edge, reset_edge, reset_cycles);
+    placement_count[rule]++;
+    phase = int'((edge_history_ps[first] - longint'(apb_phase_ps) - 2500) % 5000);
+    placement_phase[(phase + 5000) % 5000 / 500] = 1'b1;
+    what = $sformatf("%s, request toggled %0d edges after the first fall", what, toggle_edge - first);
+    if (judge_reads(what, rule, values, all_read, toggle_edge))
+      placement_copies++;
+    else
+      placement_zeros++;
+    if (read_at_once) begin
+      void'(judge_reads({what, ", read at once"}, rule, early, early_read, toggle_edge));
+      if (rule == READ_COPY && (early[0] != values[0] || early[3] != values[3]))
+        placement_fail($sformatf("%s: the copy read at once (%s) differs from the later reads (%s)",
+                       what, counter_values(early, early_read), counter_values(values, early_read)));
+    end
+
+    // coverage
+    if (placement_failed)
+      placement_failed_rule[rule]++;
+    if (second_start > 0 && second_start <= 25 && rule == READ_ZERO && toggle_edge + 2 >= first + low_cycles
+        && count_history[toggle_edge][3] > 0)
+      placement_soon++;
+    setup_ps = snapshot_toggle_ps - 5000;
+    rise_ps = edge_history_ps[first + low_cycles - 1] + longint'(clk_drive_ps);
+    if (second_start <= 0 && setup_ps >= rise_ps && setup_ps < rise_ps + 5000) begin
+      placement_first_cycle++;
+      placement_first_failed += int'(placement_failed);
+    end
+
+    wait_idle(5000);
+    check_counters({what, ", next snapshot"});
+  endtask
+
+  function void clear_placement_counts();
+    placement_count.delete();
+    placement_failed_rule.delete();
+    for (int rule = READ_ZERO; rule <= READ_EITHER; rule++) begin
+      placement_count[read_rule_t'(rule)] = 0;
+      placement_failed_rule[read_rule_t'(rule)] = 0;
+    end
+    placement_copies = 0;
+    placement_zeros = 0;
+    placement_failures = 0;
+    placement_soon = 0;
+    placement_first_cycle = 0;
+    placement_first_failed = 0;
+    foreach (placement_phase[i])
+      placement_phase[i] = 1'b0;
+  endfunction
+
+  function int phases_covered();
+    int count;
+    count = 0;
+    foreach (placement_phase[i])
+      count += int'(placement_phase[i]);
+    return count;
+  endfunction
+
+  function string placement_summary(int total);
+    return {$sformatf("%0d placements, %0d expected 0, %0d the copy, %0d either; %0d returned the copy, %0d read 0; ",
+                      total, placement_count[READ_ZERO], placement_count[READ_COPY], placement_count[READ_EITHER],
+                      placement_copies, placement_zeros),
+            $sformatf("%0d failed, %0d of them expecting 0, %0d the copy, %0d either; phases in %0d of 10 tenths of apb_pclk",
+                      placement_failures, placement_failed_rule[READ_ZERO], placement_failed_rule[READ_COPY],
+                      placement_failed_rule[READ_EITHER], phases_covered())};
+  endfunction
+
+  function void placement_verdict(string sweep);
+    if (placement_failures > PLACEMENT_ERRORS)
+      fail($sformatf("%s: %0d more placements failed", sweep, placement_failures - PLACEMENT_ERRORS));
+  endfunction
+
+  // a second core reset soon after a first, across a snapshot write
+  task automatic sweep_second_reset(int total);
+    clear_placement_counts();
+    for (int step = 0; step < total; step++)
+      snapshot_placement(step % 28, 4, 6 + (17 * step) % 36, 1'b0, step % 16);
+    note($sformatf("second reset sweep: %s; %0d copies made between resets at most 25 cycles apart",
+                   placement_summary(total), placement_soon));
+    placement_verdict("second reset sweep");
+    if (total > 0 && (placement_soon == 0 || placement_count[READ_COPY] == 0 || phases_covered() < 10))
+      fail("bench: the second reset sweep missed copies between close resets, copies after them or a phase");
+  endtask
+
+  // a snapshot write right after a core reset
+  task automatic sweep_write_after_reset(int total);
+    clear_placement_counts();
+    for (int step = 0; step < total; step++)
+      snapshot_placement(step % 28, 4 + step % 5, -1, 1'b1, step % 16);
+    note($sformatf("write after reset sweep: %s; %0d writes set up in the first apb_pclk cycle after rst_n rose, %0d of them failed",
+                   placement_summary(total), placement_first_cycle, placement_first_failed));
+    placement_verdict("write after reset sweep");
+    if (total > 0 && (placement_first_cycle == 0 || phases_covered() < 10))
+      fail("bench: the write after reset sweep missed the first apb_pclk cycle after rst_n or a phase");
+  endtask
+
   task automatic test_counter_reset();
     int step;
     int first_ps;
     int last_ps;
     int step_ps;
+    int second_reset_placements;
+    int write_placements;
     first_ps = 50;
     last_ps = 30000;
     step_ps = 200;
     void'($value$plusargs("sweep_step_ps=%d", step_ps));
+    second_reset_placements = 252;
+    write_placements = 140;
+    void'($value$plusargs("second_reset_placements=%d", second_reset_placements));
+    void'($value$plusargs("write_placements=%d", write_placements));
     start_core(-1);
     ready_mode = READY_ALWAYS;
     recon_percent = 10;
@@ -3636,13 +3983,17 @@ module senna_re_tb;
     for (int i = 0; i < 5; i++)
       read_counter(i, expected_counter(i), "after new counts, before the next snapshot");
     check_counters("after new counts");
+
+    // snapshot writes against a second reset and right after a reset
+    sweep_second_reset(second_reset_placements);
+    sweep_write_after_reset(write_placements);
   endtask
 
   // run
 
   task automatic run_test();
     note($sformatf("test %s seed %0d clock %0d ps", test_name, seed, clk_high_ps + clk_low_ps));
-    cycle_limit = test_name == "commands" ? 250000 : test_name == "counter_reset" ? 400000 : 150000;
+    cycle_limit = test_name == "commands" ? 250000 : test_name == "counter_reset" ? 800000 : 150000;
     void'($value$plusargs("cycle_limit=%d", cycle_limit));
     case (test_name)
       "workload": test_workload();
