@@ -1,5 +1,9 @@
 // Self-checking top-level bench of Senna-RE
 module senna_re_tb;
+  // Times in this bench are in ps, whatever the compiler's default unit
+  timeunit 1ps;
+  timeprecision 1ps;
+
   import senna_bench_pkg::*;
 
   logic clk;
