@@ -24,7 +24,7 @@ BENCH_RUNS := +test=workload \
 
 $(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_RTL) tb/bench.mk
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j $(THREADS) \
+	verilator --binary --timing --timescale 1ps/1ps -j $(THREADS) \
 	  --top-module senna_re_tb -Mdir $(BENCH_DIR)/obj -o senna_re_tb \
 	  $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)
