@@ -21,7 +21,7 @@ senna_re,cell_area_um2,3293.27
 senna_re,core_area_um2,96132.2
 senna_re,die_area_um2,96369.3
 senna_re,die_aspect,2
-senna_re,excepted_endpoints,216
+senna_re,excepted_endpoints,212
 senna_re,exceptions,5
 senna_re,hold_slack_ns,0.001688
 senna_re,max_delays_ns,0.943
