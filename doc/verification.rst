@@ -88,7 +88,9 @@ requests meet. Each starts from a core reset.
        final state. After a ``COPY`` of depth 2 into depth 3 and the same
        ``COMMIT``, depth 3 holds the old depth 2. After an ``INIT`` the
        ``COMMIT`` is refused, since the ``INIT`` made H stale, and
-       ``REFUSED`` counts it.
+       ``REFUSED`` counts it. Last, a ``COPY`` of depth 1 into depth 3 waits
+       in the queue's second entry behind an ``INIT``. It must not be
+       refused, and ``REFUSED`` stays 0.
    * - ``apb_reset_hold``
      - Every slot is busy and a first beat X of the current epoch waits when
        a ``SELECT`` is sent, and then ``apb_presetn`` is low for a few

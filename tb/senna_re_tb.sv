@@ -3316,17 +3316,20 @@ module senna_re_tb;
 
   // SELECT 1 waits for eight running slots, and a COPY or INIT waits behind
   // it in the queue. A COMMIT of H sent next must stay behind that command.
+  // In the last order a COPY from an odd depth waits in the queue's second
+  // entry, behind an INIT, and must neither pass it nor be refused.
   task automatic test_command_order();
     Candidate g;
     Candidate h;
     Candidate group [$];
     ContextSet before_two;
     string what;
-    for (int order = 0; order < 3; order++) begin
+    for (int order = 0; order < 4; order++) begin
       case (order)
         0: what = "command order, COPY 3 to 2 ahead of COMMIT into 2";
         1: what = "command order, COPY 2 to 3 ahead of COMMIT into 2";
-        default: what = "command order, INIT ahead of COMMIT into 3";
+        2: what = "command order, INIT ahead of COMMIT into 3";
+        default: what = "command order, COPY 1 to 3 behind INIT";
       endcase
       start_core(32);
       send_select(0);
@@ -3358,9 +3361,13 @@ module senna_re_tb;
       case (order)
         0: send_copy(3, 2);
         1: send_copy(2, 3);
-        default: send_init(40);
+        2: send_init(40);
+        default: begin
+          send_init(40);
+          send_copy(1, 3);
+        end
       endcase
-      if (send_commit(h, order == 2 ? 3 : 2) != (order == 2))
+      if (order < 3 && send_commit(h, order == 2 ? 3 : 2) != (order == 2))
         fail("bench: the COMMIT of H is not judged as this order expects");
       wait_until_sent(200);
       wait_cycles(4 * STATUS_LAG);
@@ -3368,7 +3375,7 @@ module senna_re_tb;
       wait_idle(20000);
       wait_stack_idle();
       check_counters(what);
-      if (order == 2)
+      if (order >= 2)
         void'(send_release(h));
 
       // the depth that the order decides, or the INIT state and the counters
@@ -3377,7 +3384,7 @@ module senna_re_tb;
         1: probe_order(3, before_two, final_contexts(h), what);
         default: begin
           send_select(3);
-          probe(2, "depth 3 after the INIT");
+          probe(2, order == 2 ? "depth 3 after the INIT" : "depth 3 after the INIT and the COPY");
           wait_stack_idle();
           check_counters(what);
         end
