@@ -549,3 +549,14 @@ the macros. The commit is the one that holds the run's scripts and RTL.
      - the second routed ECO pass: 295 markers in its first iteration, 0 at its end
      - 3,330 um2 (sign-off)
      - rtl_defects.rst, rebuild_4be18fc.txt
+   * - rebuild of the top from synthesis after the stale flag (stages' own make targets; sign-off on commit 097bf85)
+     - 2f89e79
+     - top
+     - synthesis to GDS and views, whole sign-off of both levels in both modes (lane SIGNOFF PASS, 28 passed; top SIGNOFF OPEN, 29 passed, open: ir on its 'tool:' row, 9.26% and 9.90%), own checks 17 of 17
+     - +0.8 (sign-off and flat timing); -14.1 before the swap ECO
+     - 0 (flat timing)
+     - +3.1 (sign-off); +3.3 in flat timing, after two routed ECO passes (162 and 9 pins listed)
+     - not read
+     - the last router pass: 0 markers on its second try, both routed ECO passes 0; trunk rule passes
+     - 3,308 um2 (sign-off)
+     - counter_stale.rst, rebuild_2f89e79.txt
