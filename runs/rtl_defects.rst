@@ -48,6 +48,8 @@ Defects and repairs
      - The held counters change only by the snapshot handshake. The core's
        reset reaches the APB side as a notice held until acknowledged,
        after which counter reads return 0 until the next snapshot request.
+       Two defects of that notice led to its replacement by a stale flag
+       (``runs/counter_stale.rst``).
    * - The top's hand-off LEF obstructed M7, M8 and M9 over the whole die,
        closing the reserved M7 tracks.
      - ``write_abstract_lef -bloat_occupied_layers`` writes one obstruction
