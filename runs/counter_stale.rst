@@ -170,8 +170,16 @@ match opcode 0, so that a COPY waiting there is judged malformed and passes
 the older entry. No run had put a COPY in that entry. The last order of
 ``command_order`` now does (commit 001d844): with sign-off's mutant netlist
 of this run, compiled again with that bench, ``test=commands`` fails with
-``REFUSED 1, expected 0`` under mutant 17 and passes with no mutant on. Both
-sign-off runs above predate that commit.
+``REFUSED 1, expected 0`` under mutant 17 and passes with no mutant on.
+CI's mutant run of the top on that commit catches 27 of 30, survivors 7, 13,
+23 and 90. Both sign-off runs above predate that commit.
+
+``make signoff`` from a clean clone of commit 3bca31d built both levels from
+an empty build folder to final DEFs equal byte for byte to the ones above.
+Its sign-off steps were stopped as they began, since that commit's bench
+fails the mutant check, and ``make signoff`` ran again on the same folder at
+commit 4067b35, with both levels up to date: every step passed, with the
+verdicts and figures above (``runs/make_signoff_4067b35.txt``).
 
 The top's setup margin is thin: +0.8 ps at the slow corner in sign-off and
 in the flat timing, at ``slot_stale[14]``. The swap ECO stops once setup is

@@ -10,29 +10,34 @@ partition, hardened once and placed four times, and a top with the dispatcher,
 the snapshot stack, the APB registers and a 512-bit reconstruction
 pass-through.
 
-![The routed top (rebuild of commit 4be18fc, drawn by flow/common/picture.py from its final DEF): four lanes in a row, the channels, and the spine with its two pairs of stack RAMs at the ends](runs/senna_re_route_4be18fc.png)
+![The routed top (rebuild of commit 2f89e79, drawn by flow/common/picture.py from its final DEF): four lanes in a row, the channels, and the spine with its two pairs of stack RAMs at the ends](runs/senna_re_route_2f89e79.png)
 
-**Status: the RTL change for five defects (commit 31d63b1) and the hand-off
-LEF fix (commit 5201317) are laid out. Both levels were rebuilt from
-synthesis; the lane reads SIGNOFF PASS and the top SIGNOFF OPEN, with only
-sign-off's drop check open on its 'tool:' row.** Figures below come from
-that rebuild (`runs/rtl_defects.rst`, excerpt in `runs/rebuild_4be18fc.txt`),
-run with the stages' own make targets and not as one `make signoff`, unless
-a row names an earlier run: the lane as built on commit 5201317 (its layout
-matches the rebuild of c724195 line for line), and the top as built on
-commit 4be18fc, whose routed ECO also gives a delay cell to registers that
-miss hold in the flat timing of both levels. The lane gives **SIGNOFF
-PASS**, 28 passed, setup +11.1 ps and hold +7.4 ps, and meets the clock
-trunk layer rule. The top gives **SIGNOFF OPEN**, 29 passed, with setup
-+3.2 ps, hold +3.6 ps, clock slew 50.9 ps, routing (0 router markers), lvs,
-drc, gatesim and mutants among them; open: ir, where sign-off feeds each
-lane's whole current into one node of the grid (9.26% and 9.90%) and the
-project's own drop check, which spreads it over the lane's via stacks,
-passes at 1.32%. The own checks pass 16 of 17: 16 of 17FAIL
+**Status: the top's RTL change for the counters after a core reset (the
+stale flag, commits 2fa9c60 and 2f89e79) is laid out. The top was rebuilt
+from synthesis; the lane, whose RTL did not change, reads SIGNOFF PASS and
+the top SIGNOFF OPEN, with only sign-off's drop check open on its 'tool:'
+row, and the own checks pass 17 of 17.** Figures below come from that
+rebuild (`runs/counter_stale.rst`, excerpt in `runs/rebuild_2f89e79.txt`):
+the top built with the stages' own make targets on commit 2f89e79's
+content, the lane as built on commit 5201317, and both sign-off runs and
+the own checks on commit 097bf85, whose only change is the bench's time
+unit. Rows that name an earlier run say so. The lane gives **SIGNOFF
+PASS**, 28 passed, setup +11.1 ps and hold +7.4 ps. The top gives
+**SIGNOFF OPEN**, 29 passed, with setup +0.8 ps, hold +3.1 ps, clock slew
+47.37 ps, port skew 24.1 ps, routing (0 router markers), lvs, drc, gatesim
+and mutants among them; open: ir, where sign-off feeds each lane's whole
+current into one node of the grid (9.26% and 9.90%) and the project's own
+drop check, which spreads it over the lane's via stacks, passes at 1.32%.
+The top's clock trunk rule passes on this layout. `make signoff` from a
+clean clone built both levels from an empty build folder to the same
+layout, byte for byte, and with the bench's time unit fixed gave the same
+verdicts and figures, every step passing (`runs/make_signoff_4067b35.txt`).
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`).
+"rebuild of 2f89e79" is the top's rebuild after the stale flag
+(`runs/counter_stale.rst`), with the lane as on the rebuild of 4be18fc.
 "rebuild of 4be18fc" is the rebuild after the RTL change for five defects
 (`runs/rtl_defects.rst`): both levels from synthesis on commit 5201317, then
 the top's final stage again on commit 4be18fc. "rebuild of c724195" is the
@@ -43,23 +48,23 @@ marked "run J3" come from `runs/top_seventh_pass.rst`, "run I2" from
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, 5% OCV, lane | 943 ps | rebuild of 4be18fc: met, setup +11.1 ps, hold +7.4 ps (sign-off, both modes; the same layout as the rebuild of c724195); build 5: setup +4.9 ps, hold +8.5 ps | `runs/rtl_defects.rst`, `runs/lane_rebuild.rst` |
-| Core clock, top | 943 ps | rebuild of 4be18fc: sign-off met at every corner in both modes (setup +3.2 ps, hold +3.6 ps); flat timing of both levels met at every corner and mode (setup +3.2 ps and hold +2.6 ps at SS, hold +3.6 ps at FF) after two routed ECO passes on the flat timing (before them: hold -16.0 ps at SS in flat timing); the swap ECO moved 312 cells to SLVT, from -58.2 ps; rebuild of c724195: setup +1.1 ps, hold +2.7 ps | `runs/rtl_defects.rst`, `runs/trunk_route.rst` |
+| Core clock, SS, 5% OCV, lane | 943 ps | rebuild of 2f89e79 (the lane of the rebuild of 4be18fc): met, setup +11.1 ps, hold +7.4 ps (sign-off, both modes; the same layout as the rebuild of c724195); build 5: setup +4.9 ps, hold +8.5 ps | `runs/counter_stale.rst`, `runs/rtl_defects.rst`, `runs/lane_rebuild.rst` |
+| Core clock, top | 943 ps | rebuild of 2f89e79: sign-off met at every corner in both modes (setup +0.8 ps at `slot_stale[14]`, hold +3.1 ps); flat timing of both levels met at every corner and mode (setup +0.8 ps and hold +3.3 ps at SS) after two routed ECO passes on the flat timing (before them: hold -10.1 ps in flat timing); the swap ECO started from -14.1 ps; rebuild of 4be18fc: setup +3.2 ps, hold +3.6 ps | `runs/counter_stale.rst`, `runs/rtl_defects.rst` |
 | Context-coded bins per cycle | at least 3.5 | 3.647 (RTL bench), 3.669 (cycle model) | `test=workload` |
 | Pass-through latency | exactly 2 cycles | 2 in every bench run | bench |
 | Outline | 2:1 | die 439.02 x 219.51 um, lane 92.88 x 196.56 um (from the synthesized cells of commit c3630b8) | `runs/top_second_pass.rst` |
 | Channels between lanes | at most 12 um | 11.448 um (runs C to J) | `make check-floorplan-top` |
 | Lane utilization | 52% | 55.1% of the core outside the macros after routing (52% sets the outline) | `runs/lane_rebuild.rst` |
-| SLVT share | at most 25% | rebuild of 4be18fc: 0.20% of the routed lane's cells, 0.45% of the top's; rebuild of c724195 0.20% and 0.29% | `make check-vt-lane`, `make check-vt-top` |
+| SLVT share | at most 25% | rebuild of 2f89e79: 0.20% of the routed lane's cells, 0.25% of the top's; rebuild of 4be18fc 0.20% and 0.45% | `make check-vt-lane`, `make check-vt-top` |
 | Lane instances | about 25,000 | 38,738 routed cells with 6,053 flops at `SLOTS` = 4, the smallest value allowed | `runs/lane_rebuild.rst` |
-| Static IR drop | 0.5% lane, 1.5% top | rebuild of 4be18fc: lane 0.31% (sign-off); top: sign-off puts each lane's current into one node and reads 9.26% and 9.90% there (a 'tool:' row, tried again with signoff 1.6d, as on every run since C); the flow's analysis with each lane's current spread over its via stacks reads 1.32% (pass) | `runs/rtl_defects.rst`, `runs/top_sixth_pass.rst` |
-| Cross-lane skew | 100 ps | rebuild of 4be18fc: 41.9 ps at SS, 35.2 TT, 32.0 FF (flat timing); rebuild of c724195: 39.4 ps at SS | `runs/rtl_defects.rst` |
-| Port skew | 5% of the period (47.2 ps) | rebuild of 4be18fc: 31.2 ps (sign-off, pass); passes on runs D to J and both rebuilds (run C: 52.2 ps) | `runs/rtl_defects.rst`, `runs/top_sixth_pass.rst` |
-| Slew | 320 ps | rebuild of 4be18fc: no pin over (sign-off's electrical check passes) | `runs/rtl_defects.rst` |
-| Clock slew | 60 ps at TT | rebuild of 4be18fc: 50.93 ps at pass-through stage 3 (sign-off, pass); rebuild of c724195: 44.33 ps; run I2: 60.24 ps (fails) | `runs/rtl_defects.rst`, `runs/trunk_route.rst` |
-| Lane sign-off | SIGNOFF PASS | rebuild of 4be18fc: **SIGNOFF PASS**, both modes, 28 passed; rebuild of c724195, build 5 and its rebuilds by `make signoff`: SIGNOFF PASS | `runs/rtl_defects.rst`, `runs/lane_rebuild.rst` |
-| Top sign-off | SIGNOFF PASS | not yet: rebuild of 4be18fc, both modes: **SIGNOFF OPEN**, 29 passed (slack, clocks, electrical, routing with 0 router markers, lvs, drc, gatesim, mutants, record among them), open: ir ('tool:'); run A of that rebuild (5201317) read SIGNOFF FAIL on its record check until the excepted endpoints (216, from 208) were recorded again | `runs/rtl_defects.rst`, `runs/rebuild_4be18fc.txt` |
-| Manufacturability rule check | no violation | rebuild of 4be18fc: lane passes (136 trunk nets, trunk spacing, padding); top fails on 2 segments of `clknet_4_6__leaf_clk_regs` (1.032 um on M4, 2.001 um on M3), while `apb_pclk` and the other 127 trunk nets pass, as do trunk spacing, padding and the reserved M7 tracks; the hand-off LEF keeps every reserved M7 track free (`make check-lef-top`); rebuild of c724195: top 3 segments of `apb_pclk`; build 5 and run J3: 35 and 30 | `make check-rules-lane`, `make check-rules-top`, `runs/rtl_defects.rst` |
+| Static IR drop | 0.5% lane, 1.5% top | rebuild of 2f89e79: lane 0.31% (sign-off); top: sign-off puts each lane's current into one node and reads 9.26% and 9.90% there (a 'tool:' row, tried again with signoff 1.6d on this rebuild, as on every run since C); the flow's analysis with each lane's current spread over its via stacks reads 1.32% (pass) | `runs/counter_stale.rst`, `runs/top_sixth_pass.rst` |
+| Cross-lane skew | 100 ps | rebuild of 2f89e79: 39.0 ps at SS, 32.5 TT, 29.6 FF (flat timing); rebuild of 4be18fc: 41.9 ps at SS | `runs/counter_stale.rst` |
+| Port skew | 5% of the period (47.2 ps) | rebuild of 2f89e79: 24.1 ps (sign-off, pass); passes on runs D to J and every rebuild (run C: 52.2 ps) | `runs/counter_stale.rst`, `runs/top_sixth_pass.rst` |
+| Slew | 320 ps | rebuild of 2f89e79: no pin over (sign-off's electrical check passes) | `runs/counter_stale.rst` |
+| Clock slew | 60 ps at TT | rebuild of 2f89e79: 47.37 ps at pass-through stage 12 (sign-off, pass); rebuild of 4be18fc: 50.93 ps; run I2: 60.24 ps (fails) | `runs/counter_stale.rst`, `runs/rtl_defects.rst` |
+| Lane sign-off | SIGNOFF PASS | rebuild of 2f89e79: **SIGNOFF PASS**, both modes, 28 passed; the rebuilds of 4be18fc and c724195, build 5 and its rebuilds by `make signoff`: SIGNOFF PASS | `runs/counter_stale.rst`, `runs/lane_rebuild.rst` |
+| Top sign-off | SIGNOFF PASS | not yet: rebuild of 2f89e79, both modes: **SIGNOFF OPEN**, 29 passed (slack, clocks, electrical, routing with 0 router markers, lvs, drc, gatesim, mutants, record among them), open: ir ('tool:'); the record check passes with the excepted endpoints recorded again (212, from 216) | `runs/counter_stale.rst`, `runs/rebuild_2f89e79.txt` |
+| Manufacturability rule check | no violation | rebuild of 2f89e79: both levels pass (the top's 128 trunk nets on M6 and M7, the lane's 136 on M4 and M5, trunk spacing, padding, the reserved M7 tracks); the hand-off LEF keeps every reserved M7 track free (`make check-lef-top`); rebuild of 4be18fc: top 2 segments of `clknet_4_6__leaf_clk_regs`, left by that run's routed ECO; rebuild of c724195: top 3 segments of `apb_pclk` | `make check-rules-lane`, `make check-rules-top`, `runs/counter_stale.rst` |
 
 ## RTL freeze
 
@@ -69,7 +74,11 @@ each shown by a failing test: a first beat behind two SELECTs rated from the
 wrong snapshot, a COMMIT passing an INIT or COPY, a SELECT released by an APB
 reset, a counter read that could tear across a core reset, and (in the view
 script, commit 5201317) a hand-off LEF that closed the reserved M7 tracks
-(`runs/rtl_defects.rst`). The lane's RTL is unchanged. The outlines are those
+(`runs/rtl_defects.rst`). Commits 2fa9c60 and 2f89e79 change the top's RTL
+again for two defects of that counter repair, each shown by a failing
+sweep in `test=counter_reset`: a second core reset soon after a first was
+not seen by the APB side, and a snapshot requested right after a core
+reset was hidden (`runs/counter_stale.rst`). The lane's RTL is unchanged. The outlines are those
 of the freeze (specification, section "Outlines at RTL freeze"): lane 92.88
 um by 196.56 um, die 439.02 um by 219.51 um. A later RTL change needs a
 reason from a report, a review or a failing test.
@@ -87,7 +96,8 @@ Closed:
   Rumur message model keeps a refused COMMIT or RELEASE in its queue place
   and checks that it changes nothing (this pass).
 - RTL of both levels (`rtl/`), frozen at commit c3630b8 and changed at
-  commit 31d63b1 for four defects of the top, and the self-checking top
+  commit 31d63b1 for four defects of the top and at commits 2fa9c60 and
+  2f89e79 for two defects of its counter repair, and the self-checking top
   testbench (`tb/`). `signoff run --only
   lock,design,bench,mutants,coverage` passes at both levels, with 100% of
   lines and branches, and runs in CI. The directed case `every_walker`
@@ -113,6 +123,15 @@ Closed:
   (least width of `rst_n`, the ports and ERROR during an APB reset,
   following beats, counters after either reset, a COMMIT behind a queued
   SELECT).
+- The two defects of the counter repair (`runs/counter_stale.rst`): the
+  core now keeps a stale flag, set by its reset and cleared by a copy made
+  out of reset, which crosses to the APB side through a synchronizer in
+  place of the reset notice. Two sweeps in `test=counter_reset` (252
+  placements of a write across two resets, 140 of a write right after one)
+  fail on the RTL before (18 and 13 placements) and pass after; the held
+  checker also watches the APB side's cleared flag and fails on a copy of
+  the RTL whose reads do not wait for it. The specification and the
+  interface description state the counter rule after `rst_n` once.
 - Constraints for the functional and scan shift modes (`constraints/`).
 - Detailed routing of both levels routes the clock trunks first, in
   groups, with the layers below the trunk layers blocked outside holes
@@ -120,13 +139,18 @@ Closed:
   (`flow/common/trunk_route.py`, commit c724195). On the rebuilds of
   c724195 and 4be18fc the lane meets the clock trunk layer rule (136 nets,
   no segment off M4 and M5 beyond 1 um of a pin) and reads SIGNOFF PASS;
-  on the rebuild of 4be18fc 128 of the top's 129 trunk nets meet it.
+  on the rebuild of 4be18fc 128 of the top's 129 trunk nets meet it, and
+  on the rebuild of 2f89e79 all 128 do.
 - The top's routed ECO gives a delay cell to every register that misses
   hold in the flat timing of both levels, in two passes
   (`flow/top/flat_hold.sh`, commits 105b2fb and 4be18fc): flat hold went
   from -16.0 ps at SS (206 registers) to +2.6 ps.
 - The lane: its flow from synthesis to GDS, ECO and views (`flow/lane/`),
   and its whole sign-off run in both modes, SIGNOFF PASS (build 5).
+- `make signoff` at commit 4067b35 on a clean clone whose empty build
+  folder commit 3bca31d had filled (see Open): lane SIGNOFF PASS, top
+  SIGNOFF OPEN (29 passed, only ir open), own checks 17 of 17, every step
+  passing; its figures equal the rebuild of 2f89e79's.
 - `make signoff` from a clean clone of commit 28ef92f on an empty build
   cache, the first whole sign-off runs with the directed case
   `every_walker`: lane SIGNOFF PASS, top SIGNOFF OPEN (run J3 rebuilt,
@@ -157,7 +181,10 @@ Closed:
   checks pass, among them slack, clocks' slew and skew, electrical,
   routing, lvs, drc, mutants, macros and grid; clocks failed only on the
   stale pending row, now removed.
-- Own checks on the rebuild of 4be18fc (`make own-checks`, 16 of 17
+- Own checks on the rebuild of 2f89e79 (`make own-checks`, 17 of 17
+  pass: flat timing setup +0.8 ps and hold +3.3 ps at SS, cross-lane skew
+  39.0 ps, the top's drop 1.32%, the rule checks of both levels, the
+  hand-off LEF's reserved tracks). On the rebuild of 4be18fc (16 of 17
   pass; flat timing setup +3.2 ps and hold +2.6 ps at SS, cross-lane skew
   41.9 ps, the top's drop 1.32%, the hand-off LEF's reserved tracks, the
   top's trunk rule failing on 2 segments). On the rebuild of c724195 (15 of 16
@@ -191,40 +218,49 @@ Open:
   the rebuild of c724195), a 'tool:' row; the flow's analysis with the
   current spread stands in (`make check-ir-top`) and passes at 1.32% on
   runs I and J3 and on the rebuild of c724195.
-- The clock trunk layer rule at the top: on the rebuild of 4be18fc,
-  `clknet_4_6__leaf_clk_regs` keeps 2 segments below M6 (1.032 um on M4,
-  2.001 um on M3) and `apb_pclk` meets the rule; where the two segments lie
-  and why was not traced. On the rebuild of c724195,
-  `apb_pclk` kept 3 segments (0.402 um on M3, 0.153 um on M4, 0.124 um
-  on M5) within 0.6 um of its M7 port, where the route drops from the
-  port's track and comes back up on the next M7 track west; the rule
-  check measures from cell pins only. Routed again alone with no hole
-  round the port, it kept no segment but left 7 router markers there;
-  routed with `clk` held back, it kept the drop (probes, not in the
-  flow). What blocks the port's own track was not found. Before the
-  trunk route came into the flow, four attempts missed and a fifth (the
-  probe that became the flow) left one top segment
-  (`runs/trunk_layers.rst`, `runs/trunk_rounds.rst`).
+- The clock trunk layer rule at the top passes on the rebuild of 2f89e79
+  at every stage from the trunk route to the final database. The routed
+  ECO does not hold the trunk nets, though, and on the rebuild of 4be18fc
+  it left 2 segments of `clknet_4_6__leaf_clk_regs` below M6 (1.032 um on
+  M4, 2.001 um on M3, between two leaf buffers' inputs), which its trunk
+  route had not. Whether a later run's ECO keeps the rule is not
+  guaranteed by the flow. Before the trunk route came into the flow, four
+  attempts missed and a fifth (the probe that became the flow) left one
+  top segment (`runs/trunk_layers.rst`, `runs/trunk_rounds.rst`).
 - A new router session on a database routed by the trunk method stops
   with DRT-1231 at the SE pins of some scan flops; the flow unroutes the
   nets named and runs again (`flow/common/route_retry.sh`: the lane's
   last pass needed three tries, the top's two on the rebuild of c724195 and one on that of 4be18fc, its routed ECO one). The
   cause inside the router was not found.
-- The rebuilds of c724195 and 4be18fc ran with the stages' own make
-  targets; `make signoff` as one command has not run on this flow (last on
-  commit 28ef92f, before the trunk route; a run on commit e701ae0 was
-  stopped in the lane's trunk route to free the machine for the ECO
-  passes). `runs/signoff.csv` holds build 5's and run J3's figures with the
-  top's excepted endpoints recorded again (216, the new synchronizer bits);
-  the rebuild's other figures lie within its record check's tolerance.
+- `make signoff` has not run from an empty build folder to its end in one
+  go on this flow. A clean clone of commit 3bca31d built both levels from
+  an empty folder (lane 3,214 s, top 7,531 s, the same DEFs as the rebuild
+  of 2f89e79), and its sign-off steps were stopped as they began because
+  that commit's bench fails sign-off's mutant check under sign-off's time
+  unit. `make signoff` then ran again on the same folder at commit 4067b35,
+  with both levels up to date: lane SIGNOFF PASS, top SIGNOFF OPEN (29
+  passed, only ir open on its 'tool:' row), own checks 17 of 17, every
+  step passing, in 3,766 s (`runs/make_signoff_4067b35.txt`).
+  `runs/signoff.csv` holds build 5's and run J3's figures with the top's
+  excepted endpoints recorded again (212, from 216, with the notice's
+  synchronizer bit gone); the rebuild's other figures lie within its record
+  check's tolerance.
 - The top's mutant run leaves survivors 7, 13, 17, 23 and 90 on the
-  rebuild of 4be18fc (it passes). Survivor 17 (the COPY case of the
-  command decode) and survivor 109 are new with the RTL change; 109 now
-  fails `test=counter_reset` on a copy of the RTL, and 17 was not
-  reproduced by hand, since Verilator refuses the overlapping case.
-- The top's swap ECO started from setup -58.2 ps on run A (-23.1 ps on the
-  rebuild of c724195) and moved 312 cells to SLVT; the cause of the larger
-  miss was not traced. The routed ECO's passes leave a second unused lane
+  rebuilds of 4be18fc and 2f89e79 (it passes). Survivor 17 makes the COPY
+  arm of the second queue entry's command decode match opcode 0, so a COPY
+  waiting there is judged malformed and passes the older entry. The last
+  order of `command_order` (commit 001d844) now catches it: with sign-off's
+  mutant netlist and that bench, `test=commands` fails with `REFUSED 1,
+  expected 0`, and passes with no mutant on, and CI's mutant run of the
+  top on that commit catches 27 of 30 (survivors 7, 13, 23 and 90). Both
+  sign-off runs behind the figures above predate that commit. Survivors 7, 13, 23 and 90 are as
+  before.
+- The top's swap ECO started from setup -58.2 ps on run A, -23.1 ps on the
+  rebuild of c724195 and -14.1 ps on the rebuild of 2f89e79, so the miss
+  before it varies from run to run; its cause on run A was not traced. The
+  swap ECO stops once setup is met, and the top's setup margin on the
+  rebuild of 2f89e79 is +0.8 ps (sign-off and flat timing, at
+  `slot_stale[14]`). The routed ECO's passes leave a second unused lane
   master (`senna_lane_eco_grt_2`) in the final database.
 - Three shape walks over routed wires share the same path-iterator lines
   (`flow/common/wire_boxes.tcl`, `flow/common/trunk_segments.tcl`,
@@ -237,6 +273,14 @@ Open:
   delay cells were each tried on run I alone. The stage leaves the lane
   master that its global route used (`senna_lane_eco_grt`, no instance) in
   the final database; sign-off's macros and lvs checks pass with it.
+- An APB reset alone resets the snapshot request toggle, so when an odd
+  number of snapshots has been taken the core sees a request and copies its
+  counters once more. That copy replaces the held counters, and after a
+  core reset it also clears the stale flag, so reads then return the counts
+  since that reset instead of 0. The specification allows one extra
+  snapshot after a reset of either side but also says that an APB reset
+  alone keeps the last snapshot, and no bench run changes the counts
+  between a snapshot and an APB reset. Found by reading the RTL; not run.
 - 133 north ports over the north RAM pair have no port buffer after
   repair, with up to 140 um of wire (found by the review of DR-17).
 - CI places the top around an abstract of the placed lane, not of the
@@ -247,8 +291,9 @@ Open:
   at 4, the smallest value that requirement 5 allows, so the count stands.
 - `make signoff` takes between 2 hours 25 minutes (commit 26181dc, beside
   a CI run) and 3 hours 6 minutes (commit bd2d48c, beside a CI run and two
-  probes; 3 hours 4 minutes on commit 28ef92f beside probes), so it stays
-  outside CI.
+  probes; 3 hours 4 minutes on commit 28ef92f beside probes); on this flow
+  its build steps alone took 2 hours 59 minutes (commit 3bca31d, beside
+  the rebuild's sign-off runs and CI), so it stays outside CI.
 
 ## Using the repository
 
