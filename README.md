@@ -21,7 +21,8 @@ rebuild (`runs/counter_stale.rst`, excerpt in `runs/rebuild_2f89e79.txt`):
 the top built with the stages' own make targets on commit 2f89e79's
 content, the lane as built on commit 5201317, and both sign-off runs and
 the own checks on commit 097bf85, whose only change is the bench's time
-unit. Rows that name an earlier run say so. The lane gives **SIGNOFF
+unit, with the top's excepted endpoints recorded again by commit 4067b35
+before the top's run began. Rows that name an earlier run say so. The lane gives **SIGNOFF
 PASS**, 28 passed, setup +11.1 ps and hold +7.4 ps. The top gives
 **SIGNOFF OPEN**, 29 passed, with setup +0.8 ps, hold +3.1 ps, clock slew
 47.37 ps, port skew 24.1 ps, routing (0 router markers), lvs, drc, gatesim
