@@ -84,7 +84,7 @@ Top ports
      - in
      - 1
      - ``apb_pclk``
-     - APB reset, active low, synchronous
+     - APB reset, active low, synchronous, at least two cycles
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - in
      - 1
@@ -391,8 +391,10 @@ writes only.
 The counters are 32 bits, wrap, and are cleared by ``rst_n``. A read returns
 the last snapshot, whole. After ``rst_n`` the counters read 0 until the next
 snapshot that the core copies after its reset, as it does for every write to
-``COUNTER_SNAPSHOT`` that ends after ``rst_n`` rises. ``apb_presetn`` keeps
-the last snapshot. A read that finishes within a few cycles of ``rst_n``
+``COUNTER_SNAPSHOT`` that ends after ``rst_n`` rises. ``apb_presetn`` makes
+no copy and keeps the last snapshot, however many were taken before it, and a
+write to ``COUNTER_SNAPSHOT`` that ended before ``apb_presetn`` fell is still
+copied. A read that finishes within a few cycles of ``rst_n``
 falling, before the core's reset has reached the APB side, still returns the
 last snapshot. An access to a counter while a snapshot or the news of a core
 reset is in flight, and a write to ``LANE_ENABLE`` or ``ERROR`` while the

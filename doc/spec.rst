@@ -566,7 +566,14 @@ acknowledge. APB reads of the counters come from the held registers. Only
 this handshake changes the held registers, and a counter read waits while a
 snapshot is in flight, so a read does not see them change. Both toggles are
 compared against the other side's synchronized copy, so a reset of either
-side alone leaves at most one extra snapshot and never a hang.
+side alone never hangs the handshake, and neither reset makes a copy of its
+own. While the APB side is in reset the core lets its acknowledge follow the
+request without copying, and the APB side clears the request only from the
+second cycle of its reset, once the core has seen the reset. So
+``apb_presetn`` keeps the last snapshot however many were taken before it. A
+snapshot whose write to ``COUNTER_SNAPSHOT`` has finished before
+``apb_presetn`` falls is still copied, because the core sees the request at
+least a cycle of ``apb_pclk`` before the reset.
 
 The core's reset does not clear the held registers. Instead the core sets a
 stale flag when its reset begins and clears it when it next copies its
@@ -591,6 +598,8 @@ before it reaches the lanes, and each lane registers it again, so the lanes
 leave reset two cycles after the top's logic. ``rst_n`` must stay low for at
 least four cycles of ``clk``. After a shorter reset the counters can count
 bins that the lanes retired for candidates that the reset dropped.
+``apb_presetn`` must stay low for at least two cycles of ``apb_pclk``, since
+the snapshot request is cleared only in its second cycle.
 
 - ``rst_n`` alone: every slot becomes free, the epoch is 0, no depth is
   loaded, the pass-through valid bits and ``rate_valid`` go low, pending
@@ -600,14 +609,14 @@ bins that the lanes retired for candidates that the reset dropped.
   an ``INIT`` is needed.
   ``coef_ready`` and ``cmd_ready`` stay low until the configuration has been
   captured again.
-- ``apb_presetn`` alone: the APB registers take their reset values, a counter
-  snapshot in progress is abandoned, and the reset configuration (all lanes
-  enabled) is sent to the core. The core keeps running and finishes its
+- ``apb_presetn`` alone: the APB registers take their reset values, and the
+  reset configuration (all lanes enabled) is sent to the core. The core keeps running and finishes its
   candidates and queued commands, but ``coef_ready`` and ``cmd_ready`` stay
   low until the configuration has arrived. A ``SELECT`` that a waiting first
   beat of the current epoch holds back stays held (section *Dispatcher*). The
   sticky error bit is kept, so ``ERROR`` still reads it. The last counter
-  snapshot is kept.
+  snapshot is kept (section *APB registers and crossings* gives what happens
+  to one in progress).
 
 No port accepts a transfer while the logic behind it is in reset. The valid
 and ready flops of the core's ports also take ``rst_n`` before it is

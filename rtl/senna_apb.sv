@@ -156,9 +156,14 @@ module senna_apb (
     end
   end
 
+  // Snapshot request
+  // The reset clears the toggle only once apb_active is already low, so the core sees the
+  // APB side leave before the toggle changes and follows it without a copy.
   always_ff @(posedge apb_pclk) begin
     if (reset) begin
-      snapshot_request <= 1'b0;
+      if (!apb_active) begin
+        snapshot_request <= 1'b0;
+      end
     end else if (write_snapshot) begin
       snapshot_request <= !snapshot_request;
     end

@@ -154,7 +154,9 @@ module senna_core_regs (
   logic copied;
   logic copy_settled;
 
-  assign copy = request_sync != copied;
+  // While the APB side is in reset the acknowledge follows the request without a copy,
+  // so its reset changes neither the held registers nor the stale flag.
+  assign copy = active_sync && (request_sync != copied);
 
   // The acknowledge follows the copy by two cycles, so the APB side sees the new stale
   // flag no later than the acknowledge, although each crosses through its own synchronizer.
