@@ -37,7 +37,8 @@ Testbench runs
    * - ``test=core_reset``, ``test=apb_reset``
      - Each reset alone in mid-traffic, with a candidate and an APB access in
        the first cycle after the reset ends. ``test=apb_reset`` ends with the
-       case of an APB reset under a waiting first beat (below).
+       cases of an APB reset under a waiting first beat and of snapshots
+       kept across APB resets (below).
    * - ``test=config_in_reset``
      - A ``LANE_ENABLE`` write while ``rst_n`` is low (DR-4).
    * - ``test=apb``
@@ -99,6 +100,17 @@ requests meet. Each starts from a core reset.
        its load, although its last running slot frees while the ports are
        closed. In both, X is taken in its own epoch once the ports reopen,
        and the ``SELECT`` finishes after it.
+   * - ``snapshot_reset``
+     - One, two or three snapshots are taken since ``apb_presetn`` last
+       rose, and the counts change again (20 candidates past the 16 slots
+       and a refused command). Then ``apb_presetn`` is low for two to five
+       cycles, alone or after ``rst_n`` low for four to eleven cycles and an
+       ``INIT``, a ``SELECT`` and new counts. All five counters must then
+       read the last snapshot, or 0 after the core reset, whatever the
+       number of snapshots. Last, a snapshot write ends zero to three
+       cycles before ``apb_presetn`` falls, and its copy must be read after
+       the reset. On the RTL before commit a783879 the runs with one and
+       three snapshots fail on every counter.
    * - ``counter_reset``
      - In each of 150 steps the bench makes counts, takes a snapshot and
        reads one counter, with ``rst_n`` falling 200 ps later than in the

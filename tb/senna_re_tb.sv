@@ -2789,6 +2789,9 @@ module senna_re_tb;
 
     // an APB reset while a first beat holds a SELECT back, from a core reset
     test_apb_reset_hold();
+
+    // snapshots kept across APB resets, from both resets
+    test_snapshot_reset();
   endtask
 
   task automatic test_config_in_reset();
@@ -4000,6 +4003,144 @@ module senna_re_tb;
     sweep_write_after_reset(write_placements);
   endtask
 
+  // snapshots kept across an APB reset
+
+  function logic [31:0] counted(int index);
+    logic [31:0] counts [5];
+    counts = '{count_results, count_bins, count_bypass, count_stall, count_refused};
+    return counts[index];
+  endfunction
+
+  // a burst past the sixteen slots and a refused command
+  task automatic change_counts(int step);
+    Candidate burst [$];
+    for (int i = 0; i < 20; i++) begin
+      burst.push_back(patterned_block((step + i) % 2, 20 * step + i, 1'b0));
+      queue_candidate(burst[i], 1'b0, 0);
+    end
+    send_refused({3'd5, 29'(step)});
+    foreach (burst[i])
+      wait_result(burst[i], 20000);
+    wait_idle(5000);
+    wait_stack_idle();
+  endtask
+
+  // The caller holds the APB lock and calls this at a falling edge of
+  // apb_pclk, so that apb_presetn is low on exactly low_cycles rising edges.
+  task automatic hold_apb_reset(int low_cycles);
+    apb_presetn_next = 1'b0;
+    repeat (low_cycles) @(negedge apb_pclk);
+    apb_presetn_next = 1'b1;
+  endtask
+
+  // STATUS lags the core by up to three apb_pclk cycles, so a poll right after
+  // the release could still see the capture from before the reset.
+  task automatic wait_apb_reset_over();
+    repeat (4) @(posedge apb_pclk);
+    apb_busy = 1'b0;
+    wait_captured();
+    repeat (10) @(posedge apb_pclk);
+  endtask
+
+  task automatic expect_kept_counters(string what);
+    logic [31:0] value;
+    for (int i = 0; i < 5; i++) begin
+      apb_read(COUNTER_REGISTERS[i], value);
+      if (value !== expected_counter(i))
+        fail($sformatf("%s: %s reads %0d, expected %0d (%0d counted since rst_n)",
+                       what, COUNTER_NAMES[i], value, expected_counter(i), counted(i)));
+    end
+  endtask
+
+  // N snapshots, then apb_presetn alone (case 1) or after rst_n (case 2)
+  task automatic snapshots_then_apb_reset(bit core_reset, int writes, int core_low_cycles, int apb_low_cycles, ref int step);
+    string what;
+    what = $sformatf("case %0d, N = %0d", core_reset ? 2 : 1, writes);
+
+    // snapshots since apb_presetn rose
+    for (int k = 0; k < writes; k++) begin
+      change_counts(step++);
+      check_counters($sformatf("%s, snapshot %0d", what, k + 1));
+    end
+
+    // core reset, then counts from a fresh stack
+    if (core_reset) begin
+      @(negedge clk);
+      rst_n_next = 1'b0;
+      repeat (core_low_cycles) @(negedge clk);
+      rst_n_next = 1'b1;
+      repeat (4) @(posedge apb_pclk);
+      wait_captured();
+      send_init(32);
+      send_select(0);
+    end
+    change_counts(step++);
+
+    // APB reset with no snapshot since the last one
+    apb_lock();
+    @(negedge apb_pclk);
+    hold_apb_reset(apb_low_cycles);
+    wait_apb_reset_over();
+    note($sformatf("%s: %sapb_presetn low for %0d apb_pclk cycles, %0d candidates and %0d stall cycles counted",
+                   what, core_reset ? $sformatf("rst_n low for %0d clk cycles, ", core_low_cycles) : "",
+                   apb_low_cycles, count_results, count_stall));
+    expect_kept_counters(what);
+  endtask
+
+  // A snapshot write that ends delay cycles before apb_presetn falls. The
+  // block is idle, so the copy holds the model's counts exactly.
+  task automatic snapshot_before_apb_reset(int writes, int delay, int apb_low_cycles, ref int step);
+    string what;
+    int id;
+    logic [31:0] unused;
+    bit slverr;
+    what = $sformatf("snapshot write ending %0d cycles before apb_presetn falls, N = %0d", delay, writes);
+    for (int k = 0; k < writes - 1; k++) begin
+      change_counts(step++);
+      check_counters($sformatf("%s, snapshot %0d", what, k + 1));
+    end
+    change_counts(step++);
+
+    // The fall is set while pready is high, so with no delay apb_presetn
+    // falls a quarter period after the edge that ends the write.
+    apb_lock();
+    id = apb_issue(1'b1, REG_COUNTER_SNAPSHOT, 32'h1, 4'hF, 3'b001);
+    do
+      @(negedge apb_pclk);
+    while (apb_pready !== 1'b1);
+    snapshot_counts = '{count_results, count_bins, count_bypass, count_stall, count_refused};
+    snapshot_valid = 1'b1;
+    repeat (delay) @(negedge apb_pclk);
+    hold_apb_reset(apb_low_cycles);
+    apb_collect(id, unused, slverr);
+    if (slverr)
+      fail($sformatf("%s: snapshot write refused", what));
+    wait_apb_reset_over();
+    note($sformatf("%s: apb_presetn low for %0d apb_pclk cycles, %0d candidates and %0d stall cycles counted",
+                   what, apb_low_cycles, count_results, count_stall));
+    expect_kept_counters(what);
+  endtask
+
+  task automatic test_snapshot_reset();
+    int step;
+    step = 0;
+    start_core(32);
+    send_select(0);
+    ready_mode = READY_ALWAYS;
+    recon_percent = 10;
+
+    // one to three snapshots, then apb_presetn alone or after rst_n
+    for (int writes = 1; writes <= 3; writes++)
+      snapshots_then_apb_reset(1'b0, writes, 0, 1 + writes, step);
+    for (int writes = 1; writes <= 3; writes++)
+      snapshots_then_apb_reset(1'b1, writes, 4 + 7 * (writes - 1) / 2, 6 - writes, step);
+
+    // a write just before apb_presetn
+    for (int delay = 0; delay <= 3; delay++)
+      snapshot_before_apb_reset(1 + delay % 2, delay, 5 - delay, step);
+    check_counters("after the APB resets");
+  endtask
+
   // run
 
   task automatic run_test();
@@ -4019,6 +4160,7 @@ module senna_re_tb;
       "command_order": test_command_order();
       "apb_reset_hold": test_apb_reset_hold();
       "counter_reset": test_counter_reset();
+      "snapshot_reset": test_snapshot_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
