@@ -48,7 +48,7 @@ Testbench runs
    * - ``test=counter_reset``
      - Counter reads across core resets (below).
 
-All twelve runs take 20 to 24 s together, about 10 s of it in
+All twelve runs take 20 to 27 s together, about 10 s of it in
 ``test=counter_reset``. Sign-off allows a bench twelve runs, so new cases join
 an existing run where they fit. Each of the cases below can also be run alone
 with ``make bench-one``, under the name given. ``make bench-faults`` plants 21

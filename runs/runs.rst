@@ -560,3 +560,14 @@ the macros. The commit is the one that holds the run's scripts and RTL.
      - the last router pass: 0 markers on its second try, both routed ECO passes 0; trunk rule passes
      - 3,308 um2 (sign-off)
      - counter_stale.rst, rebuild_2f89e79.txt
+   * - rebuild of the top from synthesis after the APB reset repair (stages' own make targets; lane sign-off on a783879, top sign-off and own checks on d5e74e5)
+     - a783879
+     - top
+     - synthesis to GDS and views, whole sign-off of both levels in both modes (lane SIGNOFF PASS, 28 passed; top SIGNOFF OPEN, 29 passed, open: ir on its 'tool:' row, 9.26% and 9.90%), own checks 17 of 17
+     - +4.3 (sign-off and flat timing); -32.8 before the swap ECO
+     - 0 (flat timing)
+     - +6.1 (sign-off); +3.5 in flat timing, after two routed ECO passes (178 and 8 pins listed)
+     - not read
+     - the last router pass: 0 markers on its second try, both routed ECO passes 0; trunk rule passes
+     - 3,312 um2 (sign-off)
+     - apb_reset_snapshot.rst, rebuild_a783879.txt

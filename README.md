@@ -10,33 +10,33 @@ partition, hardened once and placed four times, and a top with the dispatcher,
 the snapshot stack, the APB registers and a 512-bit reconstruction
 pass-through.
 
-![The routed top (rebuild of commit 2f89e79, drawn by flow/common/picture.py from its final DEF): four lanes in a row, the channels, and the spine with its two pairs of stack RAMs at the ends](runs/senna_re_route_2f89e79.png)
+![The routed top (rebuild of commit a783879, drawn by flow/common/picture.py from its final DEF): four lanes in a row, the channels, and the spine with its two pairs of stack RAMs at the ends](runs/senna_re_route_a783879.png)
 
-**Status: the top's RTL change for the counters after a core reset (the
-stale flag, commits 2fa9c60 and 2f89e79) is laid out. The top was rebuilt
+**Status: the top's RTL change for the APB reset (commit a783879, an APB
+reset alone no longer copies the counters) is laid out. The top was rebuilt
 from synthesis; the lane, whose RTL did not change, reads SIGNOFF PASS and
 the top SIGNOFF OPEN, with only sign-off's drop check open on its 'tool:'
 row, and the own checks pass 17 of 17.** Figures below come from that
-rebuild (`runs/counter_stale.rst`, excerpt in `runs/rebuild_2f89e79.txt`):
-the top built with the stages' own make targets on commit 2f89e79's
-content, the lane as built on commit 5201317, and both sign-off runs and
-the own checks on commit 097bf85, whose only change is the bench's time
-unit, with the top's excepted endpoints recorded again by commit 4067b35
-before the top's run began. Rows that name an earlier run say so. The lane gives **SIGNOFF
-PASS**, 28 passed, setup +11.1 ps and hold +7.4 ps. The top gives
-**SIGNOFF OPEN**, 29 passed, with setup +0.8 ps, hold +3.1 ps, clock slew
-47.37 ps, port skew 24.1 ps, routing (0 router markers), lvs, drc, gatesim
-and mutants among them; open: ir, where sign-off feeds each lane's whole
-current into one node of the grid (9.26% and 9.90%) and the project's own
-drop check, which spreads it over the lane's via stacks, passes at 1.32%.
-The top's clock trunk rule passes on this layout. `make signoff` from a
-clean clone built both levels from an empty build folder to the same
-layout, byte for byte, and with the bench's time unit fixed gave the same
-verdicts and figures, every step passing (`runs/make_signoff_4067b35.txt`).
+rebuild (`runs/apb_reset_snapshot.rst`, excerpt in
+`runs/rebuild_a783879.txt`): the top built with the stages' own make
+targets on commit a783879, the lane as built on commit 5201317, the lane's
+sign-off run on commit a783879, and the top's sign-off run and the own
+checks on commit d5e74e5, whose only change is the bench. Rows that name an
+earlier run say so. The lane gives **SIGNOFF PASS**, 28 passed, setup +11.1
+ps and hold +7.4 ps. The top gives **SIGNOFF OPEN**, 29 passed, with setup
++4.3 ps, hold +6.1 ps, clock slew 48.57 ps, port skew 33.1 ps, routing (0
+router markers), lvs, drc, gatesim and mutants among them; open: ir, where
+sign-off feeds each lane's whole current into one node of the grid (9.26%
+and 9.90%) and the project's own drop check, which spreads it over the
+lane's via stacks, passes at 1.32%. The top's clock trunk rule passes on
+this layout. `make signoff` last ran on commit 4067b35 (layout of the
+rebuild of 2f89e79, `runs/make_signoff_4067b35.txt`), not on this one.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`).
+"rebuild of a783879" is the top's rebuild after the APB reset repair
+(`runs/apb_reset_snapshot.rst`), with the lane as on the rebuild of 4be18fc.
 "rebuild of 2f89e79" is the top's rebuild after the stale flag
 (`runs/counter_stale.rst`), with the lane as on the rebuild of 4be18fc.
 "rebuild of 4be18fc" is the rebuild after the RTL change for five defects
@@ -49,23 +49,23 @@ marked "run J3" come from `runs/top_seventh_pass.rst`, "run I2" from
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, 5% OCV, lane | 943 ps | rebuild of 2f89e79 (the lane of the rebuild of 4be18fc): met, setup +11.1 ps, hold +7.4 ps (sign-off, both modes; the same layout as the rebuild of c724195); build 5: setup +4.9 ps, hold +8.5 ps | `runs/counter_stale.rst`, `runs/rtl_defects.rst`, `runs/lane_rebuild.rst` |
-| Core clock, top | 943 ps | rebuild of 2f89e79: sign-off met at every corner in both modes (setup +0.8 ps at `slot_stale[14]`, hold +3.1 ps); flat timing of both levels met at every corner and mode (setup +0.8 ps and hold +3.3 ps at SS) after two routed ECO passes on the flat timing (before them: hold -10.1 ps in flat timing); the swap ECO started from -14.1 ps; rebuild of 4be18fc: setup +3.2 ps, hold +3.6 ps | `runs/counter_stale.rst`, `runs/rtl_defects.rst` |
+| Core clock, SS, 5% OCV, lane | 943 ps | rebuild of a783879 (the lane of the rebuild of 4be18fc): met, setup +11.1 ps, hold +7.4 ps (sign-off, both modes; the same layout as the rebuild of c724195); build 5: setup +4.9 ps, hold +8.5 ps | `runs/apb_reset_snapshot.rst`, `runs/rtl_defects.rst`, `runs/lane_rebuild.rst` |
+| Core clock, top | 943 ps | rebuild of a783879: sign-off met at every corner in both modes (setup +4.3 ps at `stall_cycles[30]`, hold +6.1 ps); flat timing of both levels met at every corner and mode (setup +4.3 ps and hold +3.5 ps at SS) after two routed ECO passes on the flat timing (before them: hold -13.4 ps in flat timing); the swap ECO started from -32.8 ps; rebuild of 2f89e79: setup +0.8 ps, hold +3.1 ps | `runs/apb_reset_snapshot.rst`, `runs/counter_stale.rst` |
 | Context-coded bins per cycle | at least 3.5 | 3.647 (RTL bench), 3.669 (cycle model) | `test=workload` |
 | Pass-through latency | exactly 2 cycles | 2 in every bench run | bench |
 | Outline | 2:1 | die 439.02 x 219.51 um, lane 92.88 x 196.56 um (from the synthesized cells of commit c3630b8) | `runs/top_second_pass.rst` |
 | Channels between lanes | at most 12 um | 11.448 um (runs C to J) | `make check-floorplan-top` |
 | Lane utilization | 52% | 55.1% of the core outside the macros after routing (52% sets the outline) | `runs/lane_rebuild.rst` |
-| SLVT share | at most 25% | rebuild of 2f89e79: 0.20% of the routed lane's cells, 0.25% of the top's; rebuild of 4be18fc 0.20% and 0.45% | `make check-vt-lane`, `make check-vt-top` |
+| SLVT share | at most 25% | rebuild of a783879: 0.20% of the routed lane's cells, 0.40% of the top's; rebuild of 2f89e79 0.20% and 0.25% | `make check-vt-lane`, `make check-vt-top` |
 | Lane instances | about 25,000 | 38,738 routed cells with 6,053 flops at `SLOTS` = 4, the smallest value allowed | `runs/lane_rebuild.rst` |
-| Static IR drop | 0.5% lane, 1.5% top | rebuild of 2f89e79: lane 0.31% (sign-off); top: sign-off puts each lane's current into one node and reads 9.26% and 9.90% there (a 'tool:' row, tried again with signoff 1.6d on this rebuild, as on every run since C); the flow's analysis with each lane's current spread over its via stacks reads 1.32% (pass) | `runs/counter_stale.rst`, `runs/top_sixth_pass.rst` |
-| Cross-lane skew | 100 ps | rebuild of 2f89e79: 39.0 ps at SS, 32.5 TT, 29.6 FF (flat timing); rebuild of 4be18fc: 41.9 ps at SS | `runs/counter_stale.rst` |
-| Port skew | 5% of the period (47.2 ps) | rebuild of 2f89e79: 24.1 ps (sign-off, pass); passes on runs D to J and every rebuild (run C: 52.2 ps) | `runs/counter_stale.rst`, `runs/top_sixth_pass.rst` |
-| Slew | 320 ps | rebuild of 2f89e79: no pin over (sign-off's electrical check passes) | `runs/counter_stale.rst` |
-| Clock slew | 60 ps at TT | rebuild of 2f89e79: 47.37 ps at pass-through stage 12 (sign-off, pass); rebuild of 4be18fc: 50.93 ps; run I2: 60.24 ps (fails) | `runs/counter_stale.rst`, `runs/rtl_defects.rst` |
-| Lane sign-off | SIGNOFF PASS | rebuild of 2f89e79: **SIGNOFF PASS**, both modes, 28 passed; the rebuilds of 4be18fc and c724195, build 5 and its rebuilds by `make signoff`: SIGNOFF PASS | `runs/counter_stale.rst`, `runs/lane_rebuild.rst` |
-| Top sign-off | SIGNOFF PASS | not yet: rebuild of 2f89e79, both modes: **SIGNOFF OPEN**, 29 passed (slack, clocks, electrical, routing with 0 router markers, lvs, drc, gatesim, mutants, record among them), open: ir ('tool:'); the record check passes with the excepted endpoints recorded again (212, from 216) | `runs/counter_stale.rst`, `runs/rebuild_2f89e79.txt` |
-| Manufacturability rule check | no violation | rebuild of 2f89e79: both levels pass (the top's 128 trunk nets on M6 and M7, the lane's 136 on M4 and M5, trunk spacing, padding, the reserved M7 tracks); the hand-off LEF keeps every reserved M7 track free (`make check-lef-top`); rebuild of 4be18fc: top 2 segments of `clknet_4_6__leaf_clk_regs`, left by that run's routed ECO; rebuild of c724195: top 3 segments of `apb_pclk` | `make check-rules-lane`, `make check-rules-top`, `runs/counter_stale.rst` |
+| Static IR drop | 0.5% lane, 1.5% top | rebuild of a783879: lane 0.31% (sign-off); top: sign-off puts each lane's current into one node and reads 9.26% and 9.90% there (a 'tool:' row, tried again with signoff 1.6d on this rebuild, as on every run since C); the flow's analysis with each lane's current spread over its via stacks reads 1.32% (pass) | `runs/apb_reset_snapshot.rst`, `runs/top_sixth_pass.rst` |
+| Cross-lane skew | 100 ps | rebuild of a783879: 40.6 ps at SS, 34.0 TT, 30.9 FF (flat timing); rebuild of 2f89e79: 39.0 ps at SS | `runs/apb_reset_snapshot.rst` |
+| Port skew | 5% of the period (47.2 ps) | rebuild of a783879: 33.1 ps at SS (sign-off, pass); passes on runs D to J and every rebuild (rebuild of 2f89e79: 24.1 ps; run C: 52.2 ps) | `runs/apb_reset_snapshot.rst`, `runs/top_sixth_pass.rst` |
+| Slew | 320 ps | rebuild of a783879: no pin over (sign-off's electrical check passes) | `runs/apb_reset_snapshot.rst` |
+| Clock slew | 60 ps at TT | rebuild of a783879: 48.57 ps at `recon_out_data[176]` (sign-off, pass); rebuild of 2f89e79: 47.37 ps; rebuild of 4be18fc: 50.93 ps; run I2: 60.24 ps (fails) | `runs/apb_reset_snapshot.rst`, `runs/counter_stale.rst` |
+| Lane sign-off | SIGNOFF PASS | rebuild of a783879: **SIGNOFF PASS**, both modes, 28 passed; the rebuilds of 2f89e79, 4be18fc and c724195, build 5 and its rebuilds by `make signoff`: SIGNOFF PASS | `runs/apb_reset_snapshot.rst`, `runs/lane_rebuild.rst` |
+| Top sign-off | SIGNOFF PASS | not yet: rebuild of a783879, both modes: **SIGNOFF OPEN**, 29 passed (slack, clocks, electrical, routing with 0 router markers, lvs, drc, gatesim, mutants, record among them), open: ir ('tool:'); the record check passes, with 212 excepted endpoints as recorded before | `runs/apb_reset_snapshot.rst`, `runs/rebuild_a783879.txt` |
+| Manufacturability rule check | no violation | rebuilds of a783879 and 2f89e79: both levels pass (the top's 128 trunk nets on M6 and M7, the lane's 136 on M4 and M5, trunk spacing, padding, the reserved M7 tracks); the hand-off LEF keeps every reserved M7 track free (`make check-lef-top`); rebuild of 4be18fc: top 2 segments of `clknet_4_6__leaf_clk_regs`, left by that run's routed ECO; rebuild of c724195: top 3 segments of `apb_pclk` | `make check-rules-lane`, `make check-rules-top`, `runs/apb_reset_snapshot.rst` |
 
 ## RTL freeze
 
@@ -79,7 +79,10 @@ script, commit 5201317) a hand-off LEF that closed the reserved M7 tracks
 again for two defects of that counter repair, each shown by a failing
 sweep in `test=counter_reset`: a second core reset soon after a first was
 not seen by the APB side, and a snapshot requested right after a core
-reset was hidden (`runs/counter_stale.rst`). The lane's RTL is unchanged. The outlines are those
+reset was hidden (`runs/counter_stale.rst`). Commit a783879 changes it
+once more, shown by the failing case `snapshot_reset`: an APB reset alone
+copied the counters again after an odd number of snapshots
+(`runs/apb_reset_snapshot.rst`). The lane's RTL is unchanged. The outlines are those
 of the freeze (specification, section "Outlines at RTL freeze"): lane 92.88
 um by 196.56 um, die 439.02 um by 219.51 um. A later RTL change needs a
 reason from a report, a review or a failing test.
@@ -97,8 +100,9 @@ Closed:
   Rumur message model keeps a refused COMMIT or RELEASE in its queue place
   and checks that it changes nothing (this pass).
 - RTL of both levels (`rtl/`), frozen at commit c3630b8 and changed at
-  commit 31d63b1 for four defects of the top and at commits 2fa9c60 and
-  2f89e79 for two defects of its counter repair, and the self-checking top
+  commit 31d63b1 for four defects of the top, at commits 2fa9c60 and
+  2f89e79 for two defects of its counter repair and at commit a783879 for
+  the APB reset's extra copy, and the self-checking top
   testbench (`tb/`). `signoff run --only
   lock,design,bench,mutants,coverage` passes at both levels, with 100% of
   lines and branches, and runs in CI. The directed case `every_walker`
@@ -133,6 +137,16 @@ Closed:
   checker also watches the APB side's cleared flag and fails on a copy of
   the RTL whose reads do not wait for it. The specification and the
   interface description state the counter rule after `rst_n` once.
+- The APB reset's extra copy (`runs/apb_reset_snapshot.rst`): the core
+  now follows the snapshot request without a copy while the APB side is in
+  reset, and the APB side clears the request only from its reset's second
+  cycle, so `apb_presetn` keeps the last snapshot however many were taken
+  before it. The case `snapshot_reset` (at the end of `test=apb_reset`)
+  takes one to three snapshots before an APB reset, alone and after a core
+  reset, and fails on the RTL before (20 errors, with one and three
+  snapshots) and passes after. The specification and the interface
+  description state once what either reset does to the last snapshot and
+  to one in progress, and that `apb_presetn` lasts at least two cycles.
 - Constraints for the functional and scan shift modes (`constraints/`).
 - Detailed routing of both levels routes the clock trunks first, in
   groups, with the layers below the trunk layers blocked outside holes
@@ -141,7 +155,7 @@ Closed:
   c724195 and 4be18fc the lane meets the clock trunk layer rule (136 nets,
   no segment off M4 and M5 beyond 1 um of a pin) and reads SIGNOFF PASS;
   on the rebuild of 4be18fc 128 of the top's 129 trunk nets meet it, and
-  on the rebuild of 2f89e79 all 128 do.
+  on the rebuilds of 2f89e79 and a783879 all 128 do.
 - The top's routed ECO gives a delay cell to every register that misses
   hold in the flat timing of both levels, in two passes
   (`flow/top/flat_hold.sh`, commits 105b2fb and 4be18fc): flat hold went
@@ -182,10 +196,11 @@ Closed:
   checks pass, among them slack, clocks' slew and skew, electrical,
   routing, lvs, drc, mutants, macros and grid; clocks failed only on the
   stale pending row, now removed.
-- Own checks on the rebuild of 2f89e79 (`make own-checks`, 17 of 17
-  pass: flat timing setup +0.8 ps and hold +3.3 ps at SS, cross-lane skew
-  39.0 ps, the top's drop 1.32%, the rule checks of both levels, the
-  hand-off LEF's reserved tracks). On the rebuild of 4be18fc (16 of 17
+- Own checks on the rebuild of a783879 (`make own-checks`, 17 of 17
+  pass: flat timing setup +4.3 ps and hold +3.5 ps at SS, cross-lane skew
+  40.6 ps, the top's drop 1.32%, the rule checks of both levels, the
+  hand-off LEF's reserved tracks); on the rebuild of 2f89e79 also 17 of 17
+  (flat setup +0.8 ps, hold +3.3 ps). On the rebuild of 4be18fc (16 of 17
   pass; flat timing setup +3.2 ps and hold +2.6 ps at SS, cross-lane skew
   41.9 ps, the top's drop 1.32%, the hand-off LEF's reserved tracks, the
   top's trunk rule failing on 2 segments). On the rebuild of c724195 (15 of 16
@@ -218,9 +233,9 @@ Open:
   I and J3 with signoff 1.6d, tried again on I2, on J3's rebuilds and on
   the rebuild of c724195), a 'tool:' row; the flow's analysis with the
   current spread stands in (`make check-ir-top`) and passes at 1.32% on
-  runs I and J3 and on the rebuild of c724195.
-- The clock trunk layer rule at the top passes on the rebuild of 2f89e79
-  at every stage from the trunk route to the final database. The routed
+  runs I and J3 and on the rebuilds of c724195, 2f89e79 and a783879.
+- The clock trunk layer rule at the top passes on the rebuild of a783879's
+  final database, and on the rebuild of 2f89e79 at every stage from the trunk route to the final database. The routed
   ECO does not hold the trunk nets, though, and on the rebuild of 4be18fc
   it left 2 segments of `clknet_4_6__leaf_clk_regs` below M6 (1.032 um on
   M4, 2.001 um on M3, between two leaf buffers' inputs), which its trunk
@@ -234,7 +249,7 @@ Open:
   last pass needed three tries, the top's two on the rebuild of c724195 and one on that of 4be18fc, its routed ECO one). The
   cause inside the router was not found.
 - `make signoff` has not run from an empty build folder to its end in one
-  go on this flow. A clean clone of commit 3bca31d built both levels from
+  go on this flow, nor at all on commit a783879 or later. A clean clone of commit 3bca31d built both levels from
   an empty folder (lane 3,214 s, top 7,531 s, the same DEFs as the rebuild
   of 2f89e79), and its sign-off steps were stopped as they began because
   that commit's bench fails sign-off's mutant check under sign-off's time
@@ -246,22 +261,31 @@ Open:
   excepted endpoints recorded again (212, from 216, with the notice's
   synchronizer bit gone); the rebuild's other figures lie within its record
   check's tolerance.
-- The top's mutant run leaves survivors 7, 13, 17, 23 and 90 on the
-  rebuilds of 4be18fc and 2f89e79 (it passes). Survivor 17 makes the COPY
+- The top's mutant run leaves survivors 7, 13, 23 and 90 on the rebuild
+  of a783879, and 7, 13, 17, 23 and 90 on the rebuilds of 4be18fc and
+  2f89e79 (it passes). Survivor 17 makes the COPY
   arm of the second queue entry's command decode match opcode 0, so a COPY
   waiting there is judged malformed and passes the older entry. The last
   order of `command_order` (commit 001d844) now catches it: with sign-off's
   mutant netlist and that bench, `test=commands` fails with `REFUSED 1,
   expected 0`, and passes with no mutant on, and CI's mutant run of the
-  top on that commit catches 27 of 30 (survivors 7, 13, 23 and 90). Both
-  sign-off runs behind the figures above predate that commit. Survivors 7, 13, 23 and 90 are as
-  before.
+  top on that commit catches 27 of 30 (survivors 7, 13, 23 and 90), as
+  does the top's sign-off run on the rebuild of a783879. Survivors 7, 13,
+  23 and 90 are as before. By our reading, not run, a mutant that clears
+  the snapshot request in the APB reset's first cycle would survive every
+  bench run, since the bench's synchronizers pass both bits in the same
+  cycle.
 - The top's swap ECO started from setup -58.2 ps on run A, -23.1 ps on the
-  rebuild of c724195 and -14.1 ps on the rebuild of 2f89e79, so the miss
-  before it varies from run to run; its cause on run A was not traced. The
-  swap ECO stops once setup is met, and the top's setup margin on the
-  rebuild of 2f89e79 is +0.8 ps (sign-off and flat timing, at
-  `slot_stale[14]`). The routed ECO's passes leave a second unused lane
+  rebuild of c724195, -14.1 ps on the rebuild of 2f89e79 and -32.8 ps on
+  that of a783879, so the miss before it varies from run to run; its cause
+  on run A was not traced. The swap ECO stops once setup is met, and the
+  top's setup margin on the rebuild of a783879 is +4.3 ps (sign-off and
+  flat timing, at `stall_cycles[30]`; +0.8 ps on the rebuild of 2f89e79).
+- The lane's finish and view steps run again by date on a new checkout,
+  and the lane's SPEF then carries a new `*DATE` line, which changes the
+  content stamp of the top's final stage. On the rebuild of a783879,
+  `make top-final-report` so ran the top's final stage with both routed
+  ECO passes a second time (36 minutes) on otherwise equal inputs. The routed ECO's passes leave a second unused lane
   master (`senna_lane_eco_grt_2`) in the final database.
 - Three shape walks over routed wires share the same path-iterator lines
   (`flow/common/wire_boxes.tcl`, `flow/common/trunk_segments.tcl`,
@@ -274,14 +298,6 @@ Open:
   delay cells were each tried on run I alone. The stage leaves the lane
   master that its global route used (`senna_lane_eco_grt`, no instance) in
   the final database; sign-off's macros and lvs checks pass with it.
-- An APB reset alone resets the snapshot request toggle, so when an odd
-  number of snapshots has been taken the core sees a request and copies its
-  counters once more. That copy replaces the held counters, and after a
-  core reset it also clears the stale flag, so reads then return the counts
-  since that reset instead of 0. The specification allows one extra
-  snapshot after a reset of either side but also says that an APB reset
-  alone keeps the last snapshot, and no bench run changes the counts
-  between a snapshot and an APB reset. Found by reading the RTL; not run.
 - 133 north ports over the north RAM pair have no port buffer after
   repair, with up to 140 um of wire (found by the review of DR-17).
 - CI places the top around an abstract of the placed lane, not of the
