@@ -159,8 +159,13 @@ $(LANE_DIR)/5_route.odb: $(LANE_DIR)/5_route.stamp
 	  $(LANE_DIR)/5_route_retry.odb -- openroad -no_init -exit flow/lane/route.tcl
 
 # The final database, then the ECO on it (flow/lane/eco.tcl), which rewrites the database, DEF and netlist.
-$(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.spef $(LANE_DIR)/6_final.v &: $(LANE_DIR)/5_route.odb \
-  flow/lane/finish.tcl flow/lane/eco.tcl flow/common/swaps.tcl
+# The SPEF's header carries the time it was written, and the top's final stage hashes it, so this stage is
+# stamped by content too: a new checkout must not rewrite the SPEF.
+$(LANE_DIR)/6_final.stamp: $(LANE_DIR)/5_route.odb FORCE
+	$(call content_stamp,flow/lane/finish.tcl flow/lane/eco.tcl flow/common/swaps.tcl $(LANE_COMMON) \
+	  $(LANE_DIR)/5_route.odb,$(LANE_THREADS))
+
+$(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.spef $(LANE_DIR)/6_final.v &: $(LANE_DIR)/6_final.stamp
 	$(call LANE_OPENROAD,finish,6_finish)
 	$(call LANE_OPENROAD,eco,6_eco)
 
