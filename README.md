@@ -281,11 +281,14 @@ Open:
   on run A was not traced. The swap ECO stops once setup is met, and the
   top's setup margin on the rebuild of a783879 is +4.3 ps (sign-off and
   flat timing, at `stall_cycles[30]`; +0.8 ps on the rebuild of 2f89e79).
-- The lane's finish and view steps run again by date on a new checkout,
-  and the lane's SPEF then carries a new `*DATE` line, which changes the
-  content stamp of the top's final stage. On the rebuild of a783879,
-  `make top-final-report` so ran the top's final stage with both routed
-  ECO passes a second time (36 minutes) on otherwise equal inputs. The routed ECO's passes leave a second unused lane
+- On the rebuild of a783879 the lane's final stage ran again by date on
+  the new checkout, and the lane's SPEF, rewritten with a new `*DATE`
+  line, changed the content stamp of the top's final stage, so `make
+  top-final-report` ran the top's final stage with both routed ECO passes
+  a second time (36 minutes) on otherwise equal inputs. Commit 5136be4
+  stamps the lane's final stage by content, so a new checkout no longer
+  reruns it; on a build folder made before that commit, the first `make`
+  runs the lane's final stage once more, and with it the top's. The routed ECO's passes leave a second unused lane
   master (`senna_lane_eco_grt_2`) in the final database.
 - Three shape walks over routed wires share the same path-iterator lines
   (`flow/common/wire_boxes.tcl`, `flow/common/trunk_segments.tcl`,
