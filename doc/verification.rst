@@ -152,6 +152,16 @@ that flag, this check fails in the first step of ``test=counter_reset``. The
 checker reaches inside the design, which the sign-off bench must not do, so
 sign-off runs ``test=counter_reset`` without it.
 
+The same checker holds the snapshot handshake to its rule through APB
+resets. The APB side's request must not change on the edge where
+``apb_active`` falls, and the core must not copy while its synchronized
+``apb_active`` is low. A simulation without delays passes both bits through
+the synchronizer in the same cycle, so only this check sees a request cleared
+in the reset's first cycle. On a copy of the RTL that does so it fails nine
+times in ``test=apb_reset`` while the bench's own checks pass, and on a copy
+whose core copies during an APB reset it fails nine times beside 20 counter
+errors.
+
 Protocol cases
 --------------
 

@@ -74,10 +74,13 @@ one, under the bench's own time unit and under sign-off's ``--timescale
 1ns/1ps``. All twelve runs of ``make bench`` pass on commit d5e74e5.
 
 The ordering guard (the request cleared only once ``apb_active`` is low)
-cannot be seen in a simulation without delays, where both bits cross in the
-same cycle. By our reading, not run, a mutant that clears the request in
-the reset's first cycle would survive every bench run, since the bench does
-not model a synchronizer that resolves one bit a cycle later than another.
+cannot be seen through the ports in a simulation without delays, where both
+bits cross in the same cycle. The held-counter checker that ``make bench``
+binds in now checks it inside the design (commit after c925fa1): on a copy
+of the RTL that clears the request in the reset's first cycle,
+``test=apb_reset`` fails with nine errors of that check while the bench's
+own checks pass. Sign-off's bench leaves the checker out, so a sign-off
+mutant of that kind would still survive there.
 
 The new layout
 --------------

@@ -1,4 +1,5 @@
-// Held counters and the cleared flag against APB counter reads, bound into the bench by tb/bench.mk
+// Held counters and the cleared flag against APB counter reads, and the snapshot handshake
+// through APB resets, bound into the bench by tb/bench.mk
 module senna_held_check (
   input logic         apb_pclk,
   input logic         apb_presetn,
@@ -8,7 +9,12 @@ module senna_held_check (
   input logic [11:0]  apb_paddr,
   input logic         apb_pready,
   input logic [159:0] held_counters,
-  input logic         counters_cleared
+  input logic         counters_cleared,
+  input logic         clk,
+  input logic         snapshot_request,
+  input logic         apb_active,
+  input logic         active_sync,
+  input logic         copy
 );
   logic [159:0] held_at_edge;
   bit changed_in_setup;
@@ -56,6 +62,29 @@ module senna_held_check (
     cleared_before = counters_cleared;
   end
 
+  // The request and apb_active cross through separate synchronizer flops, so
+  // the request must not change on the edge where apb_active falls, or the core
+  // may see it first and copy. The flops are sampled mid-cycle, and apb_presetn
+  // on the edge, where it is steady.
+  bit reset_at_edge;
+  logic request_before;
+  logic active_before;
+
+  always @(posedge apb_pclk)
+    reset_at_edge = !apb_presetn;
+
+  always @(negedge apb_pclk) begin
+    if (reset_at_edge && active_before === 1'b1 && snapshot_request !== request_before)
+      report("snapshot request changed on the edge where apb_active fell; an APB reset may clear it only from its second cycle");
+    request_before = snapshot_request;
+    active_before = apb_active;
+  end
+
+  // no copy while the APB side is in reset
+  always @(negedge clk)
+    if (copy === 1'b1 && active_sync !== 1'b1)
+      report("core copied the counters while active_sync was low; an APB reset must not make a copy");
+
   // after the bench's own verdict, so that the run fails
   final
     if (errors > 0)
@@ -69,5 +98,8 @@ bind senna_re_tb senna_held_check held_check (
   .held_counters({dut.u_core_regs.held_candidates, dut.u_core_regs.held_context_bins,
                   dut.u_core_regs.held_bypass_bits, dut.u_core_regs.held_stall_cycles,
                   dut.u_core_regs.held_refused}),
-  .counters_cleared(dut.u_apb.counters_cleared)
+  .counters_cleared(dut.u_apb.counters_cleared),
+  .clk,
+  .snapshot_request(dut.u_apb.snapshot_request), .apb_active(dut.u_apb.apb_active),
+  .active_sync(dut.u_core_regs.active_sync), .copy(dut.u_core_regs.copy)
 );

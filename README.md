@@ -271,10 +271,11 @@ Open:
   expected 0`, and passes with no mutant on, and CI's mutant run of the
   top on that commit catches 27 of 30 (survivors 7, 13, 23 and 90), as
   does the top's sign-off run on the rebuild of a783879. Survivors 7, 13,
-  23 and 90 are as before. By our reading, not run, a mutant that clears
-  the snapshot request in the APB reset's first cycle would survive every
-  bench run, since the bench's synchronizers pass both bits in the same
-  cycle.
+  23 and 90 are as before. A change that clears the snapshot request in
+  the APB reset's first cycle passes every port-level bench check, since the
+  simulation passes both synchronizer bits in the same cycle. The held
+  checker of `make bench` catches it inside the design (nine errors on
+  such a copy of the RTL), but sign-off's bench leaves that checker out.
 - The top's swap ECO started from setup -58.2 ps on run A, -23.1 ps on the
   rebuild of c724195, -14.1 ps on the rebuild of 2f89e79 and -32.8 ps on
   that of a783879, so the miss before it varies from run to run; its cause
