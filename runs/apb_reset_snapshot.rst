@@ -76,7 +76,7 @@ one, under the bench's own time unit and under sign-off's ``--timescale
 The ordering guard (the request cleared only once ``apb_active`` is low)
 cannot be seen through the ports in a simulation without delays, where both
 bits cross in the same cycle. The held-counter checker that ``make bench``
-binds in now checks it inside the design (commit after c925fa1): on a copy
+binds in now checks it inside the design (commit f025296): on a copy
 of the RTL that clears the request in the reset's first cycle,
 ``test=apb_reset`` fails with nine errors of that check while the bench's
 own checks pass. Sign-off's bench leaves the checker out, so a sign-off
